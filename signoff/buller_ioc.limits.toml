@@ -1,0 +1,76 @@
+# Buller-IOC sign-off limits
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling on mapped cells: twice the planned 48,000
+cells = 96000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_64x64 = 0.4
+
+# Functional mode: ring_clk at 1.0625 GHz, io_clk and cfg_clk divided by 2 and 4
+[[timing.clock]]
+name = "ring_clk"
+modes = ["func"]
+period_ns = 0.941176
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name = "io_clk"
+modes = ["func"]
+period_ns = 1.882353
+uncertainty_ns = [0.010, 0.055]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 3.764706
+uncertainty_ns = [0.010, 0.110]
+
+# Scan shift: 200 MHz on the ring_clk pin, dividers bypassed
+[[timing.clock]]
+name = "ring_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.030]
+
+# Ring in (west) and ring out (east): the next stop is a full hop away
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.5, 0.5]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.5, 0.5]
+
+# I/O hub (south), on io_clk
+[[timing.port]]
+name = "io_*"
+modes = ["func"]
+input_ns = [0.75, 0.75]
+output_ns = [0.75, 0.75]
+
+# Register port (north), on cfg_clk
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [1.7, 1.7]
+output_ns = [1.7, 1.7]
+
+# Sustained DMA throughput, one 64-byte line per io_clk cycle each way
+[[goal]]
+figure = "bench_write_gbps"
+min = 34.0
+
+[[goal]]
+figure = "bench_read_gbps"
+min = 34.0
