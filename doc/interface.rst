@@ -1,0 +1,501 @@
+Buller-IOC interface specification
+==================================
+
+Buller-IOC is the ring stop through which one I/O hub reaches the coherent ring.
+A DMA read or write from the hub takes a tracker entry, and its line is snooped by a request flit that travels once around the unidirectional ring.
+Every stop merges its snoop response into the flit, and the combined response is resolved when the flit returns to its origin.
+Write data then leaves on the data channel, and read data arrives on it.
+The chip has four copies of the block, and each is the same layout, so the stop number is a strap input.
+
+This document gives what you see at the ports and registers, fully enough to verify the block from.
+Cycle counts are in ring_clk cycles unless a clock is named.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 12 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Meaning
+   * - ``ring_clk``
+     - in
+     -
+     - Ring clock, 1.0625 GHz (941.18 ps). The only clock that enters the block.
+   * - ``ring_in_req[95:0]``
+     - in
+     - ring_clk
+     - Request channel slot from the upstream stop, one slot per cycle.
+   * - ``ring_in_data[303:0]``
+     - in
+     - ring_clk
+     - Data channel slot from the upstream stop, one slot per cycle.
+   * - ``ring_out_req[95:0]``
+     - out
+     - ring_clk
+     - Request channel slot to the downstream stop.
+   * - ``ring_out_data[303:0]``
+     - out
+     - ring_clk
+     - Data channel slot to the downstream stop.
+   * - ``io_req_valid``
+     - in
+     - io_clk
+     - The hub offers a command.
+   * - ``io_req_cmd[95:0]``
+     - in
+     - io_clk
+     - Command, see `Hub commands`_.
+   * - ``io_req_data[511:0]``
+     - in
+     - io_clk
+     - Write data, byte *i* in bits 8i+7 to 8i.
+   * - ``io_req_be[63:0]``
+     - in
+     - io_clk
+     - Write byte enables, bit *i* for byte *i*.
+   * - ``io_req_ready``
+     - out
+     - io_clk
+     - The block accepts the command in this cycle.
+   * - ``io_rsp_valid``
+     - out
+     - io_clk
+     - A completion is offered.
+   * - ``io_rsp_data[511:0]``
+     - out
+     - io_clk
+     - Read data of the line. Not defined for a write completion.
+   * - ``io_rsp_tag[15:0]``
+     - out
+     - io_clk
+     - The command's tag.
+   * - ``io_rsp_status[3:0]``
+     - out
+     - io_clk
+     - See `Completions`_.
+   * - ``io_rsp_ready``
+     - in
+     - io_clk
+     - The hub takes the completion in this cycle.
+   * - ``cfg_req``, ``cfg_write``
+     - in
+     - cfg_clk
+     - Register request, and write (1) or read (0).
+   * - ``cfg_addr[15:0]``
+     - in
+     - cfg_clk
+     - Byte address. Bits 1 and 0 are ignored.
+   * - ``cfg_wdata[31:0]``
+     - in
+     - cfg_clk
+     - Write data.
+   * - ``cfg_ack``
+     - out
+     - cfg_clk
+     - Acknowledge, one cycle.
+   * - ``cfg_rdata[31:0]``
+     - out
+     - cfg_clk
+     - Read data, valid while ``cfg_ack`` is high. Zero for writes.
+   * - ``phase_io``, ``phase_cfg``
+     - out
+     - ring_clk
+     - Divider phase, see `Clocks and phase outputs`_.
+   * - ``rst_ring_n``, ``rst_io_n``, ``rst_cfg_n``
+     - in
+     - async
+     - Resets, active low, see `Resets`_.
+   * - ``stop_id[5:0]``
+     - in
+     - static
+     - This stop's number on the ring. It must be stable from before ``rst_ring_n`` is released, and changes only under a ring reset.
+   * - ``scan_en``, ``scan_in[15:0]``
+     - in
+     - ring_clk
+     - Scan shift enable and chain inputs. Hold ``scan_en`` low in functional mode.
+   * - ``scan_out[15:0]``
+     - out
+     - ring_clk
+     - Chain outputs.
+
+Every output is driven by a register, apart from ``scan_out`` in shift mode.
+
+Clocks and phase outputs
+------------------------
+
+io_clk and cfg_clk are ring_clk divided by 2 and 4 on the block.
+Their rising edges coincide with ring_clk rising edges, and each is high for half a ring_clk period.
+A 2-bit phase counter on ring_clk counts 0, 1, 2, 3.
+An io_clk edge ends every ring_clk cycle with an odd phase, and a cfg_clk edge ends every cycle with phase 3.
+
+``phase_io`` is high in each ring_clk cycle that ends with an io_clk edge, and ``phase_cfg`` in each that ends with a cfg_clk edge.
+Both come from ring_clk registers, run whenever the dividers run, and are held by no domain reset.
+The hub and the register master sample them on ring_clk to align their own dividers.
+While the dividers are stopped (see `Resets`_) both are low.
+
+In scan shift mode (``scan_en`` high) the dividers are bypassed and every register is clocked by ring_clk.
+The pins then run at 200 MHz.
+
+Ring channels
+-------------
+
+Both channels are slotted and move one slot per ring_clk cycle with no backpressure.
+A flit on ``ring_in_*`` leaves on ``ring_out_*`` after exactly four ring_clk cycles, in the same slot, with this stop's snoop response merged, unless this stop sinks it.
+The request slot and the data slot of one cycle travel together, so the data slot's reservation is carried in the request slot.
+
+Request slot
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95
+     - ``valid``
+     - The slot holds a request flit. Bits 94 to 14 are meaningful only when set.
+   * - 94:92
+     - ``opcode``
+     - 1 I/O read, 2 I/O write, 3 core read, 4 core read for ownership, 5 writeback, 6 stop reset notice. 0 and 7 are reserved.
+   * - 91:86
+     - ``origin``
+     - Stop number of the requester.
+   * - 85:80
+     - ``entry``
+     - Requester's tracker entry.
+   * - 79
+     - ``gen``
+     - Requester's generation.
+   * - 78:33
+     - ``line``
+     - Line address, physical address bits 51 to 6.
+   * - 32:17
+     - ``attr``
+     - Command attributes, passed through from the hub command.
+   * - 16
+     - ``home_ack``
+     - Set by the home when it orders the request.
+   * - 15
+     - ``retry``
+     - Set by any stop that makes the requester try again.
+   * - 14
+     - ``hit``
+     - Set by any stop whose tracker holds the line.
+   * - 13
+     - ``req_mark``
+     - The request slot is reserved.
+   * - 12:7
+     - ``req_marker``
+     - Stop that reserved the request slot.
+   * - 6
+     - ``data_mark``
+     - The data slot of the same cycle is reserved.
+   * - 5:0
+     - ``data_marker``
+     - Stop that reserved the data slot.
+
+Bits 13 to 0 are meaningful whether or not ``valid`` is set.
+
+Data slot
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 303:302
+     - ``kind``
+     - 0 empty, 1 read data to its requester, 2 write data from its requester, 3 reserved.
+   * - 301:296
+     - ``stop``
+     - The requester's stop number (the destination of read data, the origin of write data).
+   * - 295:290
+     - ``entry``
+     - Requester's tracker entry.
+   * - 289
+     - ``gen``
+     - Requester's generation.
+   * - 288
+     - ``half``
+     - 0 for bytes 0 to 31 of the line, 1 for bytes 32 to 63.
+   * - 287:256
+     - ``be``
+     - Byte enables of the half line. All ones in read data, and ignored there.
+   * - 255:0
+     - ``data``
+     - Half line, byte *i* of the half in bits 8i+7 to 8i.
+
+The header needs no home number, because a home takes write data by requester, entry and generation, which it recorded when it ordered the request.
+
+Ring protocol
+-------------
+
+The ring holds I/O stops (copies of this block), caching agents and memory homes.
+Each line has one home.
+The home is the only place where requests to a line are ordered.
+
+Request flit
+~~~~~~~~~~~~
+
+A requester injects its request with ``home_ack``, ``retry`` and ``hit`` clear.
+Each stop that the flit passes may set ``hit`` and ``retry``, and never clears them.
+The home of the line does the following when the flit reaches it.
+
+* With ``retry`` already set, it ignores the flit.
+* With the line busy, it sets ``retry``.
+* Otherwise it sets ``home_ack``, records the requester, entry, generation and opcode, and marks the line busy.
+
+A stop other than the home may set ``retry`` only while ``home_ack`` is clear.
+The home therefore holds a record exactly for the requests whose combined response comes back as ordered.
+The requester sinks its own flit when it returns, one ring circuit after injection, and reads the combined response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - ``home_ack``
+     - ``retry``
+     - Outcome at the requester
+   * - 1
+     - 0
+     - Ordered. A read waits for its data, a write sends its data.
+   * - any
+     - 1
+     - Retried. The entry waits ``RETRY_DELAY`` cycles and injects the request again, rebuilt from the entry.
+   * - 0
+     - 0
+     - No home answered. The command completes with the error status and moves no data.
+
+Home actions
+~~~~~~~~~~~~
+
+For an ordered read, the home sends two read data flits to the requester, the halves in either order, and clears the busy mark when it sends the second.
+For an ordered write, the home commits the bytes whose enables are set once both halves have arrived, and then clears the busy mark.
+A half line is never committed alone.
+Data flits for which the home holds no record are sunk and dropped.
+A stop reset notice from stop *S* makes every home drop its records of stop *S*, so that a write of which only one half had arrived is never committed, and a read that had not been sent is not sent.
+
+This stop's snoop response
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A valid request flit from another stop, with opcode 1 to 5, is compared with every live entry of this stop.
+An entry is live from its allocation until it is freed, and owned from the cycle in which its own request returned ordered until it is freed.
+
+* A match with any live entry sets ``hit``.
+* A match with an owned entry also sets ``retry``, but only if ``home_ack`` is clear.
+
+A match with an entry that is live but not owned changes nothing else, because the home orders the two requests.
+The comparison is made while the flit is in this stop.
+For a flit that arrives on ``ring_in_req`` in cycle *t*, an entry that is live (or owned) throughout cycles *t* - 2 to *t* + 2 matches, one that is free throughout them does not, and one that changes within them may or may not match.
+A stop reset notice and the reserved opcodes pass unchanged.
+
+Flits of this stop
+~~~~~~~~~~~~~~~~~~
+
+This stop sinks, at its R3 stage, every request flit whose ``origin`` is its ``stop_id``, every data flit of kind 1 whose ``stop`` is its ``stop_id``, and every data flit of kind 2 whose ``stop`` is its ``stop_id`` (write data that went round the ring with no home to take it).
+It uses a sunk flit only when its generation is the current one, the stop is not quiet (see `Resets`_), and the entry is waiting for it.
+Otherwise the flit is dropped.
+A slot that is sunk leaves empty unless this stop fills it in the same pass.
+
+Injection and slot reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This stop injects into a slot at R4, on each channel independently, when the slot arrives empty (or was sunk here) and is not reserved by another stop.
+A slot reserved by this stop is filled by it, and its mark is cleared.
+If this stop has nothing to inject when its own reserved slot arrives empty, it clears the mark.
+
+When a flit has waited more than ``STARVE_LIMIT`` cycles to be injected on a channel, and this stop holds no reservation on that channel, this stop marks the next passing slot that is occupied and not yet marked, with its ``stop_id``.
+Once that slot has been emptied by its sink, only this stop may fill it.
+A stop holds at most one reservation on each channel.
+A slot that arrives marked with this stop's number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
+
+On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a flit waits at most ``STARVE_LIMIT`` + *N* + 2 *C* cycles to be injected.
+Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
+Between entries the order is free.
+
+Generation and stop reset notice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The generation bit flips at each ring reset and is carried in every flit that this stop sends.
+After a ring reset, this stop first injects one stop reset notice (opcode 6, its ``stop_id`` as origin, the new generation, entry, line and attributes zero) and then stays quiet for 512 cycles.
+During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
+The quiet period covers the longest life of a flit on a ring of at most 16 stops, including one wait for the notice to be injected.
+
+Hub commands
+------------
+
+A command is accepted at the io_clk edge that ends a cycle in which ``io_req_valid`` and ``io_req_ready`` are both high.
+The hub holds the command until it is accepted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 45:0
+     - ``line``
+     - Line address, physical address bits 51 to 6.
+   * - 46
+     - ``write``
+     - 1 for a write of the line under ``io_req_be``, 0 for a read of the line.
+   * - 62:47
+     - ``tag``
+     - Returned with the completion.
+   * - 78:63
+     - ``attr``
+     - Carried in the request flit, unchanged.
+   * - 95:79
+     - reserved
+     - Ignored.
+
+``io_req_ready`` is low while the I/O domain or the whole block is in reset, while the stop is quiet, and while no tracker entry is free.
+Otherwise it is high, so that the hub can issue one command in every io_clk cycle.
+The tracker has 48 entries.
+
+Commands to one line
+~~~~~~~~~~~~~~~~~~~~
+
+A command whose line matches a live entry of this stop is accepted, but its request is not injected until every older entry on that line has been freed.
+An entry that is freed on the same edge at which the command is accepted does not hold it back.
+Commands to one line therefore take effect and complete in the order in which they were accepted.
+For example, a read accepted after a write to the same line returns the written bytes.
+Commands to different lines are independent, and their completions may come in any order.
+
+Completions
+-----------
+
+Every accepted command gives exactly one completion, except where a reset drops it (see `Resets`_).
+A completion is offered with ``io_rsp_valid`` and held until the io_clk edge at which ``io_rsp_ready`` is high.
+A read completes when both halves of its line have arrived, and a write completes once both halves of its data have been injected.
+The entry is freed when the completion is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Status bit
+     - Meaning
+   * - 0
+     - The command was a write.
+   * - 1
+     - The request was retried at least once.
+   * - 2
+     - No home answered. No data moved, and ``io_rsp_data`` is not defined.
+   * - 3
+     - Reserved, zero.
+
+Full rate
+---------
+
+The hub port takes one command per io_clk cycle, so a stream of reads alone or writes alone moves one 64-byte line every io_clk cycle, which is 34.0 GB/s.
+A mixed stream shares the port at 34.0 GB/s in total.
+That is one new entry every second ring_clk cycle, so 48 entries sustain full rate while an entry lives at most 96 cycles.
+
+A write lives for one ring circuit plus about 10 cycles of pipeline.
+A read lives for one circuit, the home's memory latency and about 12 cycles of pipeline and completion.
+Full rate is therefore specified for a ring circuit of at most 32 cycles (eight stops of four cycles each) and a memory latency of at most 40 cycles, with free ring slots and no retries.
+Longer rings or latencies give less than full rate, and never a wrong result.
+
+Registers
+---------
+
+A request is held by the master, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, until it sees ``cfg_ack``.
+The block raises ``cfg_ack`` for exactly one cfg_clk cycle, no earlier than the second cycle of the request, and the transfer completes in that cycle.
+It never acknowledges in the cycle after an acknowledge, so the master may drop ``cfg_req`` or present its next request in that cycle.
+Every address is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 8 70
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x00B1_0C01.
+   * - 0x0004
+     - ``STOP``
+     - RO
+     - Bits 5:0, the ``stop_id`` strap.
+   * - 0x0008
+     - ``CTRL``
+     - RW
+     - Bit 0 ``INJECT_EN`` (reset 1): when 0, no request is injected, and commands are still accepted. Bits 15:8 ``STARVE_LIMIT`` (reset 16, 0 acts as 1). Bits 23:16 ``RETRY_DELAY`` (reset 8). Other bits read 0.
+   * - 0x000C
+     - ``STATUS``
+     - RO
+     - Bits 6:0, live entries. Bit 8, the generation. Bit 9, quiet.
+   * - 0x0010
+     - ``READS``
+     - RO
+     - Reads completed, wrapping at 2\ :sup:`32`.
+   * - 0x0014
+     - ``WRITES``
+     - RO
+     - Writes completed.
+   * - 0x0018
+     - ``RETRIES``
+     - RO
+     - Own requests that returned with ``retry``.
+   * - 0x001C
+     - ``SNOOPS``
+     - RO
+     - Passing requests that matched a live entry.
+
+Other addresses read 0 and ignore writes.
+The four counters count in the ring domain and are cleared by a ring reset only.
+A completion counts when the hub takes it.
+
+Resets
+------
+
+The three resets are asynchronous and active low, and each is synchronized in its own domain.
+
+Ring reset
+~~~~~~~~~~
+
+``rst_ring_n`` resets the whole block except the pass-through path.
+The four stages from ring in to ring out keep running, so that other stops' flits pass unchanged, with no ``hit`` or ``retry`` from this stop.
+Flits addressed to this stop are sunk and dropped, and slots marked with its number are unmarked.
+The sequence is as follows.
+
+#. When the synchronized reset asserts, the ring, I/O and register domains are all held in reset.
+   The divided clocks run for 16 more ring_clk cycles (four cfg_clk cycles), so that the outputs of the I/O and register domains are quiet, and then stop with the phase at 0.
+#. When ``rst_ring_n`` is released, the dividers restart at phase 0.
+   All three domains leave reset together at the end of the eighth ring_clk cycle after the restart, on an edge where all three clocks rise.
+#. The generation bit has flipped, and the stop injects its reset notice.
+#. For 512 ring_clk cycles (the quiet period) ``io_req_ready`` and ``cfg_ack`` stay low, no request but the notice is injected, and flits addressed to this stop are dropped.
+   In the first cycle after the quiet period ends, a command and a register request can be accepted.
+
+A shorter pulse still runs the whole sequence, and a new assertion at any point starts it again.
+All entries are freed, and no completion is given for a command accepted before the reset.
+The registers of ``CTRL`` and the counters return to their reset values.
+
+I/O reset
+~~~~~~~~~
+
+``rst_io_n`` alone resets the I/O domain and keeps the clocks running.
+While it is asserted, ``io_req_ready`` and ``io_rsp_valid`` are low.
+Every entry that was live when it asserted finishes on the ring as if nothing had happened, so a write still writes its line and a read still fetches its line, but its completion is dropped and the entry is freed.
+A command can be accepted in the first io_clk cycle after the reset ends, if an entry is free.
+
+Register reset
+~~~~~~~~~~~~~~
+
+``rst_cfg_n`` alone resets the register domain.
+``CTRL`` returns to its reset value, and ``cfg_ack`` is low while the reset is asserted.
+A request can be acknowledged from the second cycle after the reset ends.
