@@ -328,7 +328,7 @@ Generation and stop reset notice
 The generation bit flips at each ring reset and is carried in every flit that this stop sends.
 After a ring reset, this stop first injects one stop reset notice (opcode 6, its ``stop_id`` as origin, the new generation, entry, line and attributes zero) and then stays quiet for 512 cycles.
 During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
-The quiet period covers the longest life of a flit on a ring of at most 16 stops, including one wait for the notice to be injected.
+The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected.
 
 Hub commands
 ------------
@@ -438,7 +438,7 @@ Every address is acknowledged.
    * - 0x000C
      - ``STATUS``
      - RO
-     - Bits 6:0, live entries. Bit 8, the generation. Bit 9, quiet.
+     - Bits 6:0, live entries. Bit 8, the generation.
    * - 0x0010
      - ``READS``
      - RO
@@ -464,6 +464,8 @@ Resets
 ------
 
 The three resets are asynchronous and active low, and each is synchronized in its own domain.
+A reset pulse must last at least two cycles of its domain's clock (ring_clk for ``rst_ring_n``).
+The synchronizer delays each edge of a reset by two to three cycles of that clock, and the times below count from the synchronized edge.
 
 Ring reset
 ~~~~~~~~~~

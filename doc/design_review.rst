@@ -1,0 +1,92 @@
+Buller-IOC design review
+========================
+
+The design plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
+Findings DR-1 to DR-7 each came with a failing case, and the plan and the interface specification were changed as the table states.
+Items S-1 to S-8 were suspected without a failing case, and the named test or run settles each of them.
+Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The hub offers a read and a write in every io_clk cycle. The port has one handshake and one command, so it accepts 500 of each in 1,000 cycles, 17.0 GB/s each way against 34.0.
+     - high
+     - The target is read as one line per io_clk cycle in either direction, and a mixed stream shares 34.0 GB/s. Little's law is restated at one entry per two ring_clk cycles (96 cycles at 48 entries), and the specification states the ring and memory latency for which full rate holds.
+     - ``+test=workload`` (``FIGURE write_gbps``, ``read_gbps``, ``mixed_gbps``, each at least 34.0), rerun at the chosen ``TRACKER_ENTRIES``. ``+test=full`` asserts one accepted command per io_clk cycle at most.
+   * - DR-2
+     - R4 to ``ring_out_*`` at SS, referenced to the ideal edge, must reach the pin by 411 ps while R4's clock arrives near 367 ps with OCV. All 400 paths fail by 50 to 70 ps.
+     - high
+     - Port delays count from the mean clock arrival at the block's registers, so only the OCV on the latency (35 ps) is charged. R1 and R4 are clocked near the mean.
+     - Sign-off ``sdc``, ``clocks`` and ``slack`` setup/func/SS on ``ring_in_*`` and ``ring_out_*``.
+   * - DR-3
+     - Reads run at full rate and ``rst_ring_n`` pulses at this stop alone. A held pipeline zeroes other stops' flits, and data that a home still owes lands on a reused entry under another tag.
+     - high
+     - R1 to R4 keep running in a ring reset and pass other stops' flits with a miss response. Every flit carries a generation bit that flips at each ring reset, and the stop injects a reset notice and then stays quiet for 512 cycles, dropping flits addressed to it.
+     - ``+test=ring_reset`` with reads in flight, a home latency of at least 40 cycles and a read in the first accepting cycle, the other stops' models ending with nothing outstanding. ``model/ring_protocol.m`` with a reset.
+   * - DR-4
+     - ``rst_ring_n`` is released asynchronously, so the dividers restart on an even or odd ring_clk edge, and a phase output timed on io_clk settles too late to be sampled on ring_clk.
+     - high
+     - The dividers stop and restart at phase 0. ``phase_io`` and ``phase_cfg`` come from ring_clk registers that no domain reset holds, and ``io_req_ready`` and ``cfg_ack`` stay low through the quiet period so that the hub and the register master can align.
+     - ``+test=ring_reset`` with a hub model that starts at the wrong parity, aligns from ``phase_io`` alone and releases reset at random offsets. ``+test=io_reset``, ``+test=cfg_reset``. Sign-off ``slack`` setup/func/SS on the phase outputs.
+   * - DR-5
+     - An upstream copy writes at full rate and fills every data slot. A copy downstream never finds a free slot, its entries stay busy, and after 48 writes its ``io_req_ready`` stays low.
+     - medium
+     - A stop that has waited more than ``STARVE_LIMIT`` cycles reserves a passing occupied slot, which only it may fill once emptied. The wait is bounded by ``STARVE_LIMIT`` + N + 2C cycles on a ring of N stops and C cycles.
+     - ``+test=fairness`` with an upstream stop injecting at full rate by the same rules, asserting the bound on both channels. The progress property of ``model/ring_protocol.m``.
+   * - DR-6
+     - Each transaction reads its payload to build the request and again to form the completion, and every retry adds a read. With one read port, the port is fully busy at full rate and every retry delays a request or a completion.
+     - medium
+     - The payload is split into two macros by reader: the request macro, read on ring_clk by the request builder, and the completion macro, read on io_clk by the completion logic.
+     - An assertion that no payload read is deferred, in ``+test=retry`` with forced retries and in ``+test=workload``. ``model/tracker_pipeline.m``.
+   * - DR-7
+     - The macro Liberty gives 1.345 pJ a clock edge and 129 uW of leakage, about 4.4 mW a macro at full rate. Sign-off adds the stated 0.4 mW to that, so the 19 macros count as about 90 mW against the 7.6 mW assumed.
+     - medium
+     - The limit keeps 0.4 mW a macro, and the grid is sized for the stricter sign-off figure. Each IR result states its basis. Should the drop miss 3% only through the Liberty's own macro power, a run with exactly 0.4 mW a macro stands in and the item stays open with that reason.
+     - Sign-off ``ir`` on each rail and ``power`` with the power of one WDB macro under ``+test=workload``.
+   * - S-1
+     - A ring long enough that the snoop round trip alone uses the lifetime budget.
+     - not shown
+     - The specification states full rate for a 32-cycle circuit and 40 cycles of memory latency, 84 of the 96 cycles. Longer rings give less than full rate and never a wrong result.
+     - ``+test=workload`` at the specified ring, ``+test=random`` on longer rings.
+   * - S-2
+     - A WDB or RRB row rewritten while the other clock still reads it.
+     - not shown
+     - An entry's rows are written only at allocation, and the entry is freed only after its last read, when the completion is taken.
+     - A testbench assertion on every row, in ``+test=full`` and ``+test=random``.
+   * - S-3
+     - Two copies retrying each other's line forever.
+     - not shown
+     - A stop retries only for an owned entry and only while ``home_ack`` is clear, and the home orders every line, so one request always wins.
+     - The progress property of ``model/ring_protocol.m``. ``+test=same_line`` and ``+test=retry``.
+   * - S-4
+     - A match against an entry freed on the same edge.
+     - not shown
+     - The specification lets an entry that changes within two cycles of the comparison match or not, and an entry freed on the edge of an accept does not hold the command back.
+     - ``model/tracker_pipeline.m``. ``+test=snoop`` and ``+test=same_line``.
+   * - S-5
+     - An I/O reset freeing entries still in flight.
+     - not shown
+     - Entries live at the I/O reset finish on the ring, and only their completions are dropped.
+     - ``+test=io_reset`` in mid-traffic, with a command in the first accepting cycle.
+   * - S-6
+     - A register domain reset that needs more cfg_clk edges than the ring reset sequence gives.
+     - not shown
+     - The divided clocks run for four cfg_clk cycles with the domain held in reset, and its synchronous resets need two edges (the domain reset register, then the registers that it resets).
+     - ``+test=ring_reset`` and ``+test=cfg_reset``.
+   * - S-7
+     - 350 ps of ring_clk insertion delay at SS from a corner pin.
+     - not shown
+     - A trunk on M6 and M7 takes the clock to the centre, and the trees reach at most 146 um from there.
+     - Sign-off ``clocks``, and the insertion delay and skew measured on the first routed database.
+   * - S-8
+     - Hold padding on the 2,698 timed macro inputs at FF.
+     - not shown
+     - The macros' clock pins hang on the register trees up to 40 ps early.
+     - Sign-off ``slack`` hold/func/FF, and the delay cells counted at the first clock tree.

@@ -1,0 +1,530 @@
+Buller-IOC design plan
+======================
+
+Buller-IOC is built as one flat block, ``buller_ioc``, in the ASAP7 PDK.
+About 48,000 standard cells and 19 SRAM macros are placed together with no partition, because at this size a partition would add port budgets and a second clock tree without easing placement or timing.
+The chip holds four copies of the same layout, one for each I/O hub, and each copy learns its ring position from the ``stop_id`` strap.
+What you see at the ports and registers is given in the *Buller-IOC interface specification*.
+The figures marked (estimate) rest on the macro's typical-only timing and power view.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 18 18
+
+   * - Unit
+     - Module
+     - Instance
+     - Clocks
+     - Memories
+   * - Ring stop
+     - ``ring_stop``
+     - ``u_ring_stop``
+     - ring_clk
+     - none
+   * - Request ingress and write data buffer
+     - ``req_ingress``
+     - ``u_ingress``
+     - io_clk, ring_clk
+     - 9 (WDB)
+   * - Transaction tracker
+     - ``txn_tracker``
+     - ``u_tracker``
+     - ring_clk, io_clk
+     - 2 (payload)
+   * - Combined response and snoop responder
+     - ``snoop_responder``
+     - ``u_responder``
+     - ring_clk
+     - none
+   * - Read return buffer
+     - ``read_return``
+     - ``u_read_return``
+     - ring_clk, io_clk
+     - 8 (RRB)
+   * - Register port
+     - ``reg_port``
+     - ``u_reg_port``
+     - cfg_clk
+     - none
+   * - Clock and reset generation
+     - ``clock_reset``
+     - ``u_clock_reset``
+     - all three
+     - none
+
+Memories, clock gates and synchronizers appear in the RTL only behind their wrappers.
+``ram_2clk_64x64`` holds the macro, ``clock_gate`` holds the ICG cell with its test enable (``ICGx1_ASAP7_75t_R``), and ``sync_2ff`` is the two-register synchronizer.
+
+The tracker has ``TRACKER_ENTRIES`` entries, 48 planned and 32 to 48 accepted.
+Each entry keeps its 46-bit line address and its state in flip-flops, so that every entry is compared in one cycle.
+The parameter is set once, after the first synthesis, to the value that brings the cell count nearest 48,000 (see `Outline`_).
+
+Memories
+--------
+
+Every memory is the two-clock 1R1W register file ``fakeregfile_64x64`` (64 rows of 64 bits, 8.36 by 28 um, every pin on one long edge in M4).
+A row is indexed by tracker entry number, so rows 48 to 63 are unused at 48 entries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 30 22 22
+
+   * - Memory
+     - Macros
+     - Contents
+     - Written
+     - Read
+   * - Write data buffer (WDB), ``u_ingress``
+     - 9
+     - Eight data macros of 64 bits each (bytes 8k to 8k+7 of the line in macro k), and one macro with the 64 byte enables.
+     - io_clk, the whole line in the cycle in which the command is accepted.
+     - ring_clk, half a line for each data flit (four data macros and the byte-enable macro).
+   * - Read return buffer (RRB), ``u_read_return``
+     - 8
+     - 64 bits of the read line each, in the same byte order.
+     - ring_clk, four macros for each data flit that is sunk.
+     - io_clk, the whole line in one cycle, as the completion is offered.
+   * - Request payload, ``u_tracker``
+     - 1
+     - The command fields that the request flit needs and the address match does not (attributes and opcode detail).
+     - io_clk, at allocation.
+     - ring_clk, when the request flit is built, and again for each retry.
+   * - Completion payload, ``u_tracker``
+     - 1
+     - The hub's tag and the write bit.
+     - io_clk, at allocation.
+     - io_clk, when the completion is formed.
+
+The payload is split by reader, so the two reads of a transaction never wait for each other and a retry costs one read of the request macro only.
+The rows of an entry are written only at its allocation, and the entry is freed only when its completion is taken, which is after the last read of its rows.
+No row is therefore rewritten while the other clock still reads it.
+
+Ring stop pipeline
+------------------
+
+A flit on ``ring_in_*`` leaves on ``ring_out_*`` after exactly four ring_clk registers, in the same slot, with this stop's snoop response merged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Stage
+     - Request channel (96 bits)
+     - Data channel (304 bits)
+   * - R1
+     - Input register at the west edge.
+     - Input register at the west edge.
+   * - R2
+     - Line address compared with every tracker entry, match vector registered.
+     - Destination decoded, sink decided, RRB write started.
+   * - R3
+     - Snoop response formed from the matched entries and merged. Own returning flit sunk, and its combined response passed to the tracker.
+     - WDB read for a flit to be injected into this slot.
+   * - R4
+     - Output register at the east edge. Own request injected into a free or reserved slot.
+     - Output register at the east edge. Write data injected into a free, reserved or just-sunk slot.
+
+The address match has two ports.
+One compares the passing request flit in every ring_clk cycle, and the other compares the command being allocated, so that a new command to a line in flight is ordered behind the older entry.
+The protocol that decides retry, ordering, slot reservation and the generation bit is in the *Buller-IOC interface specification*, section *Ring protocol*.
+The protocol and the tracker pipeline are model-checked in ``model/ring_protocol.m`` and ``model/tracker_pipeline.m``, which ``make model`` runs.
+
+Clocking
+--------
+
+Only ring_clk enters the block, at the east end of the north edge.
+A buffered trunk on M6 and M7 carries it about 146 um (90 um west and 56 um south) to the clock generator at the centre of the core.
+There, three clock gates of the same cell drive the three trees.
+The ring_clk gate has its enable tied on, the io_clk gate is enabled in every second cycle and the cfg_clk gate in every fourth, both by a 2-bit phase counter on ring_clk.
+The divided clocks therefore rise exactly on ring_clk edges and are high for half a ring_clk period.
+``scan_en`` drives the test enable of all three gates, so in shift mode every register is clocked by ring_clk and the dividers are bypassed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 12 12 14 12 12
+
+   * - SDC clock
+     - Source
+     - Period (ps)
+     - Edges of ring_clk
+     - Setup / hold uncertainty (ps)
+     - Insertion delay target (ps)
+     - Landing window (ps)
+   * - ``ring_clk``
+     - pin, northeast corner
+     - 941.18
+     -
+     - 30 / 10
+     - 350
+     - 332.5 to 350
+   * - ``io_clk``
+     - gate in ``u_clock_reset``
+     - 1882.35
+     - 1 2 5
+     - 55 / 10
+     - 420
+     - 399 to 420
+   * - ``cfg_clk``
+     - gate in ``u_clock_reset``
+     - 3764.71
+     - 1 2 9
+     - 110 / 10
+     - 420
+     - 399 to 420
+   * - ``ring_clk`` in shift mode
+     - pin, northeast corner
+     - 5000
+     -
+     - 30 / 10
+     - not applied
+     -
+
+The modes are ``func`` and ``shift``.
+The shift mode's SDC defines ``ring_clk`` alone and holds ``scan_en`` at 1.
+No false path or clock group is set among the three clocks.
+A multicycle path is used only where an RTL enable derived from the phase counter guarantees it, and each one has a testbench assertion.
+
+Insertion delay is the mean latency from the ring_clk pin to the clock pins of a clock's registers and macros, at the slow corner.
+Each clock must land between 95% and 100% of its target, so that it matches the neighbouring stops.
+The divided trees carry about 70 ps more delay after their gates than the ring_clk tree, to meet their longer target.
+The divided clocks therefore arrive about 70 ps after ring_clk at every coincident edge.
+
+Skew is at most 80 ps within each clock, and also between launch and capture at every register pair that crosses between ring_clk and a divided clock.
+Because a crossing starts 70 ps apart and each clock spreads over up to 80 ps, the crossing registers get their own branches.
+The ring_clk registers of a crossing hang on branches that arrive late in the ring_clk spread, and the io_clk or cfg_clk registers on branches that arrive early in theirs, so that both meet near 385 ps.
+Hold from ring_clk to io_clk, which the 70 ps works against, then needs few delay cells.
+
+The macros' clock pins hang on the register trees, not on a tree of their own.
+Each is placed on a leaf that arrives up to 40 ps ahead of the registers that launch into the macro, inside the clock's 80 ps skew.
+The reason is the macro's 50 ps hold time at every corner, which at FF would otherwise need several delay cells on each of its up to 142 timed inputs (2,698 over the 19 macros).
+The write side loses those 40 ps of setup, which its period easily gives, and the read side gains them.
+The tree is built with the macros' clock pins disconnected, and they are joined to the register trees afterwards, because the tree builder otherwise puts every macro on a separate macro tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Clock budget
+     - Limit
+   * - ring_clk insertion delay at SS
+     - 332.5 to 350 ps
+   * - io_clk and cfg_clk insertion delay at SS
+     - 399 to 420 ps
+   * - Skew within each clock
+     - 80 ps
+   * - Launch to capture at a crossing register pair
+     - 80 ps, both near 385 ps
+   * - Macro clock pin ahead of its launching registers
+     - up to 40 ps
+   * - Slew at register clock pins, typical corner
+     - 60 ps
+
+The ring, hub and register port registers at the ports are clocked near the mean arrival of their clock, as the sign-off clock check requires of port registers.
+The project's own scripts measure insertion delay, skew and crossing skew from the routed database.
+
+Resets
+------
+
+There are three asynchronous active-low resets, ``rst_ring_n``, ``rst_io_n`` and ``rst_cfg_n``, and each is synchronized in its own domain by ``sync_2ff`` in ``u_clock_reset``.
+Registers that need a reset have a synchronous one, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Wide data registers that a valid bit qualifies have none.
+The R1 to R4 registers have no reset either.
+They keep running in a ring reset and are flushed by the incoming flits within four cycles.
+
+``u_clock_reset`` runs the ring reset sequence, which stops the divided clocks at phase 0 and restarts them with all three domains leaving reset on a common edge.
+Its counts are the parameters ``DRAIN_CYCLES``, ``START_CYCLES`` and ``QUIET_CYCLES`` of ``clock_reset``.
+What each reset does at the ports, and the values of these counts, are given in the *Buller-IOC interface specification*, section *Resets*.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.6 times as wide (east to west) as it is tall.
+The core inside it is sized at 53% starting utilization, macros included, and the die adds a margin of 2.16 um (eight rows) on each side that carries the pins and holds no cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard cell area
+     - 48,000 cells of about 0.13 um\ :sup:`2`, scan included (estimate)
+     - 6,240 um\ :sup:`2`
+   * - Macro area
+     - 19 x 8.36 um x 28 um = 19 x 234.08 um\ :sup:`2`
+     - 4,447.5 um\ :sup:`2`
+   * - Placed area
+     - 6,240 + 4,447.5
+     - 10,687.5 um\ :sup:`2`
+   * - Core area
+     - 10,687.5 / 0.53
+     - 20,165 um\ :sup:`2`
+   * - Core height
+     - w x h = 20,165 and w + 4.32 = 1.6 (h + 4.32) give h = 111.46 um, rounded up to an even number of 0.27 um rows (414)
+     - 111.78 um
+   * - Core width
+     - 20,165 / 111.78 = 180.40 um, rounded up to 3,341 sites of 0.054 um
+     - 180.414 um
+   * - Die
+     - core + 2 x 2.16 um each way, 1.59:1 after rounding
+     - 184.73 x 116.10 um
+   * - Utilization
+     - 10,687.5 / (180.414 x 111.78) = 10,687.5 / 20,167
+     - 53.0%
+   * - Macro share of the core
+     - 4,447.5 / 20,167
+     - 22.1%
+
+The cell count of 48,000 is the plan's estimate.
+It is corrected after the first synthesis, and the outline is then recomputed by the same arithmetic, at 53% and 1.6:1, before it is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Figure
+     - Plan
+     - First synthesis
+   * - Mapped cells, scan included
+     - 48,000
+     - measured at first synthesis
+   * - ``TRACKER_ENTRIES``
+     - 48
+     - chosen at first synthesis
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+                   cfg_*, rst_*, stop_id, scan_*                ring_clk
+    +-----------------------------------------------------------------+
+    | reg_port     tracker entries and match      payload  responder  |
+    |-----------------------------------------------------------------|
+  W | R1 ---- request and data pipelines ---- clock root ---- R4      | E
+    |  sink -> RRB write                         WDB read -> inject   |
+    |-----------------------------------------------------------------|
+    |  RRB, 8 macros in two rows      |  WDB, 9 macros in two rows    |
+    |-----------------------------------------------------------------|
+    |  io response registers          |  io request registers         |
+    +-----------------------------------------------------------------+
+          io_rsp_*, phase_io                 io_req_*
+
+The data flow sets this arrangement.
+Commands enter on the east half of the south edge and are written into the WDB above them, whose read side feeds the injection multiplexer next to the ring out registers.
+Read data is sunk near the ring in registers and written into the RRB in the southwest, whose read side feeds the response registers on the south edge below it.
+The tracker and its payload macros lie between the request pipeline and the ring out edge, where the match vector is needed at R3.
+The clock generator sits at the centre of the core, in the gap between the RRB and WDB groups.
+
+The heights follow from the contents.
+The southern register strip is 14 um tall.
+Its 1,210 registers and their port buffers need only about 6 um at 60% density, and the rest leaves room for repair buffers and keeps the strip's rows beside the macros at the 14 um that the tap placement needs.
+The two macro rows abut and take 56 um, which leaves about 42 um for the pipelines, the tracker, the responder and the register port.
+
+The macros keep their pin edges facing each other in pairs, one of each pair mirrored, across a common channel of about 8 um.
+Such a channel, 8 by 28 um, holds about 224 um\ :sup:`2` of cells for the input buffers and any hold delay cells of its two macros.
+A pair with its channel is 24.7 um wide, and neighbouring pairs stand back to back.
+The RRB has two pairs in each row (49.4 um), flush with the west core edge.
+The WDB has its data macros in two pairs in each row, flush with the east core edge, and the byte-enable macro alone at the west end of the lower row, its pins facing the open area west of it (57.8 um).
+The two groups leave a gap of about 73 um between them, where the clock generator sits.
+The two payload macros form one pair at the north edge, 30 um west of the east core edge, which leaves room for the responder.
+Rows are cut flush with the macro edges, and the tap script gives a tap to every row piece that has none, because the stock tap placement leaves pieces under 14 um beside a macro without one.
+The macros obstruct M1 to M4 only, so wires from the register strip to the macros and the pipelines cross them on M5 to M7.
+
+The ring in and ring out registers (R1 and R4) sit within 30 um of their pins.
+The ``phase_io`` and ``phase_cfg`` registers stay next to the clock generator, whose gates they enable, and reach their pins over about 56 um of wire.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 58 10 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - West
+     - ``ring_in_req[95:0]``, ``ring_in_data[303:0]``
+     - 400
+     - M4, M6
+   * - East
+     - ``ring_out_req[95:0]``, ``ring_out_data[303:0]``
+     - 400
+     - M4, M6
+   * - South, east half
+     - ``io_req_valid``, ``io_req_cmd[95:0]``, ``io_req_data[511:0]``, ``io_req_be[63:0]``, ``io_req_ready``
+     - 674
+     - M5, M7
+   * - South, west half
+     - ``io_rsp_valid``, ``io_rsp_data[511:0]``, ``io_rsp_tag[15:0]``, ``io_rsp_status[3:0]``, ``io_rsp_ready``, ``phase_io``
+     - 535
+     - M5, M7
+   * - North
+     - ``cfg_req``, ``cfg_write``, ``cfg_addr[15:0]``, ``cfg_wdata[31:0]``, ``cfg_ack``, ``cfg_rdata[31:0]``, ``phase_cfg``, ``rst_ring_n``, ``rst_io_n``, ``rst_cfg_n``, ``stop_id[5:0]``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 126
+     - M5, M7
+   * - Northeast corner
+     - ``ring_clk``, at the east end of the north edge
+     - 1
+     - M7
+   * - All
+     -
+     - 2,136
+     -
+
+The south edge is the crowded one, with 1,209 pins on 180.4 um of core width.
+The pins alternate between M5 (pitch 0.048 um) and M7 (pitch 0.064 um), so two neighbours on one layer are two pins apart.
+The pin placer needs at least one free track between pins of one layer, which on M7 means 0.128 um for two pins, or 0.064 um a pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 18 18 16
+
+   * - Edge part
+     - Pins
+     - Length (um)
+     - Spacing (um a pin)
+     - Needed at 0.064 um (um)
+     - Share used
+   * - South, east half
+     - 674
+     - 90.2
+     - 0.134
+     - 43.1
+     - 48%
+   * - South, west half
+     - 535
+     - 90.2
+     - 0.169
+     - 34.2
+     - 38%
+   * - South, whole edge
+     - 1,209
+     - 180.4
+     - 0.149
+     - 77.4
+     - 43%
+
+Every part of the south edge therefore has about twice the length that its pins need.
+On the west and east edges the 400 ring pins spread over the 42 um above the macro rows, one every 0.104 um, on M4 (pitch 0.048 um) and M6 (pitch 0.064 um) alternately.
+Each layer then has a pin every 4.4 M4 tracks or 3.3 M6 tracks.
+The north edge carries its 126 pins west of the payload macros, and ``ring_clk`` lies within 2 um of the northeast corner.
+
+Timing budgets
+--------------
+
+Every port delay counts from the mean clock arrival at the block's registers, which stands for the neighbouring stop's equal insertion delay.
+Insertion delay is therefore not charged to a port budget.
+Only the 5% OCV on that latency is, late on the launch and early on the capture, which is 2 x 5% x 350 = 35 ps on ring_clk and 2 x 5% x 420 = 42 ps on the divided clocks.
+Setup is signed off at SS (0.63 V, 100 C), and hold at SS and FF, in both modes, with 5% OCV and extracted parasitics.
+The macros have a typical view only, so their timing carries a 10% derate and every figure that rests on it is an estimate.
+At SS a register has a clock to output of about 90 ps and a setup of about 30 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 11 39 30
+
+   * - Path
+     - Period (ps)
+     - Budget
+     - What it covers
+   * - Ring pin to R1
+     - 941.2
+     - 941.2 - 500 - 30 = 411 ps from the mean arrival, less 35 ps of OCV, gives 376 ps.
+     - Input buffer, up to 30 um of wire and R1's setup.
+   * - R4 to ring pin
+     - 941.2
+     - 941.2 - 500 - 30 = 411 ps, less 35 ps of OCV, gives 376 ps.
+     - R4's clock to output, the output buffer and up to 30 um of wire.
+   * - R1 to R2 match
+     - 941.2
+     - 941.2 - 30 = 911 ps, less clock to output, setup and up to 80 ps of skew, gives about 710 ps.
+     - Up to 170 um of buffered wire to the farthest entry and a 46-bit compare fanned out to 48 entries.
+   * - WDB read to R4
+     - 941.2
+     - 911 ps, less 240 ps of macro clock to output (218 ps typical plus 10%), setup and skew, gives about 560 ps (estimate).
+     - The injection multiplexer and the wire from the WDB to R4. The macro's early clock adds up to 40 ps.
+   * - Hub port to register
+     - 1882.4
+     - 1882.4 - 750 - 55 = 1077 ps, less 42 ps of OCV, gives 1035 ps.
+     - Port buffer, the wire to the southern strip and the register's setup, or the reverse for outputs.
+   * - Register port to register
+     - 3764.7
+     - 3764.7 - 1700 - 110 = 1955 ps, less 42 ps of OCV, gives 1913 ps.
+     - Port buffer, wire and setup, or the reverse for outputs.
+   * - ``phase_io``, ``phase_cfg`` to pin
+     - 941.2
+     - 500 ps output delay on ring_clk, as on the ring ports, gives 376 ps.
+     - Clock to output, the output buffer and about 56 um of wire from the clock generator.
+
+The asynchronous inputs (the three resets and ``stop_id``) reach only their synchronizers or static logic, and carry a bounded delay of one ring_clk period so that no path is left unconstrained.
+
+Power
+-----
+
+The supplies are VDD and VSS.
+The grid runs from the M1 and M2 rails through M5 and M6 stripes (5.4 um pitch) and M7 straps (21.6 um) to straps on M8 and M9 (10.8 um), which are the block's supply pins.
+The M5 stripes cross the macros' M4 supply pins, which the grid must reach in every macro.
+The chip grid lands on the M9 straps at points about 50 um apart, which over the core are about four along the width and three along the height.
+The IR analysis feeds each net only at those points, never along whole straps.
+
+The static drop limit is 3% per rail, 21 mV at the typical corner's 0.7 V, at the workload's power with 0.4 mW for each SRAM macro, 7.6 mW for the 19.
+The sign-off command adds that 0.4 mW to the power that the macro's own Liberty gives.
+Each clock pin costs 1.345 pJ an edge, on both edges, and the macro leaks 129 uW.
+A macro with one clock pin on ring_clk and the other on io_clk therefore draws (1.0625 + 0.53125) GHz x 2 x 1.345 pJ + 0.129 mW = 4.4 mW at full rate, whether or not it is accessed (estimate).
+The completion payload macro, with both pins on io_clk, draws 3.0 mW (estimate).
+The sign-off figure for the 19 macros is therefore about 18 x 4.4 + 3.0 + 7.6 = 90 mW against the requirement's 7.6 mW.
+The grid is sized for the stricter sign-off figure, and every IR result states which macro power it rests on.
+
+Full rate
+---------
+
+The hub port takes one command per io_clk cycle, so a stream of reads alone or writes alone moves 64 B every 1.882 ns, which is 34.0 GB/s, and a mixed stream shares the port at 34.0 GB/s in total.
+That is one new tracker entry every second ring_clk cycle.
+By Little's law the entries sustain full rate while an entry lives no longer than two ring_clk cycles for each entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 34 20
+
+   * - Quantity
+     - Arithmetic
+     - Value
+   * - Line rate
+     - 64 B / 1.882 ns
+     - 34.0 GB/s
+   * - Lifetime allowed at 48 entries
+     - 48 x 2
+     - 96 cycles
+   * - Lifetime allowed at 32 entries
+     - 32 x 2
+     - 64 cycles
+   * - Read lifetime at the specified ring
+     - circuit 32 + memory 40 + pipeline 12
+     - 84 cycles
+   * - Write lifetime at the specified ring
+     - circuit 32 + pipeline 10
+     - 42 cycles
+   * - Entries that the read needs
+     - 84 / 2
+     - 42
+
+The ring circuit, memory latency and pipeline cycles are those of the *Buller-IOC interface specification*, section *Full rate*.
+Full rate there holds for ``TRACKER_ENTRIES`` of 42 or more.
+At 32 entries it holds only while the circuit and the memory latency together stay within 52 cycles.
+
+Libraries and layers
+--------------------
+
+Signals use M1 to M7, and M8 and M9 carry nothing but the supply straps.
+At most 25% of the cells are SLVT.
+Sixteen scan chains, each within one clock domain, are stitched by location after global placement and shift at 200 MHz on ring_clk.
