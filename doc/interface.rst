@@ -463,9 +463,12 @@ A completion counts when the hub takes it.
 Resets
 ------
 
-The three resets are asynchronous and active low, and each is synchronized in its own domain.
+The three resets are asynchronous and active low.
+Each is synchronized by two registers on ring_clk, which keeps running through every reset, and is applied to its own domain at that domain's next clock edge.
+A synchronizer on a divided clock would stop with the dividers in a ring reset, and release its domain late.
 A reset pulse must last at least two cycles of its domain's clock (ring_clk for ``rst_ring_n``).
-The synchronizer delays each edge of a reset by two to three cycles of that clock, and the times below count from the synchronized edge.
+The times below count from the edge at which the domain's reset register changes.
+That is the third ring_clk edge after a ``rst_ring_n`` edge, 3 to 4 ring_clk edges after a ``rst_io_n`` edge, and 3 to 6 after a ``rst_cfg_n`` edge.
 
 Ring reset
 ~~~~~~~~~~
@@ -484,6 +487,7 @@ The sequence is as follows.
    In the first cycle after the quiet period ends, a command and a register request can be accepted.
 
 A shorter pulse still runs the whole sequence, and a new assertion at any point starts it again.
+A domain whose own reset input is still low when the sequence ends leaves reset later, at its first clock edge after that input is released.
 All entries are freed, and no completion is given for a command accepted before the reset.
 The registers of ``CTRL`` and the counters return to their reset values.
 
