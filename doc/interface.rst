@@ -479,7 +479,8 @@ Flits addressed to this stop are sunk and dropped, and slots marked with its num
 The sequence is as follows.
 
 #. When the synchronized reset asserts, the ring, I/O and register domains are all held in reset.
-   The divided clocks run for 16 more ring_clk cycles (four cfg_clk cycles), so that the outputs of the I/O and register domains are quiet, and then stop with the phase at 0.
+   The divided clocks run for at least 16 more ring_clk cycles (four cfg_clk cycles), so that the outputs of the I/O and register domains are quiet.
+   They stop at the end of the first phase 3 cycle after that, so that the last cfg_clk period is whole, and the phase is then 0.
 #. When ``rst_ring_n`` is released, the dividers restart at phase 0.
    All three domains leave reset together at the end of the eighth ring_clk cycle after the restart, on an edge where all three clocks rise.
 #. The generation bit has flipped, and the stop injects its reset notice.

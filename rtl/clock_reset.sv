@@ -1,6 +1,7 @@
 // Clock and reset generation
 
 // START_CYCLES must be a multiple of four so that the resets release on a cfg_clk edge.
+// The drain ends only after a phase 3 cycle, so that the last cfg_clk period before the stop is whole.
 // The sequence counter is 9 bits wide, so no count may exceed 512.
 module clock_reset #(
   parameter int DRAIN_CYCLES = 16,
@@ -112,7 +113,7 @@ module clock_reset #(
         if (ring_asserted) begin
           count_next = 9'd0;
         end
-        else if (count == 9'(DRAIN_CYCLES - 1)) begin
+        else if (count >= 9'(DRAIN_CYCLES - 1) && phase == 2'd3) begin
           state_next = STOP;
           count_next = 9'd0;
         end
