@@ -281,7 +281,7 @@ Home actions
 For an ordered read, the home sends two read data flits to the requester, the halves in either order, and clears the busy mark when it sends the second.
 For an ordered write, the home commits the bytes whose enables are set once both halves have arrived, and then clears the busy mark.
 A half line is never committed alone.
-Data flits for which the home holds no record are sunk and dropped.
+A home takes a write data flit only when it holds the record for its requester, entry and generation, and passes any other data flit unchanged, so that write data that no home takes comes back to its requester, which sinks it.
 A stop reset notice from stop *S* makes every home drop its records of stop *S*, so that a write of which only one half had arrived is never committed, and a read that had not been sent is not sent.
 
 This stop's snoop response
@@ -318,9 +318,9 @@ Once that slot has been emptied by its sink, only this stop may fill it.
 A stop holds at most one reservation on each channel.
 A slot that arrives marked with this stop's number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
 
-On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a flit waits at most ``STARVE_LIMIT`` + *N* + 2 *C* cycles to be injected.
+On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a stop that has a flit ready on a channel injects on that channel at least once in every ``STARVE_LIMIT`` + *N* + 2 *C* cycles.
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
-Between entries the order is free.
+Entries that wait on one channel are served in turn by entry number, starting after the last one served, so that no entry waits behind more than 47 injections of others.
 
 Generation and stop reset notice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +466,7 @@ Resets
 The three resets are asynchronous and active low.
 Each is synchronized by two registers on ring_clk, which keeps running through every reset, and is applied to its own domain at that domain's next clock edge.
 A synchronizer on a divided clock would stop with the dividers in a ring reset, and release its domain late.
-A reset pulse must last at least two cycles of its domain's clock (ring_clk for ``rst_ring_n``).
+A reset pulse must last at least two ring_clk cycles, and a shorter one may be missed.
 The times below count from the edge at which the domain's reset register changes.
 That is the third ring_clk edge after a ``rst_ring_n`` edge, 3 to 4 ring_clk edges after a ``rst_io_n`` edge, and 3 to 6 after a ``rst_cfg_n`` edge.
 
