@@ -15,33 +15,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "ring_clk", "period_ns": 0.941176, "target_ns": 0.941176}
+    {
+      "port": "ring_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    }
   ],
-  "reset": {"port": "rst_ring_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_ring_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_io_n", "active": "low", "sync": false},
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_io_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "buller_ioc_tb",
-    "files": ["tb/buller_ioc_model.sv", "tb/buller_ioc_tb.sv"],
+    "files": [
+      "tb/buller_ioc_model.sv",
+      "tb/buller_ioc_ring.sv",
+      "tb/buller_ioc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": null,
     "plusargs": [
+      "+test=basic",
+      "+test=snoop",
+      "+test=same_line",
+      "+test=retry",
+      "+test=full",
+      "+test=fairness",
+      "+test=ring_reset",
+      "+test=io_reset",
+      "+test=cfg_reset",
+      "+test=no_home",
       "+test=workload",
-      "+test=ring_pass",
-      "+test=snoops",
-      "+test=retries",
-      "+test=registers",
-      "+test=resets"
-    ]
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/buller_ioc_model.sv",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_write_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_write_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

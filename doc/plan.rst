@@ -2,7 +2,7 @@ Buller-IOC design plan
 ======================
 
 Buller-IOC is built as one flat block, ``buller_ioc``, in the ASAP7 PDK.
-About 48,000 standard cells and 19 SRAM macros are placed together with no partition, because at this size a partition would add port budgets and a second clock tree without easing placement or timing.
+About 29,300 standard cells (the requirements estimated 48,000) and 19 SRAM macros are placed together with no partition, because at this size a partition would add port budgets and a second clock tree without easing placement or timing.
 The chip holds four copies of the same layout, one for each I/O hub, and each copy learns its ring position from the ``stop_id`` strap.
 What you see at the ports and registers is given in the *Buller-IOC interface specification*.
 The figures marked (estimate) rest on the macro's typical-only timing and power view.
@@ -131,6 +131,35 @@ The address match has two ports.
 One compares the passing request flit in every ring_clk cycle, and the other compares the command being allocated, so that a new command to a line in flight is ordered behind the older entry.
 The protocol that decides retry, ordering, slot reservation and the generation bit is in the *Buller-IOC interface specification*, section *Ring protocol*.
 The protocol and the tracker pipeline are model-checked in ``model/ring_protocol.m`` and ``model/tracker_pipeline.m``, which ``make model`` runs.
+
+Tracker pipeline
+----------------
+
+Each entry holds, in flip-flops, its line, a one-hot state (request, flight, data, done, completing), and the flags owned, write, retried, failed (no home), orphan (I/O reset), tail and blocked with a 6-bit predecessor, two half-line bits and an 8-bit retry delay counter.
+Only the live bit has a reset.
+
+An io_clk cycle spans two ring_clk cycles, one that ends without an io_clk edge (E) and one that ends with it (O).
+Ring logic acts on io registers only in E and io registers read ring registers only at the end of O, so that every crossing is a plain one-cycle path and no multicycle path is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Ring cycles after acceptance
+     - Step
+   * - 1
+     - The entry is allocated. The second match port compares the command's line with every live tail entry, and a match makes the new entry blocked behind it.
+   * - 2
+     - The WDB row and both payload rows are written on io_clk, and the request becomes pending.
+   * - 3
+     - A free request slot is taken at R2, and the request payload row is read in the same cycle.
+   * - 4
+     - The request flit leaves on ``ring_out_req``.
+
+The request builder, the data sender and the completion offer each pick the next entry in turn by entry number.
+A blocked entry is released by the free of its predecessor, and every free broadcasts its entry number, at most one per ring_clk cycle.
+With a 32-cycle circuit and a memory latency of 40 cycles a read lives about 86 ring_clk cycles from acceptance to its free, and a write about 48, so 48 entries sustain full rate.
+A completion is taken into the io stage at an io_clk edge, reads the completion payload row and the eight RRB macros there, and reaches the response registers at the next io_clk edge.
 
 Clocking
 --------
@@ -282,8 +311,10 @@ The core inside it is sized at 53% starting utilization, macros included, and th
      - 4,447.5 / 20,167
      - 22.1%
 
-The cell count of 48,000 is the plan's estimate.
-It is corrected after the first synthesis, and the outline is then recomputed by the same arithmetic, at 53% and 1.6:1, before it is frozen.
+The cell count of 48,000 was the plan's estimate.
+The first synthesis at 48 entries, the most that the requirements accept, gave 29,317 cells, so ``TRACKER_ENTRIES`` stays at 48 and the planned size is corrected to about 29,300 cells.
+No logic is added to reach the estimate.
+The floorplan script recomputes the outline from the synthesized netlist by the same arithmetic, at 53% and 1.6:1, so the die is smaller than the table above (see the README for the measured outline).
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +323,12 @@ It is corrected after the first synthesis, and the outline is then recomputed by
    * - Figure
      - Plan
      - First synthesis
-   * - Mapped cells, scan included
+   * - Mapped cells
      - 48,000
-     - measured at first synthesis
+     - 29,317, of which 6,827 registers
    * - ``TRACKER_ENTRIES``
      - 48
-     - chosen at first synthesis
+     - 48
 
 Arrangement
 ~~~~~~~~~~~
