@@ -497,6 +497,8 @@ Cold reset
 
 When ``rst_ring_n``, ``rst_io_n`` and ``rst_cfg_n`` are all low together, the reset is a cold reset.
 It does all that a ring reset does, and in addition the stop empties every slot that leaves it: ``valid``, ``kind`` and both marks are cleared at R4 on both channels for as long as the three are low (each sampled on ring_clk through its own synchronizer).
+While it lasts, the ring reset sequence is held at the start of its drain, so the dividers keep running and the I/O and register domains are reset with their clocks running, whatever state the block powered up in.
+When it ends, the drain runs on as after any ring reset assertion, and the dividers stop at least 16 cycles later if ``rst_ring_n`` is still low.
 At power-up every stop on the ring must get a cold reset at the same time, held for at least 16 ring_clk cycles with the clock running, so that no flit or mark survives from the power-up state of the pass-through registers.
 A ring reset with ``rst_io_n`` or ``rst_cfg_n`` high keeps the pass-through, as described above.
 

@@ -2,6 +2,8 @@
 
 // START_CYCLES must be a multiple of four so that the resets release on a cfg_clk edge.
 // The drain ends only after a phase 3 cycle, so that the last cfg_clk period before the stop is whole.
+// A cold reset holds the sequence at the start of its drain, so that the dividers run and the I/O and
+// register domains are reset with their clocks running, whatever state the sequencer powered up in.
 // The sequence counter is 9 bits wide, so no count may exceed 512.
 module clock_reset #(
   parameter int DRAIN_CYCLES = 16,
@@ -51,6 +53,7 @@ module clock_reset #(
   logic            ring_asserted;
   logic            io_released;
   logic            cfg_released;
+  logic            cold_next;
 
   // Gate the three clocks
   clock_gate u_gate_ring (
@@ -154,9 +157,16 @@ module clock_reset #(
         count_next = 9'd0;
       end
     endcase
+
+    // Hold the drain at its start during a cold reset, the sequencer's only reset
+    if (cold) begin
+      state_next = DRAIN;
+      count_next = 9'd0;
+    end
   end
 
   assign divider_run_next = (state_next != STOP);
+  assign cold_next = ~ring_released & ~io_released & ~cfg_released;
   assign domain_reset_next = (state_next != QUIET) && (state_next != READY);
   assign quiet_next = (state_next == QUIET);
 
@@ -180,7 +190,7 @@ module clock_reset #(
     phase_cfg <= &phase_next;
     quiet <= quiet_next;
     ring_reset <= domain_reset_next;
-    cold <= ~ring_released & ~io_released & ~cfg_released;
+    cold <= cold_next;
   end
 
   // Register the domain resets, each on its own clock

@@ -123,14 +123,14 @@ module ring_stop (
   logic       request_reserve;
   logic       request_release;
   logic       request_held;
-  logic [7:0] request_wait;
+  logic [8:0] request_wait;
 
   logic       data_empty;
   logic       data_starving;
   logic       data_reserve;
   logic       data_release;
   logic       data_held;
-  logic [7:0] data_wait;
+  logic [8:0] data_wait;
 
   logic       inject_request_r3;
   logic       notice_r3;
@@ -187,21 +187,22 @@ module ring_stop (
   assign read_data = data_r2.data;
 
   // A limit of 0 acts as 1
+  // The wait counters stop at 256, one past the largest limit, so that a limit of 255 still starts a reservation.
   assign limit = (starve_limit == 8'd0) ? 8'd1 : starve_limit;
 
   // Decide request injection and reservation for the slot entering R3
   assign request_empty = ~request_r2.valid | own_request_r2;
   assign request_take = request_valid & request_empty & (~request_r2.req_mark | request_ours_r2);
-  assign request_starving = request_wait > limit;
+  assign request_starving = request_wait > {1'b0, limit};
   assign request_reserve = request_starving & ~request_held & ~request_r2.req_mark & ~request_empty;
   assign request_release = request_ours_r2 & (~request_held | request_empty);
 
   always_ff @(posedge clk_ring) begin
     if (ring_reset | ~request_valid | request_take) begin
-      request_wait <= 8'd0;
+      request_wait <= 9'd0;
     end
-    else if (request_wait != 8'hFF) begin
-      request_wait <= request_wait + 8'd1;
+    else if (!request_wait[8]) begin
+      request_wait <= request_wait + 9'd1;
     end
   end
 
@@ -220,16 +221,16 @@ module ring_stop (
   // Decide data injection and reservation for the slot entering R3
   assign data_empty = (data_r2.kind == KIND_EMPTY) | own_data_r2;
   assign send_take = send_valid & data_empty & (~request_r2.data_mark | data_ours_r2);
-  assign data_starving = data_wait > limit;
+  assign data_starving = data_wait > {1'b0, limit};
   assign data_reserve = data_starving & ~data_held & ~request_r2.data_mark & ~data_empty;
   assign data_release = data_ours_r2 & (~data_held | data_empty);
 
   always_ff @(posedge clk_ring) begin
     if (ring_reset | ~send_valid | send_take) begin
-      data_wait <= 8'd0;
+      data_wait <= 9'd0;
     end
-    else if (data_wait != 8'hFF) begin
-      data_wait <= data_wait + 8'd1;
+    else if (!data_wait[8]) begin
+      data_wait <= data_wait + 9'd1;
     end
   end
 
