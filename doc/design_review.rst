@@ -4,6 +4,7 @@ Buller-IOC design review
 The design plan was reviewed against the requirements before design work began, by working concrete cases through it and recomputing its budgets.
 Findings DR-1 to DR-7 each came with a failing case, and the plan and the interface specification were changed as the table states.
 Items S-1 to S-8 were suspected without a failing case, and the named test or run settles each of them.
+Items R2-1 to R2-4 come from a second review of the plan against the requirements. Each held for the plan as first written, and the fix is part of the design.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -90,3 +91,23 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - not shown
      - The macros' clock pins hang on the register trees up to 40 ps early.
      - Sign-off ``slack`` hold/func/FF, and the delay cells counted at the first clock tree.
+   * - R2-1
+     - At power-up the pass-through registers hold random flits and marks, and a ring reset keeps them running, so flits for no real stop and slots reserved by no real stop circulate for ever.
+     - high
+     - A cold reset (all three reset inputs low together, given to every stop at once) clears the valid, kind and mark bits at R4 on both channels while it lasts. A ring reset alone still passes other stops' flits.
+     - ``+test=ring_reset`` and every run's power-up with random flits and marks on the bench's ring. ``make xprop`` (ring outputs known from the fourth edge).
+   * - R2-2
+     - A ring reset after the first half of a write's data has left leaves the home waiting for the second half, or committing a torn line.
+     - high
+     - The stop reset notice makes every home drop its records of the stop, and a home commits a write only with both halves, so the line is neither blocked nor torn.
+     - ``+test=ring_reset`` in mid-write, with the home checked for busy lines and torn lines at the end. ``model/ring_protocol.m`` (accounting property).
+   * - R2-3
+     - Two ring resets 30 cycles apart bring the generation bit back to its old value while a read of the old generation still has 50 cycles to go, so its data lands on a new command of the same entry.
+     - high
+     - After every ring reset the stop drops every flit addressed to it for the 512-cycle quiet period, which outlasts any flit on a ring of at most 16 stops, and the count restarts at each reset.
+     - ``+test=ring_reset`` with resets 10 and 40 cycles into a read of 90 cycles of home latency. The generation property of ``model/ring_protocol.m``, which counts resets beside each flit.
+   * - R2-4
+     - The data header must hold occupancy, destination, entry, generation and half, and the reservation and the writer's origin as well, which takes 28 bits of 16.
+     - high
+     - The header is kind, stop, entry, generation and half, exactly 16 bits, where stop is the destination of read data and the origin of write data. Both slots' reservations ride in the request slot of the same cycle.
+     - ``+test=fairness`` (reservations on both channels) and the bench's flit format checks in every run.

@@ -159,6 +159,7 @@ package buller_ioc_model_pkg;
     longint     inject_cycle = -1;
     longint     return_cycle = -1;
     int         return_retry_delay = 0;
+    int         return_retry_delay_max = 0;
     longint     owned_cycle = -1;
     longint     ring_done_cycle = -1;
     bit         retried = 0;
@@ -630,6 +631,8 @@ package buller_ioc_model_pkg;
         record.retried = 1;
         record.state = CMD_RETRY_WAIT;
         record.return_retry_delay = settled_retry_delay(at_cycle);
+        record.return_retry_delay_max = retry_delay;
+        if (at_cycle - ctrl_cycle < 24 && retry_delay_before > retry_delay) record.return_retry_delay_max = retry_delay_before;
         retries++;
       end else if (flit.home_ack) begin
         record.state = CMD_ORDERED;

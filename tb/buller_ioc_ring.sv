@@ -191,6 +191,9 @@ package buller_ioc_ring_pkg;
     int orders = 0;
     int retries_set = 0;
     int commits = 0;
+    int half_writes_dropped = 0;
+    bit [45:0] dropped_lines [$];
+    bit [511:0] dropped_contents [$];
 
     function new(bit [5:0] stop_id, reference_model model, bit [5:0] subject_id);
       super.new(stop_id, model);
@@ -279,6 +282,14 @@ package buller_ioc_ring_pkg;
         end
       end else if (slot.valid && slot.opcode == OP_NOTICE) begin
         home_record keep [$];
+        // Keep the contents of every line whose write had only one half, to check later that it never changes
+        foreach (records[i]) begin
+          if (records[i].requester == slot.origin && !records[i].is_read() && ^records[i].halves) begin
+            half_writes_dropped++;
+            dropped_lines.push_back(records[i].line);
+            dropped_contents.push_back(model.memory.read(records[i].line));
+          end
+        end
         foreach (records[i]) if (records[i].requester != slot.origin) keep.push_back(records[i]);
         records = keep;
         data_injector.drop_queued_to(slot.origin);
@@ -331,6 +342,19 @@ package buller_ioc_ring_pkg;
     function int records_of(bit [5:0] stop);
       int count;
       foreach (records[i]) if (records[i].requester == stop) count++;
+      return count;
+    endfunction
+
+    function int records_of_gen(bit [5:0] stop, bit gen);
+      int count;
+      foreach (records[i]) if (records[i].requester == stop && records[i].gen == gen) count++;
+      return count;
+    endfunction
+
+    // Lines whose write lost a half to a notice must still hold their old contents
+    function int torn_lines();
+      int count;
+      foreach (dropped_lines[i]) if (model.memory.read(dropped_lines[i]) != dropped_contents[i]) count++;
       return count;
     endfunction
 
@@ -534,7 +558,8 @@ package buller_ioc_ring_pkg;
         entries[request_injector.last_request.entry].state = REQUEST_IN_FLIGHT;
       end
       data_injector.act(slot, data_slot, cycle);
-      if (data_injector.filled && data_injector.last_data.stop == stop_id && data_injector.last_data.kind == KIND_WRITE) begin
+      if (data_injector.filled && data_injector.last_data.stop == stop_id && data_injector.last_data.kind == KIND_WRITE &&
+          data_injector.last_data.entry < entries.size()) begin
         int index;
         index = data_injector.last_data.entry;
         entries[index].halves[data_injector.last_data.half] = 1;
@@ -606,6 +631,7 @@ package buller_ioc_ring_pkg;
     int shared_percent = 0;
     bit [45:0] shared_base = '0;
     int shared_lines = 1;
+    bit data_flood = 0;
 
     function new(bit [5:0] stop_id, reference_model model, bit [5:0] subject_id);
       super.new(stop_id, model, 63);
@@ -670,6 +696,18 @@ package buller_ioc_ring_pkg;
         data_injector.push_data(flit, cycle);
         strays++;
       end
+      // Fill every free data slot with own write data that no home takes, so that it comes back here and is sunk
+      if (data_flood && data_injector.size() < 2) begin
+        data_flit_t flit;
+        flit.kind = KIND_WRITE;
+        flit.stop = stop_id;
+        flit.entry = 63;
+        flit.gen = 1;
+        flit.half = 0;
+        flit.be = $urandom;
+        flit.data = {8{$urandom}};
+        data_injector.push_data(flit, cycle);
+      end
       if (stray_percent > 0 && request_injector.size() < 2 && $urandom_range(999) < stray_percent) begin
         request_flit_t flit;
         flit = '0;
@@ -699,9 +737,38 @@ package buller_ioc_ring_pkg;
       end
     endfunction
 
+    // Fill every slot with what the other stops' registers might hold at power-up
+    function void scramble(bit [5:0] subject);
+      foreach (request_slots[i]) begin
+        request_flit_t r;
+        data_flit_t d;
+        r = {$urandom, $urandom, $urandom};
+        d = 304'({10{$urandom}});
+        r.valid = $urandom_range(3) != 0;
+        r.req_mark = $urandom_range(1);
+        r.data_mark = $urandom_range(1);
+        if ($urandom_range(3) == 0) r.origin = subject;
+        if ($urandom_range(3) == 0) r.req_marker = subject;
+        if ($urandom_range(3) == 0) r.data_marker = subject;
+        if ($urandom_range(3) == 0) d.stop = subject;
+        d.kind = $urandom_range(3);
+        request_slots[i] = r;
+        data_slots[i] = d;
+      end
+    endfunction
+
+    function bit is_empty();
+      foreach (request_slots[i]) begin
+        if (request_slots[i].valid || request_slots[i].req_mark || request_slots[i].data_mark) return 0;
+        if (data_slots[i].kind != KIND_EMPTY) return 0;
+      end
+      return 1;
+    endfunction
+
     // Give ring_in for this cycle, then take ring_out into the ring
+    // While cold_clear is set every other stop is in its cold reset and empties the slot that it sends on
     function void step(request_flit_t out_request, data_flit_t out_data, longint cycle, output request_flit_t in_request,
-                       output data_flit_t in_data);
+                       output data_flit_t in_data, input bit stations_run = 1, input bit cold_clear = 0);
       in_request = request_slots[OUTSIDE_CYCLES-1];
       in_data = data_slots[OUTSIDE_CYCLES-1];
       for (int i = OUTSIDE_CYCLES - 1; i > 0; i--) begin
@@ -711,7 +778,10 @@ package buller_ioc_ring_pkg;
       request_slots[0] = out_request;
       data_slots[0] = out_data;
       for (int stop = 1; stop < RING_STOPS; stop++) begin
-        if (stations[stop] != null) begin
+        if (cold_clear) begin
+          request_slots[4*(stop-1)] = '0;
+          data_slots[4*(stop-1)] = '0;
+        end else if (stations_run && stations[stop] != null) begin
           request_flit_t slot;
           data_flit_t data_slot;
           slot = request_slots[4*(stop-1)];

@@ -87,10 +87,12 @@ module buller_ioc_tb;
   // Allowance for the stop's own pipeline ahead of an injection
   localparam int PIPELINE_ALLOWANCE = 10;
 
+  // Cycles from a retried request on ring_in, past RETRY_DELAY, to its new flit on ring_out when a slot is free
+  localparam int RETRY_ALLOWANCE = 6;
+
   longint cycle = 0;
   event cycle_done;
   bit judging = 1'b0;
-  bit ring_live = 1'b0;
   bit agents_enabled = 1'b0;
   int agent_percent = 0;
 
@@ -211,6 +213,17 @@ module buller_ioc_tb;
   logic master_cfg_enable = 1'b0;
   logic master_gate = 1'b0;
   wire master_cfg_clk = ring_clk & master_gate;
+
+  // Request slots that this stop could not use, for the retry deadline
+  longint request_slots_lost = 0;
+  longint lost_history [1024];
+  int retry_slack_min = 1 << 20;
+  int retry_slack_max = -(1 << 20);
+  int retry_deadlines = 0;
+
+  // Cold reset as the other stops' synchronizers see it
+  bit [3:0] cold_seen = '0;
+  bit stale_flagged = 1'b0;
 
   // Injection waits of the stop under test
   longint last_request_injection = 0;
@@ -598,21 +611,30 @@ module buller_ioc_tb;
       check_slot(in_request_history[(cycle-4) % 8], in_data_history[(cycle-4) % 8], cycle - 4);
     end
 
-    // Power-up slots carry nothing until the cold reset has emptied them
-    if (!ring_live) begin
-      if (cycle >= 8) ring_live = 1;
-      entering = '0;
-      entering_data = '0;
-    end else begin
-      entering = out_request;
-      entering_data = out_data;
-    end
+    // Power-up contents of the block's own slots go round the ring like the other stops'
+    entering = out_request;
+    entering_data = out_data;
     if (cold && cycle >= cold_since + 6 && (out_request.valid || out_request.req_mark || out_request.data_mark ||
                                              out_data.kind != KIND_EMPTY)) begin
       error("slot not emptied during a cold reset");
     end
 
-    ring.step(entering, entering_data, cycle, in_request, in_data);
+    // Other stops empty their slots during the cold reset, and act only once it has ended
+    cold_seen = {cold_seen[2:0], cold};
+    ring.step(entering, entering_data, cycle, in_request, in_data, cold_end_cycle >= 0 && !cold_seen[3], cold_seen[3]);
+
+    // Nothing is injected between the cold reset and the notice, so every slot must be empty
+    if (!judging && cold_end_cycle >= 0 && cycle >= cold_end_cycle + 8 && !stale_flagged) begin
+      if (out_request.valid || out_request.req_mark || out_request.data_mark || out_data.kind != KIND_EMPTY ||
+          in_request.valid || in_request.req_mark || in_request.data_mark || in_data.kind != KIND_EMPTY ||
+          !ring.is_empty()) begin
+        error($sformatf("flit or mark from before the cold reset still on the ring: out %s %s, in %s %s",
+                        describe_request(out_request), describe_data(out_data), describe_request(in_request),
+                        describe_data(in_data)));
+        stale_flagged = 1;
+      end
+    end
+
     in_request_history[cycle % 8] = in_request;
     in_data_history[cycle % 8] = in_data;
     ring_in_req = in_request;
@@ -684,6 +706,39 @@ module buller_ioc_tb;
                !request_passing && out_request.valid, out_request.valid, !request_passing);
     check_mark("data", in_request.data_mark, in_request.data_marker, out_request.data_mark, out_request.data_marker,
                !data_passing && out_data.kind != KIND_EMPTY, out_data.kind != KIND_EMPTY, !data_passing);
+
+    // Count the request slots that a waiting request of this stop could not have taken
+    if (request_passing || (in_request.req_mark && in_request.req_marker != stop_number) || out_request.valid) begin
+      request_slots_lost++;
+    end
+    lost_history[cycle % 1024] = request_slots_lost;
+  endfunction
+
+  // A retried request goes again RETRY_DELAY cycles after its return, plus the pipeline and the slots it could not use
+  function automatic void check_retry_deadline(request_flit_t flit);
+    command_record record;
+    longint ready;
+    longint lost;
+    int slack;
+    if (!model.binding.exists(int'(flit.entry))) return;
+    record = model.commands[model.binding[int'(flit.entry)]];
+    if (record.state != CMD_RETRY_WAIT || record.gen != flit.gen) return;
+    if (!model.inject_enable || model.inject_enable_cycle > record.return_cycle) return;
+    ready = record.return_cycle + record.return_retry_delay_max;
+    if (cycle - ready > 900) begin
+      error($sformatf("%s injected again %0d cycles after its retry, RETRY_DELAY %0d", record.describe(),
+                      cycle - record.return_cycle, record.return_retry_delay_max));
+      return;
+    end
+    lost = (cycle > ready + 1) ? request_slots_lost - lost_history[ready % 1024] : 0;
+    slack = int'(cycle - ready - lost);
+    retry_deadlines++;
+    if (slack < retry_slack_min) retry_slack_min = slack;
+    if (slack > retry_slack_max) retry_slack_max = slack;
+    if (slack > RETRY_ALLOWANCE) begin
+      error($sformatf("%s injected again %0d cycles after its retry, RETRY_DELAY %0d, %0d slots taken by others",
+                      record.describe(), cycle - record.return_cycle, record.return_retry_delay_max, lost));
+    end
   endfunction
 
   function automatic void check_passing_request(request_flit_t in_request, request_flit_t out, longint t);
@@ -798,6 +853,7 @@ module buller_ioc_tb;
       error($sformatf("request injected during a ring reset or the quiet period (opcode %0d)", flit.opcode));
       return;
     end
+    check_retry_deadline(flit);
     model.request_injected(flit, cycle);
     last_request_injection = cycle;
     request_wait_flagged = 0;
@@ -1086,6 +1142,54 @@ module buller_ioc_tb;
     if (value !== expected) error($sformatf("STATUS reads %08h, expected %08h", value, expected));
   endtask
 
+  // Send read data of the current generation to every entry while none is waiting for read data
+  task automatic stray_reads_to_all(string what);
+    foreach (model.active[i]) begin
+      if (model.active[i].live() && !model.active[i].write &&
+          (model.active[i].state == CMD_IN_FLIGHT || model.active[i].state == CMD_ORDERED)) begin
+        error($sformatf("%s: %s waits for read data, so no stray read data is sent", what, model.active[i].describe()));
+        return;
+      end
+    end
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      for (int half = 0; half < 2; half++) begin
+        data_flit_t flit;
+        flit.kind = KIND_READ;
+        flit.stop = stop_number;
+        flit.entry = entry;
+        flit.gen = model.gen;
+        flit.half = half;
+        flit.be = '1;
+        flit.data = {8{$urandom}};
+        upstream.data_injector.push_data(flit, cycle);
+        upstream.strays++;
+      end
+    end
+    while (upstream.data_injector.size() > 0) @(cycle_done);
+    wait_cycles(12);
+  endtask
+
+  function automatic int live_in_state(command_state_t state);
+    int count;
+    foreach (model.active[i]) if (model.active[i].live() && model.active[i].state == state) count++;
+    return count;
+  endfunction
+
+  // Wait until every command that the I/O reset dropped has finished on the ring
+  task automatic wait_dropped_done(int timeout);
+    longint start;
+    bit pending;
+    start = cycle;
+    do begin
+      pending = 0;
+      foreach (model.active[i]) begin
+        if (model.active[i].dropped && !model.active[i].dropped_by_ring && model.active[i].state != CMD_RING_DONE) pending = 1;
+      end
+      if (pending) @(cycle_done);
+    end while (pending && cycle - start < timeout);
+    if (pending) error($sformatf("commands dropped by the I/O reset still on the ring after %0d cycles", timeout));
+  endtask
+
   // Counters against the model once traffic has stopped
   task automatic expect_counters();
     bit [31:0] value;
@@ -1279,6 +1383,10 @@ module buller_ioc_tb;
     $display("ring: home ordered %0d, retried %0d, committed %0d; upstream issued %0d, waits %0d/%0d", home.orders,
              home.retries_set, home.commits, upstream.issued, upstream.request_injector.max_wait,
              upstream.data_injector.max_wait);
+    if (retry_deadlines > 0) begin
+      $display("checks: %0d retried requests injected again %0d to %0d cycles past RETRY_DELAY and lost slots",
+               retry_deadlines, retry_slack_min, retry_slack_max);
+    end
     model.report_repeats();
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -1513,6 +1621,15 @@ module buller_ioc_tb;
     home.block_line(line + 31, cycle + 100);
     void'(hub_write(line + 31));
     wait_hub_idle(3000, "RETRY_DELAY 255");
+
+    model.note("every entry retried, RETRY_DELAY 40");
+    cfg_write_register(ADDR_CTRL, 32'h0028_1001);
+    for (int i = 0; i < ENTRIES; i++) begin
+      home.block_line(line + 64 + i, cycle + 400);
+      if (i % 2) void'(hub_write(line + 64 + i));
+      else void'(hub_read(line + 64 + i));
+    end
+    wait_hub_idle(4000, "every entry retried");
     cfg_write_register(ADDR_CTRL, CTRL_RESET);
 
     model.note("lines owned by caching agents");
@@ -1550,6 +1667,10 @@ module buller_ioc_tb;
     if (model.live_count_min() != ENTRIES) error($sformatf("%0d commands accepted, expected %0d", model.live_count_min(), ENTRIES));
     if (ready_now) error("io_req_ready high with a full tracker");
     expect_status(ENTRIES);
+
+    // No entry has sent its request, so none may take read data
+    model.note("read data for every entry before any request is injected");
+    stray_reads_to_all("requests held");
     cfg_write_register(ADDR_CTRL, CTRL_RESET);
     wait_hub_idle(6000, "full tracker");
 
@@ -1561,6 +1682,10 @@ module buller_ioc_tb;
     end
     wait_cycles(600);
     if (model.live_count_min() != ENTRIES) error($sformatf("%0d commands live, expected %0d", model.live_count_min(), ENTRIES));
+
+    // Every read holds both halves, so repeated halves must be dropped
+    model.note("read data again for every entry while completions are held");
+    stray_reads_to_all("completions held");
     for (int i = 0; i < 10; i++) begin
       hub_take_tokens = 1;
       wait_cycles(40);
@@ -1667,6 +1792,7 @@ module buller_ioc_tb;
   endtask
 
   task automatic test_ring_reset();
+    int close_latencies [2] = '{90, 40};
     home.latency = 60;
     agents_enabled = 1;
     agent_percent = 20;
@@ -1706,6 +1832,56 @@ module buller_ioc_tb;
       ring_reset_pulse(3);
       wait_quiet_end();
     end
+
+    model.note("ring reset between the halves of a write");
+    begin
+      int dropped_before;
+      longint start;
+      drain_ring(2000);
+      dropped_before = home.half_writes_dropped;
+      upstream.data_flood = 1;
+      wait_cycles(40);
+      for (int i = 0; i < 4; i++) void'(hub_write(region_line(6'h07, 'h4000 + i)));
+      start = cycle;
+      while (!(out_data.kind == KIND_WRITE && out_data.stop == stop_number && out_data.half == 0)) begin
+        if (cycle - start > 1000) begin
+          error("no write data sent while the upstream stop fills the data channel");
+          break;
+        end
+        @(cycle_done);
+      end
+      ring_reset_pulse(4);
+      upstream.data_flood = 0;
+      wait_quiet_end();
+      if (home.records_of_gen(stop_number, !model.gen) != 0) error("home holds a busy line of the earlier generation after the quiet period");
+      if (home.half_writes_dropped == dropped_before) error("no write had only one half at the home when the notice passed");
+      if (home.torn_lines() != 0) error($sformatf("%0d lines changed after a notice dropped half a write", home.torn_lines()));
+      wait_hub_idle(3000, "write cut by a ring reset");
+    end
+
+    // The generation flips twice here, so only the quiet period keeps the read's old data out. With a latency of
+    // 90 the first notice reaches the home before the data leaves it, and with 40 the data comes back in the quiet period.
+    foreach (close_latencies[k]) begin
+      longint injections;
+      longint start;
+      model.note($sformatf("two ring resets 10 and 40 cycles into a read, memory latency %0d", close_latencies[k]));
+      home.latency = close_latencies[k];
+      injections = model.request_injections;
+      void'(hub_read(region_line(6'h07, 'h5000 + k)));
+      start = cycle;
+      while (model.request_injections == injections && cycle - start < 1000) @(cycle_done);
+      start = cycle;
+      while (cycle < start + 10) @(cycle_done);
+      ring_reset_pulse(3);
+      while (cycle < start + 40) @(cycle_done);
+      ring_reset_pulse(3);
+      wait_quiet_end();
+      home.latency = 60;
+      for (int i = 0; i < 4; i++) void'(hub_read(region_line(6'h07, 'h5000 + k)));
+      wait_hub_idle(3000, "read after two close ring resets");
+    end
+    agents_enabled = 1;
+    upstream.rate_percent = 20;
 
     model.note("lines read back after the resets");
     for (int i = 0; i < 120; i++) void'(hub_read(region_line(6'h07, i)));
@@ -1764,6 +1940,26 @@ module buller_ioc_tb;
       wait_hub_idle(3000, "short I/O reset");
       wait_cycles(200);
     end
+
+    model.note("I/O reset with every entry waiting to retry");
+    cfg_write_register(ADDR_CTRL, 32'h00C8_1001);
+    for (int i = 0; i < ENTRIES; i++) begin
+      home.block_line(base + 300 + i, cycle + 700);
+      if (i % 2) void'(hub_write(base + 300 + i));
+      else void'(hub_read(base + 300 + i));
+    end
+    wait_accepted(400);
+    begin
+      longint start;
+      start = cycle;
+      while (live_in_state(CMD_RETRY_WAIT) < ENTRIES && cycle - start < 400) @(cycle_done);
+      if (live_in_state(CMD_RETRY_WAIT) < ENTRIES) error($sformatf("only %0d entries waiting to retry", live_in_state(CMD_RETRY_WAIT)));
+    end
+    io_reset_pulse(4);
+    wait_hub_idle(3000, "I/O reset while waiting to retry");
+    wait_dropped_done(3000);
+    cfg_write_register(ADDR_CTRL, CTRL_RESET);
+    wait_cycles(200);
 
     model.note("lines read back");
     for (int i = 0; i < 64; i++) void'(hub_read(base + i));
@@ -1988,6 +2184,7 @@ module buller_ioc_tb;
     ring.stations[4] = home;
     ring.stations[6] = agent_far;
     ring.stations[7] = upstream;
+    ring.scramble(stop_number);
     $display("test %s, seed %0d, stop %0d, ring_clk %0.6f ns", test_name, seed, stop_number, period_ns);
     power_up();
     run_test();
