@@ -1,0 +1,363 @@
+Buller-IOC verification
+=======================
+
+The block is verified by one SystemVerilog testbench, ``buller_ioc_tb``, which drives a single ``buller_ioc`` (instance ``dut``) through its ports and checks it against a transaction-level reference model.
+The bench is written from the Buller-IOC interface specification alone.
+It reads no signal inside the design, uses no DPI, writes no files and overrides no parameter.
+Beside it, the project runs its own checks on the RTL, the netlist and the layout, described under `Own checks`_.
+
+Testbench
+---------
+
+The bench consists of three files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``tb/buller_ioc_model.sv``
+     - Package ``buller_ioc_model_pkg``: flit and command formats, the register map, the line memory, one record per accepted command, and the reference model (completions, same-line order, snoop rules, entry binding, write data and counters).
+   * - ``tb/buller_ioc_ring.sv``
+     - Package ``buller_ioc_ring_pkg``: the slot injector with the reservation rules, the memory home, the caching agents, the upstream I/O stop and the 28 cycles of ring outside the block.
+   * - ``tb/buller_ioc_tb.sv``
+     - Module ``buller_ioc_tb``: the clock, the hub, the register master, the cycle loop, the port checks, the concurrent assertions, the twelve tests and the watchdog.
+
+ring_clk comes from ``+period_ns`` (0.941176 by default).
+In every ring_clk cycle, a quarter period after the rising edge, the bench samples every output, checks it, steps the ring model and drives the inputs for the next edge, so that no input moves near an edge.
+The hub keeps its own io_clk divider and the register master its own cfg_clk divider.
+Both start out of step with the block and are corrected only from ``phase_io`` and ``phase_cfg`` as sampled on ring_clk, and the hub aligns again after every ring reset.
+The gated clocks of the hub and the master drive the concurrent assertions.
+
+The ring has eight stops of four cycles each, so a circuit is 32 cycles.
+``ring_out_*`` enters a 28-slot pipeline and comes back on ``ring_in_*`` 28 cycles later.
+Every stop outside the block follows the same injection and reservation rules as the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Position
+     - Stop number
+     - Role
+   * - 0
+     - ``stop_id`` (5 by default, 0 in cfg_reset, 24 in fairness, 63 in workload, drawn in random)
+     - The block.
+   * - 1
+     - 17
+     - Caching agent downstream of the block and ahead of the home. It sees the block's requests before ``home_ack`` is set.
+   * - 4
+     - 20
+     - Memory home of every line whose top six bits are not 0x3F. It orders requests, retries those to a busy line, returns read data after a set memory latency, takes the write data for which it holds a record and passes any other data flit, commits a write once both halves have arrived, and drops its records of a stop when that stop's reset notice passes.
+   * - 6
+     - 22
+     - Caching agent whose requests reach the block before the home.
+   * - 7
+     - 23
+     - Upstream I/O stop, which can fill every free slot on both channels.
+
+The home's memory latency is 40 cycles by default, the latency for which the interface specification states full rate.
+The ring_reset run uses 60 (and 90 for one phase), basic uses 1 for part of the run, and random draws it from 0 to 60.
+Lines whose top six bits are 0x3F have no home.
+The caching agents issue core reads, reads for ownership and writebacks to lines that the hub has in flight, answer snoops on their own lines, and write back the lines they own.
+
+The reference model keeps one record per accepted command and predicts its completion.
+Read data is expected to equal the home's memory at the cycle in which the home ordered the read.
+The home checks every write that the block commits against the command's data and byte enables.
+
+Every run starts from power-up.
+All 28 outside slots then hold random flits and marks, and the block's own power-up output enters the ring as well.
+All three resets are held low for 40 cycles with the dividers running (a cold reset), while the outside stops stay idle and empty the slot they send on.
+``rst_ring_n`` is then held low until the dividers have stopped and is released at a random point within a cycle.
+From 8 cycles after the cold reset ends until the block leaves reset, ``ring_out_*``, ``ring_in_*`` and the whole outside ring must be empty, because nothing may be injected in that time.
+The block leaves its quiet period at cycle 603 in every run.
+Each run ends by draining the hub and the ring, reading the counters and accounting for every command.
+
+Running the bench
+-----------------
+
+The sign-off command runs the twelve runs listed in the design description and judges them.
+Its bench, coverage and mutant checks are run with ``signoff run signoff/buller_ioc.toml --only design,bench,coverage,mutants``.
+
+For a run by hand you build the bench with Verilator, adding a model of the clock-gate cell ``ICGx1_ASAP7_75t_R`` (``icg_model.v`` below):
+
+::
+
+    verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top buller_ioc_tb -o sim \
+      tb/buller_ioc_model.sv tb/buller_ioc_ring.sv tb/buller_ioc_tb.sv rtl/*.sv \
+      tb/models/fakeregfile_64x64.sv icg_model.v
+    obj_dir/sim +test=basic +period_ns=0.941176
+
+Write the cell's latch with an edge list, as ``always @(edge CLK or edge ENA or edge SE) if (!CLK) q <= ENA | SE;`` with ``assign GCLK = CLK & q;``.
+Note that an ``always_latch`` with a non-blocking assignment makes Verilator report two faults that are not in the design (see `Faults found in the RTL`_).
+
+The bench takes these plusargs besides ``+test``: ``+seed=N`` (random stimulus), ``+trace_from=N +trace_to=M`` (one line per cycle with the ports and both ring channels) and ``+cycles=N`` (the watchdog's cycle limit, 60,000 by default).
+
+Runs
+----
+
+The cycle counts are those of the last sign-off run, in Verilator 5.046.
+The twelve runs take about 5.6 s together on one thread.
+Every run begins with the power-up described above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 72 10
+
+   * - Plusargs
+     - What it covers
+     - Cycles
+   * - ``+test=basic``
+     - Register values after reset, single reads and writes, read after write, 16 reads with a memory latency of 1 (read data ahead of the ordered request), 60 mixed commands with ``io_rsp_ready`` high 60% of the time, read-back and counters.
+     - 1,631
+   * - ``+test=snoop``
+     - 600 commands on 48 lines while both agents send core reads, reads for ownership and writebacks to lines in flight, before and after ``home_ack``. At least 3 certain retries and 3 certain hits after ``home_ack`` are required.
+     - 4,811
+   * - ``+test=same_line``
+     - Write then read, three commands to one line, 20 commands to one line, and 22 completions taken on the io_clk edge that accepts the next command to the same line, with and without completion backpressure.
+     - 4,635
+   * - ``+test=retry``
+     - Lines held busy at the home with ``RETRY_DELAY`` 8, 40, 0, 200 and 255. 48 commands on lines held busy for 400 cycles at ``RETRY_DELAY`` 40, so that every entry is retried. Lines owned by the near agent (retry before the home) and by the far agent (home busy). Status bit 1 and ``RETRIES``.
+     - 3,399
+   * - ``+test=full``
+     - ``INJECT_EN`` 0 with 60 commands offered. Exactly 48 are accepted, ``io_req_ready`` goes low, ``STATUS`` reads 48 and no request reaches the ring. The upstream stop then sends both halves of current-generation read data to all 48 entries before any request is injected. The full tracker is drained one completion at a time, and read data is sent again to the 48 finished entries while their completions are held.
+     - 2,691
+   * - ``+test=fairness``
+     - The upstream stop fills every free slot, with ``STARVE_LIMIT`` 16, 0 (acts as 1), 60 and 255. Then the far agent floods the request channel while the upstream stop runs at ``STARVE_LIMIT`` 1, and after that the upstream stop injects into 30% of the slots. Slots reserved by other stops then reach the block empty on both channels.
+     - 15,255
+   * - ``+test=ring_reset``
+     - Reads in flight at a memory latency of 60, a ring reset in mid-traffic, and a read to a new line accepted in the first cycle the port opens. A register read pending through the reset and the quiet period. A second reset during the quiet period, a new assertion before the restart and one in the eight cycles after it. A ring reset between the halves of a write while the upstream stop fills every data slot. Two ring resets 10 and 40 cycles into a read, at memory latencies of 90 and 40. Read-back, ``CTRL`` and counters after the resets.
+     - 8,147
+   * - ``+test=io_reset``
+     - An I/O reset in mid-traffic, one with completions held back, and four short pulses (3 to 5 cycles) with completions waiting. An I/O reset while all 48 entries wait to retry (``RETRY_DELAY`` 200). A command is accepted right after each reset. Dropped writes must still reach memory and dropped reads must still fetch their line, which the read-back confirms.
+     - 5,543
+   * - ``+test=cfg_reset``
+     - The register map (every register, the ``CTRL`` masks, writes to read-only registers, six unmapped addresses, ignored address bits). A register reset during traffic with a request pending, an access right after it, ``CTRL`` back at its reset value and the counters kept.
+     - 1,619
+   * - ``+test=no_home``
+     - Reads and writes to lines with no home (status bit 2, no write data injected), mixed with homed lines, and three commands to one such line.
+     - 1,043
+   * - ``+test=workload``
+     - Write, read and mixed streams of 1,600 lines each, with a command offered in every io_clk cycle, then a mixed stream in which the home retries one line in 16 once. It prints ``FIGURE write_gbps``, ``read_gbps``, ``mixed_gbps``, ``cycles`` and ``retried_gbps``, and each rate must be at least 34.0 GB/s.
+     - 13,831
+   * - ``+test=random +seed=1``
+     - Four phases of 100 to 300 commands on pools of 4 to 256 lines, with random memory latency, agent and upstream rates, lines that the upstream stop also uses, backpressure and ``CTRL`` values. Stray flits (stale read data, current-generation read data for entries holding writes, write data addressed to the block, reserved opcodes). An I/O reset, a register reset and, in some seeds, a ring reset.
+     - 7,848
+
+In the last sign-off run all twelve runs pass, and the write, read, mixed and retried rates of the workload run are each 34.0 GB/s.
+
+Checks
+------
+
+The bench checks the following at the ports and on the ring.
+
+* Completions: the tag of a live command, exactly one per command unless a reset dropped it, the status bits, read data equal to the home's memory at the ordering point, given only after the ring work has ended, and in acceptance order on one line. At the end every accepted command is accounted for.
+* Same-line order: a request is injected only when every older command on its line has been freed.
+* Pass-through: every flit of another stop leaves exactly four cycles later with bits 95 to 16 unchanged, data flits unchanged in all 304 bits, and ``hit`` and ``retry`` never cleared.
+* Snoop rules: ``hit`` and ``retry`` against the live and owned commands on the line over cycles *t* - 2 to *t* + 2, never ``retry`` on a flit with ``home_ack``, and nothing on notices, on reserved opcodes or during a ring reset.
+* Own flits: the request and data formats, entry below 48, current generation, the command's line, attributes and byte enables, half 0 before half 1, no write data for a command with no home, and every flit for the block sunk. An entry is never reused while it holds a command.
+* Retries: a retried request is injected no sooner than ``RETRY_DELAY`` after the retry, and leaves ``ring_out_req`` no later than ``RETRY_DELAY`` + 6 cycles after its flit was on ``ring_in_req``, plus one cycle for every request slot that it could not take.
+* Reservations: marks of other stops pass unchanged, a slot reserved by another stop is never filled, only occupied slots are marked, own marks are cleared when used, and at most one reservation per channel is on the ring. With a flit ready the block injects on that channel at least once in every ``STARVE_LIMIT`` + 8 + 2 x 32 cycles (plus 10 for its pipeline), and no entry waits behind more than 47 injections of others.
+* Resets: the divider stop and restart, the quiet period, exactly one notice with the flipped generation, empty slots during and after a cold reset, and the ports closing and opening within the stated synchronizer latencies.
+* Ports: ``io_req_ready`` high whenever an entry is free and low with 48 live, hub and register outputs moving only on their own clock edges, ``cfg_ack`` for one cycle and never in the first cycle of a request, ``cfg_rdata`` zero for writes, the phase outputs in sequence, and no X on control outputs after reset.
+* Registers and counters: ``ID``, ``STOP``, ``CTRL``, ``STATUS``, and ``READS``, ``WRITES`` and ``RETRIES`` exactly, with ``SNOOPS`` within the range that the snoop window allows.
+* Outside stops: the home checks that a busy line never changes, and every outside stop's own injection wait stays within the bound, which catches a block that breaks another stop's reservation.
+* Watchdog: a cycle limit, and no command accepted or completed for 4,000 cycles while work is pending. Either one prints the live commands and the state of the outside stops.
+
+Six concurrent assertions run on the hub's and the master's clocks and on ring_clk: ``completion_held`` and ``read_data_held`` (a completion and its data are held until taken), ``phase_nested`` (``phase_cfg`` only with ``phase_io``), ``io_outputs_on_edges`` and ``cfg_outputs_on_edges`` (outputs stable across edges that are not their own), and ``single_acknowledge``.
+
+Readings of the specification
+-----------------------------
+
+Where the Buller-IOC interface specification leaves room, the bench takes the following readings.
+
+* An entry is live from the io_clk edge that accepts its command, owned from the cycle in which its ordered request is on ``ring_in_req`` (not the later cycle in which it is sunk), and free from the edge at which its completion is taken. The snoop window of two cycles applies on top of that.
+* ``io_req_ready`` must be high in the io_clk cycle that follows the taking of a completion, if fewer than 48 entries are then live and no reset or quiet period is in progress. A design that lags by one io_clk cycle fails.
+* ``io_req_ready`` must be high exactly in cycle R0 + 520, where R0 is the phase-0 cycle of the restart seen on ``phase_io``. A register request that was already pending must be acknowledged in the first or the second cfg_clk cycle after the quiet period (by R0 + 527). The RTL acknowledges in the second.
+* When ``rst_ring_n`` is asserted again before the dividers have restarted, either value of the notice's generation is accepted. After a reset sequence that reached the quiet period, the next notice must carry the other generation.
+* The specification gives no bound on when an entry dropped by an I/O reset is freed. The bench keeps such an entry live, for hits, retries and the entry count, until 160 cycles after the later of the end of its ring work and the release of ``rst_io_n``.
+* An I/O reset drops every command live at the first io_clk edge at which the reset shows at the port, or 8 cycles after the pin assertion if it is not seen. Commands accepted later must complete.
+* ``READS`` and ``WRITES`` may be lower than the bench's count after a ring reset by the number of completions taken in the 8 cycles after the pin assertion.
+* If ``CTRL`` is written while a retried request waits, either ``RETRY_DELAY`` is accepted for 24 cycles after the acknowledge, and the larger ``STARVE_LIMIT`` bound is kept for 400 cycles.
+* An entry whose request is still in flight counts as waiting for its read data, so read data that arrives ahead of the ordered request is taken. Stray read data of the current generation is therefore sent only to entries that are not waiting for it.
+
+Faults found in the RTL
+-----------------------
+
+The bench found three faults in the RTL during bring-up. Each is fixed, and the run that found it passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Fault
+     - Found by
+     - Fix
+   * - The dividers stopped after a phase-2 cycle when the synchronized ring reset did not fall on phase 3. The last cfg_clk period was cut short, and ``phase_cfg`` did not rise.
+     - ring_reset, random
+     - The drain ends only after a phase-3 cycle. Seeds 1 to 8 of random then passed.
+   * - After an I/O reset that showed at the port for one io_clk cycle, the next completion in line was still offered and taken, and ``WRITES`` counted it. The other 23 completions of that phase were dropped correctly.
+     - io_reset, random
+     - The tracker and the completion path drop that completion as well. io_reset now repeats the short pulse four times, with pulses of 3 to 5 cycles.
+   * - With ``STARVE_LIMIT`` 255 the block never reserved a slot, because its wait counter stopped at 255 and was compared with "greater than". A request waited 338 cycles against a bound of 337.
+     - fairness
+     - The wait counter counts to 256.
+
+Two more failures were seen only in Verilator with the clock-gate latch written as an ``always_latch`` with a non-blocking assignment: ``io_req_ready`` low for one io_clk cycle after every free, and ``hit`` set on a passing flit by an entry that was being allocated to another line.
+Both disappear with the edge-list latch model that the sign-off command also uses, and with a blocking ``always_latch``.
+The four-state simulator of the Tools document never showed them.
+They are faults of that cell model, not of the RTL.
+
+Coverage and mutants
+--------------------
+
+These are the figures of the last sign-off run, with the bench as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 98.7% (457 of 463)
+     - 90%
+   * - Branches
+     - 98.1% (202 of 206)
+     - 90%
+   * - Mutants, all logic
+     - 29 of 30 caught (96.7%)
+     - 85%
+   * - Mutants, control logic
+     - 18 of 20 caught (90%)
+     - 70%
+
+The six lines never reached are in the clock and reset unit: a ring reset asserted while the sequencer is in its start cycles, and the default arm of the sequencer's state case, which no legal state reaches.
+The two further branches never taken hold the request and data wait counters at 256.
+No flit waited that long in any run, and the longest request wait logged in the ``STARVE_LIMIT`` 255 phase of fairness is 200 cycles.
+The reservation at a limit of 255, which the third fault above concerns, is therefore not exercised by the current runs.
+One more mutant of the all-logic draw (number 10) was proved equivalent by the sign-off command and is not counted.
+
+Each tracker mutant changes one entry only.
+The runs were extended so that every entry passes through the state that such a mutant changes, which caught three more mutants of the all-logic draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Draw
+     - Before the extension
+     - After
+   * - All logic (30)
+     - 26 caught, 4 survived
+     - 29 caught, 1 survived
+   * - Control logic (20)
+     - 18 caught, 2 survived
+     - 18 caught, 2 survived
+
+Mutant 13 (a bit of entry 44's retry delay decrement) is caught by retry and io_reset, mutant 17 (entry 30's state after a retry) by io_reset, and mutant 24 (entry 17 taking half 0 of read data it does not wait for) by full.
+Three mutants survive.
+For each, the table gives the reasoning why no test at the ports can catch it.
+This is reasoning only, and none of the three has been proved equivalent.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Change
+     - Why no port test catches it
+   * - 16
+     - ``~send_half`` stuck at 1 in ``u_tracker.half_set`` (entry 14)
+     - Bit 0 of an entry's half bits is set when half 0 is sent, and half 1 is sent next by the same entry. Nothing clears the bits in between, because they clear only at allocation and a ring reset clears ``send_valid`` first. Setting bit 0 again when half 1 goes changes nothing.
+   * - 94
+     - ``offer_mark`` stuck at 1 in ``u_tracker.offer_hit`` (entry 38)
+     - ``offer_entry`` holds entry 38 only while 38 is the pending offer, and so already completing, or just after its completion was taken. It reloads at the next offer slot. An I/O or ring reset that holds the offer frees entry 38 before a new command can be allocated to it.
+   * - 102
+     - ``u_ingress.g_wdb_data[0].u_ram.read_enable`` stuck at 1
+     - The extra reads of the write data buffer change only read data that no output uses while ``send_take`` is low.
+
+Own checks
+----------
+
+The sign-off command does not cover four checks, which the project runs itself.
+Each reads what the flow has built and never starts the flow.
+The scan, four-state and SLVT checks read the placed block by default, and ``OWN_CHECK_STAGE=6_final`` makes them read the routed block.
+The simulations run in the four-state simulator described in the Tools document (section Simulation), with the kit's cell models at zero delay.
+``make own-checks`` runs ``scan-sim``, ``xprop``, ``xprop-gates`` and ``check-vt``, and ``make test-own-checks`` runs their bad-input tests.
+``make clock-report`` runs on its own, and ``make signoff`` runs it after the sign-off command.
+Each check also fails on a missing input or a missing simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - Target
+     - What it checks
+     - Bad input seen failing
+   * - ``scan-sim``
+     - Shifts through every scan chain of the netlist at 5 ns with ``scan_en`` high and the resets low. Each chain gets a walking one, a walking zero, alternating bits and LFSR bits, and ``scan_out`` is compared after exactly the chain's length, 192 bits per chain, with the chain's inversion traced from the netlist. A chain fails on any X, any mismatch or fewer than 192 bits compared.
+     - ``make test-scan-sim`` cuts chain 5 at position 231 and leaves the scan input open. A netlist with one flip-flop of chain 15 skipped failed as well, run by hand.
+   * - ``xprop``
+     - Simulates the RTL from power-up through a cold reset of 32 cycles, the quiet period, a ``CTRL`` write, ``ID`` and ``STATUS`` reads, and one hub write and read. Each control output must be known, and low in reset, from its own cycle: the ring valid and mark bits from the fourth edge, the phase outputs and port handshakes from cycle 23, and ``io_rsp_status`` from the first completion offered.
+     - ``make test-xprop`` removes the cold reset of the request slot from the ring stop, and the check fails on ``ring_out_req[95]``.
+   * - ``xprop-gates``
+     - The same on the netlist, with the flip-flops started at random values (seeds 1 to 4). ``XPROP_SEEDS=x`` starts them from X instead.
+     - None of its own. The run from X fails, as the results below show.
+   * - ``check-vt``
+     - Counts the SLVT share of the standard cells in the DEF against the limit of the flow settings.
+     - ``make test-check-vt`` sets a limit of 1% and then reads a missing DEF.
+   * - ``clock-report``
+     - Reads the routed block with its extracted parasitics and checks that every gated clock drives its sinks through a tree, and that insertion delay, skew and the arrival difference on every path between clocks meet the targets of the Buller-IOC design plan (section Clocking).
+     - ``make test-clock-report`` reads a placed database with no clock tree and then names a missing parasitics file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Command
+     - Input
+     - Result
+   * - ``make scan-sim``
+     - Placed netlist (6,826 scan flip-flops, chains of 51 to 464), and the netlist of a routed block with its clock tree and hold buffers
+     - Pass, 16 of 16 chains
+   * - ``make xprop``
+     - RTL
+     - Pass, 651 cycles, 2 completions
+   * - ``make xprop-gates``
+     - Placed netlist, seeds 1 to 4
+     - Pass
+   * - ``make xprop-gates XPROP_SEEDS=x``
+     - Placed netlist, from X
+     - Fail, every control output X
+   * - ``make check-vt``
+     - Placed and routed DEF
+     - Pass, SLVT 3.2% to 3.3% placed, 1.7% routed
+   * - ``make clock-report``
+     - Routed block of run r13
+     - Pass. ring_clk 341.6 ps mean with 50.7 ps skew, io_clk 410.0 ps with 43.9 ps, cfg_clk 413.1 ps with 18.4 ps, largest difference between clocks 70.3 ps
+
+The run from X failed because the reset sequencer of the clock and reset unit has no reset, and in the netlist it never left X.
+A block that powered up with the sequencer stopped would also have kept its divided clocks stopped through the cold reset, with ``io_req_ready`` and ``cfg_ack`` at their power-up values.
+The cold reset now holds the sequencer at the start of its drain (Buller-IOC interface specification, section Cold reset).
+The results above were taken on the RTL before that change and have not been repeated on the current RTL, and neither has the run from X.
+Note that the scan shift runs at zero delay, so it relies on the clock tree being no deeper in delta cycles than the data path, which held for the routed netlist checked.
+
+Known weak spots
+----------------
+
+* Entry numbers are invisible until a request is injected, and so is the freeing of an entry dropped by an I/O reset. The bench binds commands to entries from the flits and allows a dropped entry 160 cycles.
+* Under full-rate upstream traffic the injection bound is checked for the stop as a whole, and each entry only against the 47-injection turn rule, counted from the bench's own estimate of when a flit became ready.
+* The snoop window of two cycles makes some hits and retries optional, and ``SNOOPS`` is checked as a range.
+* The ring has one home. Write data comes back to the block only after a ring reset or as stray flits from the upstream stop.
+* Stray read data of the current generation never goes to a free entry. A block that took such data for a free entry and cleared it later would not be caught.
+* Item DR-6 of the Buller-IOC design review names an assertion that no payload read is deferred. That is not a port property, and the bench does not have it. The retried stream of the workload run covers its throughput part.
+* The windows after a reset pin edge (5 to 8 cycles until the ports must be closed, 7 until the block may no longer inject or reserve) are derived from the stated synchronizer latencies plus one register, not given by the specification.
+* Coverage shows that no run asserts the ring reset while the sequencer is still in its start cycles, although ring_reset aims at the eight cycles after the restart.
+* No run makes the block wait long enough to reserve a slot at a ``STARVE_LIMIT`` of 255, so the fix of the third fault found is not exercised.
+* The check that the ring is empty after the cold reset has not been seen to fail. The block empties every slot that passes it during the 40-cycle cold reset, which is longer than a circuit. Only a flit left in the block's own stages would fail it, and no bench input can produce one.
+* Each scenario is sampled at one length and one seed, not swept. Seeds 1 to 20 of random passed before the last extension of the runs, and only seed 1 is among the twelve runs.
+* The current bench has run in Verilator only. Its earlier version gave the same results in the four-state simulator and with random initial register values.
+* The four-state check covers the cold reset only. The ring, I/O and register resets alone are not simulated in four states.
