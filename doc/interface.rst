@@ -279,6 +279,9 @@ Home actions
 ~~~~~~~~~~~~
 
 For an ordered read, the home sends two read data flits to the requester, the halves in either order, and clears the busy mark when it sends the second.
+A read for ownership (opcode 4) is the exception: the home keeps the line busy after sending its data, until it orders that owner's writeback of the line, which it orders although the line is busy.
+Without this, a write could be ordered and committed while the owner's data is still on its way, and the owner would hold a stale copy.
+This block never issues opcodes 4 and 5, and treats them as it treats a core read.
 For an ordered write, the home commits the bytes whose enables are set once both halves have arrived, and then clears the busy mark.
 A half line is never committed alone.
 A home takes a write data flit only when it holds the record for its requester, entry and generation, and passes any other data flit unchanged, so that write data that no home takes comes back to its requester, which sinks it.
@@ -320,7 +323,8 @@ A slot that arrives marked with this stop's number while this stop holds no rese
 
 On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a stop that has a flit ready on a channel injects on that channel at least once in every ``STARVE_LIMIT`` + *N* + 2 *C* cycles.
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
-Entries that wait on one channel are served in turn by entry number, starting after the last one served, so that no entry waits behind more than 47 injections of others.
+Entries that wait on one channel are served in turn by entry number, starting after the last one served, so that no entry waits behind more than 47 turns of others.
+On the data channel the two halves of one write are sent back to back and count as one turn.
 
 Generation and stop reset notice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,7 +332,8 @@ Generation and stop reset notice
 The generation bit flips at each ring reset and is carried in every flit that this stop sends.
 After a ring reset, this stop first injects one stop reset notice (opcode 6, its ``stop_id`` as origin, the new generation, entry, line and attributes zero) and then stays quiet for 512 cycles.
 During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
-The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected.
+The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected (288 cycles).
+That wait rests on ``STARVE_LIMIT`` holding its reset value of 16, which it does through the quiet period, because the ring reset resets ``CTRL`` and no register request is acknowledged until the quiet period ends.
 
 Hub commands
 ------------
