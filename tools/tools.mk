@@ -17,3 +17,19 @@ SYNTH_CMD = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
 
 # Equivalence of a netlist with the RTL, reference and proof
 EQUIV_JOB_SCRIPT := $(TOOLS_DIR)/equivalence.sh
+
+# Layout hooks: procedures that the flow's scripts call for steps that
+# OpenROAD's own commands do not cover
+export LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
+
+# Clock tree options of the router's own: bound the skew, which the tree
+# builder would otherwise spend on timing, and build each tree without waiting
+# for the others, since the flow lands every tree on its own aim
+export CLOCK_TREE_TOOL_ARGS := -max_skew 20 -no_tree_balance
+
+# Pictures: the router draws none, so the open OpenROAD build reads the DEF
+export PICTURE_EXE ?= openroad
+
+# Simulation: testbenches of the project's own checks, in four states
+SIM_SCRIPT_FILE := $(TOOLS_DIR)/simulate.sh
+SIM_ENV = SIM_SCRIPT=$(SIM_SCRIPT_FILE) SIM_EXE=$(SIM_EXE) THREADS=$(THREADS)
