@@ -13,6 +13,8 @@ STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
 ORFS_DIR := $(BUILD)/orfs
 RESULTS := $(ORFS_DIR)/results/asap7/$(DESIGN)/base
+REPORTS := $(ORFS_DIR)/reports/asap7/$(DESIGN)/base
+LOGS := $(ORFS_DIR)/logs/asap7/$(DESIGN)/base
 EQUIV_DIR := $(BUILD)/equivalence
 EARLY_DIR := $(BUILD)/early
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -67,7 +69,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan place early equivalence check-floorplan test-check-floorplan bench ci \
-  cts route finish gds views signoff clean FORCE
+  cts grt route finish gds clock-report test-clock-report views image power-sources signoff clean FORCE
 all: place
 
 # Synthesis
@@ -94,7 +96,7 @@ synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) flow/floorplan.tcl flow/scan_swap.tcl \
-	  flow/tapcell.tcl flow/pdn.tcl,$(THREADS))
+	  flow/macro_tracks.tcl flow/tapcell.tcl flow/pdn.tcl,$(THREADS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(MACRO_FAST_LIB)
 	mkdir -p $(RESULTS)
@@ -109,7 +111,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement: global placement, scan stitching, repair and detailed placement
 
 $(STAMPS)/place: $(STAMPS)/floorplan FORCE
-	$(call stamp,$(STAMPS)/floorplan flow/scan_stitch.tcl,$(THREADS))
+	$(call stamp,$(STAMPS)/floorplan flow/scan_stitch.tcl flow/clock_gates.tcl,$(THREADS))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place $(RESULTS)/2_floorplan.odb
 	rm -f $(RESULTS)/3_*
@@ -181,10 +183,229 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Later stages
+# Clock tree: trunk, roots, trees, landing and timing repair
 
-cts route finish gds views signoff:
-	@echo "$@: not part of the flow yet"; exit 1
+$(STAMPS)/cts: $(STAMPS)/place FORCE
+	$(call stamp,$(STAMPS)/place flow/cts.mk flow/clock_util.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/shift_hold.tcl \
+	  $(LAYOUT_HOOKS),$(THREADS) $(CLOCK_TREE_TOOL_ARGS))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# Routing: global route and its checks, then detailed route, antennas and fill
+
+$(STAMPS)/grt: $(STAMPS)/cts FORCE
+	$(call stamp,$(STAMPS)/cts flow/route.mk flow/route_layers.tcl flow/route_final.tcl,$(THREADS))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt $(RESULTS)/4_cts.odb
+	rm -f $(RESULTS)/5_* $(REPORTS)/5_1_route_gate.txt
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# Route in detail only after a global route without overflow and with setup
+# nearly met; the database of the global route stays for a look
+$(REPORTS)/5_1_route_gate.txt: $(RESULTS)/5_1_grt.odb flow/route_gate.tcl
+	$(ORFS) do-5_1_project_gate
+
+$(STAMPS)/route: $(STAMPS)/grt FORCE
+	$(call stamp,$(STAMPS)/grt,$(THREADS))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route $(REPORTS)/5_1_route_gate.txt
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# Finishing: final database, DEF, netlist, parasitics and the GDS
+
+$(STAMPS)/finish: $(STAMPS)/route FORCE
+	$(call stamp,$(STAMPS)/route flow/gds.tcl flow/final_timing.tcl $(LAYOUT_HOOKS),$(THREADS))
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-6_project_gds do-6_project_timing
+
+finish gds: $(RESULTS)/6_final.gds
+
+# Clock report of the routed block: insertion delay, skew and the arrival
+# difference on every path between clocks, judged against the targets
+
+# The report reads what the flow has built and stops on any missing input
+clock-report:
+	$(ORFS) do-6_project_clock_report
+
+test-clock-report:
+	@echo "Clock report on a database without a clock tree (must fail)"
+	@if $(ORFS) do-6_project_clock_report CLOCK_REPORT_DB=3_place.odb CLOCK_REPORT_SDC=3_place.sdc \
+	    CLOCK_REPORT_LOG=6_3_clock_report_no_tree CLOCK_REPORT_FILE=clock_report_no_tree.txt > /dev/null 2>&1; then \
+	  echo "FAIL: the report passed a database without a tree"; exit 1; \
+	fi
+	@grep -E 'FLW-0992' $(LOGS)/6_3_clock_report_no_tree.log
+	@echo "Clock report with its parasitics missing (must fail)"
+	@if $(ORFS) do-6_project_clock_report CLOCK_REPORT_SPEF=missing.spef \
+	    CLOCK_REPORT_LOG=6_3_clock_report_no_spef CLOCK_REPORT_FILE=clock_report_no_spef.txt > /dev/null 2>&1; then \
+	  echo "FAIL: the report passed without parasitics"; exit 1; \
+	fi
+	@grep -E 'FLW-0991' $(LOGS)/6_3_clock_report_no_spef.log
+	@echo "PASS: the clock report failed on both bad inputs, as it must"
+
+# Hand-off views: GDS, abstract, timing models one corner a session, netlist,
+# parasitics and the constraints of both modes
+
+HANDOFF_DIR := $(BUILD)/handoff
+VIEW_STEP = $(ORFS) do-6_project_views VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR)
+
+views: $(RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(VIEW_STEP) VIEW_KIND=liberty VIEW_SDC=$(CURDIR)/constraints/func.sdc CORNERS=slow
+	$(VIEW_STEP) VIEW_KIND=liberty VIEW_SDC=$(CURDIR)/constraints/func.sdc CORNERS=fast
+	$(VIEW_STEP) VIEW_KIND=constraints VIEW_SDC=$(CURDIR)/constraints/func.sdc CORNERS=slow
+	$(VIEW_STEP) VIEW_KIND=constraints VIEW_SDC=$(CURDIR)/constraints/shift.sdc CORNERS=slow
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	ls -l $(HANDOFF_DIR)
+
+# Layout picture for the documents
+
+IMAGE := doc/layout.png
+
+image: $(RESULTS)/6_final.gds
+	$(ORFS) do-6_project_image IMAGE_FILE=$(CURDIR)/$(IMAGE)
+
+# Supply feed points for the IR drop analysis, on the drawn M9 straps. The
+# sign-off configuration holds the lines that this writes, and the sign-off
+# target checks that they are current.
+
+POWER_SOURCES := $(REPORTS)/power_sources.toml
+
+$(POWER_SOURCES): $(RESULTS)/2_floorplan.odb flow/power_sources.tcl
+	$(ORFS) do-2_project_power_sources
+
+power-sources: $(POWER_SOURCES)
+
+# Own checks of the layout and the RTL: scan shift through every chain,
+# unknown values on control outputs after reset, and the SLVT share. They read
+# the flow's results and never start the flow. Set OWN_CHECK_STAGE=6_final to
+# check the routed block.
+
+OWN_CHECKS_DIR := build/own_checks
+OWN_CHECK_STAGE ?= 3_place
+LAYOUT_NETLIST ?= $(RESULTS)/$(OWN_CHECK_STAGE).v
+LAYOUT_DEF ?= $(RESULTS)/$(OWN_CHECK_STAGE).def
+SCAN_CHAIN_LIST ?= $(RESULTS)/scan_chains.txt
+SCAN_CHAIN_COUNT := $(shell sed -n 's/^export SCAN_CHAINS *= *//p' flow/config.mk)
+SLVT_LIMIT ?= $(shell sed -n 's/^export SLVT_MAX_PERCENT *= *//p' flow/config.mk)
+XPROP_SEEDS ?= 1 2 3 4
+CELL_MODELS := $(OWN_CHECKS_DIR)/cells/asap7_cells.v
+MACRO_MODELS := tb/models/fakeregfile_64x64.sv
+OWN_SIM_ENV = $(SIM_ENV) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)"
+
+.PHONY: own-checks test-own-checks scan-sim test-scan-sim xprop xprop-gates test-xprop check-vt test-check-vt
+
+# Run-time copy of the kit's cell models, one for each threshold
+$(CELL_MODELS): tests/cell_models.sh
+	PLATFORM_DIR=$(PLATFORM_DIR) bash tests/cell_models.sh $@
+
+scan-sim: $(CELL_MODELS)
+	$(OWN_SIM_ENV) bash tests/scan/scan_sim.sh $(LAYOUT_NETLIST) $(SCAN_CHAIN_LIST) "$(SCAN_CHAIN_COUNT)" \
+	  $(OWN_CHECKS_DIR)/scan
+
+test-scan-sim: $(CELL_MODELS)
+	@echo "Scan shift of a netlist with chain 5 cut (must fail)"
+	@mkdir -p $(OWN_CHECKS_DIR)/scan_cut
+	@python3 tests/cases/cut_scan_chain.py $(LAYOUT_NETLIST) $(SCAN_CHAIN_LIST) $(OWN_CHECKS_DIR)/scan_cut/cut.v --chain 5
+	@if $(OWN_SIM_ENV) bash tests/scan/scan_sim.sh $(OWN_CHECKS_DIR)/scan_cut/cut.v $(SCAN_CHAIN_LIST) \
+	    "$(SCAN_CHAIN_COUNT)" $(OWN_CHECKS_DIR)/scan_cut/run > $(OWN_CHECKS_DIR)/scan_cut/run.log 2>&1; then \
+	  echo "FAIL: the shift passed a cut chain"; exit 1; \
+	fi
+	@grep -E 'Netlist fault' $(OWN_CHECKS_DIR)/scan_cut/run.log
+	@grep -E '^ +5 +[0-9]+ .*FAIL$$' $(OWN_CHECKS_DIR)/scan_cut/run.log
+	@echo "PASS: the shift failed on the cut chain, as it must"
+
+xprop: $(CELL_MODELS)
+	$(OWN_SIM_ENV) bash tests/xprop/xprop.sh rtl $(OWN_CHECKS_DIR)/xprop $(RTL_FILES)
+
+# The netlist starts with its flip-flops at random values, as at power-up,
+# because its clock and reset sequencer has no reset and stays unknown from X.
+# XPROP_SEEDS=x runs it from X.
+xprop-gates: $(CELL_MODELS)
+	@status=0; \
+	for seed in $(XPROP_SEEDS); do \
+	  kind=gates:$$seed; \
+	  if [ $$seed = x ]; then kind=gates; fi; \
+	  $(OWN_SIM_ENV) bash tests/xprop/xprop.sh $$kind $(OWN_CHECKS_DIR)/xprop $(LAYOUT_NETLIST) || status=1; \
+	done; \
+	exit $$status
+
+test-xprop: $(CELL_MODELS)
+	@echo "Unknown values with the cold reset of the request slot removed (must fail)"
+	@python3 tests/cases/drop_reset.py $(OWN_CHECKS_DIR)/xprop_cut/rtl $(RTL_FILES) --cut cold-valid
+	@if $(OWN_SIM_ENV) bash tests/xprop/xprop.sh rtl $(OWN_CHECKS_DIR)/xprop_cut \
+	    $(addprefix $(OWN_CHECKS_DIR)/xprop_cut/rtl/,$(notdir $(RTL_FILES))) > $(OWN_CHECKS_DIR)/xprop_cut/run.log 2>&1; then \
+	  echo "FAIL: the check passed RTL without the cold reset of the request slot"; exit 1; \
+	fi
+	@grep -E 'FAIL +ring_out_req\[95\]$$' $(OWN_CHECKS_DIR)/xprop_cut/run.log
+	@echo "PASS: the check failed on the damaged RTL, as it must"
+
+check-vt:
+	python3 flow/vt_share.py $(LAYOUT_DEF) --vt SL --max-percent "$(SLVT_LIMIT)"
+
+test-check-vt:
+	@echo "SLVT share against a limit of 1% (must fail)"
+	@if python3 flow/vt_share.py $(LAYOUT_DEF) --vt SL --max-percent 1; then \
+	  echo "FAIL: the check passed a share over its limit"; exit 1; \
+	fi
+	@echo "SLVT share of a missing layout (must fail)"
+	@if python3 flow/vt_share.py $(OWN_CHECKS_DIR)/missing.def --vt SL --max-percent "$(SLVT_LIMIT)"; then \
+	  echo "FAIL: the check passed a missing layout"; exit 1; \
+	fi
+	@echo "PASS: the check failed on both bad inputs, as it must"
+
+OWN_CHECKS := scan-sim xprop xprop-gates check-vt
+
+own-checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    echo "own-checks: $$check passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); echo "own-checks: $$check FAILED"; \
+	  fi; \
+	done; \
+	echo "own-checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	test $$failed -eq 0
+
+test-own-checks: test-scan-sim test-xprop test-check-vt
+
+# Sign-off: every check of the sign-off command and the project's own checks,
+# from a clean checkout to the GDS
+
+SIGNOFF_DIR := $(BUILD)/signoff
+
+signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
+	@status=0; \
+	if grep -F -x -q -f $(POWER_SOURCES) $(SIGNOFF_CONFIG) && \
+	    [ $$(grep -F -x -c -f $(POWER_SOURCES) $(SIGNOFF_CONFIG)) -eq $$(wc -l < $(POWER_SOURCES)) ]; then \
+	  echo "power sources: current"; \
+	else \
+	  echo "power sources: $(SIGNOFF_CONFIG) does not hold the lines of $(POWER_SOURCES)"; status=1; \
+	fi; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	test $$status -eq 0
+
+# Protocol models, outside CI: every check of the two Murphi models
+
+.PHONY: model
+model:
+	bash model/run.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -58,13 +58,23 @@ export SCAN_SYNC_FIRST_STAGE = *u_sync*stage1*
 export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_R A Y
 
 # Taps and power grid
-# Rows run flush with the macros' sides into the channels, but the row that
+# Rows run into the channels to one site short of the macros' sides, where
+# their rails would touch the macros' M1 and M2 obstructions, and the row that
 # touches a macro's top or bottom is cut, as its rail would lie on the macro.
+# Macros move onto the M4 tracks of their pins first, keeping the wide-metal
+# spacing of M4 where they stack.
+export PRE_TAPCELL_TCL = $(FLOW_DIR)/macro_tracks.tcl
+export MACRO_TRACK_CLEARANCE = 0.072
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export TAP_DISTANCE = 25
-export MACRO_ROWS_HALO_X = 0
+export MACRO_ROWS_HALO_X = 0.054
 export MACRO_ROWS_HALO_Y = 0.3
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Supply feed points for the drop analysis: the chip's bumps, 50 um apart,
+# land on the M9 straps
+export POWER_BUMP_LAYER = M9
+export POWER_BUMP_PITCH = 50
 
 # Placement
 export SLVT_MAX_PERCENT = 25
@@ -72,3 +82,8 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/clock_gates.tcl
+
+# Clock tree and routing
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk

@@ -1,0 +1,14 @@
+# Global route after repair
+
+# Route every net again: the repairs put their cells on incremental routes,
+# which left an overflow where a whole route has none
+set report $::env(REPORTS_DIR)/congestion_final.rpt
+file delete $report
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) -congestion_report_file $report
+estimate_parasitics -global_routing
+
+# Leave an empty report where the route has no overflow, since the router
+# writes none then, so that the checks find one
+if {![file exists $report]} {
+  close [open $report w]
+}

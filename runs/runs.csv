@@ -1,0 +1,16 @@
+run,date,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_um2,note
+r01_cts_rvt_trunk,2026-12-20,f834a32,cts,2.0,0.0,9.8,,,,,four RVT trunk buffers and an RVT tree put the roots at 200 to 215 ps and the ring_clk trees could not land; macro pins on leaf nets reached 681 ps
+r02_cts_lvt_macro_buffers,2026-12-20,d5fdad0,cts,8.4,0.0,10.0,,,,,two LVT trunk buffers and an LVT tree land every tree; macros on buffers of their own arrive up to 56 ps behind their registers
+r03_cts_macros_on_trees,2026-12-20,d5fdad0,cts,3.3,0.0,10.0,,,,9725,macros left on the register trees and fed one level up arrive 5 to 40 ps ahead of their registers
+r04_grt_pin_access,2026-12-20,433d046,grt,,,,,,,,global route stops: 2943 macro pins lie between the M4 tracks; macros moved onto their tracks
+r05_grt_layer_adjustment,2026-12-20,433d046,route,30.6,0.0,,14,0,,10252,platform adjustment 0.25 on M2 to M7 leaves 14 tracks of overflow over the payload macros after repair
+r06_grt_adjust_015,2026-12-20,433d046,grt,32.5,0.0,10.0,9,,,10241,adjustment 0.15 on M4 to M7 leaves 9 tracks; the route gate stops the run (record r05)
+r07_grt_adjust_010,2026-12-20,433d046,grt,31.0,0.0,10.1,1,,,10241,adjustment 0.10 on M4 to M7 leaves 1 track from the repairs' incremental routes (record r05)
+r08_drt_fixed_wires,2026-12-20,433d046,route,15.6,0.0,5.5,0,3546,,10241,a whole global route after repair leaves no overflow; the router's last check finds rails on macro obstructions and stacked macros too close
+r09_clock_landing,2026-12-20,acd8d84,finish,21.1,0.0,4.5,0,0,41571,10194,rows one site short of the macros route clean; io_clk lands at 395.1 ps under its 399 ps floor
+r10_io_aim,2026-12-20,acd8d84,finish,37.4,0.0,8.2,0,0,43499,10371,io_clk aim 415 ps passes every clock target but ring_clk skew is 79.1 ps and a crossing 73.2 ps (record r09)
+r11_smaller_leads,2026-12-20,acd8d84,finish,34.9,0.0,5.6,0,0,,10296,leads of 25 ps for crossings and 10 ps for macros cut the skew to 48.9 ps but a crossing reaches 76.0 ps (record r09)
+r12_crossing_branches,2026-12-20,acd8d84,finish,37.6,0.0,8.9,0,0,42043,10250,divided clocks' registers that launch into ring_clk get early branches: every clock target passes with 8.6 ps to spare (record r09)
+r12_signoff_try,2026-12-20,acd8d84,signoff,44.8,0.0,-21.9,0,0,42043,10250,sign-off of r12 (slack electrical clocks): functional mode passes at every corner; shift mode misses hold at SS TT and FF at the hub inputs (record r13)
+r13_shift_hold,2026-12-20,acd8d84,finish,37.7,0.0,9.6,0,0,44724,10418,inputs of the divided clocks get a second minimum delay on ring_clk as in shift mode; 7200 hold buffers behind the tree
+r13_signoff_try,2026-12-20,acd8d84,signoff,41.5,0.0,9.0,0,0,44724,10418,sign-off of r13 (slack electrical): setup and hold pass in both modes at SS TT and FF (record r13)
