@@ -165,9 +165,9 @@ test-check-floorplan: $(RESULTS)/3_place.def
 
 bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/bench -j $(THREADS)
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan
+CI_STEPS := bench place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -399,6 +399,7 @@ signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
 	fi; \
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_STAGE=6_final || status=1; \
 	test $$status -eq 0
 
 # Protocol models, outside CI: every check of the two Murphi models
