@@ -357,8 +357,10 @@ check-vt:
 	python3 flow/vt_share.py $(LAYOUT_DEF) --vt SL --max-percent "$(SLVT_LIMIT)"
 
 test-check-vt:
-	@echo "SLVT share against a limit of 1% (must fail)"
-	@if python3 flow/vt_share.py $(LAYOUT_DEF) --vt SL --max-percent 1; then \
+	@echo "SLVT share of a layout with every RVT cell turned into SLVT (must fail)"
+	@mkdir -p $(OWN_CHECKS_DIR)
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(LAYOUT_DEF) > $(OWN_CHECKS_DIR)/all_slvt.def
+	@if python3 flow/vt_share.py $(OWN_CHECKS_DIR)/all_slvt.def --vt SL --max-percent "$(SLVT_LIMIT)"; then \
 	  echo "FAIL: the check passed a share over its limit"; exit 1; \
 	fi
 	@echo "SLVT share of a missing layout (must fail)"

@@ -100,7 +100,8 @@ foreach inst $macros {
   } elseif {[string match $::env(WDB_DATA_MACROS) $name] || [string match $::env(WDB_MASK_MACROS) $name]} {
     set wanted [expr {$east_half && $south_half}]
   } else {
-    set wanted [expr {$east_half && !$south_half && [$box yMax] == [$core yMax]}]
+    # Moving a macro onto its pins' M4 tracks may leave it a few nanometres short of the core's top, which no row can use
+    set wanted [expr {$east_half && !$south_half && [$core yMax] - [$box yMax] < 0.27 * $dbu}]
   }
   if {!$wanted} {
     lappend bad_place $name

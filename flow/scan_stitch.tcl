@@ -224,6 +224,11 @@ foreach domain $domains {
       if {$driver eq "" || [llength [input_iterms [$driver getInst]]] == 0} {
         $sink disconnect
         if {[string match *BTerm* $sink]} {
+          # Rename the tie net that kept the port's name, because it still feeds other
+          # constant pins and would otherwise share its name with the port in the netlist
+          if {[$net getName] eq [$sink getName]} {
+            $net rename "$::env(SCAN_OUT_PORT)_constant_$chain"
+          }
           lassign [add_buffer "scan_out_buffer_$chain" [lindex $order end]] buffer_in buffer_out
           $buffer_in connect $previous
           set buffered [odb::dbNet_create $block "scan_out_buffered_$chain"]
