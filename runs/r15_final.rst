@@ -19,7 +19,7 @@ The static drop reaches 10.45% on VDD and 9.79% on VSS, at the east WDB macros, 
     fail drop/VDD: 10.45 % (at most 3), 73.1 mV at u_ingress.g_wdb_data[7].u_ram.u_macro (164.722, 58.176)
     fail drop/VSS: 9.7851 % (at most 3), 68.5 mV at u_ingress.g_wdb_data[3].u_ram.u_macro (164.722, 30.096)
 
-The analysis adds the specification's 0.4 mW to each macro's own Liberty power, about 4.4 mW at full rate, so the 19 macros count about 90 mW where the requirement assumes 7.6 mW.
+The analysis adds the specification's 0.4 mW to each macro's own Liberty power, about 4.4 mW at full rate: of the workload's 103.4 mW, 82.7 mW is the 19 macros' Liberty power, where the requirement assumes 7.6 mW for them.
 The grid is fed only at six points a net on the M9 straps, 50 um apart, and the worst macros stand 39 um east of the last column of feed points.
 The run that would separate the two causes, with exactly 0.4 mW a macro, has not been made, so the item stays open.
 
