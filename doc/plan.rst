@@ -223,14 +223,15 @@ The divided clocks therefore arrive about 70 ps after ring_clk at every coincide
 
 Skew is at most 80 ps within each clock, and also between launch and capture at every register pair that crosses between ring_clk and a divided clock.
 Because a crossing starts 70 ps apart and each clock spreads over up to 80 ps, the crossing registers get their own branches.
-The ring_clk registers of a crossing hang on branches that arrive late in the ring_clk spread, and the io_clk or cfg_clk registers on branches that arrive early in theirs, so that both meet near 385 ps.
+Every clock gets two root buffers, one for its crossing registers and one for the rest.
+The ring_clk registers of a crossing land about 25 ps later than the other ring_clk registers (near 352 ps), and the io_clk and cfg_clk registers that launch into ring_clk land about 25 ps earlier than the rest of their clock, so that the largest launch to capture difference stays under 80 ps (61.9 ps in the final run).
 Hold from ring_clk to io_clk, which the 70 ps works against, then needs few delay cells.
 
 The macros' clock pins hang on the register trees, not on a tree of their own.
-Each is placed on a leaf that arrives up to 40 ps ahead of the registers that launch into the macro, inside the clock's 80 ps skew.
+Each has a leaf buffer of its own, fed one level up and sized to land about 10 ps ahead of the registers that launch into the macro, inside the clock's 80 ps skew.
 The reason is the macro's 50 ps hold time at every corner, which at FF would otherwise need several delay cells on each of its up to 142 timed inputs (2,698 over the 19 macros).
-The write side loses those 40 ps of setup, which its period easily gives, and the read side gains them.
-The tree is built with the macros' clock pins disconnected, and they are joined to the register trees afterwards, because the tree builder otherwise puts every macro on a separate macro tree.
+The write side loses that lead from its setup time, which its period easily gives, and the read side gains it.
+The tree builder keeps every macro on the register tree of its clock, so the macros' clock pins stay connected while it runs.
 
 .. list-table::
    :header-rows: 1
@@ -245,9 +246,9 @@ The tree is built with the macros' clock pins disconnected, and they are joined 
    * - Skew within each clock
      - 80 ps
    * - Launch to capture at a crossing register pair
-     - 80 ps, both near 385 ps
+     - 80 ps
    * - Macro clock pin ahead of its launching registers
-     - up to 40 ps
+     - about 10 ps
    * - Slew at register clock pins, typical corner
      - 60 ps
 

@@ -72,4 +72,11 @@ Sign-off of the new block (``--only slack,electrical``) then passed every slack 
      - +17.7
      - +9.0
 
-The clock check was not run again on this block; on r12 it passed all 16 items, and the clock report of this block meets every clock target.
+A build of the updated RTL (r16, commit 17b2d49) then passed sign-off with the clock check as well.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 381 s
+    PASS  slack        36 of 36 items passed, 382 s
+    PASS  clocks       16 of 16 items passed, 2324 s
+    figures: period_ns=0.94118 setup_slack_ns=0.028663 hold_slack_ns=0.008617

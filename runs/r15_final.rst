@@ -29,9 +29,9 @@ The run that would separate the two causes, with exactly 0.4 mW a macro, has not
    * - Routed, r15
      - Figure
    * - Setup slack, SS, func and shift
-     - +37.5 ps (flow), +41.5 ps (sign-off)
-   * - Hold slack, SS and FF
-     - +8.9 ps
+     - +37.5 ps (flow), +28.7 ps (sign-off, SS)
+   * - Hold slack, FF
+     - +8.9 ps (flow), +8.6 ps (sign-off)
    * - ring_clk, io_clk, cfg_clk insertion delay
      - 342.2, 406.5, 410.1 ps
    * - Skew ring_clk, io_clk, cfg_clk
