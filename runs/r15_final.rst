@@ -11,6 +11,16 @@ The run before (same layout, old net name) failed ``structure``, ``equiv`` and `
 
 With the rename, and the inputs that the specification ignores listed with their reasons, those checks pass.
 
+The whole run's ``drc`` and ``lvs`` found no GDS, because a rebuild of the final stage in the same folder (started for the layout picture, and giving the same layout) had removed it, so the two were run again alone on the rebuilt GDS:
+
+::
+
+    PASS  lvs          7 of 7 items passed, 118 s
+    PASS  drc          3 of 3 items passed, 343 s
+            note: the deck ran on 40 of the die's 198 windows; --seed draws others
+            note: 23389 markers lie in 14 rules that stock blocks break too, and are not judged
+
+``record`` failed because ``runs/signoff.csv`` has no row yet, and the run was not made with ``--record``.
 Every other check passes but ``ir``.
 The static drop reaches 10.45% on VDD and 9.79% on VSS, at the east WDB macros, against 3%:
 
@@ -40,7 +50,7 @@ The run that would separate the two causes, with exactly 0.4 mW a macro, has not
      - 61.9 ps (ring_clk to cfg_clk)
    * - Standard cells, SLVT share
      - 44,565, 0.4%
-   * - Router violations, DRC, LVS
+   * - Router violations, DRC (40 of 198 windows), LVS (metal traced to pins)
      - 0, pass, pass
    * - IR drop VDD, VSS
      - 10.45%, 9.79% (fail)
