@@ -1024,7 +1024,7 @@ module buller_ioc_tb;
     if (agents_enabled && judging && !ring_sequence && $urandom_range(999) < agent_percent) agent_request();
   end
 
-  // Test helpers
+  // Test building blocks
   task automatic wait_cycles(int count);
     repeat (count) @(cycle_done);
   endtask
