@@ -1,10 +1,11 @@
 # Tool selection
 
-SYNTH_EXE    ?= gatesyn
-PNR_EXE      ?= laypnr
-SIM_EXE      ?= poppy
-EQUIV_EXE    ?= eqcheck
-SIGNOFF_EXE  ?= signoff
+SYNTH_EXE     ?= gatesyn
+PNR_EXE       ?= laypnr
+SIM_EXE       ?= poppy
+VERILATOR_EXE ?= verilator
+EQUIV_EXE     ?= eqcheck
+SIGNOFF_EXE   ?= signoff
 TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Place and route: the stock flow runs its steps with OPENROAD_EXE
@@ -33,3 +34,7 @@ export PICTURE_EXE ?= openroad
 # Simulation: testbenches of the project's own checks, in four states
 SIM_SCRIPT_FILE := $(TOOLS_DIR)/simulate.sh
 SIM_ENV = SIM_SCRIPT=$(SIM_SCRIPT_FILE) SIM_EXE=$(SIM_EXE) THREADS=$(THREADS)
+
+# Simulation: the bench in two states, as the sign-off command builds it
+VERILATE_SCRIPT_FILE := $(TOOLS_DIR)/verilate.sh
+VERILATE_ENV = VERILATE_SCRIPT=$(VERILATE_SCRIPT_FILE) VERILATOR_EXE="$(VERILATOR_EXE)" THREADS=$(THREADS)
