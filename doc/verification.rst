@@ -158,7 +158,7 @@ The bench checks the following at the ports and on the ring.
 * Pass-through: every flit of another stop leaves exactly four cycles later with bits 95 to 16 unchanged, data flits unchanged in all 304 bits, and ``hit`` and ``retry`` never cleared.
 * Snoop rules: ``hit`` and ``retry`` against the live and owned commands on the line over cycles *t* - 2 to *t* + 2, never ``retry`` on a flit with ``home_ack``, and nothing on notices, on reserved opcodes or during a ring reset.
 * Own flits: the request and data formats, entry below 48, current generation, the command's line, attributes and byte enables, half 0 before half 1, no write data for a command with no home, and every flit for the block sunk. An entry is never reused while it holds a command.
-* Retries: a retried request is injected no sooner than ``RETRY_DELAY`` after the retry, and leaves ``ring_out_req`` no later than ``RETRY_DELAY`` + 6 cycles after its flit was on ``ring_in_req``, plus one cycle for every request slot that it could not take.
+* Retries: a retried request is injected no sooner than ``RETRY_DELAY`` after the retry, and no later than the retry deadline below.
 * Reservations: marks of other stops pass unchanged, a slot reserved by another stop is never filled, only occupied slots are marked, own marks are cleared when used, and at most one reservation per channel is on the ring. With a flit ready the block injects on that channel at least once in every ``STARVE_LIMIT`` + 8 + 2 x 32 cycles (plus 10 for its pipeline), and no entry waits behind more than 47 injections of others.
 * Resets: the divider stop and restart, the quiet period, exactly one notice with the flipped generation, empty slots during and after a cold reset, and the ports closing and opening within the stated synchronizer latencies.
 * Ports: ``io_req_ready`` high whenever an entry is free and low with 48 live, hub and register outputs moving only on their own clock edges, ``cfg_ack`` for one cycle and never in the first cycle of a request, ``cfg_rdata`` zero for writes, the phase outputs in sequence, and no X on control outputs after reset.
@@ -167,6 +167,79 @@ The bench checks the following at the ports and on the ring.
 * Watchdog: a cycle limit, and no command accepted or completed for 4,000 cycles while work is pending. Either one prints the live commands and the state of the outside stops.
 
 Six concurrent assertions run on the hub's and the master's clocks and on ring_clk: ``completion_held`` and ``read_data_held`` (a completion and its data are held until taken), ``phase_nested`` (``phase_cfg`` only with ``phase_io``), ``io_outputs_on_edges`` and ``cfg_outputs_on_edges`` (outputs stable across edges that are not their own), and ``single_acknowledge``.
+
+Retry deadline
+~~~~~~~~~~~~~~
+
+A request that returns on ``ring_in_req`` in cycle *R* with ``retry`` set waits ``RETRY_DELAY`` cycles and is injected again (Buller-IOC interface specification, section Request flit).
+Its wait is the time from *R* to the cycle in which the new flit is on ``ring_out_req``, and the bench bounds it from the specification's injection rules and the pipeline that the Buller-IOC design plan states.
+
+The pipeline takes 6 cycles (sections Ring stop pipeline and Tracker pipeline of the plan).
+The returning flit reaches R3 in cycle *R* + 3, where its combined response passes to the tracker, and the entry registers it one cycle later.
+After ``RETRY_DELAY`` cycles the request is taken for the slot at R2, which leaves R4 on ``ring_out_req`` two cycles later.
+The first slot that the new flit can take therefore leaves in cycle *F* = *R* + ``RETRY_DELAY`` + 6.
+In the retry run a request with ``RETRY_DELAY`` 0 on a free ring is injected again exactly 6 cycles after its return, so the allowance has no slack.
+
+From *F* on the stop has a flit ready, and two rules of the specification (section Injection and slot reservation) limit the wait.
+
+#. The stop injects into every slot that arrives empty or was sunk here and is not reserved by another stop. Until the request goes, every slot that leaves from *F* on must therefore carry a passing flit of another stop, carry a mark of another stop, or be filled by this stop with a flit of another entry. A slot marked with this stop's own number may also leave empty, because the stop may hold no reservation for it, and the bench cannot see whether it does. With *L* such slots from *F* on, the wait is at most ``RETRY_DELAY`` + 6 + *L*.
+#. The stop injects at least once in every *W* = ``STARVE_LIMIT`` + *N* + 2 *C* cycles, and the request is served after at most 47 turns of other entries. It is therefore at the latest the stop's 48th injection from *F* on, and the wait is at most ``RETRY_DELAY`` + 6 + 48 *W*.
+
+On the bench's ring of *N* = 8 stops with a circuit of *C* = 32 cycles, the bound that holds whatever the other stops do is
+
+    *B* = ``RETRY_DELAY`` + 6 + 48 (``STARVE_LIMIT`` + 72)
+
+with a ``STARVE_LIMIT`` of 0 taken as 1.
+The check fails a request in the cycle in which a free slot leaves the stop empty while the request waits past *F*, and in the cycle in which its wait reaches *B*, so a request that is never injected again fails too.
+Because it judges each cycle as it passes, it keeps no history of slots, whatever the wait.
+The largest bound that the ``CTRL`` fields allow is 15,957 cycles (255 and 255).
+
+Around a ``CTRL`` write the bench takes the larger ``RETRY_DELAY`` for 24 cycles after the acknowledge, and the largest ``STARVE_LIMIT`` in force from *R* until the injection, counting the old value for 400 cycles after a change as the injection bound does.
+A request that returned less than 24 cycles after ``INJECT_EN`` changed, or that waits while ``INJECT_EN`` is 0, is not judged.
+A ring reset drops every waiting request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 24 28
+
+   * - Runs
+     - ``STARVE_LIMIT``
+     - ``RETRY_DELAY``
+     - Bound *B* (cycles)
+   * - basic, snoop, same_line, full, workload
+     - 16
+     - 8
+     - 4,238
+   * - retry
+     - 16
+     - 8, 40, 0, 200, 255
+     - 4,238, 4,270, 4,230, 4,430, 4,485
+   * - fairness
+     - 16, 1 (written as 0), 60, 255
+     - 8
+     - 4,238, 3,518, 6,350, 15,710
+   * - starve_reserve
+     - 255
+     - 8
+     - 15,710
+   * - ring_reset
+     - 32, then 16 after the reset
+     - 16, then 8
+     - 5,014, 4,238
+   * - io_reset
+     - 16
+     - 8, 200
+     - 4,238, 4,430
+   * - cfg_reset
+     - 16, 10, 255
+     - 8, 32, 255
+     - 4,238, 3,974, 15,957
+   * - random
+     - 1 to 40 (drawn from 0 to 40)
+     - 0 to 24
+     - 3,510 to 5,406
+
+Each run prints the longest wait of a retried request and that request's bound, as in ``retry wait: longest 1252 cycles, bound 5158 cycles``, so that a sweep over seeds can record them.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
@@ -290,7 +363,7 @@ Mutant 13 (a bit of entry 44's retry delay decrement) is caught by retry and io_
 Three mutants survive, the same three in the last sign-off run with ``+test=starve_reserve`` among the runs.
 Each changes the design only in states that no run from a cold reset reaches, or in values that no output reads, as the table reasons.
 An assertion on the signals involved would see them, but the bench reads no signal inside the design, which the sign-off command does not allow either, and the specification states nothing about these signals.
-On seeds 2 to 21 of random in the four-state simulator each of the three gave the same verdicts as the original RTL (see `Known weak spots`_ for the five seeds that fail on both).
+On seeds 2 to 21 of random in the four-state simulator each of the three gave the same verdicts as the original RTL. Five of those seeds then failed on both, at a cap of 900 cycles on the retry wait that the bench had before the `Retry deadline`_ above.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +516,6 @@ Known weak spots
 * Coverage shows that no run asserts the ring reset while the sequencer is still in its start cycles, although ring_reset aims at the eight cycles after the restart.
 * A block that does not empty its slots during the cold reset is caught only by the check made during the reset, because the bench's other stops empty every slot as well.
 * ``+test=starve_reserve`` starves the block with one command in flight at a time. With several, a stop reuses the slots of its own returning flits and waits no more, so the wait past ``STARVE_LIMIT`` is not combined with a full tracker.
-* The retry deadline check keeps 1,024 cycles of lost-slot history and fails any retried request injected more than 900 cycles after it was due, although the turn rule lets a request wait longer behind a flooding upstream stop. Seeds 3, 5, 9, 20 and 21 of random fail so in the four-state simulator, on the original RTL as well, because that simulator draws other random numbers than Verilator, in which the same seeds pass.
 * Each scenario is sampled at one length and one seed, not swept. Seeds 1 to 20 of random passed before the last extension of the runs, and only seed 1 is among the twelve runs.
 * The sign-off runs are in Verilator only. In the four-state simulator ``make test-bench-cold-reset`` runs cfg_reset, and basic and starve_reserve passed there by hand. The earlier version of the bench gave the same results in the four-state simulator and with random initial register values.
 * The four-state check covers the cold reset only. The ring, I/O and register resets alone are not simulated in four states.

@@ -160,6 +160,9 @@ package buller_ioc_model_pkg;
     longint     return_cycle = -1;
     int         return_retry_delay = 0;
     int         return_retry_delay_max = 0;
+    int         retry_starve_max = 0;
+    bit         retry_slot_reported = 0;
+    bit         retry_bound_reported = 0;
     longint     owned_cycle = -1;
     longint     ring_done_cycle = -1;
     bit         retried = 0;
@@ -326,11 +329,15 @@ package buller_ioc_model_pkg;
     endfunction
 
     // A flit that began to wait under the old STARVE_LIMIT keeps the old bound
-    function int wait_bound(int stops, int circuit, longint at_cycle);
+    function int starve_limit_in_force(longint at_cycle);
       int limit;
       limit = starve_limit;
       if (at_cycle - ctrl_cycle < 400 && starve_limit_before > limit) limit = starve_limit_before;
-      return limit + stops + 2 * circuit;
+      return limit;
+    endfunction
+
+    function int wait_bound(int stops, int circuit, longint at_cycle);
+      return starve_limit_in_force(at_cycle) + stops + 2 * circuit;
     endfunction
 
     // Accept a command at an io_clk edge
@@ -633,6 +640,9 @@ package buller_ioc_model_pkg;
         record.return_retry_delay = settled_retry_delay(at_cycle);
         record.return_retry_delay_max = retry_delay;
         if (at_cycle - ctrl_cycle < 24 && retry_delay_before > retry_delay) record.return_retry_delay_max = retry_delay_before;
+        record.retry_starve_max = starve_limit_in_force(at_cycle);
+        record.retry_slot_reported = 0;
+        record.retry_bound_reported = 0;
         retries++;
       end else if (flit.home_ack) begin
         record.state = CMD_ORDERED;

@@ -87,8 +87,12 @@ module buller_ioc_tb;
   // Allowance for the stop's own pipeline ahead of an injection
   localparam int PIPELINE_ALLOWANCE = 10;
 
-  // Cycles from a retried request on ring_in, past RETRY_DELAY, to its new flit on ring_out when a slot is free
+  // Cycles from a retried request on ring_in, past RETRY_DELAY, to the first slot on ring_out that it can take:
+  // 3 to R3, 1 into the entry, and 2 from R2 to R4
   localparam int RETRY_ALLOWANCE = 6;
+
+  // Cycles for a CTRL write to reach the ring domain
+  localparam int CTRL_SETTLE = 24;
 
   longint cycle = 0;
   event cycle_done;
@@ -214,12 +218,12 @@ module buller_ioc_tb;
   logic master_gate = 1'b0;
   wire master_cfg_clk = ring_clk & master_gate;
 
-  // Request slots that this stop could not use, for the retry deadline
-  longint request_slots_lost = 0;
-  longint lost_history [1024];
-  int retry_slack_min = 1 << 20;
-  int retry_slack_max = -(1 << 20);
-  int retry_deadlines = 0;
+  // Retry waits
+  int retry_reinjections = 0;
+  int retry_wait_min = -1;
+  int retry_longest_wait = -1;
+  int retry_longest_bound = 0;
+  int retry_slots_taken_max = 0;
 
   // Cold reset as the other stops' synchronizers see it
   bit [3:0] cold_seen = '0;
@@ -709,37 +713,92 @@ module buller_ioc_tb;
     check_mark("data", in_request.data_mark, in_request.data_marker, out_request.data_mark, out_request.data_marker,
                !data_passing && out_data.kind != KIND_EMPTY, out_data.kind != KIND_EMPTY, !data_passing);
 
-    // Count the request slots that a waiting request of this stop could not have taken
-    if (request_passing || (in_request.req_mark && in_request.req_marker != stop_number) || out_request.valid) begin
-      request_slots_lost++;
-    end
-    lost_history[cycle % 1024] = request_slots_lost;
+    // Free request slot left empty
+    // A slot marked with this stop's own number may leave empty, because the stop may hold no reservation for it.
+    check_retry_waits(!request_passing && !in_request.req_mark && !out_request.valid);
   endfunction
 
-  // A retried request goes again RETRY_DELAY cycles after its return, plus the pipeline and the slots it could not use
+  // Retry deadline
+  function automatic bit retry_deadline_applies(command_record record);
+    return record.state == CMD_RETRY_WAIT && !record.dropped_by_ring && model.inject_enable &&
+           record.return_cycle >= model.inject_enable_cycle + CTRL_SETTLE;
+  endfunction
+
+  function automatic longint retry_first_slot(command_record record);
+    return record.return_cycle + record.return_retry_delay_max + RETRY_ALLOWANCE;
+  endfunction
+
+  function automatic int retry_bound(command_record record);
+    return record.return_retry_delay_max + RETRY_ALLOWANCE +
+           ENTRIES * (record.retry_starve_max + RING_STOPS + 2 * RING_CIRCUIT);
+  endfunction
+
+  function automatic string retry_terms(command_record record);
+    return $sformatf("RETRY_DELAY %0d + %0d + %0d x (STARVE_LIMIT %0d + %0d + 2 x %0d)", record.return_retry_delay_max,
+                     RETRY_ALLOWANCE, ENTRIES, record.retry_starve_max, RING_STOPS, RING_CIRCUIT);
+  endfunction
+
+  // Judge every waiting retried request against the slot that leaves now
+  function automatic void check_retry_waits(bit slot_left_free);
+    int limit;
+    if (ring_sequence) return;
+    limit = model.starve_limit_in_force(cycle);
+    foreach (model.active[i]) begin
+      command_record record;
+      record = model.active[i];
+      if (!retry_deadline_applies(record)) continue;
+      if (limit > record.retry_starve_max) record.retry_starve_max = limit;
+      if (cycle < retry_first_slot(record)) continue;
+      if (slot_left_free && !record.retry_slot_reported) begin
+        error($sformatf("retry deadline: %s returned retried in cycle %0d and may go from cycle %0d, but the free request slot of cycle %0d left empty (RETRY_DELAY %0d)",
+                        record.describe(), record.return_cycle, retry_first_slot(record), cycle,
+                        record.return_retry_delay_max));
+        record.retry_slot_reported = 1;
+      end
+      if (cycle - record.return_cycle >= retry_bound(record) && !record.retry_bound_reported) begin
+        error($sformatf("retry deadline: %s returned retried in cycle %0d and not injected again within its bound of %0d cycles (%s)",
+                        record.describe(), record.return_cycle, retry_bound(record), retry_terms(record)));
+        record.retry_bound_reported = 1;
+      end
+    end
+  endfunction
+
+  // Measure a retried request's wait when it is injected again
   function automatic void check_retry_deadline(request_flit_t flit);
     command_record record;
-    longint ready;
-    longint lost;
-    int slack;
+    int waited;
+    int bound;
     if (!model.binding.exists(int'(flit.entry))) return;
     record = model.commands[model.binding[int'(flit.entry)]];
     if (record.state != CMD_RETRY_WAIT || record.gen != flit.gen) return;
-    if (!model.inject_enable || model.inject_enable_cycle > record.return_cycle) return;
-    ready = record.return_cycle + record.return_retry_delay_max;
-    if (cycle - ready > 900) begin
-      error($sformatf("%s injected again %0d cycles after its retry, RETRY_DELAY %0d", record.describe(),
-                      cycle - record.return_cycle, record.return_retry_delay_max));
-      return;
+    if (!retry_deadline_applies(record)) return;
+    if (model.starve_limit_in_force(cycle) > record.retry_starve_max) record.retry_starve_max = model.starve_limit_in_force(cycle);
+    waited = int'(cycle - record.return_cycle);
+    bound = retry_bound(record);
+    retry_reinjections++;
+    if (retry_wait_min < 0 || waited < retry_wait_min) retry_wait_min = waited;
+    if (waited > retry_longest_wait) begin
+      retry_longest_wait = waited;
+      retry_longest_bound = bound;
     end
-    lost = (cycle > ready + 1) ? request_slots_lost - lost_history[ready % 1024] : 0;
-    slack = int'(cycle - ready - lost);
-    retry_deadlines++;
-    if (slack < retry_slack_min) retry_slack_min = slack;
-    if (slack > retry_slack_max) retry_slack_max = slack;
-    if (slack > RETRY_ALLOWANCE) begin
-      error($sformatf("%s injected again %0d cycles after its retry, RETRY_DELAY %0d, %0d slots taken by others",
-                      record.describe(), cycle - record.return_cycle, record.return_retry_delay_max, lost));
+    if (cycle > retry_first_slot(record) && int'(cycle - retry_first_slot(record)) > retry_slots_taken_max) begin
+      retry_slots_taken_max = int'(cycle - retry_first_slot(record));
+    end
+    if (waited > bound && !record.retry_bound_reported) begin
+      error($sformatf("retry deadline: %s injected again %0d cycles after it returned retried in cycle %0d, bound %0d cycles (%s)",
+                      record.describe(), waited, record.return_cycle, bound, retry_terms(record)));
+      record.retry_bound_reported = 1;
+    end
+  endfunction
+
+  // Report the longest retry wait
+  function automatic void report_retry_waits();
+    if (retry_reinjections == 0) begin
+      $display("retry wait: no retried request injected again");
+    end else begin
+      $display("checks: %0d retried requests injected again %0d to %0d cycles after their return, up to %0d cycles after the first slot they could take",
+               retry_reinjections, retry_wait_min, retry_longest_wait, retry_slots_taken_max);
+      $display("retry wait: longest %0d cycles, bound %0d cycles", retry_longest_wait, retry_longest_bound);
     end
   endfunction
 
@@ -1389,10 +1448,7 @@ module buller_ioc_tb;
     $display("ring: home ordered %0d, retried %0d, committed %0d; upstream issued %0d, waits %0d/%0d", home.orders,
              home.retries_set, home.commits, upstream.issued, upstream.request_injector.max_wait,
              upstream.data_injector.max_wait);
-    if (retry_deadlines > 0) begin
-      $display("checks: %0d retried requests injected again %0d to %0d cycles past RETRY_DELAY and lost slots",
-               retry_deadlines, retry_slack_min, retry_slack_max);
-    end
+    report_retry_waits();
     model.report_repeats();
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -1422,6 +1478,7 @@ module buller_ioc_tb;
         model.dump_live(cycle);
         $display("  home%s\n  near agent%s\n  far agent%s\n  upstream%s", home.outstanding(), agent_near.outstanding(),
                  agent_far.outstanding(), upstream.outstanding());
+        report_retry_waits();
         $display("BENCH FAIL");
         $finish;
       end
