@@ -493,6 +493,19 @@ test-bench-cold-reset: $(CELL_MODELS)
 	$(call bench_must_fail,ring-inject,requests leave during the reset,ring not empty after the cold reset)
 	@echo "PASS: the bench failed on both damaged copies, as it must"
 
+# Random run over seeds 1 to 50 in the four-state simulator and in Verilator,
+# outside CI. Every seed runs even when others fail.
+BENCH_SEEDS_DIR ?= $(OWN_CHECKS_DIR)/bench_seeds
+BENCH_SEEDS_FIRST ?= 1
+BENCH_SEEDS_LAST ?= 50
+BENCH_SEEDS_JOBS ?= $(THREADS)
+ICG_MODEL := tb/models/icg_model.v
+
+.PHONY: bench-seeds
+bench-seeds: $(CELL_MODELS)
+	@$(BENCH_ENV) $(VERILATE_ENV) ICG_MODEL=$(ICG_MODEL) SEED_JOBS=$(BENCH_SEEDS_JOBS) \
+	  bash tests/bench/seeds.sh $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_FIRST) $(BENCH_SEEDS_LAST) $(RTL_FILES)
+
 check-vt:
 	python3 flow/vt_share.py $(LAYOUT_DEF) --vt SL --max-percent "$(SLVT_LIMIT)"
 

@@ -95,6 +95,11 @@ Note that an ``always_latch`` with a non-blocking assignment makes Verilator rep
 
 The bench takes these plusargs besides ``+test``: ``+seed=N`` (random stimulus), ``+trace_from=N +trace_to=M`` (one line per cycle with the ports and both ring channels) and ``+cycles=N`` (the watchdog's cycle limit, 60,000 by default).
 
+``make bench-seeds`` runs ``+test=random`` with seeds 1 to 50 in the four-state simulator and in a Verilator build made with the options above, four runs at a time (``THREADS``), and fails if any run fails.
+It writes ``build/own_checks/bench_seeds/summary.txt`` and ``summary.csv``, with the seed, the simulator, the verdict, the longest retry wait with its bound and the first error of each run.
+``BENCH_SEEDS_FIRST`` and ``BENCH_SEEDS_LAST`` change the range, and ``SEED_SIMULATORS`` picks ``four-state``, ``verilator`` or both.
+A sweep takes about two and a half minutes, most of it the Verilator build.
+
 Runs
 ----
 

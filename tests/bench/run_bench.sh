@@ -3,6 +3,7 @@
 set -euo pipefail
 
 # Usage: run_bench.sh WORK_DIR TEST RTL_FILE...
+# BENCH_PLUSARGS adds plusargs to the run, such as +seed=3.
 work=$1
 test_name=$2
 shift 2
@@ -16,11 +17,11 @@ mkdir -p "$work"
 
 # Run the design with the cell and macro models under the bench
 log=$work/$test_name.log
-echo "bench: +test=$test_name on the RTL in $(dirname "$1")"
+echo "bench: +test=$test_name ${BENCH_PLUSARGS:-}${BENCH_PLUSARGS:+ }on the RTL in $(dirname "$1")"
 printf '%s\n' "$CELL_MODELS" $MACRO_MODELS "$@" $BENCH_FILES > "$work/files.f"
 status=0
 rm -f "$log"
-bash "$SIM_SCRIPT" rtl buller_ioc_tb "$work/files.f" "$log" "+test=$test_name" "+period_ns=$BENCH_PERIOD_NS" \
+bash "$SIM_SCRIPT" rtl buller_ioc_tb "$work/files.f" "$log" "+test=$test_name" ${BENCH_PLUSARGS:-} "+period_ns=$BENCH_PERIOD_NS" \
   > "$work/simulate.out" 2>&1 || status=1
 test -f "$log" || { tail -5 "$work/simulate.out"; touch "$log"; status=1; }
 
@@ -29,5 +30,5 @@ test -f "$log" || { tail -5 "$work/simulate.out"; touch "$log"; status=1; }
 grep -q '^BENCH FAIL$' "$log" && status=1
 
 verdict=$([ $status -eq 0 ] && echo PASS || echo FAIL)
-echo "bench: +test=$test_name $verdict in $(( $(date +%s) - start )) s, log $log"
+echo "bench: +test=$test_name ${BENCH_PLUSARGS:-}${BENCH_PLUSARGS:+ }$verdict in $(( $(date +%s) - start )) s, log $log"
 exit $status
