@@ -168,7 +168,7 @@ bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-CI_STEPS := bench test-bench-cold-reset place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks
+CI_STEPS := bench test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks
 
 ci:
 	@passed=0; failed=0; \
@@ -419,7 +419,7 @@ MACRO_MODELS := tb/models/fakeregfile_64x64.sv
 OWN_SIM_ENV = $(SIM_ENV) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)"
 
 .PHONY: own-checks test-own-checks scan-sim test-scan-sim xprop xprop-gates test-xprop check-vt test-check-vt \
-  ir-drop test-ir-drop ir-map test-bench-cold-reset
+  ir-drop test-ir-drop ir-map test-bench-cold-reset test-bench-retry-deadline
 
 # Run-time copy of the kit's cell models, one for each threshold
 $(CELL_MODELS): tests/cell_models.sh
@@ -475,13 +475,14 @@ BENCH_COLD_DIR := $(OWN_CHECKS_DIR)/bench_cold
 BENCH_COLD_TEST ?= cfg_reset
 
 # Run the bench on a cut copy; pass only if it fails with the expected message
+# The fourth argument names the run, cfg_reset by default.
 define bench_must_fail
 	@python3 tests/cases/drop_reset.py $(BENCH_COLD_DIR)/$(1)/rtl $(RTL_FILES) --cut $(1)
-	@if $(BENCH_ENV) bash tests/bench/run_bench.sh $(BENCH_COLD_DIR)/$(1) $(BENCH_COLD_TEST) \
+	@if $(BENCH_ENV) bash tests/bench/run_bench.sh $(BENCH_COLD_DIR)/$(1) $(or $(4),$(BENCH_COLD_TEST)) \
 	    $(addprefix $(BENCH_COLD_DIR)/$(1)/rtl/,$(notdir $(RTL_FILES))); then \
 	  echo "FAIL: the bench passed RTL in which $(2)"; exit 1; \
 	fi
-	@grep -m 1 -E '$(3)' $(BENCH_COLD_DIR)/$(1)/$(BENCH_COLD_TEST).log
+	@grep -m 1 -E '$(3)' $(BENCH_COLD_DIR)/$(1)/$(or $(4),$(BENCH_COLD_TEST)).log
 endef
 
 test-bench-cold-reset: $(CELL_MODELS)
@@ -492,6 +493,16 @@ test-bench-cold-reset: $(CELL_MODELS)
 	@echo "Bench with the ring reset's hold on injection removed (must fail)"
 	$(call bench_must_fail,ring-inject,requests leave during the reset,ring not empty after the cold reset)
 	@echo "PASS: the bench failed on both damaged copies, as it must"
+
+# Retry deadline on a copy that holds retried requests back
+BENCH_RETRY_TEST ?= retry
+
+test-bench-retry-deadline: $(CELL_MODELS)
+	@echo "Bench +test=$(BENCH_RETRY_TEST) on the intact RTL (must pass)"
+	@$(BENCH_ENV) bash tests/bench/run_bench.sh $(BENCH_COLD_DIR)/retry-intact $(BENCH_RETRY_TEST) $(RTL_FILES)
+	@echo "Bench with a retried entry's wait counter held between io_clk edges (must fail)"
+	$(call bench_must_fail,retry-hold,retried requests are held back past their time,BENCH ERROR .*retry deadline: ,$(BENCH_RETRY_TEST))
+	@echo "PASS: the bench failed on the damaged copy with the retry deadline, as it must"
 
 # Random run over seeds 1 to 50 in the four-state simulator and in Verilator,
 # outside CI. Every seed runs even when others fail.

@@ -275,6 +275,25 @@ The check that the ring is empty after the cold reset does not fire on the first
 Every other stop of the bench's ring empties the slot it sends on during the cold reset, so the power-up flits are gone within four cycles whatever the block does.
 It finds a flit that the block puts on the ring after the cold reset, as the early notice of the second copy shows.
 
+``make test-bench-retry-deadline`` runs ``+test=retry`` in the same simulator, once on the intact RTL, which must pass, and once on a copy cut with ``retry-hold``.
+In that copy a retried entry's wait counter holds in every cycle that does not end with an io_clk edge, so the request is injected again about ``RETRY_DELAY`` cycles late.
+The copy must fail with a ``retry deadline`` message, which shows that the check catches a request held past its first free slot.
+The target takes about 3 s and is part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Damage
+     - Check
+     - First message
+   * - A retried entry's wait counter counts only in cycles that end with an io_clk edge (cut ``retry-hold``)
+     - Retry deadline, in ``+test=retry``
+     - ``cycle 653: retry deadline: tag 0000 read line 040000000000 returned retried in cycle 639 and may go from cycle 653, but the free request slot of cycle 653 left empty (RETRY_DELAY 8)``
+
+On the intact RTL the same request leaves in cycle 653, the first slot that it can take.
+Later in the run the injection bound on a free ring fails the copy as well, for requests held past ``STARVE_LIMIT`` + 72 + 10 cycles.
+
 Readings of the specification
 -----------------------------
 

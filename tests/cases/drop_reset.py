@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# RTL copy with one reset removed
+# RTL copy with one reset removed, or one other part damaged
 
 import argparse
 import os
@@ -22,6 +22,9 @@ CUTS = {
                     "the ring reset no longer holds back the injection of requests"),
     "io-valid": ("read_return.sv", [("io_rsp_valid <= 1'b0;", None)],
                  "the I/O reset no longer clears io_rsp_valid"),
+    "retry-hold": ("txn_tracker.sv", [("delay[i] <= delay[i] - 8'd1;", "delay[i] <= delay[i] - {7'd0, io_edge};")],
+                   "a retried entry's wait counter holds in every cycle without an io_clk edge, so that its "
+                   "request is held back about RETRY_DELAY cycles past its time"),
 }
 
 
