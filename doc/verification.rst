@@ -81,16 +81,16 @@ The sign-off command runs the twelve runs listed in the design description and j
 It takes twelve runs at most, so the basic run also covers the cases of ``+test=no_home``, which you can still run alone by hand.
 Its bench, coverage and mutant checks are run with ``signoff run signoff/buller_ioc.toml --only design,bench,coverage,mutants``.
 
-For a run by hand you build the bench with Verilator, adding a model of the clock-gate cell ``ICGx1_ASAP7_75t_R`` (``icg_model.v`` below):
+For a run by hand you build the bench with Verilator, adding the model of the clock-gate cell ``ICGx1_ASAP7_75t_R`` in ``tb/models/icg_model.v``:
 
 ::
 
     verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top buller_ioc_tb -o sim \
       tb/buller_ioc_model.sv tb/buller_ioc_ring.sv tb/buller_ioc_tb.sv rtl/*.sv \
-      tb/models/fakeregfile_64x64.sv icg_model.v
+      tb/models/fakeregfile_64x64.sv tb/models/icg_model.v
     obj_dir/sim +test=basic +period_ns=0.941176
 
-Write the cell's latch with an edge list, as ``always @(edge CLK or edge ENA or edge SE) if (!CLK) q <= ENA | SE;`` with ``assign GCLK = CLK & q;``.
+The model writes the cell's latch with an edge list.
 Note that an ``always_latch`` with a non-blocking assignment makes Verilator report two faults that are not in the design (see `Faults found in the RTL`_).
 
 The bench takes these plusargs besides ``+test``: ``+seed=N`` (random stimulus), ``+trace_from=N +trace_to=M`` (one line per cycle with the ports and both ring channels) and ``+cycles=N`` (the watchdog's cycle limit, 60,000 by default).
@@ -98,7 +98,7 @@ The bench takes these plusargs besides ``+test``: ``+seed=N`` (random stimulus),
 ``make bench-seeds`` runs ``+test=random`` with seeds 1 to 50 in the four-state simulator and in a Verilator build made with the options above, four runs at a time (``THREADS``), and fails if any run fails.
 It writes ``build/own_checks/bench_seeds/summary.txt`` and ``summary.csv``, with the seed, the simulator, the verdict, the longest retry wait with its bound and the first error of each run.
 ``BENCH_SEEDS_FIRST`` and ``BENCH_SEEDS_LAST`` change the range, and ``SEED_SIMULATORS`` picks ``four-state``, ``verilator`` or both.
-A sweep takes about two and a half minutes, most of it the Verilator build.
+A sweep takes about two minutes, most of it the Verilator build.
 
 Runs
 ----
@@ -332,7 +332,7 @@ The bench found three faults in the RTL during bring-up. Each is fixed, and the 
      - The wait counter counts to 256.
 
 Two more failures were seen only in Verilator with the clock-gate latch written as an ``always_latch`` with a non-blocking assignment: ``io_req_ready`` low for one io_clk cycle after every free, and ``hit`` set on a passing flit by an entry that was being allocated to another line.
-Both disappear with the edge-list latch model that the sign-off command also uses, and with a blocking ``always_latch``.
+Both disappear with the edge-list latch model and with a blocking ``always_latch``, which is the model that the sign-off command builds with.
 The four-state simulator of the Tools document never showed them.
 They are faults of that cell model, not of the RTL.
 
@@ -540,6 +540,8 @@ Known weak spots
 * Coverage shows that no run asserts the ring reset while the sequencer is still in its start cycles, although ring_reset aims at the eight cycles after the restart.
 * A block that does not empty its slots during the cold reset is caught only by the check made during the reset, because the bench's other stops empty every slot as well.
 * ``+test=starve_reserve`` starves the block with one command in flight at a time. With several, a stop reuses the slots of its own returning flits and waits no more, so the wait past ``STARVE_LIMIT`` is not combined with a full tracker.
-* Each scenario is sampled at one length and one seed, not swept. Seeds 1 to 20 of random passed before the last extension of the runs, and only seed 1 is among the twelve runs.
-* The sign-off runs are in Verilator only. In the four-state simulator ``make test-bench-cold-reset`` runs cfg_reset, and basic and starve_reserve passed there by hand. The earlier version of the bench gave the same results in the four-state simulator and with random initial register values.
+* Each directed scenario is sampled at one length and one seed, not swept. Seeds 1 to 50 of random pass in both simulators (run r22), but only seed 1 is among the twelve runs.
+* The sign-off runs are in Verilator only. In the four-state simulator ``make test-bench-cold-reset`` and ``make test-bench-retry-deadline`` run cfg_reset and retry, and all twelve runs passed there by hand in run r22. The earlier version of the bench gave the same results in the four-state simulator and with random initial register values.
+* The 48-injection term of the retry deadline has not been seen failing on its own. A request held that long is caught first by the free-slot term whenever a slot passes free, and with no other flit of the block in flight under a full flood the watchdog's 4,000 cycles come first unless ``STARVE_LIMIT`` is 10 or less. The longest wait in run r22 is 1,546 cycles, under a third of its bound of 5,203.
+* A slot marked with the block's own number that leaves empty is never taken as a free slot left empty, because the bench cannot see whether the block still holds that reservation. A block that leaves its own reserved slot empty while a retried request waits is therefore caught only by the injection bound and the 48-injection term.
 * The four-state check covers the cold reset only. The ring, I/O and register resets alone are not simulated in four states.
