@@ -16,7 +16,7 @@ A slot marked with the block's own number may leave empty, which the old count o
 The check judges each cycle, so it keeps no history and also fails a request that never goes again.
 Each run prints its longest retry wait with that request's bound.
 
-``make bench-seeds`` ran seeds 1 to 50 of ``+test=random`` in the four-state simulator and in Verilator 5.046, four at a time, in 123 s on commit 9ec0d7f.
+``make bench-seeds`` ran seeds 1 to 50 of ``+test=random`` in the four-state simulator and in Verilator 5.046, four at a time, in 123 s on commit 1531371.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ The intact RTL injects the same request in cycle 653.
 
 The twelve sign-off runs all pass in the four-state simulator.
 The longest retry waits are 261 cycles in retry (bound 4,485), 206 in io_reset (4,430) and 414 in random with seed 1 (4,958).
-The sign-off command's bench, coverage and mutant checks pass on commit 9ec0d7f with the figures of r20 (``signoff run --only lock,design,bench,coverage,mutants -j 4``, 4 min 32 s).
+The sign-off command's bench, coverage and mutant checks pass on commit 1531371 with the figures of r20 (``signoff run --only lock,design,bench,coverage,mutants -j 4``, 4 min 32 s).
 
 ::
 
