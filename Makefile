@@ -320,7 +320,7 @@ views:
 # KLayout the GDS. Any view that is missing or does not load fails it. The
 # sessions run on one thread each, four at a time.
 OPEN_STEP = $(VIEW_ORFS) VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR)
-OPEN_LOGS := abstract__ netlist_ss_func netlist_tt_func netlist_ff_func netlist_ss_shift gds__
+OPEN_LOGS := abstract__ netlist_ss_func netlist_tt_func netlist_ff_func netlist_ss_shift netlist_ff_shift gds__
 
 open-views:
 	@status=0; jobs=""; \
@@ -331,8 +331,10 @@ open-views:
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; jobs=""; \
-	$(OPEN_STEP) do-6_project_open_views OPEN_PART=netlist OPEN_CORNER=ss OPEN_MODE=shift > /dev/null 2>&1 & \
-	jobs="$$jobs $$!"; \
+	for corner in ss ff; do \
+	  $(OPEN_STEP) do-6_project_open_views OPEN_PART=netlist OPEN_CORNER=$$corner OPEN_MODE=shift > /dev/null 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
 	$(OPEN_STEP) do-6_project_open_gds OPEN_PART=gds > /dev/null 2>&1 & \
 	jobs="$$jobs $$!"; \
 	for job in $$jobs; do wait $$job || status=1; done; \

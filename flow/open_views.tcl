@@ -199,18 +199,71 @@ if {$part eq "netlist"} {
   if {[step "read_sdc $constraints" {read_sdc $constraints}]} {
     set clocks [lmap clock [all_clocks] {get_name $clock}]
     judge [expr {$::env(CLOCK_PORT) in $clocks}] "clocks of $mode: $clocks"
+
+    # Tally the timed endpoints of each capturing clock, with their worst
+    # setup and hold slack
+    set endpoints [dict create]
+    set worst [dict create]
     foreach delay {max min} check {setup hold} {
-      set end [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
-      if {$end ne ""} {
-        puts [format "      worst %s slack at %s: %.1f ps to %s" $check $corner [get_property $end slack] \
-          [get_full_name [get_property $end endpoint]]]
+      set ends [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+        -unique_paths_to_endpoint]
+      foreach end $ends {
+        set clock [get_property $end endpoint_clock]
+        set name [expr {$clock eq "" || $clock eq "NULL" ? "none" : [get_name $clock]}]
+        set slack [get_property $end slack]
+        set pin [get_full_name [get_property $end endpoint]]
+        dict set endpoints $check $name $pin 1
+        if {![dict exists $worst $check $name] || $slack < [dict get $worst $check $name]} {
+          dict set worst $check $name $slack
+        }
+      }
+      if {[llength $ends] > 0} {
+        puts [format "      worst %s slack at %s: %.1f ps over %d endpoints" $check $corner \
+          [tcl::mathfunc::min {*}[dict values [dict get $worst $check]]] [llength $ends]]
       }
     }
+
+    # Fail any clock of the mode that captures no path
     foreach clock $clocks {
-      if {[llength [find_timing_paths -to [get_clocks $clock] -path_delay max]] == 0} {
-        puts "      note: no path is captured by $clock in this timer"
+      set count [expr {[dict exists $endpoints setup $clock] ? [dict size [dict get $endpoints setup $clock]] : 0}]
+      if {[judge [expr {$count > 0}] "clock $clock captures paths at $count endpoints"]} {
+        set holds [expr {[dict exists $endpoints hold $clock] ? [dict size [dict get $endpoints hold $clock]] : 0}]
+        set hold [expr {[dict exists $worst hold $clock] ? [format "%.1f ps" [dict get $worst hold $clock]] : "none"}]
+        puts [format "      timing %s %s %s: %d endpoints, worst setup %.1f ps, %d hold endpoints, worst hold %s" \
+          $mode $corner $clock $count [dict get $worst setup $clock] $holds $hold]
       }
     }
+
+    # Fail any endpoint that no setup path reaches. Clock pins, outputs that
+    # drive nothing and pins that the constraints hold by case analysis carry
+    # no data, and the sign-off timing counts none of them.
+    set timed [dict create]
+    if {[dict exists $endpoints setup]} {
+      foreach clock [dict keys [dict get $endpoints setup]] {
+        set timed [dict merge $timed [dict get $endpoints setup $clock]]
+      }
+    }
+    set left [dict create clock 0 unconnected 0 held 0]
+    set untimed {}
+    set all [sta::endpoints]
+    foreach pin $all {
+      if {[dict exists $timed [get_full_name $pin]]} {
+        continue
+      } elseif {[sta::is_clock $pin]} {
+        dict incr left clock
+      } elseif {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        dict incr left unconnected
+      } elseif {[sta::pin_sim_logic_value $pin] ne "X"} {
+        dict incr left held
+      } else {
+        lappend untimed [get_full_name $pin]
+      }
+    }
+    set count [expr {[llength $all] - [tcl::mathop::+ {*}[dict values $left]] - [llength $untimed]}]
+    judge [expr {[llength $untimed] == 0}] [format \
+      "%d of %d endpoints timed, %d untimed%s; left out %d clock pins, %d unconnected outputs, %d held by case analysis" \
+      $count [llength $all] [llength $untimed] [expr {[llength $untimed] ? " ([lrange [lsort $untimed] 0 4])" : ""}] \
+      [dict get $left clock] [dict get $left unconnected] [dict get $left held]]
   }
 }
 
