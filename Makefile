@@ -368,6 +368,32 @@ test-open-views:
 	@grep -E '^FAIL .*$(DESIGN)_ff.lib' $(LOGS)/6_5_open_no_liberty.log
 	@echo "PASS: the open check failed on both bad inputs, as it must"
 
+# OpenSTA behind a clock gate held open, outside CI: the gate with its enable
+# tied high leaves both registers untimed in OpenROAD. An enable on a port,
+# the cell's falling arc without its condition, the views' hand-off section
+# and the flow's own timer each time them.
+TIMER_CASE_DIR := $(BUILD)/timer_case
+TIMER_CASE_SEQ := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+TIMER_CASE_RUN = PLATFORM_DIR=$(PLATFORM_DIR) CASE_NETLIST=$(CURDIR)/tests/cases/clock_gate_timer/$(2).v \
+  CASE_SEQ_LIBERTY=$(3) CASE_HANDOFF=$(4) $(1) -exit -no_init -no_splash tests/cases/clock_gate_timer/session.tcl \
+  2>&1 | grep -q 'ring_clk captures $(5) of 2' && echo "PASS  $(6): $(5) of 2 captured" || \
+  { echo "FAIL  $(6): not $(5) of 2 captured"; status=1; }
+
+.PHONY: timer-case
+timer-case:
+	@mkdir -p $(TIMER_CASE_DIR)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  new, count = re.subn(r"(combinational_fall;\s*)when : \"\(ENA\) \+ \(!ENA \* SE\)\";", r"\1", text); \
+	  sys.exit(count == 0) if count == 0 else open(sys.argv[2], "w").write(new)' \
+	  $(TIMER_CASE_SEQ) $(TIMER_CASE_DIR)/seq_ss_unconditional.lib || { echo "FAIL  no conditional falling arc found"; exit 1; }
+	@status=0; \
+	$(call TIMER_CASE_RUN,openroad,tied,$(TIMER_CASE_SEQ),0,0,OpenROAD with the enable tied high); \
+	$(call TIMER_CASE_RUN,openroad,free,$(TIMER_CASE_SEQ),0,2,OpenROAD with the enable on a port); \
+	$(call TIMER_CASE_RUN,openroad,tied,$(TIMER_CASE_DIR)/seq_ss_unconditional.lib,0,2,OpenROAD with the falling arc unconditional); \
+	$(call TIMER_CASE_RUN,openroad,tied,$(TIMER_CASE_SEQ),1,2,OpenROAD with the hand-off section); \
+	$(call TIMER_CASE_RUN,$(OPENROAD_EXE),tied,$(TIMER_CASE_SEQ),0,2,the flow's timer with the enable tied high); \
+	exit $$status
+
 # Layout picture for the documents
 
 IMAGE := doc/layout.png
