@@ -300,6 +300,7 @@ views:
 	  test -f $$file || { echo "Missing $$file: the views need the routed block (make gds)"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	$(VIEW_ORFS) do-6_project_view_parasitics VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_CORNERS="$(VIEW_CORNERS)"
 	for corner in $(VIEW_CORNERS); do \
 	  $(VIEW_STEP) VIEW_KIND=timing VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/func.sdc CORNERS=$$corner || exit 1; \
 	done

@@ -17,6 +17,14 @@ OPEN_VIEWS_EXE ?= openroad
 OPEN_GDS_EXE ?= klayout
 OPEN_LOG ?= 6_5_open_$(OPEN_PART)_$(OPEN_CORNER)_$(OPEN_MODE)
 
+# Extract the hand-off parasitics with OpenROAD, whose extraction the sign-off
+# timing uses too
+.PHONY: do-6_project_view_parasitics
+do-6_project_view_parasitics:
+	mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads $(NUM_CORES) -exit -no_splash -no_init \
+	  $(FLOW_DIR)/views_parasitics.tcl 2>&1 | tee $(LOG_DIR)/6_4_views_parasitics.log'
+
 .PHONY: do-6_project_open_views
 do-6_project_open_views:
 	mkdir -p $(LOG_DIR)

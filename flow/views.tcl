@@ -25,18 +25,9 @@ if {$kind eq "abstract"} {
   exit
 }
 
-# Extract the parasitics in this corner's session. The kit has one set of
-# extraction rules, so every corner gets the same wires.
-if {$kind eq "timing"} {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set parasitics $views/${design}_$corner.spef
-  write_spef $parasitics
-  puts "Views: $parasitics"
-} else {
-  set parasitics $::env(RESULTS_DIR)/6_final.spef
-}
-read_spef $parasitics
+# Read the hand-off parasitics of the corner, which the constraints' port
+# budgets and the timing model rest on
+read_spef $views/${design}_$corner.spef
 
 # Read the mode's constraints with the port budgets counted from the trees.
 # For the timing model, leave out the ports' driving cells, which the model
