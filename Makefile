@@ -367,7 +367,17 @@ test-open-views:
 	  echo "FAIL: the check passed a missing timing model"; exit 1; \
 	fi
 	@grep -E '^FAIL .*$(DESIGN)_ff.lib' $(LOGS)/6_5_open_no_liberty.log
-	@echo "PASS: the open check failed on both bad inputs, as it must"
+	@echo "Open check with the functional constraints' clock gate section removed (must fail)"
+	@rm $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@sed '/^# Clock gates held open/,$$d' $(HANDOFF_DIR)/$(DESIGN)_func.sdc > $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@if $(VIEW_ORFS) VIEWS_DIR=$(CURDIR)/$(BAD_HANDOFF_DIR) do-6_project_open_views OPEN_PART=netlist \
+	    OPEN_CORNER=ss OPEN_MODE=func OPEN_LOG=6_5_open_no_gate_section > /dev/null 2>&1; then \
+	  echo "FAIL: the check passed constraints that leave the ring_clk registers untimed"; exit 1; \
+	fi
+	@grep -E '^FAIL  clock ring_clk captures paths at 0 endpoints' $(LOGS)/6_5_open_no_gate_section.log
+	@grep -E '^FAIL  [0-9]+ of [0-9]+ endpoints timed' $(LOGS)/6_5_open_no_gate_section.log
+	@echo "PASS: the open check failed on every bad input, as it must"
 
 # OpenSTA behind a clock gate held open, outside CI: the gate with its enable
 # tied high leaves both registers untimed in OpenROAD. An enable on a port,

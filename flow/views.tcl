@@ -49,8 +49,36 @@ set_propagated_clock [all_clocks]
 
 # Write the constraints of the mode as read
 if {$kind eq "constraints"} {
-  write_sdc $views/${design}_$mode.sdc
-  puts "Views: $views/${design}_$mode.sdc"
+  set written $views/${design}_$mode.sdc
+  write_sdc $written
+
+  # Find the clock gates' enable and test pins that this mode holds at 1
+  set held {}
+  foreach cell [get_cells *] {
+    set master [get_lib_cells -quiet -of_objects $cell]
+    if {[llength $master] != 1 || ![get_property $master is_clock_gate]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {![get_property [get_property $pin liberty_port] is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+        lappend held [get_full_name $pin]
+      }
+    }
+  }
+
+  # Let the gates pass the rising clock edge in OpenSTA. Its timer drops a
+  # gate's unconditional arc, which alone carries the rising edge, once the
+  # condition of the gate's falling arc holds, so with a pin held at 1 the
+  # registers behind the gate would go untimed. A rising case on those pins
+  # keeps the arc, and the pins carry no data path.
+  set stream [open $written a]
+  puts $stream ""
+  puts $stream "# Clock gates held open in this mode: keep their rising arc in OpenSTA"
+  foreach pin [lsort $held] {
+    puts $stream "set_case_analysis rising \[get_pins {$pin}\]"
+  }
+  close $stream
+  puts "Views: $written, [llength $held] clock gate pins held open"
   exit
 }
 
