@@ -307,6 +307,17 @@ views:
 	for mode in func shift; do \
 	  $(VIEW_STEP) VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc CORNERS=ss || exit 1; \
 	done
+	@status=0; jobs=""; \
+	for mode in func shift; do \
+	  for corner in $(VIEW_CORNERS); do \
+	    $(VIEW_ORFS) do-6_project_view_constraints VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_MODE=$$mode \
+	      VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc > /dev/null 2>&1 & \
+	    jobs="$$jobs $$!"; \
+	  done; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h '^Views:' $(LOGS)/6_4_views_constraints_*.log; \
+	exit $$status
 	$(VIEW_STEP) VIEW_KIND=abstract CORNERS=ss
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
@@ -368,9 +379,9 @@ test-open-views:
 	fi
 	@grep -E '^FAIL .*$(DESIGN)_ff.lib' $(LOGS)/6_5_open_no_liberty.log
 	@echo "Open check with the functional constraints' clock gate section removed (must fail)"
-	@rm $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
-	@sed '/^# Clock gates held open/,$$d' $(HANDOFF_DIR)/$(DESIGN)_func.sdc > $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
-	@! cmp -s $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(BAD_HANDOFF_DIR)/$(DESIGN)_func.sdc
+	@rm $(BAD_HANDOFF_DIR)/$(DESIGN)_func_ss.sdc
+	@sed '/^# Clock gates held open/,$$d' $(HANDOFF_DIR)/$(DESIGN)_func_ss.sdc > $(BAD_HANDOFF_DIR)/$(DESIGN)_func_ss.sdc
+	@! cmp -s $(HANDOFF_DIR)/$(DESIGN)_func_ss.sdc $(BAD_HANDOFF_DIR)/$(DESIGN)_func_ss.sdc
 	@if $(VIEW_ORFS) VIEWS_DIR=$(CURDIR)/$(BAD_HANDOFF_DIR) do-6_project_open_views OPEN_PART=netlist \
 	    OPEN_CORNER=ss OPEN_MODE=func OPEN_LOG=6_5_open_no_gate_section > /dev/null 2>&1; then \
 	  echo "FAIL: the check passed constraints that leave the ring_clk registers untimed"; exit 1; \

@@ -195,7 +195,7 @@ if {$part eq "netlist"} {
       "parasitics cover the nets: [expr {[info exists unannotated] ? $unannotated : "?"}] of $nets drivers unannotated"
   }
 
-  set constraints $views/${design}_$mode.sdc
+  set constraints $views/${design}_${mode}_$corner.sdc
   if {[step "read_sdc $constraints" {read_sdc $constraints}]} {
     set clocks [lmap clock [all_clocks] {get_name $clock}]
     judge [expr {$::env(CLOCK_PORT) in $clocks}] "clocks of $mode: $clocks"

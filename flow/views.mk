@@ -25,6 +25,14 @@ do-6_project_view_parasitics:
 	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads $(NUM_CORES) -exit -no_splash -no_init \
 	  $(FLOW_DIR)/views_parasitics.tcl 2>&1 | tee $(LOG_DIR)/6_4_views_parasitics.log'
 
+# Write the hand-off constraints of a mode at a corner with OpenROAD, whose
+# timer picks the ports' reference registers as the sign-off timing does
+.PHONY: do-6_project_view_constraints
+do-6_project_view_constraints:
+	mkdir -p $(LOG_DIR) $(VIEWS_DIR)
+	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads 1 -exit -no_splash -no_init \
+	  $(FLOW_DIR)/views_constraints.tcl 2>&1 | tee $(LOG_DIR)/6_4_views_constraints_$(VIEW_MODE)_$(VIEW_CORNER).log'
+
 .PHONY: do-6_project_open_views
 do-6_project_open_views:
 	mkdir -p $(LOG_DIR)

@@ -47,12 +47,9 @@ set ::clock_tree_built 1
 source $copy
 set_propagated_clock [all_clocks]
 
-# Write the constraints of the mode as read
+# Find the clock gates' enable and test pins that this mode holds at 1, for
+# the section that closes the hand-off constraints of every corner
 if {$kind eq "constraints"} {
-  set written $views/${design}_$mode.sdc
-  write_sdc $written
-
-  # Find the clock gates' enable and test pins that this mode holds at 1
   set held {}
   foreach cell [get_cells *] {
     set master [get_lib_cells -quiet -of_objects $cell]
@@ -71,14 +68,15 @@ if {$kind eq "constraints"} {
   # condition of the gate's falling arc holds, so with a pin held at 1 the
   # registers behind the gate would go untimed. A rising case on those pins
   # keeps the arc, and the pins carry no data path.
-  set stream [open $written a]
+  set section $::env(OBJECTS_DIR)/${design}_${mode}_clock_gates.sdc
+  set stream [open $section w]
   puts $stream ""
   puts $stream "# Clock gates held open in this mode: keep their rising arc in OpenSTA"
   foreach pin [lsort $held] {
     puts $stream "set_case_analysis rising \[get_pins {$pin}\]"
   }
   close $stream
-  puts "Views: $written, [llength $held] clock gate pins held open"
+  puts "Views: $section, [llength $held] clock gate pins held open"
   exit
 }
 
