@@ -200,6 +200,7 @@ Hand-off views
 --------------
 
 ``make views`` builds every view from the routed database into ``build/.../handoff``, and ``make open-views`` opens each one with the program that you would use (OpenROAD for the LEF, timing models, netlist, parasitics and constraints, KLayout for the GDS).
+The check fails when a view does not load, when a clock of a mode captures no path, or when an endpoint that carries data is left untimed.
 
 .. list-table::
    :header-rows: 1
@@ -218,18 +219,55 @@ Hand-off views
    * - Netlist
      - The final netlist, scan chains stitched.
    * - SPEF
-     - Parasitics for each corner. The kit has one set of extraction rules, so the three hold the same wires.
+     - Parasitics for each corner, extracted by OpenROAD from the routed DEF with the kit's rules and the platform's via resistance, as the sign-off timing extracts them. The kit has one set of extraction rules, so the three hold the same wires.
    * - SDC
-     - One file for each mode, ``func`` and ``shift``.
+     - One file for each mode and corner, ``buller_ioc_func_ss.sdc`` to ``buller_ioc_shift_ff.sdc``, each ending with the clock gate section described below.
    * - Inter-clock arrival report
      - Insertion delay and skew of each clock, and for every register pair between ring_clk and io_clk or cfg_clk, in both directions, modes and at SS and FF, the launch and capture arrivals and their difference.
 
 The largest launch to capture difference at a crossing is 77.9 ps at SS (ring_clk to cfg_clk) and 44.9 ps at FF (ring_clk to io_clk), in both modes, against 80 ps.
 
+Timing the block flat
+~~~~~~~~~~~~~~~~~~~~~
+
+You can time the block flat from the netlist, a corner's SPEF and that corner's SDC.
+Each SDC holds the mode's constraints as the block was signed off, with the port delays counted from a register near the mean clock arrival at that corner (``-reference_pin``), so use the SDC of the corner that you load.
+With these files OpenROAD times the same endpoints as the sign-off run and gives the same slack (record of run r23).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Timed endpoints (ring_clk / io_clk / cfg_clk)
+     - Worst setup
+     - Worst hold
+   * - func, SS
+     - 22,911 (17,720 / 5,005 / 186)
+     - +47.6 ps
+     - +13.0 ps
+   * - func, FF
+     - 22,911
+     - +267.2 ps
+     - +9.4 ps
+   * - shift, SS
+     - 16,079 (12,164 / 3,780 / 135)
+     - +453.1 ps
+     - +13.0 ps
+   * - shift, FF
+     - 16,079
+     - +705.1 ps
+     - +9.4 ps
+
+Each SDC ends with a clock gate section, a rising case analysis on the clock gate pins that the mode holds at 1: the enable of the ring_clk gate in both modes, and the test enable of all three gates in the shift mode.
+It keeps OpenSTA, the timer in OpenROAD, from dropping the gates' clock arc.
+ASAP7's clock gate cell carries its rising edge only in an arc without a condition, and OpenSTA drops such an arc once the condition of the cell's falling arc holds, so without the section the registers behind a held-open gate go untimed (every ring_clk register in the functional mode).
+The pins carry no data path, so the section changes no other timing.
+Keep it when you merge the block's constraints into the chip's, or read the cell's Liberty with that falling arc's condition removed.
+``make timer-case`` shows the effect on two registers behind one gate.
+
 Open items
 ----------
 
-* OpenROAD's timer passes no rising edge through a clock gate whose enable is tied high, so with the hand-off netlist and constraints it leaves every ring_clk register of the block untimed. The sign-off run and the flow's timer time them. At the chip, time the block from its timing models, or add a generated clock on the ring_clk gate's output in your own constraints.
 * The timing models relate every port to ring_clk, so the hub and register ports need multicycle paths of 2 and 4 (hold 1 and 3) at the chip, under the divider phase.
 * The FF model gives ``scan_en`` 296.4 ps of setup slack where the block has 317.7 ps. It is pessimistic, so it is safe.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
