@@ -40,7 +40,7 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - An upstream copy writes at full rate and fills every data slot. A copy downstream never finds a free slot, its entries stay busy, and after 48 writes its ``io_req_ready`` stays low.
      - medium
      - A stop that has waited more than ``STARVE_LIMIT`` cycles reserves a passing occupied slot, which only it may fill once emptied. The wait is bounded by ``STARVE_LIMIT`` + N + 2C cycles on a ring of N stops and C cycles.
-     - ``+test=fairness`` with an upstream stop injecting at full rate by the same rules, asserting the bound on both channels. ``+test=starve_reserve`` at a ``STARVE_LIMIT`` of 255, with waits past 256 cycles that end in a filled reservation on both channels. The progress property of ``model/ring_protocol.m``.
+     - ``+test=fairness`` with an upstream stop injecting at full rate by the same rules, asserting the bound on both channels. ``+test=starve_reserve`` at a ``STARVE_LIMIT`` of 255, with waits past 256 cycles that end in a filled reservation on both channels. The retry deadline of every run, from the same rules (``make test-bench-retry-deadline``, ``make bench-seeds``, run r22). The progress property of ``model/ring_protocol.m`` (run r24).
    * - DR-6
      - Each transaction reads its payload to build the request and again to form the completion, and every retry adds a read. With one read port, the port is fully busy at full rate and every retry delays a request or a completion.
      - medium
@@ -65,7 +65,7 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - Two copies retrying each other's line forever.
      - not shown
      - A stop retries only for an owned entry and only while ``home_ack`` is clear, and the home orders every line, so one request always wins.
-     - The progress property of ``model/ring_protocol.m``. ``+test=same_line`` and ``+test=retry``.
+     - The progress property of ``model/ring_protocol.m`` (run r24). ``+test=same_line`` and ``+test=retry``, whose retried requests go within the specification's bound (run r22).
    * - S-4
      - A match against an entry freed on the same edge.
      - not shown
