@@ -67,7 +67,7 @@ def trace_chain(chain, cells, drivers, aliases, scan_in, scan_out):
             net = pins.get("SI", "")
         elif master.startswith(("BUF", "HB")):
             net = pins.get("A", "")
-        elif master.startswith("INV"):
+        elif master.startswith(("INV", "CKINVDC")):
             inversions += 1
             net = pins.get("A", "")
         else:
