@@ -72,7 +72,7 @@ The flow repeated r19 exactly (same thread count): setup +41.5 ps at SS and hold
    * - DRC, router violations
      - 0, 0 (31,536 markers in the 14 rules that stock blocks break, not judged)
    * - Die, cells synthesized, routed
-     - 18,291 um2, 29,368, 43,233
+     - 18,291 um2, 29,368 (buffers and ties aside), 43,233
 
 What was not judged, as the run says: DRC ran on 40 of the die's 198 windows, LVS traced metal and vias to the cells' pins (the kit has no LVS deck), antennas have no rules in the kit, glitch power is left out, and every figure that touches the register files rests on their typical-only view and is an estimate.
 The three mutant survivors (16, 94 and 102) are those of r15, and ``doc/verification.rst`` says how each is settled.

@@ -28,3 +28,4 @@ r20_release,2026-12-20,f595a06,signoff,47.6,0.0,9.4,0,0,43233,10300,signoff run 
 r22_retry_deadline,2026-12-20,1531371,bench,,,,,,,,random seeds 1 to 50 pass in the four-state simulator and in Verilator against the retry bound RETRY_DELAY + 6 + 48 (STARVE_LIMIT + 72): longest wait 1546 of 5203 cycles; the 900-cycle cap had failed 11 and 5 of them (record r22)
 r23_handoff_timing,2026-12-20,8a90d2b,views,47.6,0.0,9.4,,,43233,,OpenROAD on the hand-off netlist SPEF and SDC times 22911 func and 16079 shift endpoints with the sign-off slack of every endpoint at SS and FF; the views of 1.0 fail the new open check with ring_clk capturing nothing (record r23)
 r24_protocol_models,2026-12-20,880d370,model,,,,,,,,make model: the ten passing checks pass with unchanged state counts and the five counterexamples are found again in 12 min (record r24)
+r25_release_1_0_1,2026-12-20,8a90d2b,signoff,47.6,0.0,9.4,0,0,43233,10300,make signoff from a clean checkout at six threads in 46 min 38 s: SIGNOFF PASS (28 passed) with runs/signoff.csv unchanged from r20; own checks and bad inputs pass; make views and its open check pass with 38990 endpoints timed in OpenROAD (record r25)
