@@ -43,6 +43,9 @@ set copy $::env(OBJECTS_DIR)/${mode}_${kind}_$corner.sdc
 set stream [open $copy w]
 puts $stream $text
 close $stream
+
+# Name the corner, whose own ring hold promise the constraints then take
+set ::env(SIGNOFF_CORNER) [string toupper $corner]
 set ::clock_tree_built 1
 source $copy
 set_propagated_clock [all_clocks]

@@ -27,6 +27,9 @@ set text [read $stream]
 close $stream
 eval $text
 
+# Name the corner, whose own ring hold promise the constraints then take
+set ::env(SIGNOFF_CORNER) [string toupper $corner]
+
 # Read the mode's constraints after the clock tree, so that the port budgets
 # count from the mean clock arrival at this corner, as in the sign-off timing
 set ::clock_tree_built 1
