@@ -193,8 +193,10 @@ puts "Macro clocks: [llength $macro_leaves] pins, [expr {[llength $macro_leaves]
 
 # Work out each tree's target: a clock's crossing registers land apart from
 # its other registers by the lead, later for the master clock and earlier for
-# a divided one, and the clock's mean on its aim
+# a divided one, its port registers earlier by their own lead, and the
+# clock's mean on its aim
 set targets [dict create {*}[string map {: " "} $::env(CLOCK_AIMS)]]
+set port_leads [dict create {*}[string map {: " "} $::env(CLOCK_PORT_LEADS)]]
 set lead $::env(CLOCK_CROSSING_LEAD)
 set counts [dict create]
 foreach root $::clock_tree_roots {
@@ -202,14 +204,24 @@ foreach root $::clock_tree_roots {
   dict set counts $group [lindex [tree_arrivals $buffer $clock $corner] 0]
 }
 set tree_targets [dict create]
-foreach root $::clock_tree_roots {
-  lassign $root group clock buffer
-  set crossing [expr {[dict exists $counts ${clock}_crossing] ? [dict get $counts ${clock}_crossing] : 0}]
-  set local [expr {[dict exists $counts ${clock}_local] ? [dict get $counts ${clock}_local] : 0}]
-  set share [expr {$crossing / double($crossing + $local)}]
-  set offset [expr {[get_property [get_clocks $clock] is_generated] ? -$lead : $lead}]
-  set local_target [expr {[dict get $targets $clock] - $offset * $share}]
-  dict set tree_targets $group [expr {$group eq "${clock}_crossing" ? $local_target + $offset : $local_target}]
+foreach clock [dict keys $targets] {
+  set offsets [dict create ${clock}_local 0]
+  dict set offsets ${clock}_crossing [expr {[get_property [get_clocks $clock] is_generated] ? -$lead : $lead}]
+  if {[dict exists $port_leads $clock]} {
+    dict set offsets ${clock}_port [expr {-[dict get $port_leads $clock]}]
+  }
+  set sinks 0
+  set shift 0.0
+  dict for {group offset} $offsets {
+    if {[dict exists $counts $group]} {
+      incr sinks [dict get $counts $group]
+      set shift [expr {$shift + $offset * [dict get $counts $group]}]
+    }
+  }
+  set local_target [expr {[dict get $targets $clock] - $shift / $sinks}]
+  dict for {group offset} $offsets {
+    dict set tree_targets $group [expr {$local_target + $offset}]
+  }
 }
 
 # Land the register trees

@@ -5,7 +5,9 @@
 # their mean insertion delays at the slow corner after it. The aims sit inside
 # the specification's windows, a little above the floor that the routed trees
 # come down to. The registers of each crossing land apart from the rest of
-# their clock by the lead, towards the other clock.
+# their clock by the lead, towards the other clock. The registers that capture
+# the hub's inputs, and the macros that they write, land early by their own
+# lead, which the ports' hold check gains.
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
@@ -23,6 +25,7 @@ export CLOCK_MACRO_LEAD = 10
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export CLOCK_AIMS = ring_clk:344 io_clk:415 cfg_clk:415
 export CLOCK_CROSSING_LEAD = 25
+export CLOCK_PORT_LEADS = io_clk:40
 export CLOCK_TARGET_TOLERANCE = 3
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
