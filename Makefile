@@ -187,7 +187,7 @@ ci:
 # Clock tree: trunk, roots, trees, landing and timing repair
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
-	$(call stamp,$(STAMPS)/place flow/cts.mk flow/clock_util.tcl flow/clock_trunk.tcl flow/clock_tree.tcl \
+	$(call stamp,$(STAMPS)/place flow/cts.mk flow/clock_util.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/scan_order.tcl \
 	  $(LAYOUT_HOOKS),$(THREADS) $(CLOCK_TREE_TOOL_ARGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb

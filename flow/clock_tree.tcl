@@ -255,6 +255,9 @@ foreach root $::clock_tree_roots {
   }
 }
 
+# Order the scan chains by clock tree leaf before the repair
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # Read the constraints again, now that the port budgets can count from the
 # trees' mean arrivals
 set ::clock_tree_built 1

@@ -1,22 +1,4 @@
 # Scan chains in clock tree leaf order
-#
-# The clock stage sources this after the trees are landed and before timing
-# repair. The stitch after global placement orders each chain as a serpentine
-# stripe, blind to the clock tree, so consecutive flip-flops often sit on
-# different leaf buffers whose arrivals differ by tens of ps, and the repair
-# then buffers the shift path from one QN to the next SI for hold. Here each
-# chain keeps its members, but they go in groups by the leaf buffer that
-# drives their clock pin: the groups first by their mean old position, which
-# follows the stitch's serpentine, then on a path of their centroids shortened
-# from the scan input to the scan output, and within each group from nearest
-# to nearest. A chain that the new order would not better keeps its order. A synchronizer's first stage
-# stays just ahead of its second stage, the scan port buffers stay, and the
-# chain list is written again in the new order. The order that the chains
-# had as placed, which the placed netlist (3_place.v) still has, goes to
-# scan_chains_place.txt beside it.
-#
-# Reads SCAN_IN_PORT, SCAN_OUT_PORT, SCAN_CHAINS, SCAN_SYNC_FIRST_STAGE and
-# RESULTS_DIR.
 
 namespace eval scan_order {
   variable block [ord::get_db_block]
