@@ -28,6 +28,12 @@ export LAYOUT_HOOKS := $(TOOLS_DIR)/layout_hooks.tcl
 # for the others, since the flow lands every tree on its own aim
 export CLOCK_TREE_TOOL_ARGS := -max_skew 20 -no_tree_balance
 
+# Hold repair options of the router's own: aim each end that misses the hold
+# margin at the margin and no further, and pad no end that meets it, since the
+# sign-off timing credits port paths with the clock reconvergence pessimism
+# that the router's timer leaves in
+export HOLD_REPAIR_TOOL_ARGS := -hold_missed_only -hold_beyond 0
+
 # Pictures: the router draws none, so the open OpenROAD build reads the DEF
 export PICTURE_EXE ?= openroad
 
