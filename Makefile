@@ -188,7 +188,7 @@ ci:
 
 $(STAMPS)/cts: $(STAMPS)/place FORCE
 	$(call stamp,$(STAMPS)/place flow/cts.mk flow/clock_util.tcl flow/clock_trunk.tcl flow/clock_tree.tcl flow/scan_order.tcl \
-	  $(LAYOUT_HOOKS),$(THREADS) $(CLOCK_TREE_TOOL_ARGS))
+	  $(LAYOUT_HOOKS),$(THREADS) $(CLOCK_TREE_TOOL_ARGS) $(HOLD_REPAIR_TOOL_ARGS))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts $(RESULTS)/3_place.odb
 	rm -f $(RESULTS)/4_*

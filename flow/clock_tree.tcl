@@ -266,7 +266,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
