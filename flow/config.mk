@@ -24,10 +24,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_FAST_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Cells that no step may add: the platform's list, flip-flops without a scan
-# twin, latches, and clock gates other than the RTL's own. The platform sets
-# this list after the design's settings, so it is overridden here.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# Cells that no step may add: the platform's fractional-drive cells, flip-flops
+# without a scan twin, latches, and clock gates other than the RTL's own. The
+# platform bars every fractional-drive cell to ease congestion. The hold
+# buffers HB1xp67 to HB4xp67 are let through, because they give more delay
+# for their area than BUFx2 (HB4xp67 36 ps at the fast corner for 0.10 um2,
+# against 15 ps for 0.07 um2), so that one cell serves where the hold repair
+# placed several buffers. The platform sets this list after the design's
+# settings, so it is overridden here.
+override export DONT_USE_CELLS = A*xp*_ASAP7* FILLER*xp*_ASAP7* HA*xp*_ASAP7* INV*xp*_ASAP7* MAJ*xp*_ASAP7* \
+  N*xp*_ASAP7* N*x1p*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
 # Floorplan
 export CORE_UTILIZATION = 53
