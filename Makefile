@@ -213,7 +213,7 @@ $(REPORTS)/5_1_route_gate.txt: $(RESULTS)/5_1_grt.odb flow/route_gate.tcl
 	$(ORFS) do-5_1_project_gate
 
 $(STAMPS)/route: $(STAMPS)/grt FORCE
-	$(call stamp,$(STAMPS)/grt,$(THREADS))
+	$(call stamp,$(STAMPS)/grt flow/power_recovery.tcl,$(THREADS))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route $(REPORTS)/5_1_route_gate.txt
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*

@@ -11,3 +11,9 @@ export ROUTE_CONGESTION_ITERATIONS = 50
 # Gate to detailed routing: no overflow, and setup missed by 20 ps at most
 export ROUTE_OVERFLOW_LIMIT = 0
 export ROUTE_SETUP_LIMIT = 20
+
+# Threshold voltage recovery after detailed routing: a low-threshold cell off
+# the clock network moves to the regular threshold where the setup slack
+# through it stays above this margin, in ps
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/power_recovery.tcl
+export POWER_RECOVERY_SLACK = 25
