@@ -24,17 +24,21 @@ foreach clock [dict keys $gates] {
 # Find the registers of each crossing that land apart from the rest of their
 # clock: the master clock's registers on paths to or from a divided clock,
 # which land late in the master clock's spread, and the divided clocks'
-# registers that launch into the master clock, which land early in theirs
+# registers on paths to or from the master clock, which land early in theirs.
+# A macro joins the group of the clock whose pin is on the crossing alone.
 set crossing [dict create]
 foreach clock $divided {
   foreach pin [crossing_endpoints $clock $master] {
-    dict set crossing [plain_name [get_full_name [get_property $pin instance]]] 1
+    dict set crossing $master [plain_name [get_full_name [get_property $pin instance]]] 1
+  }
+  foreach pin [crossing_endpoints $master $clock] {
+    dict set crossing $clock [plain_name [get_full_name [get_property $pin instance]]] 1
   }
   foreach start [launch_pins [crossing_endpoints $master $clock] $master] {
-    dict set crossing [plain_name [get_full_name [get_property $start instance]]] 1
+    dict set crossing $master [plain_name [get_full_name [get_property $start instance]]] 1
   }
   foreach start [launch_pins [crossing_endpoints $clock $master] $clock] {
-    dict set crossing [plain_name [get_full_name [get_property $start instance]]] 1
+    dict set crossing $clock [plain_name [get_full_name [get_property $start instance]]] 1
   }
 }
 
@@ -124,7 +128,7 @@ foreach clock [dict keys $gates] {
     set name [[$iterm getInst] getName]
     if {[dict exists $port_group $clock $name]} {
       set group port
-    } elseif {[dict exists $crossing [plain_name $name]]} {
+    } elseif {[dict exists $crossing $clock [plain_name $name]]} {
       set group crossing
     } else {
       set group local
