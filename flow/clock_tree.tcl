@@ -191,36 +191,25 @@ foreach pass {1 2} {
 }
 puts "Macro clocks: [llength $macro_leaves] pins, [expr {[llength $macro_leaves] - [llength $back]}] fed one level up"
 
-# Work out each tree's target. A clock's crossing registers land apart from
+# Work out each tree's target: a clock's crossing registers land apart from
 # its other registers by the lead, later for the master clock and earlier for
-# a divided one, with the clock's mean on its aim. Where a clock has port
-# registers, they and the rest of its registers then land the port lead
-# apart, around the place that they would share without it, so that the
-# crossing registers and the clock's mean stay where they were.
+# a divided one, and the clock's mean on its aim
 set targets [dict create {*}[string map {: " "} $::env(CLOCK_AIMS)]]
-set port_leads [dict create {*}[string map {: " "} $::env(CLOCK_PORT_LEADS)]]
 set lead $::env(CLOCK_CROSSING_LEAD)
 set counts [dict create]
 foreach root $::clock_tree_roots {
   lassign $root group clock buffer
   dict set counts $group [lindex [tree_arrivals $buffer $clock $corner] 0]
 }
-proc group_count {counts group} {
-  return [expr {[dict exists $counts $group] ? [dict get $counts $group] : 0}]
-}
 set tree_targets [dict create]
-foreach clock [dict keys $targets] {
-  set crossing [group_count $counts ${clock}_crossing]
-  set port [group_count $counts ${clock}_port]
-  set local [group_count $counts ${clock}_local]
+foreach root $::clock_tree_roots {
+  lassign $root group clock buffer
+  set crossing [expr {[dict exists $counts ${clock}_crossing] ? [dict get $counts ${clock}_crossing] : 0}]
+  set local [expr {[dict exists $counts ${clock}_local] ? [dict get $counts ${clock}_local] : 0}]
+  set share [expr {$crossing / double($crossing + $local)}]
   set offset [expr {[get_property [get_clocks $clock] is_generated] ? -$lead : $lead}]
-  set shared [expr {[dict get $targets $clock] - $offset * $crossing / double($crossing + $port + $local)}]
-  dict set tree_targets ${clock}_crossing [expr {$shared + $offset}]
-  set port_lead [expr {[dict exists $port_leads $clock] ? [dict get $port_leads $clock] : 0}]
-  if {$port + $local > 0} {
-    dict set tree_targets ${clock}_port [expr {$shared - $port_lead * $local / double($port + $local)}]
-    dict set tree_targets ${clock}_local [expr {$shared + $port_lead * $port / double($port + $local)}]
-  }
+  set local_target [expr {[dict get $targets $clock] - $offset * $share}]
+  dict set tree_targets $group [expr {$group eq "${clock}_crossing" ? $local_target + $offset : $local_target}]
 }
 
 # Land the register trees

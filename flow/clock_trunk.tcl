@@ -24,116 +24,34 @@ foreach clock [dict keys $gates] {
 # Find the registers of each crossing that land apart from the rest of their
 # clock: the master clock's registers on paths to or from a divided clock,
 # which land late in the master clock's spread, and the divided clocks'
-# registers on paths to or from the master clock, which land early in theirs.
-# A macro joins the group of the clock whose pin is on the crossing alone.
+# registers that launch into the master clock, which land early in theirs
 set crossing [dict create]
 foreach clock $divided {
   foreach pin [crossing_endpoints $clock $master] {
-    dict set crossing $master [plain_name [get_full_name [get_property $pin instance]]] 1
-  }
-  foreach pin [crossing_endpoints $master $clock] {
-    dict set crossing $clock [plain_name [get_full_name [get_property $pin instance]]] 1
+    dict set crossing [plain_name [get_full_name [get_property $pin instance]]] 1
   }
   foreach start [launch_pins [crossing_endpoints $master $clock] $master] {
-    dict set crossing $master [plain_name [get_full_name [get_property $start instance]]] 1
+    dict set crossing [plain_name [get_full_name [get_property $start instance]]] 1
   }
   foreach start [launch_pins [crossing_endpoints $clock $master] $clock] {
-    dict set crossing $clock [plain_name [get_full_name [get_property $start instance]]] 1
+    dict set crossing [plain_name [get_full_name [get_property $start instance]]] 1
   }
 }
 
-# Return the instances whose data pins a net reaches through buffers and
-# inverters alone
-proc data_loads {net} {
-  set found {}
-  set nets [list $net]
-  for {set depth 0} {$depth < 6 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] getType] ne "BLOCK" && [is_tree_cell $inst]} {
-          foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } elseif {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
-          lappend found [list $inst [[$iterm getMTerm] getName]]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# Find the registers that capture a clock's input ports straight from the pin,
-# through buffers and inverters alone, and the macros that these registers
-# write. They land early in their clock together, so that the ports' hold
-# check gains the lead without delay cells, and the macros keep their lead on
-# the registers that write them.
-set port_leads [dict create {*}[string map {: " "} $::env(CLOCK_PORT_LEADS)]]
-set port_group [dict create]
-dict for {clock lead} $port_leads {
-  set gate_net [gate_output_net [dict get $gates $clock]]
-  set registers {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] eq $::env(CLOCK_PORT)} {
-      continue
-    }
-    foreach load [data_loads [$bterm getNet]] {
-      lassign $load inst pin
-      set clock_pin [$inst findITerm CLK]
-      if {$pin eq "D" && $clock_pin ne "NULL" && [$clock_pin getNet] eq $gate_net} {
-        dict set port_group $clock [$inst getName] 1
-        lappend registers $inst
-      }
-    }
-  }
-  set macros 0
-  foreach inst [lsort -unique $registers] {
-    set output [$inst findITerm QN]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [data_loads [$output getNet]] {
-      set macro [lindex $load 0]
-      if {[[$macro getMaster] getType] eq "BLOCK" && ![dict exists $port_group $clock [$macro getName]]} {
-        dict set port_group $clock [$macro getName] 1
-        incr macros
-      }
-    }
-  }
-  puts "Clock $clock: [llength [lsort -unique $registers]] port registers and $macros macros land $lead ps early"
-}
-
-# Give each clock a root buffer beside its gate for each group of its
-# registers: the crossing registers, the port registers and the rest, so that
-# the groups can land apart
+# Give each clock two root buffers beside its gate, one for its crossing
+# registers and one for the rest, so that the two can land apart
 set ::clock_tree_roots {}
 set root_cell [lindex $::env(CLOCK_ROOT_BUFFERS) [expr {[llength $::env(CLOCK_ROOT_BUFFERS)] / 2}]]
 set row 1
 foreach clock [dict keys $gates] {
   set gate [dict get $gates $clock]
   set net [gate_output_net $gate]
-  set groups [dict create crossing {} port {} local {}]
+  set groups [dict create crossing {} local {}]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
+    if {[$iterm isInputSignal]} {
+      set group [expr {[dict exists $crossing [plain_name [[$iterm getInst] getName]]] ? "crossing" : "local"}]
+      dict lappend groups $group [sta_pin $iterm]
     }
-    set name [[$iterm getInst] getName]
-    if {[dict exists $port_group $clock $name]} {
-      set group port
-    } elseif {[dict exists $crossing $clock [plain_name $name]]} {
-      set group crossing
-    } else {
-      set group local
-    }
-    dict lappend groups $group [sta_pin $iterm]
   }
   dict for {group pins} $groups {
     if {[llength $pins] == 0} {

@@ -6,9 +6,7 @@
 # the middle of the specification's windows, because the routed trees have
 # landed up to 8 ps either side of the placement's estimate. The registers of
 # each crossing land apart from the rest of their clock by the lead, towards
-# the other clock. The registers that capture the hub's inputs, and the macros
-# that they write, land apart from the rest of io_clk by their own lead, early,
-# which the ports' hold check gains.
+# the other clock.
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
@@ -26,7 +24,6 @@ export CLOCK_MACRO_LEAD = 10
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
 export CLOCK_AIMS = ring_clk:341 io_clk:410 cfg_clk:410
 export CLOCK_CROSSING_LEAD = 25
-export CLOCK_PORT_LEADS = io_clk:40
 export CLOCK_TARGET_TOLERANCE = 3
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
