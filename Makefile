@@ -623,6 +623,45 @@ ir-map:
 	python3 flow/ir_map.py --voltage VDD=$(SIGNOFF_DIR)/ir/VDD.voltage.csv --voltage VDD=$(IR_DIR)/spec/VDD.voltage.csv \
 	  --def $(IR_DEF) --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --config $(SIGNOFF_CONFIG) --output $(IR_MAP)
 
+# Standard-cell power of the sign-off run by group: clock network, registers,
+# combinational logic and hold buffers, from the run's own power table and the
+# routed netlist. Set POWER_GROUPS_SIGNOFF to read another sign-off folder.
+POWER_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
+POWER_GROUPS_NETLIST ?= $(RESULTS)/6_final.v
+POWER_GROUPS := $(BUILD)/power_groups.txt
+POWER_GROUPS_TEST_DIR := $(BUILD)/power_groups_test
+POWER_GROUPS_RUN = python3 flow/power_groups.py $(1) $(2) $(addprefix --lef ,$(SYNTH_LEF_FILES)) \
+  $(addprefix --liberty ,$(or $(3),$(SYNTH_LIB_FILES))) --clock-port ring_clk
+
+.PHONY: power-groups test-power-groups
+power-groups:
+	$(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST)) --output $(POWER_GROUPS)
+
+test-power-groups:
+	@rm -rf $(POWER_GROUPS_TEST_DIR) && mkdir -p $(POWER_GROUPS_TEST_DIR)
+	@echo "Power groups of a power table cut inside a row (must fail)"
+	@table=$(POWER_GROUPS_SIGNOFF)/power/instances.tsv; test -f $$table || { echo "Missing $$table"; exit 1; }; \
+	half=$$(( $$(wc -l < $$table) / 2 )); \
+	{ head -n $$half $$table; sed -n "$$(( half + 1 ))p" $$table | cut -f 1-3; } > $(POWER_GROUPS_TEST_DIR)/cut.tsv
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_TEST_DIR)/cut.tsv,$(POWER_GROUPS_NETLIST)) \
+	    > $(POWER_GROUPS_TEST_DIR)/cut.log 2>&1; then \
+	  echo "FAIL: the grouping passed a cut power table"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: .*cannot parse' $(POWER_GROUPS_TEST_DIR)/cut.log
+	@echo "Power groups without the netlist (must fail)"
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_TEST_DIR)/missing.v) \
+	    > $(POWER_GROUPS_TEST_DIR)/no_netlist.log 2>&1; then \
+	  echo "FAIL: the grouping passed without a netlist"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: missing netlist' $(POWER_GROUPS_TEST_DIR)/no_netlist.log
+	@echo "Power groups without the Liberty of the flip-flops (must fail)"
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST),$(filter-out \
+	    %_SEQ_RVT_SS_nldm_220123.lib,$(SYNTH_LIB_FILES))) > $(POWER_GROUPS_TEST_DIR)/no_seq.log 2>&1; then \
+	  echo "FAIL: the grouping passed cells that it cannot classify"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: [0-9]+ standard cells fit no group' $(POWER_GROUPS_TEST_DIR)/no_seq.log
+	@echo "PASS: the grouping failed on every bad input, as it must"
+
 OWN_CHECKS := scan-sim xprop xprop-gates check-vt ir-drop
 
 own-checks:
