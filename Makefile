@@ -390,6 +390,31 @@ test-open-views:
 	@grep -E '^FAIL  [0-9]+ of [0-9]+ endpoints timed' $(LOGS)/6_5_open_no_gate_section.log
 	@echo "PASS: the open check failed on every bad input, as it must"
 
+# Hold buffers that a minimum input delay promised by the I/O hub or the
+# register master would spare, from the hand-off views at SS and FF in both
+# modes, one session for each and THREADS at a time. Set HOLD_PROMISE_VIEWS to
+# read other views.
+HOLD_PROMISE_VIEWS ?= $(HANDOFF_DIR)
+HOLD_PROMISE_DIR := $(BUILD)/hold_promise
+HOLD_PROMISE := $(BUILD)/hold_promise.txt
+HOLD_PROMISE_PS := 10 20 30
+
+.PHONY: hold-promise
+hold-promise:
+	@for file in $(DESIGN).def $(DESIGN)_ss.spef $(DESIGN)_ff.spef \
+	    $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).sdc)); do \
+	  test -f $(HOLD_PROMISE_VIEWS)/$$file || { echo "Missing $(HOLD_PROMISE_VIEWS)/$$file: run make views first"; exit 1; }; \
+	done
+	@rm -rf $(HOLD_PROMISE_DIR) $(HOLD_PROMISE) && mkdir -p $(HOLD_PROMISE_DIR)
+	@printf '%s %s\n' func ss func ff shift ss shift ff | xargs -P $(THREADS) -n 2 sh -c \
+	  'echo "Hold promise: $$0 mode at $$1"; \
+	  $(VIEW_ORFS) do-6_project_hold_promise VIEWS_DIR=$(abspath $(HOLD_PROMISE_VIEWS)) HOLD_MODE=$$0 HOLD_CORNER=$$1 \
+	    HOLD_PROMISE_PATHS=$(CURDIR)/$(HOLD_PROMISE_DIR)/$${0}_$$1.tsv > $(HOLD_PROMISE_DIR)/$${0}_$$1.log 2>&1 || \
+	    { echo "Hold promise: the $$0 mode at $$1 failed, see $(HOLD_PROMISE_DIR)/$${0}_$$1.log"; exit 1; }; \
+	  grep -h "^Hold promise:" $(HOLD_PROMISE_DIR)/$${0}_$$1.log'
+	python3 flow/hold_promise.py $(foreach mode,func shift,$(foreach corner,ss ff,$(HOLD_PROMISE_DIR)/$(mode)_$(corner).tsv)) \
+	  --promise $(HOLD_PROMISE_PS) --output $(HOLD_PROMISE)
+
 # OpenSTA behind a clock gate held open, outside CI: the gate with its enable
 # tied high leaves both registers untimed in OpenROAD. An enable on a port,
 # the cell's falling arc without its condition, the views' hand-off section

@@ -44,3 +44,11 @@ do-6_project_open_gds:
 	mkdir -p $(LOG_DIR)
 	bash -o pipefail -c '$(OPEN_GDS_EXE) -b -r $(FLOW_DIR)/open_gds.py -rd design=$(DESIGN_NAME) \
 	  -rd gds=$(VIEWS_DIR)/$(DESIGN_NAME).gds -rd lef=$(VIEWS_DIR)/$(DESIGN_NAME).lef 2>&1 | tee $(LOG_DIR)/$(OPEN_LOG).log'
+
+# Hold buffers that a minimum input delay promised by the hub or the register
+# master would spare, one mode and corner a session
+.PHONY: do-6_project_hold_promise
+do-6_project_hold_promise:
+	mkdir -p $(LOG_DIR) $(dir $(HOLD_PROMISE_PATHS))
+	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads 1 -exit -no_splash -no_init $(FLOW_DIR)/hold_promise.tcl 2>&1 \
+	  | tee $(LOG_DIR)/6_6_hold_promise_$(HOLD_MODE)_$(HOLD_CORNER).log'
