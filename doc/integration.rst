@@ -122,6 +122,64 @@ Time the hop at the chip with the blocks' timing models and both stops' clock ar
 Strap ``stop_id[5:0]`` of each copy to its own stop number.
 The number must be unique on the ring and stable before ``rst_ring_n`` is released.
 
+Minimum input delay
+~~~~~~~~~~~~~~~~~~~
+
+The block's hold repair assumes that every input can change right at the mean arrival of its clock, so it pads the input paths with hold buffers (``hold<N>``).
+If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps after the mean io_clk arrival, or the register master promises the same for the ``cfg_*`` inputs against cfg_clk, every hold path from those inputs gains X ps of slack, and some of the buffers are no longer needed.
+``make hold-promise`` estimates how many from the hand-off views of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Inputs with a hold path
+     - Hold buffers on their worst paths
+     - Removable with no promise
+     - at 10 ps
+     - at 20 ps
+     - at 30 ps
+   * - ``io_*`` (I/O hub, io_clk)
+     - 657
+     - 2,891
+     - 960
+     - 1,428
+     - 1,931
+     - 2,384
+   * - ``cfg_*`` (register master, cfg_clk)
+     - 33
+     - 47
+     - 45
+     - 46
+     - 46
+     - 46
+   * - Both
+     - 690
+     - 2,938
+     - 1,005
+     - 1,474
+     - 1,977
+     - 2,430
+
+The block holds 6,288 hold buffers.
+The worst hold slack of the hub inputs is +19.9 ps at FF and +53.1 ps at SS, and of the register inputs +29.8 ps and +80.0 ps, the same in both modes.
+Even with no promise the estimate takes out 960 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole buffers of 11 to 56 ps, while the estimate only keeps the slack at 0.
+The gain of a promise is therefore its column less the column with no promise: 468 hub buffers at 10 ps, 971 at 20 ps and 1,424 at 30 ps.
+A promise from the register master gains one buffer at most, because the estimate already takes out 45 of the 47 with no promise.
+The buffer that stays on ``cfg_req`` at every promise also carries a path from another start, which the promise does not help.
+Seventeen hub inputs (``io_req_cmd[95:79]``) and seventeen register inputs (``cfg_addr[1:0]``, ``cfg_wdata[31:24]`` and ``cfg_wdata[7:1]``) have no hold path in either mode and are left out.
+
+For every hub and register input bit, OpenROAD gives the worst hold path at SS and FF in both modes, the hold buffers on it and the delay of each.
+A promise of X ps adds X to the slack of each of these paths.
+Buffers are then taken out, the largest delay first, as long as the worst path of every input keeps a slack of at least 0 in all four sessions.
+A buffer that also carries a path from another start, which the promise does not help, is kept when taking it out would bring that path below 0.
+A buffer that lies on an input's worst path in one session but not in another is charged its largest delay in both, to stay on the safe side.
+
+The counts are an estimate from the timing report, not a new hold repair.
+Removing a buffer also changes the load and slew of its neighbours and joins two wires into one, which the estimate does not model.
+Only the worst path of each input is followed, so a buffer that sits only on a less critical path of an input is never counted.
+Put the promised delay into the constraints and run the flow again to get the exact figure.
+
 Resets
 ------
 
@@ -271,4 +329,4 @@ Open items
 * The timing models relate every port to ring_clk, so the hub and register ports need multicycle paths of 2 and 4 (hold 1 and 3) at the chip, under the divider phase.
 * The FF model gives ``scan_en`` 296.4 ps of setup slack where the block has 317.7 ps. It is pessimistic, so it is safe.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
-* The minimum input delay of 0 on every port costs the block about 4,300 hold buffers (the record of run r18). If the chip can promise a minimum delay on the ring and hub inputs, tell the block owner.
+* The minimum input delay of 0 on every port costs the block about 4,300 hold buffers (the record of run r18). If the chip can promise a minimum delay on the ring and hub inputs, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
