@@ -390,6 +390,31 @@ test-open-views:
 	@grep -E '^FAIL  [0-9]+ of [0-9]+ endpoints timed' $(LOGS)/6_5_open_no_gate_section.log
 	@echo "PASS: the open check failed on every bad input, as it must"
 
+# Hold buffers that a minimum input delay promised by the I/O hub or the
+# register master would spare, from the hand-off views at SS and FF in both
+# modes, one session for each and THREADS at a time. Set HOLD_PROMISE_VIEWS to
+# read other views.
+HOLD_PROMISE_VIEWS ?= $(HANDOFF_DIR)
+HOLD_PROMISE_DIR := $(BUILD)/hold_promise
+HOLD_PROMISE := $(BUILD)/hold_promise.txt
+HOLD_PROMISE_PS := 10 20 30
+
+.PHONY: hold-promise
+hold-promise:
+	@for file in $(DESIGN).def $(DESIGN)_ss.spef $(DESIGN)_ff.spef \
+	    $(foreach mode,func shift,$(foreach corner,ss ff,$(DESIGN)_$(mode)_$(corner).sdc)); do \
+	  test -f $(HOLD_PROMISE_VIEWS)/$$file || { echo "Missing $(HOLD_PROMISE_VIEWS)/$$file: run make views first"; exit 1; }; \
+	done
+	@rm -rf $(HOLD_PROMISE_DIR) $(HOLD_PROMISE) && mkdir -p $(HOLD_PROMISE_DIR)
+	@printf '%s %s\n' func ss func ff shift ss shift ff | xargs -P $(THREADS) -n 2 sh -c \
+	  'echo "Hold promise: $$0 mode at $$1"; \
+	  $(VIEW_ORFS) do-6_project_hold_promise VIEWS_DIR=$(abspath $(HOLD_PROMISE_VIEWS)) HOLD_MODE=$$0 HOLD_CORNER=$$1 \
+	    HOLD_PROMISE_PATHS=$(CURDIR)/$(HOLD_PROMISE_DIR)/$${0}_$$1.tsv > $(HOLD_PROMISE_DIR)/$${0}_$$1.log 2>&1 || \
+	    { echo "Hold promise: the $$0 mode at $$1 failed, see $(HOLD_PROMISE_DIR)/$${0}_$$1.log"; exit 1; }; \
+	  grep -h "^Hold promise:" $(HOLD_PROMISE_DIR)/$${0}_$$1.log'
+	python3 flow/hold_promise.py $(foreach mode,func shift,$(foreach corner,ss ff,$(HOLD_PROMISE_DIR)/$(mode)_$(corner).tsv)) \
+	  --promise $(HOLD_PROMISE_PS) --output $(HOLD_PROMISE)
+
 # OpenSTA behind a clock gate held open, outside CI: the gate with its enable
 # tied high leaves both registers untimed in OpenROAD. An enable on a port,
 # the cell's falling arc without its condition, the views' hand-off section
@@ -622,6 +647,45 @@ IR_MAP := doc/ir_map.png
 ir-map:
 	python3 flow/ir_map.py --voltage VDD=$(SIGNOFF_DIR)/ir/VDD.voltage.csv --voltage VDD=$(IR_DIR)/spec/VDD.voltage.csv \
 	  --def $(IR_DEF) --macro-lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef --config $(SIGNOFF_CONFIG) --output $(IR_MAP)
+
+# Standard-cell power of the sign-off run by group: clock network, registers,
+# combinational logic and hold buffers, from the run's own power table and the
+# routed netlist. Set POWER_GROUPS_SIGNOFF to read another sign-off folder.
+POWER_GROUPS_SIGNOFF ?= $(SIGNOFF_DIR)
+POWER_GROUPS_NETLIST ?= $(RESULTS)/6_final.v
+POWER_GROUPS := $(BUILD)/power_groups.txt
+POWER_GROUPS_TEST_DIR := $(BUILD)/power_groups_test
+POWER_GROUPS_RUN = python3 flow/power_groups.py $(1) $(2) $(addprefix --lef ,$(SYNTH_LEF_FILES)) \
+  $(addprefix --liberty ,$(or $(3),$(SYNTH_LIB_FILES))) --clock-port ring_clk
+
+.PHONY: power-groups test-power-groups
+power-groups:
+	$(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST)) --output $(POWER_GROUPS)
+
+test-power-groups:
+	@rm -rf $(POWER_GROUPS_TEST_DIR) && mkdir -p $(POWER_GROUPS_TEST_DIR)
+	@echo "Power groups of a power table cut inside a row (must fail)"
+	@table=$(POWER_GROUPS_SIGNOFF)/power/instances.tsv; test -f $$table || { echo "Missing $$table"; exit 1; }; \
+	half=$$(( $$(wc -l < $$table) / 2 )); \
+	{ head -n $$half $$table; sed -n "$$(( half + 1 ))p" $$table | cut -f 1-3; } > $(POWER_GROUPS_TEST_DIR)/cut.tsv
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_TEST_DIR)/cut.tsv,$(POWER_GROUPS_NETLIST)) \
+	    > $(POWER_GROUPS_TEST_DIR)/cut.log 2>&1; then \
+	  echo "FAIL: the grouping passed a cut power table"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: .*cannot parse' $(POWER_GROUPS_TEST_DIR)/cut.log
+	@echo "Power groups without the netlist (must fail)"
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_TEST_DIR)/missing.v) \
+	    > $(POWER_GROUPS_TEST_DIR)/no_netlist.log 2>&1; then \
+	  echo "FAIL: the grouping passed without a netlist"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: missing netlist' $(POWER_GROUPS_TEST_DIR)/no_netlist.log
+	@echo "Power groups without the Liberty of the flip-flops (must fail)"
+	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST),$(filter-out \
+	    %_SEQ_RVT_SS_nldm_220123.lib,$(SYNTH_LIB_FILES))) > $(POWER_GROUPS_TEST_DIR)/no_seq.log 2>&1; then \
+	  echo "FAIL: the grouping passed cells that it cannot classify"; exit 1; \
+	fi
+	@grep -E '^power-groups: FAIL: [0-9]+ standard cells fit no group' $(POWER_GROUPS_TEST_DIR)/no_seq.log
+	@echo "PASS: the grouping failed on every bad input, as it must"
 
 OWN_CHECKS := scan-sim xprop xprop-gates check-vt ir-drop
 
