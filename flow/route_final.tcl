@@ -1,5 +1,12 @@
 # Global route after repair
 
+# Repair slew and load once more. The hold repair places the kit's hold
+# buffers, whose drive is weak, and one placed at the driver's end of a long
+# wire to a macro pin left a slew of 310 ps at SS against the 200 ps limit.
+estimate_parasitics -global_routing
+repair_design
+detailed_placement
+
 # Route every net again: the repairs put their cells on incremental routes,
 # which left an overflow where a whole route has none
 set report $::env(REPORTS_DIR)/congestion_final.rpt
