@@ -40,8 +40,15 @@ proc drives_clock {inst} {
 # Swap each low-threshold cell off the clock network to the regular threshold
 # of the same footprint, and take the swap back where setup slack through the
 # cell falls under the margin. Clock cells stay, because the trees' landing and
-# the crossings rest on their delays.
+# the crossings rest on their delays, and so do the cells that the flow keeps
+# as they are.
 set margin $::env(POWER_RECOVERY_SLACK)
+set fixed [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set fixed [$inst getName] 1
+  }
+}
 set swapped [dict create]
 set kept 0
 foreach inst [get_cells *] {
@@ -49,7 +56,7 @@ foreach inst [get_cells *] {
   if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} $cell -> base threshold]} {
     continue
   }
-  if {[drives_clock $inst]} {
+  if {[drives_clock $inst] || [dict exists $fixed [get_full_name $inst]]} {
     continue
   }
   set slack [output_slack $inst]
