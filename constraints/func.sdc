@@ -63,18 +63,14 @@ set cfg_edge [at_mean_arrival cfg_clk]
 set ring_promise [dict create SS 80 TT 60 FF 45]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set ring_hold [dict get $ring_promise $::env(SIGNOFF_CORNER)]
-  set ring_out_hold $ring_hold
 } else {
-  # The flow times its corners in one session, so ring_in takes the least promise. ring_out keeps a minimum of 0
-  # there, because the flow's timer reads that check against a reference register about 15 ps later at the fast
-  # corner than the sign-off timing does, and would pad paths that meet the promise.
+  # The flow times its corners in one session, so it takes the least promise
   set ring_hold [tcl::mathfunc::min {*}[dict values $ring_promise]]
-  set ring_out_hold 0
 }
 set_input_delay {*}$ring_edge -max 500 $ring_inputs
 set_input_delay {*}$ring_edge -min $ring_hold $ring_inputs
 set_output_delay {*}$ring_edge -max 500 $ring_outputs
-set_output_delay {*}$ring_edge -min [expr {-$ring_out_hold}] $ring_outputs
+set_output_delay {*}$ring_edge -min [expr {-$ring_hold}] $ring_outputs
 
 # Divider phase
 # The hub and the register master sample phase_io and phase_cfg on ring_clk like a ring slot, so they get the ring channels' split.

@@ -253,6 +253,13 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Leave the ring outputs' hold check to the sign-off timing. The ring's hold
+# promise is what these paths meet with no added cell, and the flow's timer
+# reads that check against a later reference register than the sign-off
+# timing does, so its repair would pad them, from the pin back to the
+# register.
+set_false_path -hold -to [get_ports $::env(RING_OUTPUT_PORTS)]
+
 # Repair setup and hold at both corners
 repair_timing_helper {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement
