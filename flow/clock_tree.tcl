@@ -218,8 +218,53 @@ foreach root $::clock_tree_roots {
   land_tree $group $clock $buffer [dict get $tree_targets $group] $corner
 }
 
-# Legalize the new cells, keep the cells that land the trees as they are, and
-# report where the trees land
+# Size each tree's root and the pad after it once more on the legal
+# placement, which moved the new cells off the places where they went in, and
+# judge the sizes on a larger share of the sinks
+proc refine_tree {group clock buffer target corner} {
+  set block [ord::get_db_block]
+  set root [$block findInst $buffer]
+  set pad ""
+  foreach iterm [[output_net $root] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_${group}_pad* [[$iterm getInst] getName]]} {
+      set pad [$iterm getInst]
+    }
+  }
+  lassign [tree_arrivals $buffer $clock $corner] count mean
+  set stride [expr {max(1, $count / 256)}]
+  set sample_mean [lindex [tree_arrivals $buffer $clock $corner $stride] 1]
+  set best_error ""
+  foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
+    $root swapMaster [[ord::get_db] findMaster $root_cell]
+    foreach cell [expr {$pad eq "" ? [list ""] : $::env(CLOCK_PAD_BUFFERS)}] {
+      if {$cell ne ""} {
+        $pad swapMaster [[ord::get_db] findMaster $cell]
+      }
+      set trial [expr {$mean + [lindex [tree_arrivals $buffer $clock $corner $stride] 1] - $sample_mean}]
+      if {$best_error eq "" || abs($trial - $target) < $best_error} {
+        set best [list $root_cell $cell]
+        set best_error [expr {abs($trial - $target)}]
+      }
+    }
+  }
+  lassign $best root_cell cell
+  $root swapMaster [[ord::get_db] findMaster $root_cell]
+  if {$cell ne ""} {
+    $pad swapMaster [[ord::get_db] findMaster $cell]
+  }
+  lassign [tree_arrivals $buffer $clock $corner] count landed
+  puts [format "Clock tree %-18s legal at %6.1f ps, root %s, pad %s, at %6.1f ps, target %6.1f ps" \
+    $group $mean $root_cell $cell $landed $target]
+}
+
+# Legalize the new cells, land the trees again on the legal placement, keep
+# the cells that land the trees as they are, and report where the trees land
+detailed_placement
+estimate_parasitics -placement
+foreach root $::clock_tree_roots {
+  lassign $root group clock buffer
+  refine_tree $group $clock $buffer [dict get $tree_targets $group] $corner
+}
 detailed_placement
 estimate_parasitics -placement
 foreach inst [$block getInsts] {

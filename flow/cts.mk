@@ -2,11 +2,12 @@
 
 # The trunk from the clock pin to the gates at the die centre and the trees'
 # roots are built before the tree builder runs, and the trees are landed on
-# their mean insertion delays at the slow corner after it. The aims sit near
-# the middle of the specification's windows, because the routed trees have
-# landed up to 8 ps either side of the placement's estimate. The registers of
-# each crossing land apart from the rest of their clock by the lead, towards
-# the other clock.
+# their mean insertion delays at the slow corner after it, once as placed and
+# once more on the legal placement. The aims sit above the middle of the
+# specification's windows, because the routed trees have come out 2 to 8 ps
+# (ring_clk and cfg_clk) and 4 to 14 ps (io_clk) earlier than the placement's
+# estimate. The registers of each crossing land apart from the rest of their
+# clock by the lead, towards the other clock.
 export CLOCK_GATE_MASTER = ICGx1_ASAP7_75t_R
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
@@ -22,7 +23,7 @@ export CLOCK_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t
 export CLOCK_MACRO_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_MACRO_LEAD = 10
 export CLOCK_PAD_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R
-export CLOCK_AIMS = ring_clk:341 io_clk:410 cfg_clk:410
+export CLOCK_AIMS = ring_clk:344 io_clk:420 cfg_clk:415
 export CLOCK_CROSSING_LEAD = 25
 export CLOCK_TARGET_TOLERANCE = 3
 export HOLD_SLACK_MARGIN = 10
