@@ -68,7 +68,7 @@ set_output_delay {*}$ring_edge -min 0 $scan_outputs
 # launch the hub and register port inputs from their own divided trees, as in functional mode
 # Ring hold promise, in ps after the mean clock arrival, by corner: ring_out meets it with no added cell, and every
 # stop that drives ring_in promises the same in its own sign-off.
-set ring_promise [dict create SS 80 TT 60 FF 45]
+set ring_promise [dict create SS 85 TT 55 FF 35]
 if {[info exists ::env(SIGNOFF_CORNER)]} {
   set ring_hold [dict get $ring_promise $::env(SIGNOFF_CORNER)]
 } else {
