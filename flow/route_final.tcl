@@ -1,10 +1,12 @@
 # Global route after repair
 
-# Repair slew and load once more. The hold repair places the kit's hold
-# buffers, whose drive is weak, and one placed at the driver's end of a long
-# wire to a macro pin left a slew of 310 ps at SS against the 200 ps limit.
+# Repair slew and load once more, with a margin for the extracted wires. The
+# hold repair places the kit's hold buffers, whose drive is weak, and one
+# placed at the driver's end of a long wire to a macro pin left a slew of
+# 310 ps at SS against the 200 ps limit. Nets repaired to the limit itself
+# came out 0.03 ps over it once extracted.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
 
 # Route every net again: the repairs put their cells on incremental routes,
