@@ -27,6 +27,22 @@ proc output_slack {inst} {
   return $worst
 }
 
+# Return the worst slew on the nets that a cell drives, in ps
+proc output_slew {inst} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    foreach net [get_nets -quiet -of_objects $pin] {
+      foreach load [get_pins -quiet -of_objects $net] {
+        set slew [get_property $load slew_max]
+        if {$slew ne "" && $slew > $worst} {
+          set worst $slew
+        }
+      }
+    }
+  }
+  return $worst
+}
+
 # Return 1 for a cell that drives a clock
 proc drives_clock {inst} {
   foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
@@ -39,10 +55,11 @@ proc drives_clock {inst} {
 
 # Swap each low-threshold cell off the clock network to the regular threshold
 # of the same footprint, and take the swap back where setup slack through the
-# cell falls under the margin. Clock cells stay, because the trees' landing and
+# cell falls under the margin or the weaker drive lets a slew near its limit. Clock cells stay, because the trees' landing and
 # the crossings rest on their delays, and so do the cells that the flow keeps
 # as they are.
 set margin $::env(POWER_RECOVERY_SLACK)
+set slew_limit $::env(POWER_RECOVERY_SLEW)
 set fixed [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch]} {
@@ -75,7 +92,7 @@ foreach inst [get_cells *] {
     }
     replace_cell $inst $library_cell
     set slack [output_slack $inst]
-    if {$slack ne "" && $slack >= $margin} {
+    if {$slack ne "" && $slack >= $margin && [output_slew $inst] <= $slew_limit} {
       dict incr swapped "$threshold to [string range $target end end]"
       set done 1
       break

@@ -14,6 +14,8 @@ export ROUTE_SETUP_LIMIT = 20
 
 # Threshold voltage recovery after detailed routing: a low-threshold cell off
 # the clock network moves to the regular threshold where the setup slack
-# through it stays above this margin, in ps
+# through it stays above this margin, in ps, and the slew on the nets that it
+# drives stays 5% inside the constraints' 200 ps limit
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/power_recovery.tcl
 export POWER_RECOVERY_SLACK = 25
+export POWER_RECOVERY_SLEW = 190
