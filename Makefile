@@ -301,9 +301,6 @@ views:
 	done
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(VIEW_ORFS) do-6_project_view_parasitics VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_CORNERS="$(VIEW_CORNERS)"
-	for corner in $(VIEW_CORNERS); do \
-	  $(VIEW_STEP) VIEW_KIND=timing VIEW_MODE=func VIEW_SDC=$(CURDIR)/constraints/func.sdc CORNERS=$$corner || exit 1; \
-	done
 	for mode in func shift; do \
 	  $(VIEW_STEP) VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc CORNERS=ss || exit 1; \
 	done
@@ -318,6 +315,10 @@ views:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	grep -h '^Views:' $(LOGS)/6_4_views_constraints_*.log; \
 	exit $$status
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_STEP) VIEW_KIND=timing VIEW_MODE=func VIEW_SDC=$(CURDIR)/$(HANDOFF_DIR)/$(DESIGN)_func_$$corner.sdc \
+	    CORNERS=$$corner || exit 1; \
+	done
 	$(VIEW_STEP) VIEW_KIND=abstract CORNERS=ss
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
