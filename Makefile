@@ -659,6 +659,13 @@ POWER_GROUPS_TEST_DIR := $(BUILD)/power_groups_test
 POWER_GROUPS_RUN = python3 flow/power_groups.py $(1) $(2) $(addprefix --lef ,$(SYNTH_LEF_FILES)) \
   $(addprefix --liberty ,$(or $(3),$(SYNTH_LIB_FILES))) --clock-port ring_clk
 
+# Hold buffers of the routed block by the class of the worst hold path through
+# each, at the fast corner in the flow's timing
+.PHONY: hold-classes
+hold-classes:
+	@test -f $(RESULTS)/6_final.odb || { echo "Missing $(RESULTS)/6_final.odb: run make gds"; exit 1; }
+	$(VIEW_ORFS) do-6_project_hold_classes
+
 .PHONY: power-groups test-power-groups
 power-groups:
 	$(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST)) --output $(POWER_GROUPS)

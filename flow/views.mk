@@ -52,3 +52,11 @@ do-6_project_hold_promise:
 	mkdir -p $(LOG_DIR) $(dir $(HOLD_PROMISE_PATHS))
 	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads 1 -exit -no_splash -no_init $(FLOW_DIR)/hold_promise.tcl 2>&1 \
 	  | tee $(LOG_DIR)/6_6_hold_promise_$(HOLD_MODE)_$(HOLD_CORNER).log'
+
+# Count the hold buffers of the routed block by the class of the worst hold
+# path through each
+.PHONY: do-6_project_hold_classes
+do-6_project_hold_classes:
+	rm -f $(REPORTS_DIR)/hold_classes.txt
+	$(call project_step,6_7_hold_classes,hold_classes)
+	test -f $(REPORTS_DIR)/hold_classes.txt
