@@ -35,29 +35,10 @@ proc tree_arrivals {buffer clock corner {stride 1}} {
     [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# Delay a tree that is early with buffers after its root, then size the root
-# and the last of these buffers to come nearest the target
-proc land_tree {group clock buffer target corner} {
-  set block [ord::get_db_block]
-  set tolerance $::env(CLOCK_TARGET_TOLERANCE)
-  set root [$block findInst $buffer]
-  set root_net [output_net $root]
-  lassign [tree_arrivals $buffer $clock $corner] count mean
-  puts [format "Clock tree %-18s %5d sinks, mean %6.1f ps, target %6.1f ps" $group $count $mean $target]
-  set pad ""
-  set pads 0
-  while {$mean < $target - $tolerance && $pads < 16} {
-    set name clock_${group}_pad
-    set pad [insert_buffer -buffer_cell [lindex $::env(CLOCK_PAD_BUFFERS) 0] -net [$root_net getName] \
-      -location [beside $root 0] -buffer_name $name -net_name $name]
-    set pad [$block findInst [get_name $pad]]
-    estimate_parasitics -placement
-    lassign [tree_arrivals $buffer $clock $corner] count mean
-    incr pads
-  }
-  # Judge the sizes on a sample of the sinks: they share the root and the
-  # buffers after it, so the sample's mean moves with the tree's
-  set stride [expr {max(1, $count / 64)}]
+# Size a tree's root and the pad after it, if any, to come nearest the target.
+# Judge the sizes on every so many of the sinks: they share the root and the
+# buffers after it, so the sample's mean moves with the tree's.
+proc size_root_and_pad {root pad buffer clock corner target mean stride} {
   set sample_mean [lindex [tree_arrivals $buffer $clock $corner $stride] 1]
   set best_error ""
   foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
@@ -78,6 +59,31 @@ proc land_tree {group clock buffer target corner} {
   if {$cell ne ""} {
     $pad swapMaster [[ord::get_db] findMaster $cell]
   }
+  return $best
+}
+
+# Delay a tree that is early with buffers after its root, then size the root
+# and the last of these buffers to come nearest the target
+proc land_tree {group clock buffer target corner} {
+  set block [ord::get_db_block]
+  set tolerance $::env(CLOCK_TARGET_TOLERANCE)
+  set root [$block findInst $buffer]
+  set root_net [output_net $root]
+  lassign [tree_arrivals $buffer $clock $corner] count mean
+  puts [format "Clock tree %-18s %5d sinks, mean %6.1f ps, target %6.1f ps" $group $count $mean $target]
+  set pad ""
+  set pads 0
+  while {$mean < $target - $tolerance && $pads < 16} {
+    set name clock_${group}_pad
+    set pad [insert_buffer -buffer_cell [lindex $::env(CLOCK_PAD_BUFFERS) 0] -net [$root_net getName] \
+      -location [beside $root 0] -buffer_name $name -net_name $name]
+    set pad [$block findInst [get_name $pad]]
+    estimate_parasitics -placement
+    lassign [tree_arrivals $buffer $clock $corner] count mean
+    incr pads
+  }
+  lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $mean [expr {max(1, $count / 64)}]] \
+    root_cell cell
   lassign [tree_arrivals $buffer $clock $corner] count mean
   puts [format "Clock tree %-18s %d pads, root %s, mean %6.1f ps" $group $pads $root_cell $mean]
   if {abs($mean - $target) > $tolerance} {
@@ -231,27 +237,8 @@ proc refine_tree {group clock buffer target corner} {
     }
   }
   lassign [tree_arrivals $buffer $clock $corner] count mean
-  set stride [expr {max(1, $count / 256)}]
-  set sample_mean [lindex [tree_arrivals $buffer $clock $corner $stride] 1]
-  set best_error ""
-  foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
-    $root swapMaster [[ord::get_db] findMaster $root_cell]
-    foreach cell [expr {$pad eq "" ? [list ""] : $::env(CLOCK_PAD_BUFFERS)}] {
-      if {$cell ne ""} {
-        $pad swapMaster [[ord::get_db] findMaster $cell]
-      }
-      set trial [expr {$mean + [lindex [tree_arrivals $buffer $clock $corner $stride] 1] - $sample_mean}]
-      if {$best_error eq "" || abs($trial - $target) < $best_error} {
-        set best [list $root_cell $cell]
-        set best_error [expr {abs($trial - $target)}]
-      }
-    }
-  }
-  lassign $best root_cell cell
-  $root swapMaster [[ord::get_db] findMaster $root_cell]
-  if {$cell ne ""} {
-    $pad swapMaster [[ord::get_db] findMaster $cell]
-  }
+  lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $mean [expr {max(1, $count / 256)}]] \
+    root_cell cell
   lassign [tree_arrivals $buffer $clock $corner] count landed
   puts [format "Clock tree %-18s legal at %6.1f ps, root %s, pad %s, at %6.1f ps, target %6.1f ps" \
     $group $mean $root_cell $cell $landed $target]

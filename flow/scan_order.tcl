@@ -1,29 +1,10 @@
 # Scan chains in clock tree leaf order
 
+source $::env(FLOW_DIR)/clock_util.tcl
+
 namespace eval scan_order {
   variable block [ord::get_db_block]
   variable dbu [[ord::get_db_block] getDefUnits]
-}
-
-# Return 1 for a cell that only passes a signal on: one signal input, one
-# signal output and no scan input (a buffer, an inverter, a hold delay cell)
-proc scan_order::is_pass_cell {inst} {
-  if {[$inst findITerm SI] ne "NULL" || [[$inst getMaster] getType] eq "BLOCK"} {
-    return 0
-  }
-  set inputs 0
-  set outputs 0
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      incr inputs
-    } elseif {[$iterm isOutputSignal]} {
-      incr outputs
-    }
-  }
-  return [expr {$inputs == 1 && $outputs == 1}]
 }
 
 proc scan_order::signal_input {inst} {
@@ -84,7 +65,7 @@ proc scan_order::walk_back {net in_port} {
     if {[$inst findITerm SI] ne "NULL" && [[$out getMTerm] getName] eq "QN"} {
       return [list $inst $net $cells]
     }
-    if {![is_pass_cell $inst]} {
+    if {![is_tree_cell $inst]} {
       return [list "" "NULL" $cells]
     }
     lappend cells $inst
@@ -109,7 +90,7 @@ proc scan_order::trace {chain} {
   # passes the signal on
   set sink $bterm
   set out [driver [$bterm getNet]]
-  if {$out ne "NULL" && [is_pass_cell [$out getInst]]} {
+  if {$out ne "NULL" && [is_tree_cell [$out getInst]]} {
     set sink [signal_input [$out getInst]]
   }
   set end_sink $sink
