@@ -5,6 +5,7 @@ The design plan was reviewed against the requirements before design work began, 
 Findings DR-1 to DR-7 each came with a failing case, and the plan and the interface specification were changed as the table states.
 Items S-1 to S-8 were suspected without a failing case, and the named test or run settles each of them.
 Items R2-1 to R2-4 come from a second review of the plan against the requirements. Each held for the plan as first written, and the fix is part of the design.
+Items R3-1 to R3-4 come from a review of the port budgets of release 1.1 against the requirements, the constraints of both modes and the integration notes, with assumed FF figures. Each was fixed before the budgets were written.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -111,3 +112,23 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - high
      - The header is kind, stop, entry, generation and half, exactly 16 bits, where stop is the destination of read data and the origin of write data. Both slots' reservations ride in the request slot of the same cycle.
      - ``+test=fairness`` (reservations on both channels) and the bench's flit format checks in every run.
+   * - R3-1
+     - A ring_out promise equal to its earliest change after the mean arrival fails the block's own output hold check, which charges OCV and uncertainty on both sides: by 0.05 L + 10 ps, about 20 ps at FF and 27 ps at SS, on all 400 ring outputs, and the repair would add 400 to 800 buffers.
+     - serious
+     - The promise D is rounded down, for each corner, from ring_out's own output hold slack at a minimum output delay of 0, and written as ``-min -D`` on ring_out and as the minimum input delay D on ring_in, with no credit for the hop (the design plan, section Ring hold promise).
+     - Sign-off ``slack`` output_hold and hold items on ring_out and ring_in in both modes at SS, TT and FF, runs r35 and r37. Run r31 shows the check failing on a promise above the slack.
+   * - R3-2
+     - The stop upstream of ring_in need not be a copy of this block, since the ring also carries other stops. One whose launching flip-flop sits 10 ps before its mean at FF changes its output about 1 ps after the mean, and a ring_in minimum of about 29 ps misses hold at the chip by about 28 ps.
+     - serious
+     - The integration notes (section Ring hold promise) state a ring-wide condition: every stop that drives ring_in promises D in its own sign-off. The OCV and uncertainty charged on both sides of the boundary are named as this block's allowance for the skew between the stops' clock pins.
+     - The integration notes' condition, and the sign-off output_hold items that check this block's own promise, run r37.
+   * - R3-3
+     - A hub or register port minimum equal to a flip-flop's clock to output (+21 ps at FF) ignores the hub's own skew and OCV and a hub tree shorter than this block's io_clk tree: the hub's earliest change can come about 11 ps before this block's io_clk mean, so the chip would miss hold by about 32 ps on 724 inputs.
+     - serious
+     - The hub and register port minimums stay 0 until their masters promise one in their own sign-off. The integration notes (section Minimum input delay) give the hold buffers that 10, 20 and 30 ps would remove (``make hold-promise``).
+     - Sign-off hold items on the io and cfg inputs in both modes, run r37.
+   * - R3-4
+     - A positive minimum output delay on the hub and register outputs lets an output change 1 ps after the mean at FF instead of 22 ps, giving away hold margin that the hub's registers receive today.
+     - minor
+     - The hub and register outputs keep a minimum output delay of 0.
+     - Sign-off output_hold items on the io and cfg outputs, run r37.

@@ -4,7 +4,7 @@ Buller-IOC integration notes
 Buller-IOC is a hard block, ``buller_ioc``, placed four times on the chip, once beside each I/O hub.
 Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell the copies apart by the ``stop_id`` strap.
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
-Figures below come from run r19 unless another run is named, and the README's table says which run signed each of them off.
+Figures below come from run r37 unless another run is named, and the README's table says which run signed each of them off.
 
 Clock
 -----
@@ -22,16 +22,16 @@ Each clock's insertion delay lands inside the window that matches the neighbouri
      - Skew within the clock, SS / FF
    * - ring_clk
      - 350 ps (332.5 to 350)
-     - 337.8 ps
-     - 46.9 / 20.9 ps
+     - 337.1 ps
+     - 48.9 / 29.1 ps
    * - io_clk
      - 420 ps (399 to 420)
-     - 408.5 ps
-     - 34.9 / 39.2 ps
+     - 403.4 ps
+     - 27.4 / 23.6 ps
    * - cfg_clk
      - 420 ps (399 to 420)
-     - 416.6 ps
-     - 15.6 / 8.9 ps
+     - 407.6 ps
+     - 24.1 / 12.9 ps
 
 Every port budget counts from the mean arrival of its clock at the block's registers, which stands for the neighbouring stop's equal insertion delay.
 The chip tree must therefore deliver ring_clk to the four ``ring_clk`` pins with equal phase, and any difference between neighbours comes out of the hop between them.
@@ -46,7 +46,8 @@ Ports and budgets
 
 Every signal port is registered inside the block, apart from the scan outputs in shift mode.
 The budgets are the external delays of the constraints ``constraints/func.sdc``, counted from the mean arrival of the port's clock.
-The minimum delays are 0, so the block takes no hold margin from outside.
+The ring channels carry a hold promise, described below.
+Every other minimum delay is 0, so the block takes no hold margin from the hub or the register master and promises them none.
 
 .. list-table::
    :header-rows: 1
@@ -116,8 +117,35 @@ The minimum delays are 0, so the block takes no hold margin from outside.
 The ring channels have no backpressure.
 Connect ``ring_out_*`` of each stop to ``ring_in_*`` of the next stop downstream, bit for bit.
 When both stops use their whole budget (411 ps each after the 30 ps uncertainty), the hop keeps 941.2 - 30 - 2 x 411 = 89 ps at SS.
-The ring registers sit close to their pins, so each stop uses far less (the SS timing model of r19 gives 461 ps of clock to output at ``ring_out_req[0]`` and a setup of -67 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included), and the rest goes to the hop.
+The ring registers sit close to their pins, so each stop uses far less (the SS timing model gives 515.5 ps of clock to output at ``ring_out_req[0]`` and a setup of -207.4 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included), and the rest goes to the hop.
 Time the hop at the chip with the blocks' timing models and both stops' clock arrivals.
+
+Ring hold promise
+~~~~~~~~~~~~~~~~~
+
+The block promises that ``ring_out_*`` changes no earlier than D after the mean ring_clk arrival at its registers, and it relies on the same promise at ``ring_in_*``.
+D depends on the corner and is the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - D
+   * - SS
+     - 85 ps
+   * - TT
+     - 55 ps
+   * - FF
+     - 35 ps
+
+The constraints write the promise as ``set_output_delay -min -D`` on ``ring_out_*``, which the sign-off timing checks as an output hold check, and as a minimum input delay of D on ``ring_in_*``.
+The hand-off SDC of each corner holds that corner's D.
+The ring also carries stops of other designs, so the promise holds only as a ring-wide condition: every stop that drives ``ring_in_*`` must promise D at its own ring outputs in its own sign-off, counted from its own mean clock arrival.
+A stop of another design that cannot promise D needs hold margin at this block's inputs that the block does not have, and you must tell the block owner.
+
+The hop gets no credit, because the skew between two stops' clock pins belongs to the chip's clock distribution, which the requirements do not bound.
+Both sides of the boundary charge 5% OCV on their clock latency and 10 ps of hold uncertainty (about 20 ps at FF and 27 ps at SS on each side), and that charge is this block's allowance for the skew between the stops' clock pins.
+A larger skew, with the downstream stop's clock later, must be closed at the chip.
 
 Strap ``stop_id[5:0]`` of each copy to its own stop number.
 The number must be unique on the ring and stable before ``rst_ring_n`` is released.
@@ -125,9 +153,9 @@ The number must be unique on the ring and stable before ``rst_ring_n`` is releas
 Minimum input delay
 ~~~~~~~~~~~~~~~~~~~
 
-The block's hold repair assumes that every input can change right at the mean arrival of its clock, so it pads the input paths with hold buffers (``hold<N>``).
+The block's hold repair assumes that every hub and register port input can change right at the mean arrival of its clock, so it pads those input paths with hold buffers (``hold<N>``).
 If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps after the mean io_clk arrival, or the register master promises the same for the ``cfg_*`` inputs against cfg_clk, every hold path from those inputs gains X ps of slack, and some of the buffers are no longer needed.
-``make hold-promise`` estimates how many from the hand-off views of release 1.0.1.
+``make hold-promise`` estimates how many from the hand-off views of release 1.1 (run r37).
 
 .. list-table::
    :header-rows: 1
@@ -141,33 +169,33 @@ If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps aft
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 2,891
-     - 960
-     - 1,428
-     - 1,931
-     - 2,384
+     - 1,601
+     - 680
+     - 983
+     - 1,073
+     - 1,601
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 47
-     - 45
-     - 46
-     - 46
-     - 46
+     - 20
+     - 20
+     - 20
+     - 20
+     - 20
    * - Both
      - 690
-     - 2,938
-     - 1,005
-     - 1,474
-     - 1,977
-     - 2,430
+     - 1,621
+     - 700
+     - 1,003
+     - 1,093
+     - 1,621
 
-The block holds 6,288 hold buffers.
-The worst hold slack of the hub inputs is +19.9 ps at FF and +53.1 ps at SS, and of the register inputs +29.8 ps and +80.0 ps, the same in both modes.
-Even with no promise the estimate takes out 960 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole buffers of 11 to 56 ps, while the estimate only keeps the slack at 0.
-The gain of a promise is therefore its column less the column with no promise: 468 hub buffers at 10 ps, 971 at 20 ps and 1,424 at 30 ps.
-A promise from the register master gains one buffer at most, because the estimate already takes out 45 of the 47 with no promise.
-The buffer that stays on ``cfg_req`` at every promise also carries a path from another start, which the promise does not help.
+The block holds 2,561 hold buffers.
+The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.6 ps and +59.1 ps, the same in both modes.
+Even with no promise the estimate takes out 680 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
+The gain of a promise is therefore its column less the column with no promise: 303 hub buffers at 10 ps, 393 at 20 ps and 921 at 30 ps, which is all of them.
+A promise from the register master gains nothing, because the estimate already takes out all 20 with no promise.
 Seventeen hub inputs (``io_req_cmd[95:79]``) and seventeen register inputs (``cfg_addr[1:0]``, ``cfg_wdata[31:24]`` and ``cfg_wdata[7:1]``) have no hold path in either mode and are left out.
+In release 1.0.1, whose hub inputs held 2,891 buffers, the same estimate gave 960, 1,428, 1,931 and 2,384.
 
 For every hub and register input bit, OpenROAD gives the worst hold path at SS and FF in both modes, the hold buffers on it and the delay of each.
 A promise of X ps adds X to the slack of each of these paths.
@@ -206,7 +234,8 @@ A request can be acknowledged from the second cfg_clk cycle after the reset ends
 Scan
 ----
 
-Sixteen scan chains are stitched by location after placement, each within one clock domain.
+Sixteen scan chains are stitched by location after placement, each within one clock domain, and each chain is ordered by clock tree leaf once the trees are built.
+The order of every chain is in ``scan_chains.txt`` beside the routed database.
 Raise ``scan_en`` to shift at 200 MHz on the ``ring_clk`` pin.
 It bypasses the dividers, so every register takes every ring_clk edge, and io_clk and cfg_clk run at the shift rate on their own trees.
 Hold ``scan_en`` low in functional mode.
@@ -242,15 +271,15 @@ If the chip's bumps land elsewhere, run the analysis again with your own points.
 .. list-table::
    :header-rows: 1
 
-   * - Static drop of the block, run r19
+   * - Static drop of the block, run r37
      - VDD
      - VSS
-   * - Sign-off, each macro at its Liberty power plus 0.4 mW (110.4 mW)
-     - 1.57%
-     - 1.61%
-   * - ``make ir-drop``, each macro at the specification's 0.4 mW (27.7 mW)
-     - 1.04%
-     - 0.75%
+   * - Sign-off, each macro at its Liberty power plus 0.4 mW (109.2 mW)
+     - 1.70%
+     - 1.60%
+   * - ``make ir-drop``, each macro at the specification's 0.4 mW (26.4 mW)
+     - 1.06%
+     - 0.91%
 
 The limit is 3% a rail for the block, its share of the chip's limit, and the chip grid's drop adds to it.
 
@@ -273,7 +302,7 @@ The check fails when a view does not load, when a clock of a mode captures no pa
    * - LEF
      - The abstract, with every signal pin on its edge and layer (M4 to M7), the M8 and M9 supply straps as pins, and obstructions on M1 to M9.
    * - Liberty
-     - One timing model a corner (SS, TT, FF), each written in a session with that corner alone, from the constraints without the driving cells.
+     - One timing model a corner (SS, TT, FF), each written in a session with that corner alone, from that corner's hand-off constraints without the driving cells, and checked port by port against the block and the budgets.
    * - Netlist
      - The final netlist, scan chains stitched.
    * - SPEF
@@ -283,7 +312,7 @@ The check fails when a view does not load, when a clock of a mode captures no pa
    * - Inter-clock arrival report
      - Insertion delay and skew of each clock, and for every register pair between ring_clk and io_clk or cfg_clk, in both directions, modes and at SS and FF, the launch and capture arrivals and their difference.
 
-The largest launch to capture difference at a crossing is 77.9 ps at SS (ring_clk to cfg_clk) and 44.9 ps at FF (ring_clk to io_clk), in both modes, against 80 ps.
+The largest launch to capture difference at a crossing is 70.5 ps at SS (ring_clk to cfg_clk) and 29.8 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (run r37).
 
 Timing the block flat
 ~~~~~~~~~~~~~~~~~~~~~
@@ -327,6 +356,7 @@ Open items
 ----------
 
 * The timing models relate every port to ring_clk, so the hub and register ports need multicycle paths of 2 and 4 (hold 1 and 3) at the chip, under the divider phase.
-* The FF model gives ``scan_en`` 296.4 ps of setup slack where the block has 317.7 ps. It is pessimistic, so it is safe.
+* The FF model gives ``scan_en`` 239.6 ps of setup slack where the block has 307.9 ps. It is pessimistic, so it is safe.
+* Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs miss the hold promise by up to 36.2, 25.3 and 16.0 ps at SS, TT and FF, while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. ``make views`` lists these 400 checks as left to the sign-off timing.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
-* The minimum input delay of 0 on every port costs the block about 4,300 hold buffers (the record of run r18). If the chip can promise a minimum delay on the ring and hub inputs, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
+* The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.

@@ -231,8 +231,16 @@ The divided clocks therefore arrive about 70 ps after ring_clk at every coincide
 Skew is at most 80 ps within each clock, and also between launch and capture at every register pair that crosses between ring_clk and a divided clock.
 Because a crossing starts 70 ps apart and each clock spreads over up to 80 ps, the crossing registers get their own branches.
 Every clock gets two root buffers, one for its crossing registers and one for the rest.
-The ring_clk registers of a crossing land about 25 ps later than the other ring_clk registers (near 352 ps), and the io_clk and cfg_clk registers that launch into ring_clk land about 25 ps earlier than the rest of their clock, so that the largest launch to capture difference stays under 80 ps (77.9 ps in run r20, ring_clk to cfg_clk at SS).
+The ring_clk registers of a crossing land about 25 ps later than the other ring_clk registers (near 352 ps), and the io_clk and cfg_clk registers that launch into ring_clk land about 25 ps earlier than the rest of their clock, so that the largest launch to capture difference stays under 80 ps (70.5 ps in run r37, ring_clk to cfg_clk at SS).
 Hold from ring_clk to io_clk, which the 70 ps works against, then needs few delay cells.
+
+Each tree is landed on its target twice at the slow corner: once as placed, by pads after its root and the sizes of the root and the last pad, and once more on the legal placement, by those sizes alone.
+The routed trees come out earlier than the placement's estimate, by 2 to 8 ps on ring_clk and cfg_clk and by 4 to 14 ps on io_clk, so the aims of the mean insertion delay are 344, 420 and 415 ps, above the middle of each window.
+
+The registers that capture the hub's inputs stay near the mean arrival of io_clk, although the sign-off clock check would let them land up to 94 ps earlier, and an early landing would take hold margin from the inputs without delay cells.
+Every other io_clk register captures from ring_clk or launches into it, so landing the 655 port registers (and the 11 macros that they write) early moves the rest of the clock later by about 1.2 times that lead, to keep the clock's mean on its aim.
+That rest includes the capture registers of the ring_clk to io_clk crossings, whose difference grows by the same amount.
+A 40 ps lead left the hub inputs with 1,555 hold buffers and brought that crossing to 77.0 ps of its 80 ps (record of run r26), so no lead is used.
 
 The macros' clock pins hang on the register trees, not on a tree of their own.
 Each has a leaf buffer of its own, fed one level up and sized to land about 10 ps ahead of the registers that launch into the macro, inside the clock's 80 ps skew.
@@ -507,6 +515,96 @@ At SS a register has a clock to output of about 90 ps and a setup of about 30 ps
 
 The asynchronous inputs (the three resets and ``stop_id``) reach only their synchronizers or static logic, and carry a bounded delay of one ring_clk period so that no path is left unconstrained.
 
+Ring hold promise
+~~~~~~~~~~~~~~~~~
+
+A minimum input delay of 0 on the ring inputs would let a flit bit change right at the mean clock arrival, and the hold check at R1 charges R1's late latency, the 10 ps hold uncertainty and the early latency of the reference register on top, so each of the 400 ring inputs needed 40 to 50 ps of delay cells at FF.
+The stop upstream can promise more, because its ring outputs come from R4 through an inverter and an output buffer.
+Its own output hold check, with a minimum output delay of 0, compares R4's launch, 5% early on its latency, plus that path with the clock arrival at the reference register near the mean plus the 10 ps hold uncertainty.
+The slack S of that check is how much later than the mean arrival ring_out changes, with those charges already taken, so ring_out meets a promise of D = S with no added cell, and a larger promise would need delay cells on ring_out.
+The sign-off timing takes the reference register's early arrival there, as OpenSTA does for an output, and S is that timing's slack.
+
+The constraints therefore write ``set_output_delay -min -D`` on ``ring_out_*``, which the sign-off timing checks at each corner, and a minimum input delay of D on ``ring_in_*``.
+D is S rounded down to 5 ps, at each corner, from the build of run r32, and the release build of run r37 keeps S above D at every corner.
+R4 and the ring_out path are the same in both modes, so D is too.
+The hop between the stops gets no credit, since the skew between their clock pins is the chip's and the requirements do not bound it.
+The OCV and uncertainty that both sides of the boundary charge are this block's allowance for that skew.
+The promise holds only if every stop that drives ring_in promises D in its own sign-off, which the integration notes state as a condition on the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - S in run r32
+     - Promise D
+     - ring_out hold slack with D, run r37
+     - Worst ring_in hold slack with D, run r37
+   * - SS
+     - 90.6 ps
+     - 85 ps
+     - +3.6 ps
+     - +65.3 ps
+   * - TT
+     - 57.3 ps
+     - 55 ps
+     - +1.2 ps
+     - +34.6 ps
+   * - FF
+     - 39.1 ps
+     - 35 ps
+     - +3.4 ps
+     - +11.1 ps
+
+The flow times both corners in one session, so its repairs take the least promise, 35 ps, on ring_in.
+They leave ring_out's hold check to the sign-off timing: the flow's timer reads that check against a reference register picked once for all corners, about 15 ps later at FF than the one that the sign-off timing picks for that corner, and its repair would otherwise pad the 400 paths that meet the promise.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired after the clock tree and again at global route, at both corners in one session, with a 10 ps margin, and the fast corner alone needs it: after repair the worst hold at SS is about 30 ps at sign-off.
+The repair may use the kit's hold buffers HB1xp67 to HB4xp67, which give up to 36 ps at FF for 0.10 um2, where BUFx2 gives 15 ps for 0.07 um2.
+It aims each end that misses the margin at the margin and pads no end that meets it.
+The scan chains are ordered by clock tree leaf once the trees have landed (below), so that a shift path joins two flip-flops on one leaf buffer wherever the chain's leaves allow.
+The ring inputs take the ring hold promise.
+
+``make hold-classes`` counts the hold buffers by the worst hold path through each at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Hold buffers
+     - Area (um2)
+     - What sets them
+   * - Hub inputs
+     - 1,601
+     - 120.3
+     - A minimum input delay of 0 at io_clk's mean arrival, against the register's hold time, 10 ps of uncertainty and 5% OCV on both latencies, about 40 ps at FF. The router's timer also gives these paths no reconvergence credit.
+   * - Register file inputs
+     - 553
+     - 32.7
+     - The macros' 50 ps hold time, less their 10 ps lead.
+   * - Shift paths between flip-flops
+     - 134
+     - 8.2
+     - Leaf changes along the chains (357 of 6,829 links).
+   * - Between registers
+     - 107
+     - 6.7
+     - Skew between trees and leaves.
+   * - Scan ports, ring inputs, register port inputs
+     - 166
+     - 10.5
+     - Minimum input delays of 0, and the ring promise at FF.
+   * - All
+     - 2,561
+     - 178.4
+     -
+
+The figures are those of run r37.
+A minimum input delay promised by the hub would remove most of the hub inputs' buffers (the integration notes, section Minimum input delay).
+Landing the hub input registers early in io_clk would too, but it moves the rest of io_clk later and the ring_clk to io_clk crossings with it (section Clocking).
+
 In shift mode every port keeps its functional budget.
 The hub and the register master launch their inputs from their own divided trees in shift mode as well, so the hub and register ports count from the mean arrival of io_clk and cfg_clk, and the ring and scan ports from that of ring_clk, exactly as in the functional mode.
 The flow's repairs read the functional constraints alone, and for hold these match the shift constraints exactly.
@@ -549,6 +647,39 @@ The grid is sized for the stricter sign-off figure, and every IR result states w
    * - ``make ir-drop``, each macro at 0.4 mW (27.7 mW in all)
      - 1.04%
      - 0.75%
+
+After detailed routing, a low-threshold cell off the clock network moves to the regular threshold of the same footprint, so that no wire moves, wherever the setup slack through it stays above 25 ps at SS and the slew on the nets that it drives stays under 190 ps.
+In run r37 that moved 1,954 of 4,036 LVT and SLVT cells.
+The clock cells keep their threshold, because the trees' landing and the crossings rest on their delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard-cell power, typical corner, workload activity
+     - Release 1.0.1 (r25)
+     - Release 1.1 (r37)
+   * - Clock network
+     - 4.203 mW
+     - 4.197 mW
+   * - Registers
+     - 9.440 mW
+     - 9.332 mW
+   * - Combinational logic
+     - 5.199 mW
+     - 4.953 mW
+   * - Hold buffers
+     - 1.265 mW
+     - 0.342 mW
+   * - Leakage of all standard cells
+     - 0.010 mW
+     - 0.012 mW
+   * - Standard cells in all
+     - 20.116 mW
+     - 18.837 mW
+
+``make power-groups`` groups the sign-off run's own power table.
+The leakage rose by 2.5 uW, because the repair at global route moved 862 cells to a lower threshold for setup, against 141 in release 1.0.1, and 446 SLVT cells remain after the recovery, against 120.
+At the typical corner leakage is a thousandth of the standard cells' power, so the recovery gains little there.
 
 Full rate
 ---------
@@ -593,3 +724,6 @@ Libraries and layers
 Signals use M1 to M7, and M8 and M9 carry nothing but the supply straps.
 At most 25% of the cells are SLVT.
 Sixteen scan chains, each within one clock domain, are stitched by location after global placement and shift at 200 MHz on ring_clk.
+Once the clock trees have landed, each chain keeps its flip-flops but takes them in groups by the leaf buffer that clocks them, the groups along a short path from the scan input to the scan output, with each synchronizer's first stage just ahead of its second.
+That cut the leaf changes along the chains from 2,870 to 357, the fewest that their leaves allow, and their wire from 21.0 to 12.1 mm.
+The cells of the kit that the flow may place are those of the platform less its fractional-drive cells, other than the hold buffers HB1xp67 to HB4xp67 (section Hold repair).
