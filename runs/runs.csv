@@ -29,3 +29,14 @@ r22_retry_deadline,2026-12-20,1531371,bench,,,,,,,,random seeds 1 to 50 pass in 
 r23_handoff_timing,2026-12-20,8a90d2b,views,47.6,0.0,9.4,,,43233,,OpenROAD on the hand-off netlist SPEF and SDC times 22911 func and 16079 shift endpoints with the sign-off slack of every endpoint at SS and FF; the views of 1.0 fail the new open check with ring_clk capturing nothing (record r23)
 r24_protocol_models,2026-12-20,880d370,model,,,,,,,,make model: the ten passing checks pass with unchanged state counts and the five counterexamples are found again in 12 min (record r24)
 r25_release_1_0_1,2026-12-20,8a90d2b,signoff,47.6,0.0,9.4,0,0,43233,10300,make signoff from a clean checkout at six threads in 46 min 38 s: SIGNOFF PASS (28 passed) with runs/signoff.csv unchanged from r20; own checks and bad inputs pass; make views and its open check pass with 38990 endpoints timed in OpenROAD (record r25)
+r26_port_lead,2026-12-20,ff412af,finish,49.0,0.0,-55.3,0,0,39502,9960,ring hold promise 80/60/45 ps; HB1xp67 to HB4xp67; hold repair aimed at the margin; hub input registers 40 ps early; ring output nets kept (not committed): 2547 hold buffers but 395 R4 to R3 ends left missing hold (record r26)
+r27_scan_order,2026-12-20,a69a59c,finish,-179.7,-53025.5,8.1,0,0,39436,9998,scan chains ordered by leaf; HB3xp67 and HB4xp67 alone (not committed); threshold recovery judged without routed wires: setup -179.7 ps; ring_clk insertion 351.5 ps; crossings 77.0 ps (record r26)
+r28_crossing_capture,2026-12-20,709998f,cts,,,,,,,,io_clk capture registers of crossings joined the crossing group and left no local group to balance the port group; stopped at the clock stage (record r26)
+r29_no_port_lead,2026-12-20,c3cdce2,finish,24.6,0.0,6.6,0,0,39236,9920,port group dropped; aims 341/410/410: 2516 hold buffers; sign-off electrical fails on 29 HB1xp67 outputs at 311 ps; 413 hold cells on ring outputs (record r26)
+r30_ring_out_kept,2026-12-20,c3cdce2,route,12.1,0.0,10.0,0,,,,slew repaired after global route; ring output nets and cells kept (not committed): repair moved to the register output net; threshold recovery stopped on a kept cell (record r26)
+r31_ring_out_flow,2026-12-20,df10753,finish,24.7,0.0,10.9,0,0,39129,9918,ring outputs' hold left to sign-off in the flow: no cell on ring outputs; sign-off output hold misses the promise by 17.6 ps at FF; io_clk insertion 393.6 ps (record r26)
+r32_refined_landing,2026-12-20,6c814f4,finish,21.4,0.0,11.2,0,0,39374,9916,trees landed again on the legal placement (io_clk aim 415 and promise 80/60/45 ps as before): every clock target passes; ring_out slack at a minimum of 0 is 90.6/57.3/39.1 ps (record r26)
+r33_promise,2026-12-20,6aabc73,finish,24.1,0.0,11.1,0,0,39307,9931,promise 85/55/35 ps and io_clk aim 420 ps: sign-off slack passes with setup +35.0 ps; electrical fails on 3 pins at 200.03 ps (record r26)
+r34_slew_margin,2026-12-20,d9e2549,finish,24.1,0.0,11.1,0,0,39307,9931,5% slew margin at global route: the same 3 pins fail, driven by a cell that the threshold recovery weakened (record r26)
+r35_recovery_slew,2026-12-20,f024228,finish,24.1,0.0,11.1,0,0,39307,9931,threshold recovery keeps slews under 190 ps: sign-off slack and electrical pass; 2561 hold buffers; views and open check pass (record r26)
+r36_release_try,2026-12-20,f024228,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout: SIGNOFF FAIL on sdc alone (shift mode port entry allowed no ring_in minimum); layout identical to r35 (record r37)
