@@ -40,3 +40,4 @@ r33_promise,2026-12-20,6aabc73,finish,24.1,0.0,11.1,0,0,39307,9931,promise 85/55
 r34_slew_margin,2026-12-20,d9e2549,finish,24.1,0.0,11.1,0,0,39307,9931,5% slew margin at global route: the same 3 pins fail, driven by a cell that the threshold recovery weakened (record r26)
 r35_recovery_slew,2026-12-20,f024228,finish,24.1,0.0,11.1,0,0,39307,9931,threshold recovery keeps slews under 190 ps: sign-off slack and electrical pass; 2561 hold buffers; views and open check pass (record r26)
 r36_release_try,2026-12-20,f024228,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout: SIGNOFF FAIL on sdc alone (shift mode port entry allowed no ring_in minimum); layout identical to r35 (record r37)
+r37_release_1_1,2026-12-20,e441bbb,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout at six threads in 50 min 33 s: SIGNOFF PASS (28 passed) with runs/signoff.csv rewritten; layout identical to r35 and r36; 2561 hold buffers; own checks and bad inputs pass (record r37)

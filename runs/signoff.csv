@@ -4,16 +4,16 @@ buller_ioc,bench_mixed_gbps,34
 buller_ioc,bench_read_gbps,34
 buller_ioc,bench_retried_gbps,34
 buller_ioc,bench_write_gbps,34
-buller_ioc,cell_area_um2,5749.38
+buller_ioc,cell_area_um2,5379.74
 buller_ioc,core_area_um2,17108.8
 buller_ioc,die_area_um2,18291
 buller_ioc,excepted_endpoints,156
 buller_ioc,exceptions,5
-buller_ioc,hold_slack_ns,0.009378
+buller_ioc,hold_slack_ns,0.001225
 buller_ioc,max_delays_ns,0.941176
 buller_ioc,period_ns,0.941176
-buller_ioc,power_mw,110.442
-buller_ioc,setup_slack_ns,0.047575
+buller_ioc,power_mw,109.158
+buller_ioc,setup_slack_ns,0.034986
 buller_ioc,synth_cells,29386
 buller_ioc,timed_endpoints,38990
-buller_ioc,wire_length_um,390450
+buller_ioc,wire_length_um,375373
