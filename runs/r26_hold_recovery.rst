@@ -22,7 +22,7 @@ Reading the repair's log and the paths gave five causes, and four fixes followed
 * The router's timer gives input ports timed against a reference register no clock reconvergence credit, which the sign-off timing takes (0.00 against -11.95 ps on ``io_req_data[100]`` at FF in release 1.0.1), and it picks one reference register for all corners, about 15 ps later at FF than the one that the sign-off timing picks.
   This is left as it is, and the hub inputs carry the difference (below).
 
-The repair inserts a buffer ahead of a fanout rather than at each sink almost everywhere: in release 1.0.1 and in r35 alike, only 10 nets carry more than one hold chain, with 13 and 11 cells beyond one a net.
+The repair inserts a buffer ahead of a fanout rather than at each sink almost everywhere: only 10 nets carry more than one hold chain in release 1.0.1, with 13 cells beyond one a net, and 7 nets with 8 such cells in r35, counted with a short session of the router's on the routed databases that is not kept in the repository.
 Nor does it repair for a corner or a mode that does not need it.
 Both corners are repaired in one session, but the worst hold at SS after repair is +16.5 ps in the flow and +31.4 ps at sign-off, so every hold cell serves the fast corner, and the flow's functional constraints match the shift constraints for hold exactly.
 
