@@ -764,3 +764,5 @@ model:
 
 clean:
 	rm -rf $(BUILD)
+
+include eco/eco.mk

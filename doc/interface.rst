@@ -431,7 +431,7 @@ Every address is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x00B1_0C01.
+     - 0x00B1_0C02. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 from release 1.2.
    * - 0x0004
      - ``STOP``
      - RO
@@ -460,10 +460,29 @@ Every address is acknowledged.
      - ``SNOOPS``
      - RO
      - Passing requests that matched a live entry.
+   * - 0x0020
+     - ``HUB_STALLS``
+     - RO
+     - Stalled hub cycles (below), wrapping at 2\ :sup:`32`. From release 1.2.
 
 Other addresses read 0 and ignore writes.
-The four counters count in the ring domain and are cleared by a ring reset only.
+The five counters count in the ring domain and are cleared by a ring reset only.
 A completion counts when the hub takes it.
+
+Stalled hub cycles
+~~~~~~~~~~~~~~~~~~
+
+``HUB_STALLS`` counts the io_clk cycles in which the hub waited on the block.
+An io_clk cycle is a stalled cycle when ``io_req_valid`` is high at the io_clk edge that ends it, ``io_req_ready`` is low in it, and the I/O domain's reset register is low throughout it.
+The cycles of the quiet period after a ring reset are therefore counted, while no cycle that ends with the I/O domain in reset is counted, nor the cycle that ends at the edge at which the domain leaves reset.
+A cycle that ends at the edge at which an I/O reset is applied is counted, since the domain was out of reset throughout it.
+
+The count lags the hub port by L = 2 ring_clk cycles.
+A read of ``HUB_STALLS`` whose acknowledge cycle begins at ring_clk edge E returns exactly the number of stalled cycles that ended at or before edge E - 2 since the last ring reset, modulo 2\ :sup:`32`.
+Every stalled cycle ends at an io_clk edge, and E is a cfg_clk edge, so a read at E includes the cycle that ended at the io_clk edge before E and not the cycle that ends at E itself.
+
+``HUB_STALLS`` neither counts nor clears while the I/O domain alone is in reset, and a register reset alone leaves it as it is.
+A ring reset clears it, and the 256 io_clk cycles of the quiet period then count as stalled cycles if the hub holds a command through them, which is accepted in the first cycle after the quiet period.
 
 Resets
 ------
@@ -495,7 +514,7 @@ The sequence is as follows.
 A shorter pulse still runs the whole sequence, and a new assertion at any point starts it again.
 A domain whose own reset input is still low when the sequence ends leaves reset later, at its first clock edge after that input is released.
 All entries are freed, and no completion is given for a command accepted before the reset.
-The registers of ``CTRL`` and the counters return to their reset values.
+The registers of ``CTRL`` and the five counters, ``HUB_STALLS`` included, return to their reset values.
 
 Cold reset
 ~~~~~~~~~~
@@ -514,10 +533,12 @@ I/O reset
 While it is asserted, ``io_req_ready`` and ``io_rsp_valid`` are low.
 Every entry that was live when it asserted finishes on the ring as if nothing had happened, so a write still writes its line and a read still fetches its line, but its completion is dropped and the entry is freed.
 A command can be accepted in the first io_clk cycle after the reset ends, if an entry is free.
+``HUB_STALLS`` keeps its value and counts no cycle that ends while the I/O domain is in reset, nor the cycle that ends at the edge at which the reset ends.
 
 Register reset
 ~~~~~~~~~~~~~~
 
 ``rst_cfg_n`` alone resets the register domain.
 ``CTRL`` returns to its reset value, and ``cfg_ack`` is low while the reset is asserted.
+The counters, ``HUB_STALLS`` included, keep their values and go on counting.
 A request can be acknowledged from the second cycle after the reset ends.
