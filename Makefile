@@ -482,7 +482,7 @@ power-sources: $(POWER_SOURCES)
 # the flow's results and never start the flow. Set OWN_CHECK_STAGE=6_final to
 # check the routed block.
 
-OWN_CHECKS_DIR := build/own_checks
+OWN_CHECKS_DIR ?= build/own_checks
 OWN_CHECK_STAGE ?= 3_place
 LAYOUT_NETLIST ?= $(RESULTS)/$(OWN_CHECK_STAGE).v
 LAYOUT_DEF ?= $(RESULTS)/$(OWN_CHECK_STAGE).def
@@ -717,10 +717,29 @@ test-own-checks: test-scan-sim test-xprop test-check-vt
 
 SIGNOFF_DIR := $(BUILD)/signoff
 
-# The whole run renews runs/signoff.csv, which the check 'record' compares with
-SIGNOFF_RECORD ?= --record
+# The whole run renews runs/signoff.csv, which the check 'record' compares with.
+# Add --release for a release run.
+SIGNOFF_FLAGS ?= --record
+
+# Both levels of the release: release 1.1's routed block and the ECO made on
+# it, each signed off with its own checks, side by side
+ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
+  OWN_CHECKS_DIR=$(ECO_DIR)/own_checks
 
 signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
+	$(MAKE) --no-print-directory eco
+	@mkdir -p $(ECO_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-level > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	for log in $(BUILD)/signoff.log $(ECO_DIR)/signoff.log; do \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR)|must' $$log; \
+	done; \
+	test $$status -eq 0
+
+signoff-level:
 	@status=0; \
 	if grep -F -x -q -f $(POWER_SOURCES) $(SIGNOFF_CONFIG) && \
 	    [ $$(grep -F -x -c -f $(POWER_SOURCES) $(SIGNOFF_CONFIG)) -eq $$(wc -l < $(POWER_SOURCES)) ]; then \
@@ -728,9 +747,10 @@ signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
 	else \
 	  echo "power sources: $(SIGNOFF_CONFIG) does not hold the lines of $(POWER_SOURCES)"; status=1; \
 	fi; \
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory test-own-checks OWN_CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory test-ir-drop || status=1; \
 	test $$status -eq 0
 

@@ -1,0 +1,8 @@
+# ECO stage, run with the stock flow's settings
+
+.PHONY: do-7_project_eco
+do-7_project_eco:
+	mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	rm -f $(RESULTS_DIR)/6_1_fill.odb
+	$(call project_step,7_eco,eco)
+	test -f $(RESULTS_DIR)/6_1_fill.odb
