@@ -319,31 +319,34 @@ Timing the block flat
 
 You can time the block flat from the netlist, a corner's SPEF and that corner's SDC.
 Each SDC holds the mode's constraints as the block was signed off, with the port delays counted from a register near the mean clock arrival at that corner (``-reference_pin``), so use the SDC of the corner that you load.
-With these files OpenROAD times the same endpoints as the sign-off run and gives the same slack (record of run r23).
+The table gives what OpenROAD reports on the hand-off views of release 1.1 (run r37).
+It reads as many setup and hold checks as the sign-off timing and gives the same worst slacks in every mode and corner.
+The worst setup and the worst hold of every row are at ring_clk endpoints, and the worst hold is a ring output against its promise.
+Endpoints were compared one by one for release 1.0.1 only (record of run r23).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Timed endpoints (ring_clk / io_clk / cfg_clk)
-     - Worst setup
-     - Worst hold
+     - Release 1.1 (r37), timed endpoints (ring_clk / io_clk / cfg_clk)
+     - Release 1.1 (r37), worst setup
+     - Release 1.1 (r37), worst hold
    * - func, SS
      - 22,911 (17,720 / 5,005 / 186)
-     - +47.6 ps
-     - +13.0 ps
+     - +35.0 ps
+     - +3.6 ps
    * - func, FF
-     - 22,911
-     - +267.2 ps
-     - +9.4 ps
+     - 22,911 (17,720 / 5,005 / 186)
+     - +275.5 ps
+     - +3.4 ps
    * - shift, SS
      - 16,079 (12,164 / 3,780 / 135)
-     - +453.1 ps
-     - +13.0 ps
+     - +376.4 ps
+     - +3.6 ps
    * - shift, FF
-     - 16,079
-     - +705.1 ps
-     - +9.4 ps
+     - 16,079 (12,164 / 3,780 / 135)
+     - +665.9 ps
+     - +3.4 ps
 
 Each SDC ends with a clock gate section, a rising case analysis on the clock gate pins that the mode holds at 1: the enable of the ring_clk gate in both modes, and the test enable of all three gates in the shift mode.
 It keeps OpenSTA, the timer in OpenROAD, from dropping the gates' clock arc.
