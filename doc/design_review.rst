@@ -113,15 +113,15 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - The header is kind, stop, entry, generation and half, exactly 16 bits, where stop is the destination of read data and the origin of write data. Both slots' reservations ride in the request slot of the same cycle.
      - ``+test=fairness`` (reservations on both channels) and the bench's flit format checks in every run.
    * - R3-1
-     - A ring_out promise equal to its earliest change after the mean arrival fails the block's own output hold check, which charges OCV and uncertainty on both sides: by 0.05 L + 10 ps, about 20 ps at FF and 27 ps at SS, on all 400 ring outputs, and the repair would add 400 to 800 buffers.
+     - A ring_out promise equal to its earliest change after the reference register's clock arrival fails the block's own output hold check on all 400 ring outputs, and the repair would add 400 to 800 buffers. The check takes both R4's and the reference register's early arrivals, so it charges the 10 ps hold uncertainty and 5% of the change's delay past the reference, not 5% of the latency, and fails by 15.2 ps at SS and 12.5 ps at FF (run r37).
      - serious
      - The promise D is rounded down, for each corner, from ring_out's own output hold slack at a minimum output delay of 0, and written as ``-min -D`` on ring_out and as the minimum input delay D on ring_in, with no credit for the hop (the design plan, section Ring hold promise).
      - Sign-off ``slack`` output_hold and hold items on ring_out and ring_in in both modes at SS, TT and FF, runs r35 and r37. Run r31 shows the check failing on a promise above the slack.
    * - R3-2
      - The stop upstream of ring_in need not be a copy of this block, since the ring also carries other stops. One whose launching flip-flop sits 10 ps before its mean at FF changes its output about 1 ps after the mean, and a ring_in minimum of about 29 ps misses hold at the chip by about 28 ps.
      - serious
-     - The integration notes (section Ring hold promise) state a ring-wide condition: every stop that drives ring_in promises D in its own sign-off. The OCV and uncertainty charged on both sides of the boundary are named as this block's allowance for the skew between the stops' clock pins.
-     - The integration notes' condition, and the sign-off output_hold items that check this block's own promise, run r37.
+     - The integration notes (section Ring hold promise) state a ring-wide condition: every stop that drives ring_in promises D in its own sign-off. They derive how much later the downstream stop's clock pin can be than the upstream one between two copies of this block, from the terms of the output and input hold checks: 78.9 ps at SS, 45.8 ps at TT and 24.5 ps at FF.
+     - The integration notes' condition, the sign-off output_hold items that check this block's own promise, and the sign-off hold slacks on ring_out and ring_in at SS, TT and FF, run r37.
    * - R3-3
      - A hub or register port minimum equal to a flip-flop's clock to output (+21 ps at FF) ignores the hub's own skew and OCV and a hub tree shorter than this block's io_clk tree: the hub's earliest change can come about 11 ps before this block's io_clk mean, so the chip would miss hold by about 32 ps on 724 inputs.
      - serious

@@ -123,7 +123,8 @@ Time the hop at the chip with the blocks' timing models and both stops' clock ar
 Ring hold promise
 ~~~~~~~~~~~~~~~~~
 
-The block promises that ``ring_out_*`` changes no earlier than D after the mean ring_clk arrival at its registers, and it relies on the same promise at ``ring_in_*``.
+The block promises that ``ring_out_*`` changes no earlier than D after the early ring_clk arrival at its reference register, and it relies on the same promise at ``ring_in_*``.
+The reference register is the ring_clk register nearest the mean arrival at that corner, which the constraints name with ``-reference_pin`` (``u_tracker.line[22][44]`` at SS and TT, ``u_tracker.line[26][16]`` at FF in run r37).
 D depends on the corner and is the same in both modes.
 
 .. list-table::
@@ -138,13 +139,60 @@ D depends on the corner and is the same in both modes.
    * - FF
      - 35 ps
 
-The constraints write the promise as ``set_output_delay -min -D`` on ``ring_out_*``, which the sign-off timing checks as an output hold check, and as a minimum input delay of D on ``ring_in_*``.
-The hand-off SDC of each corner holds that corner's D.
-The ring also carries stops of other designs, so the promise holds only as a ring-wide condition: every stop that drives ``ring_in_*`` must promise D at its own ring outputs in its own sign-off, counted from its own mean clock arrival.
+The constraints write the promise as ``set_output_delay -min -D`` on ``ring_out_*`` and as a minimum input delay of D on ``ring_in_*``, and the hand-off SDC of each corner holds that corner's D.
+The sign-off timing, which runs OpenSTA, checks the two as follows:
+
+* The output hold check on ``ring_out_*`` launches at R4's early clock arrival and requires the change no earlier than the reference register's early arrival plus the 10 ps hold uncertainty and D. Both arrivals are early, so the check has no reconvergence credit to give, and the OCV on the two latencies largely cancels.
+* The input hold check on ``ring_in_*`` launches at the reference register's early arrival plus D and captures at R1's late arrival, with the 10 ps hold uncertainty and R1's hold time. It gives no reconvergence credit for the trunk that the reference register and R1 share, which is right for a path between two stops, because they share no clock buffer inside the block.
+
+The ring also carries stops of other designs, so the promise holds only as a ring-wide condition: every stop that drives ``ring_in_*`` must promise D at its own ring outputs in its own sign-off, counted from its own reference register's early arrival.
 A stop of another design that cannot promise D needs hold margin at this block's inputs that the block does not have, and you must tell the block owner.
 
 The hop gets no credit, because the skew between two stops' clock pins belongs to the chip's clock distribution, which the requirements do not bound.
-Both sides of the boundary charge 5% OCV on their clock latency and 10 ps of hold uncertainty (about 20 ps at FF and 27 ps at SS on each side), and that charge is this block's allowance for the skew between the stops' clock pins.
+Between two copies of this block, the upstream ``ring_out_*`` changes no earlier than X after its reference register's early arrival, where X is D plus the hold uncertainty plus the output hold slack.
+The downstream R1 needs its ``ring_in_*`` stable until Y after its own reference register's early arrival, where Y is D less the input hold slack.
+Both references are the same register with the same arrival, so the downstream stop's clock pin can be up to X - Y later than the upstream one before R1 misses hold.
+That allowance keeps one hold uncertainty and the downstream OCV between the reference register and R1, as a register pair inside the block does.
+The hold slacks are the same in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run r37, worst of the 400 bits
+     - SS
+     - TT
+     - FF
+   * - Reference register, early arrival
+     - 313.7 ps
+     - 224.2 ps
+     - 173.7 ps
+   * - R4, early arrival
+     - 281.6 ps
+     - 203.0 ps
+     - 159.9 ps
+   * - Earliest ``ring_out`` change
+     - 412.3 ps
+     - 290.4 ps
+     - 222.1 ps
+   * - X = D + 10 ps + output hold slack
+     - 85 + 10 + 3.6 = 98.6 ps
+     - 55 + 10 + 1.2 = 66.2 ps
+     - 35 + 10 + 3.4 = 48.4 ps
+   * - R1, late arrival
+     - 345.4 ps
+     - 248.1 ps
+     - 196.3 ps
+   * - Y = D - input hold slack
+     - 85 - 65.3 = 19.7 ps
+     - 55 - 34.6 = 20.4 ps
+     - 35 - 11.1 = 23.9 ps
+   * - Allowance X - Y
+     - 78.9 ps
+     - 45.8 ps
+     - 24.5 ps
+
+The worst ring output and the worst ring input are different bits, and paired bit for bit the allowance is 1.4 to 2.2 ps larger.
+Note that at FF the allowance is 24.5 ps, not the 40 ps (about 20 ps a side) that earlier versions of these notes gave, because the output hold check takes both arrivals early and charges only the hold uncertainty on the upstream side.
 A larger skew, with the downstream stop's clock later, must be closed at the chip.
 
 Strap ``stop_id[5:0]`` of each copy to its own stop number.

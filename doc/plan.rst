@@ -521,14 +521,15 @@ Ring hold promise
 A minimum input delay of 0 on the ring inputs would let a flit bit change right at the mean clock arrival, and the hold check at R1 charges R1's late latency, the 10 ps hold uncertainty and the early latency of the reference register on top, so each of the 400 ring inputs needed 40 to 50 ps of delay cells at FF.
 The stop upstream can promise more, because its ring outputs come from R4 through an inverter and an output buffer.
 Its own output hold check, with a minimum output delay of 0, compares R4's launch, 5% early on its latency, plus that path with the clock arrival at the reference register near the mean plus the 10 ps hold uncertainty.
-The slack S of that check is how much later than the mean arrival ring_out changes, with those charges already taken, so ring_out meets a promise of D = S with no added cell, and a larger promise would need delay cells on ring_out.
+The slack S of that check is how far ring_out's change lies beyond the reference register's early arrival plus the uncertainty, with those charges already taken, so ring_out meets a promise of D = S with no added cell, and a larger promise would need delay cells on ring_out.
 The sign-off timing takes the reference register's early arrival there, as OpenSTA does for an output, and S is that timing's slack.
 
 The constraints therefore write ``set_output_delay -min -D`` on ``ring_out_*``, which the sign-off timing checks at each corner, and a minimum input delay of D on ``ring_in_*``.
 D is S rounded down to 5 ps, at each corner, from the build of run r32, and the release build of run r37 keeps S above D at every corner.
 R4 and the ring_out path are the same in both modes, so D is too.
 The hop between the stops gets no credit, since the skew between their clock pins is the chip's and the requirements do not bound it.
-The OCV and uncertainty that both sides of the boundary charge are this block's allowance for that skew.
+Between two copies of this block, the output and input hold checks together leave 78.9 ps at SS, 45.8 ps at TT and 24.5 ps at FF for the downstream stop's clock pin to be later than the upstream one (run r37), as the integration notes derive (section Ring hold promise).
+At FF that is less than the 40 ps that charging 5% OCV and 10 ps on each side would suggest, because the output hold check takes R4's and the reference register's early arrivals and charges no OCV between them.
 The promise holds only if every stop that drives ring_in promises D in its own sign-off, which the integration notes state as a condition on the ring.
 
 .. list-table::
