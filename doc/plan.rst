@@ -728,3 +728,85 @@ Sixteen scan chains, each within one clock domain, are stitched by location afte
 Once the clock trees have landed, each chain keeps its flip-flops but takes them in groups by the leaf buffer that clocks them, the groups along a short path from the scan input to the scan output, with each synchronizer's first stage just ahead of its second.
 That cut the leaf changes along the chains from 2,870 to 357, the fewest that their leaves allow, and their wire from 21.0 to 12.1 mm.
 The cells of the kit that the flow may place are those of the platform less its fractional-drive cells, other than the hold buffers HB1xp67 to HB4xp67 (section Hold repair).
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the register ``HUB_STALLS`` and revision 0x02 of ``ID`` (*Buller-IOC interface specification*, section *Registers*) as a functional ECO on release 1.1's routed database.
+The RTL, bench and scripts of release 1.1 stay as they are, and make still rebuilds its database exactly.
+The RTL and bench changes are the patches ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-sources`` applies to a copy in ``build/eco/src``.
+``make eco`` rebuilds release 1.1, synthesizes the patched copy with the release's own script and edits the routed database into the ECO database, and ``signoff/buller_ioc_eco1.toml`` signs it off with the same limits.
+
+Logic
+~~~~~
+
+The stall flag is one io_clk register in ``req_ingress``, beside the hub request registers.
+It takes ``io_req_valid`` and the registered ``io_req_ready`` at the io_clk edge that ends a cycle, and it has a synchronous reset from the I/O domain's reset register, so it reads 0 after every cycle that ends in reset, the cycle that ends as the reset falls included.
+The counter is a 32-bit ring_clk register in ``reg_port``, beside the read data registers.
+It adds the flag in the ring_clk cycle that follows each io_clk edge, when the divider phase ``phase[0]`` is low, so it adds each flagged io_clk cycle exactly once, as the four other counters take their io_clk events.
+A ring reset clears it.
+The read mux takes it at word address 8.
+
+The lag follows from these stages.
+A stalled cycle ends at io_clk edge E0, the flag is set at E0, the counter adds it at E0 + 1 and the read data register can take the new count from E0 + 2.
+A read sampled at a cfg_clk edge E therefore holds every stalled cycle that ended at or before E - 2, so L is 2 ring_clk cycles.
+
+Every new path is a single-cycle path of the three clocks, so no exception is added.
+The flag launches on io_clk and the counter captures on the next ring_clk edge (one ring_clk period, as a ring_clk to io_clk crossing in reverse).
+The counter launches on ring_clk and the read data registers capture on cfg_clk, like the four other counters.
+``io_req_valid`` gains one hold path, to the flag, with the hub ports' minimum input delay of 0.
+
+Implementation
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Step
+     - What the ECO stage (``flow/eco.tcl``) does
+   * - Start
+     - Copies release 1.1's ``6_final`` database, after checking that its DEF and netlist have the sums of the sign-off run's (``eco/release_1_1.sha256``). The fill is removed.
+   * - Difference
+     - ``flow/eco_diff.py`` compares the two synthesized netlists. A register is changed where the registers and ports that its inputs depend on differ, or where its name is listed (the read data registers, whose ID bits change). It finds 33 new registers and the 32 read data registers, and copies their input logic from the patched netlist: 304 gates. A copied net reuses an old gate only where the routed block still holds that gate, with the same function and inputs, down to registers and ports, because the layout's repair rebuilt some logic under the old names.
+   * - Sweep
+     - The read data registers' old input nets are walked back, and every gate left without a load is removed (175 of the 369 cells of that logic in the routed block).
+   * - Placement
+     - Each new cell starts at the mean of the cells and pins on its nets, and detailed placement legalizes the new cells alone, every start cell locked. No macro, pin or supply shape moves.
+   * - Clock
+     - Each new flip-flop joins the nearest existing leaf, counting 1 um for each sink that the leaf already drives, among the leaves that the settings name: the counter among the leaves of the crossing branch that feed the four counters into the read data registers, the flag among the io_clk leaves of the hub request registers that launch into ring_clk. A plain ring_clk leaf lands about 25 ps earlier and would put the counter to read data pair near 89 ps.
+   * - Scan
+     - Each new flip-flop is a scan flip-flop and goes into a chain of its own clock, ahead of a member on the same leaf and never between the two stages of a synchronizer, in the shortest such chain. Only chains 1 and 2 hold flip-flops of the counter's leaves, so the counter splits between them.
+   * - Routing
+     - The wires of every net whose pins changed are removed, and global and detailed routing run incrementally, which keeps the other wires where the router leaves them. The sign-off frozen check counts every net that was routed again.
+   * - Repair
+     - Slew, load, setup (10 ps margin) and hold are repaired in rounds on the routed and extracted ECO, each round legalized and routed the same way, until they are met. Every start cell and every net that the ECO did not touch is held, so the repair sizes and buffers only new cells and changed nets.
+   * - Finish
+     - Fill, supplies, the final database, parasitics, GDS and the hand-off views, as for release 1.1.
+
+Frozen figures
+~~~~~~~~~~~~~~
+
+The sign-off configuration keeps the ports, pins, pin order, outline, the placement of every start cell, the clock tree and the supply straps on M8 and M9 of release 1.1's routed database.
+The removed gates and the 33 new clock sinks are listed under ``except``, which ``make eco-frozen`` writes from the ECO stage's own list and ``make signoff`` checks.
+Its goals bound the frozen figures from the synthesized difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Figure
+     - Bound from the difference
+     - Limit
+   * - Cells added
+     - 337 copied cells, and one repair cell for each of the 65 new or changed registers
+     - 402
+   * - Cells removed
+     - The read data registers' old input logic in the routed block
+     - 369
+   * - Cells resized, cells moved
+     - The repair holds every start cell
+     - 0
+   * - Nets routed again
+     - Twice the 634 nets that the ECO connects (535 in the copied logic, and the clock, scan input and scan enable of each new flip-flop), for the neighbours that the router moves
+     - 1,268
