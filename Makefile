@@ -323,6 +323,7 @@ views:
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
+	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
 	$(MAKE) --no-print-directory clock-report
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(DESIGN)_clock_report.txt
 	$(MAKE) --no-print-directory open-views
@@ -718,8 +719,10 @@ test-own-checks: test-scan-sim test-xprop test-check-vt
 SIGNOFF_DIR := $(BUILD)/signoff
 
 # The whole run renews runs/signoff.csv, which the check 'record' compares with.
-# Add --release for a release run.
+# Add --release for a release run. The ECO level takes its own flags, so that
+# a run can record the ECO's figures alone while the base block's stay.
 SIGNOFF_FLAGS ?= --record
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 # Both levels of the release: release 1.1's routed block and the ECO made on
 # it, each signed off with its own checks, side by side

@@ -20,7 +20,7 @@ ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 # must be the database of its sign-off run
 ECO_START_SUMS := eco/release_1_1.sha256
 
-.PHONY: eco-sources eco-synth eco-stage eco eco-bench eco-frozen check-eco-frozen signoff-eco
+.PHONY: eco-sources eco-synth eco-stage eco eco-bench eco-frozen check-eco-frozen signoff-eco check-chain-notes test-chain-notes
 
 # Patched copy of the RTL and the bench
 $(ECO_STAMPS)/sources: FORCE
@@ -66,13 +66,16 @@ export ECO_LEAF_SINK_UM := 1.0
 export ECO_REPAIR_ROUNDS := 3
 ECO_SETUP_MARGIN := 10
 
+# The rules of the base level alone: a level that times the ECO database
+# builds nothing
+ifneq ($(BUILD),$(ECO_BUILD))
 $(ECO_STAMPS)/eco: FORCE
 	$(call stamp,$(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/scan_chains.txt $(SYNTH_NETLIST) \
 	  $(ECO_SYNTH_NETLIST) $(ECO_START_SUMS) flow/eco.tcl flow/eco_diff.py flow/eco_stages.mk eco/eco.mk \
 	  $(LAYOUT_HOOKS) $(FLOW_FILES),$(THREADS) $(ECO_CONES) $(ECO_CLOCK_LEAVES) $(ECO_LEAF_SINK_UM) $(ECO_REPAIR_ROUNDS) \
 	  $(ECO_SETUP_MARGIN) $(HOLD_REPAIR_TOOL_ARGS))
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco $(MACRO_FAST_LIB)
 	@test -f $(POWER_SOURCES) || { echo "Missing $(POWER_SOURCES): run make power-sources"; exit 1; }
 	@echo "ECO start: release 1.1's routed block from $(RESULTS)"
 	@cd $(RESULTS) && sha256sum --check $(CURDIR)/$(ECO_START_SUMS) || \
@@ -82,6 +85,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_eco_start.sdc
 	cp $(RESULTS)/6_final.def $(ECO_RESULTS)/6_0_eco_start.def
 	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	mkdir -p $(ECO_BUILD)/views && cp $(MACRO_FAST_LIB) $(ECO_BUILD)/views/
 	cp $(POWER_SOURCES) $(ECO_REPORTS)/power_sources.toml
 	python3 flow/eco_diff.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(RESULTS)/6_final.v \
 	  $(addprefix --lef ,$(SYNTH_LEF_FILES)) $(addprefix --cone ,$(ECO_CONES)) --prefix $(ECO_PREFIX) --output $(ECO_EDITS)
@@ -89,6 +93,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco
 	cp $(ECO_RESULTS)/6_0_eco_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/6_0_eco_start.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-6_project_gds do-6_project_timing
+
+endif
 
 eco-stage: $(ECO_RESULTS)/6_final.gds
 
@@ -110,4 +116,23 @@ check-eco-frozen:
 # Sign-off of the ECO database alone, with its own checks
 signoff-eco:
 	$(MAKE) --no-print-directory check-eco-frozen
-	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL)
+	$(MAKE) --no-print-directory check-chain-notes
+	$(MAKE) --no-print-directory test-chain-notes
+	$(MAKE) --no-print-directory signoff-level $(ECO_LEVEL) SIGNOFF_FLAGS="$(ECO_SIGNOFF_FLAGS)"
+
+# The ECO's scan chains against the integration notes' table of changed chains
+CHAIN_NOTES = python3 flow/chain_notes.py $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+
+check-chain-notes:
+	$(CHAIN_NOTES) doc/integration.rst
+
+test-chain-notes:
+	@mkdir -p $(ECO_DIR)
+	@echo "Chain check with the notes' first run of new positions changed (must fail)"
+	@sed -E '0,/ at ([0-9]+) to ([0-9]+)/s// at 1\1 to 1\2/' doc/integration.rst > $(ECO_DIR)/bad_notes.rst
+	@! cmp -s doc/integration.rst $(ECO_DIR)/bad_notes.rst
+	@if $(CHAIN_NOTES) $(ECO_DIR)/bad_notes.rst > $(ECO_DIR)/bad_notes.log 2>&1; then \
+	  echo "FAIL: the check passed notes that misplace a flip-flop"; exit 1; \
+	fi
+	@grep -E '^chain-notes: FAIL: chain [0-9]+ holds its new flip-flops' $(ECO_DIR)/bad_notes.log
+	@echo "PASS: the check failed on the bad notes, as it must"

@@ -19,8 +19,14 @@ proc eco_master {name} {
   return $master
 }
 
+# The database keeps the brackets of a flattened register name escaped, as
+# the netlist's escaped names gave them, apart from bus indices
+proc eco_name {name} {
+  return [string map {"[" "\\[" "]" "\\]"} [string map {"\\[" "[" "\\]" "]"} $name]]
+}
+
 proc eco_inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
+  set inst [[ord::get_db_block] findInst [eco_name $name]]
   if {$inst eq "NULL"} {
     utl::error FLW 961 "ECO: no instance $name in the database"
   }
@@ -63,9 +69,9 @@ proc eco_net {ref} {
   lassign $ref kind name pin
   switch $kind {
     net {
-      set net [$block findNet $name]
+      set net [$block findNet [eco_name $name]]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block $name]
+        set net [odb::dbNet_create $block [eco_name $name]]
       }
       return $net
     }
@@ -76,7 +82,7 @@ proc eco_net {ref} {
       }
       set net [$iterm getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "${prefix}[plain_name $name]_$pin"]
+        set net [odb::dbNet_create $block [eco_name "${prefix}[plain_name $name]_$pin"]]
         $iterm connect $net
       }
       return $net
@@ -125,18 +131,18 @@ foreach register $eco_registers {
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(.+)$} $master -> drive vt]} {
     utl::error FLW 965 "ECO: no scan twin for $master of $name"
   }
-  set inst [odb::dbInst_create $block [eco_master "SDFH${drive}_ASAP7_75t_$vt"] $name]
+  set inst [odb::dbInst_create $block [eco_master "SDFH${drive}_ASAP7_75t_$vt"] [eco_name $name]]
   lappend new_insts $inst
 }
 
 # Add the gates of the new and changed logic
 foreach cell $eco_cells {
   lassign $cell name master connections
-  lappend new_insts [odb::dbInst_create $block [eco_master $master] $name]
+  lappend new_insts [odb::dbInst_create $block [eco_master $master] [eco_name $name]]
 }
 foreach cell $eco_cells {
   lassign $cell name master connections
-  set inst [$block findInst $name]
+  set inst [eco_inst $name]
   foreach {pin ref} $connections {
     set net [eco_net $ref]
     [$inst findITerm $pin] connect $net
@@ -350,7 +356,7 @@ set file [open $chain_file]
 gets $file header
 while {[gets $file line] >= 0} {
   lassign [split $line "\t"] chain domain position name
-  set inst [eco_inst [string map {"\\[" "[" "\\]" "]"} $name]]
+  set inst [eco_inst $name]
   dict lappend chains $chain $inst
   dict set domains $chain $domain
 }
@@ -424,7 +430,7 @@ dict for {chain members} $chains {
   set position 0
   foreach inst $members {
     puts $file [join [list $chain [dict get $domains $chain] $position \
-      [string map {"[" "\\[" "]" "\\]"} [$inst getName]]] "\t"]
+      [eco_name [$inst getName]]] "\t"]
     incr position
   }
 }
@@ -520,10 +526,23 @@ proc eco_repair {} {
     global_route -end_incremental
     return 0
   }
+  set locations [dict create]
+  foreach inst $new_insts {
+    dict set locations $inst [$inst getLocation]
+  }
   eco_hold_placement LOCKED
   detailed_placement
   eco_hold_placement PLACED
   check_placement -verbose
+
+  # Route again every net of a repaired cell and of a new cell that the
+  # legalization moved
+  foreach inst $new_insts {
+    if {[dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation] &&
+        [lsearch -exact $repaired $inst] < 0} {
+      lappend repaired $inst
+    }
+  }
   set nets [dict create]
   foreach inst $repaired {
     foreach iterm [$inst getITerms] {
