@@ -6,6 +6,7 @@ Findings DR-1 to DR-7 each came with a failing case, and the plan and the interf
 Items S-1 to S-8 were suspected without a failing case, and the named test or run settles each of them.
 Items R2-1 to R2-4 come from a second review of the plan against the requirements. Each held for the plan as first written, and the fix is part of the design.
 Items R3-1 to R3-4 come from a review of the port budgets of release 1.1 against the requirements, the constraints of both modes and the integration notes, with assumed FF figures. Each was fixed before the budgets were written.
+Items E1 to E3 come from a review of the release 1.2 ECO's plan against the requirements, with the built release 1.1 for facts. Each was fixed before the patches and the ECO stage were written.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -132,3 +133,18 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - minor
      - The hub and register outputs keep a minimum output delay of 0.
      - Sign-off output_hold items on the io and cfg outputs, run r37.
+   * - E1
+     - The stall flag built from ``io_req_valid`` and the registered ``io_req_ready`` alone counts cycles in reset, because ready is low for the whole of a domain reset while the hub holds its command. An I/O reset of 20 ring_clk cycles with the tracker full adds 10 where the definition adds 0, and a ring reset adds the last start cycle, 257 instead of 256 after the quiet period.
+     - serious
+     - The stall flag has a synchronous reset from the I/O domain's reset register, so it reads 0 after every cycle that ends in reset, the cycle that ends as the reset falls included. The interface specification (section Registers, Stalled hub cycles) defines the count that way.
+     - Bench run ``+test=full +hub_stalls`` on the patched RTL (an I/O reset alone with the tracker full and the hub holding a command, and a ring reset with the hub holding a command, each checked against the bench's own count), run r41.
+   * - E2
+     - About 32 counter flip-flops and one stall flip-flop join chains of 462 to 465 and 408 to 409 stages, so a chip scan test built from release 1.1's chain list fails on every bit past the insertion point, while the plan said that nothing at the pins changes. The new hold path from ``io_req_valid`` also makes the hold-buffer tables stale.
+     - serious
+     - The integration notes (section Changes in release 1.2) list the changed chains with their lengths, output polarity and the position of every new flip-flop, the chain list is a hand-off view, and the hold-buffer and minimum input delay tables are taken from the ECO database. New flip-flops go into the shortest chain that holds their clock leaf.
+     - ``make scan-sim`` through every chain of the ECO netlist, and ``make check-chain-notes``, which compares the ECO's chain list with the notes' table, run r41.
+   * - E3
+     - A stalled cycle that ends on the edge at which a read is sampled is counted a few ring_clk cycles later, so two reads with no stall between them can return N and then N+1, and a ring reset between two reads returns N and then 0.
+     - minor
+     - The interface specification states the lag, 2 ring_clk cycles: a read sampled at edge E returns exactly the stalled cycles that ended at or before E - 2 since the last ring reset.
+     - Bench run ``+test=full +hub_stalls`` (reads in the cycles around a stall's end and in the first cycle after each reset, checked against the bench's count with the stated lag), run r41.

@@ -4,7 +4,54 @@ Buller-IOC integration notes
 Buller-IOC is a hard block, ``buller_ioc``, placed four times on the chip, once beside each I/O hub.
 Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell the copies apart by the ``stop_id`` strap.
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
-Figures below come from run r37 unless another run is named, and the README's table says which run signed each of them off.
+Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
+The README's table says which run signed each of them off.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds one read-only register, ``HUB_STALLS`` at 0x0020, which counts the io_clk cycles in which the hub waited on ``io_req_ready``, and ``ID`` reads 0x00B1_0C02.
+The interface specification (section *Registers*) gives the count's definition across resets and its lag of 2 ring_clk cycles.
+No other register, port or behaviour changes.
+
+The pins, the LEF and the port budgets stay as they were.
+The abstract of the release 1.2 database is line for line the same as release 1.1's, apart from the lines that name its date and writer, and the constraints of both modes are unchanged.
+
+The scan chains change.
+The 32 counter flip-flops join chains 1 and 2, the only chains that hold flip-flops of the counter's clock leaves, and the stall flag joins chain 13.
+Each new flip-flop adds one inversion, so the output polarity of each of the three chains flips.
+The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a chip scan test built from release 1.1's list fails on these three chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Release 1.1 flip-flops, output
+     - Release 1.2 flip-flops, output
+     - New flip-flops (position from ``scan_in``, 0 first)
+   * - 1
+     - ring_clk
+     - 463, inverted
+     - 478, true
+     - ``hub_stalls`` bits 8, 5, 31 at 49 to 51; 27, 29, 30, 25, 1, 23, 11 at 359 to 365; 19, 22, 17, 15, 13 at 408 to 412
+   * - 2
+     - ring_clk
+     - 462, true
+     - 479, inverted
+     - ``hub_stalls`` bits 9, 6, 24, 2, 28, 3, 26, 20 at 76 to 83; 16, 10, 14, 21, 12, 18, 7, 0, 4 at 89 to 97
+   * - 13
+     - io_clk
+     - 408, true
+     - 409, inverted
+     - the stall flag at 7
+   * - Others
+     - all
+     - unchanged
+     - unchanged
+     -
+
+The hub input ``io_req_valid`` gains a hold path, to the stall flag, so the hold-buffer and minimum input delay figures below are those of the release 1.2 database.
 
 Clock
 -----
@@ -203,7 +250,8 @@ Minimum input delay
 
 The block's hold repair assumes that every hub and register port input can change right at the mean arrival of its clock, so it pads those input paths with hold buffers (``hold<N>``).
 If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps after the mean io_clk arrival, or the register master promises the same for the ``cfg_*`` inputs against cfg_clk, every hold path from those inputs gains X ps of slack, and some of the buffers are no longer needed.
-``make hold-promise`` estimates how many from the hand-off views of release 1.1 (run r37).
+``make hold-promise`` estimates how many from the hand-off views of release 1.2 (run r41).
+The new hold path from ``io_req_valid`` to the stall flag is not the worst path of that input, so the table is the same as for release 1.1 (run r37).
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +286,7 @@ If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps aft
      - 1,621
 
 The block holds 2,561 hold buffers.
-The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.6 ps and +59.1 ps, the same in both modes.
+The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.8 ps and +59.5 ps (+22.6 ps and +59.1 ps in release 1.1), the same in both modes.
 Even with no promise the estimate takes out 680 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
 The gain of a promise is therefore its column less the column with no promise: 303 hub buffers at 10 ps, 393 at 20 ps and 921 at 30 ps, which is all of them.
 A promise from the register master gains nothing, because the estimate already takes out all 20 with no promise.
