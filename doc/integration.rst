@@ -285,7 +285,40 @@ The new hold path from ``io_req_valid`` to the stall flag is not the worst path 
      - 1,093
      - 1,621
 
-The block holds 2,561 hold buffers.
+The release 1.2 block holds 2,502 hold buffers, 59 fewer than release 1.1, because those of the old read data logic were removed with it.
+``make hold-classes`` counts them by the worst hold path through each at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Hold buffers, r37
+     - Hold buffers, r41
+   * - Hub inputs
+     - 1,601
+     - 1,601
+   * - Ring inputs
+     - 67
+     - 67
+   * - Register port inputs
+     - 20
+     - 20
+   * - Scan ports
+     - 79
+     - 79
+   * - Shift paths between flip-flops
+     - 134
+     - 136
+   * - Register file inputs
+     - 553
+     - 553
+   * - Between registers
+     - 107
+     - 46
+   * - All
+     - 2,561 (178.4 um2)
+     - 2,502 (174.6 um2)
+
 The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.8 ps and +59.5 ps (+22.6 ps and +59.1 ps in release 1.1), the same in both modes.
 Even with no promise the estimate takes out 680 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
 The gain of a promise is therefore its column less the column with no promise: 303 hub buffers at 10 ps, 393 at 20 ps and 921 at 30 ps, which is all of them.
@@ -401,6 +434,8 @@ The check fails when a view does not load, when a clock of a mode captures no pa
      - One timing model a corner (SS, TT, FF), each written in a session with that corner alone, from that corner's hand-off constraints without the driving cells, and checked port by port against the block and the budgets.
    * - Netlist
      - The final netlist, scan chains stitched.
+   * - Scan chain list
+     - ``buller_ioc_scan_chains.txt``: every chain's flip-flops in shift order from ``scan_in``, with its clock domain.
    * - SPEF
      - Parasitics for each corner, extracted by OpenROAD from the routed DEF with the kit's rules and the platform's via resistance, as the sign-off timing extracts them. The kit has one set of extraction rules, so the three hold the same wires.
    * - SDC
@@ -408,41 +443,48 @@ The check fails when a view does not load, when a clock of a mode captures no pa
    * - Inter-clock arrival report
      - Insertion delay and skew of each clock, and for every register pair between ring_clk and io_clk or cfg_clk, in both directions, modes and at SS and FF, the launch and capture arrivals and their difference.
 
-The largest launch to capture difference at a crossing is 70.5 ps at SS (ring_clk to cfg_clk) and 29.8 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (run r37).
+The largest launch to capture difference at a crossing is 70.5 ps at SS (ring_clk to cfg_clk) and 29.7 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (run r41, and 70.5 ps and 29.8 ps in run r37).
+Of the new pairs, the stall flag to the counter differs by at most -40.5 ps at SS and the counter to the read data registers by 65.1 ps at SS.
 
 Timing the block flat
 ~~~~~~~~~~~~~~~~~~~~~
 
 You can time the block flat from the netlist, a corner's SPEF and that corner's SDC.
 Each SDC holds the mode's constraints as the block was signed off, with the port delays counted from a register near the mean clock arrival at that corner (``-reference_pin``), so use the SDC of the corner that you load.
-The table gives what OpenROAD reports on the hand-off views of release 1.1 (run r37).
-It reads as many setup and hold checks as the sign-off timing and gives the same worst slacks in every mode and corner.
+The table gives what OpenROAD reports on the hand-off views of release 1.1 (run r37) and of release 1.2 (run r41).
+For release 1.1 it reads as many setup and hold checks as the sign-off timing and gives the same worst slacks in every mode and corner.
 The worst setup and the worst hold of every row are at ring_clk endpoints, and the worst hold is a ring output against its promise.
+Release 1.2 adds 99 timed endpoints in the functional mode (the data, scan and scan enable pins of the 33 new flip-flops) and 66 in the shift mode.
 Endpoints were compared one by one for release 1.0.1 only (record of run r23).
 
 .. list-table::
    :header-rows: 1
 
    * - Mode, corner
-     - Release 1.1 (r37), timed endpoints (ring_clk / io_clk / cfg_clk)
-     - Release 1.1 (r37), worst setup
-     - Release 1.1 (r37), worst hold
+     - Timed endpoints (ring_clk / io_clk / cfg_clk), r37
+     - Worst setup, hold, r37
+     - Timed endpoints (ring_clk / io_clk / cfg_clk), r41
+     - Worst setup, hold, r41
    * - func, SS
      - 22,911 (17,720 / 5,005 / 186)
-     - +35.0 ps
-     - +3.6 ps
+     - +35.0 ps, +3.6 ps
+     - 23,010 (17,816 / 5,008 / 186)
+     - +31.4 ps, +3.6 ps
    * - func, FF
      - 22,911 (17,720 / 5,005 / 186)
-     - +275.5 ps
-     - +3.4 ps
+     - +275.5 ps, +3.4 ps
+     - 23,010 (17,816 / 5,008 / 186)
+     - +273.6 ps, +3.4 ps
    * - shift, SS
      - 16,079 (12,164 / 3,780 / 135)
-     - +376.4 ps
-     - +3.6 ps
+     - +376.4 ps, +3.6 ps
+     - 16,145 (12,228 / 3,782 / 135)
+     - +313.8 ps, +3.6 ps
    * - shift, FF
      - 16,079 (12,164 / 3,780 / 135)
-     - +665.9 ps
-     - +3.4 ps
+     - +665.9 ps, +3.4 ps
+     - 16,145 (12,228 / 3,782 / 135)
+     - +640.5 ps, +3.4 ps
 
 Each SDC ends with a clock gate section, a rising case analysis on the clock gate pins that the mode holds at 1: the enable of the ring_clk gate in both modes, and the test enable of all three gates in the shift mode.
 It keeps OpenSTA, the timer in OpenROAD, from dropping the gates' clock arc.
