@@ -53,7 +53,7 @@
       "+test=snoop",
       "+test=same_line",
       "+test=retry",
-      "+test=full",
+      "+test=full +hub_stalls",
       "+test=fairness",
       "+test=starve_reserve",
       "+test=ring_reset",
