@@ -259,7 +259,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_STOP, {26'b0, stop_number}, "STOP after a write");
      expect_status(0);
-@@ -2245,6 +2326,213 @@
+@@ -2245,6 +2326,220 @@
      upstream.rate_percent = 0;
    endtask
  
@@ -344,6 +344,13 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
 +                                           earlier, value));
 +      earlier = value;
 +    end
++
++    // With the count above zero, the addresses beside HUB_STALLS and those that differ from it in one high bit read 0
++    expect_register(16'h0024, 32'h0, "unmapped beside HUB_STALLS");
++    expect_register(16'h0028, 32'h0, "unmapped beside HUB_STALLS");
++    expect_register(16'h00A0, 32'h0, "unmapped, HUB_STALLS with bit 7");
++    expect_register(16'h8020, 32'h0, "unmapped, HUB_STALLS with bit 15");
++    cfg_read(ADDR_HUB_STALLS | 16'h2, value);
 +
 +    // Each completion taken frees one entry, the held command is accepted, and the stall starts again.
 +    // Reads at successive acknowledges run across each end, at eight different offsets.
@@ -473,7 +480,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
    task automatic run_test();
      case (test_name)
        // The sign-off command takes twelve runs at most, so the no-home cases share the basic run
-@@ -2266,6 +2554,9 @@
+@@ -2266,6 +2561,9 @@
        "random": test_random();
        default: error($sformatf("unknown test %s", test_name));
      endcase
@@ -483,7 +490,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
    endtask
  
    // Run
-@@ -2274,6 +2565,7 @@
+@@ -2274,6 +2572,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
