@@ -443,6 +443,144 @@ The checker gave no answer within its budget in every attempt (exit code 2), and
 A proof of mutant 16 needs an invariant such as "while the sender holds half 1 of an entry, bit 0 of that entry's half bits is set", and the other two need similar ones over the offer and the sender, which the checker's search did not find.
 The three mutants therefore rest on the reasoning above.
 
+Release 1.2: stalled hub cycles
+-------------------------------
+
+Release 1.2 adds ``HUB_STALLS`` at 0x0020 and revision 0x02 of ``ID`` as a functional ECO (Buller-IOC interface specification, sections Registers and Resets).
+Release 1.1's ``tb/`` stays as it is: ``eco/bench.patch`` changes a copy, which ``make eco-sources`` writes to ``build/eco/src/tb`` beside the RTL patched by ``eco/rtl.patch``, and ``eco/design.json`` names the copy.
+``make eco-bench THREADS=4`` runs the lock, design and bench checks of ``signoff/buller_ioc_eco1.toml`` on it.
+
+Count and lag
+~~~~~~~~~~~~~
+
+The model gains ``ADDR_HUB_STALLS``, the new ``ID`` value and a count of stalled hub cycles, which the bench keeps from the ports alone.
+At each io_clk edge of the block, seen on ``phase_io``, the cycle that the edge ends is stalled when ``io_req_valid`` is high at the edge, ``io_req_ready`` was low in the cycle and the I/O domain's reset register was low throughout it.
+The bench cannot see that register, so it times it from the specification: it changes only at io_clk edges, at the first one at or after the third ring_clk edge after a ``rst_io_n`` edge (two synchronizer registers, then the domain's next edge), at the first one at or after the third edge after ``rst_ring_n`` falls, and at the edge where the domains leave a ring reset (*R0* + 8).
+The count is cleared at that last edge, so the quiet period's 256 io_clk cycles count and the cycle that ends as the domain leaves reset does not. It wraps at 2\ :sup:`32`.
+
+Every ``HUB_STALLS`` read in every run is checked exactly, in the cycle *E* in which its acknowledge rises: it must return the count that stood at *E* - 2 (the lag *L* = 2).
+Stalled cycles end only at io_clk edges, and *E* - 1 is none, so a lag of 1 cannot be told from 2 at the ports. A lag of 3 or more reads one stalled cycle short in any read taken while a stall goes on.
+``expect_counters`` reads ``HUB_STALLS`` as well, so every run checks it at least once, from 0 in cfg_reset to 4,625 stalled cycles in fairness.
+
+The patch removes no check of the released bench and changes three things in it besides the ``ID`` value.
+The register map of cfg_reset lists 0x0028 as unmapped in place of 0x0020, still six addresses, and writes ``HUB_STALLS`` as a read-only register and reads it with the low address bits set.
+``io_reset_pulse`` is split into ``assert_io_reset`` and ``release_io_reset``, with the same steps.
+The extra reads of ``expect_counters`` move the timing of what follows them, so the cycle counts of the runs differ from those above. The workload's four rates stay at 34.0 GB/s.
+
+Directed run
+~~~~~~~~~~~~
+
+The sign-off command takes twelve runs at most, and the design description already has twelve.
+The plusarg ``+hub_stalls`` makes any run go on with the stall scenarios after its own test, and ``eco/design.json`` gives it to full (``+test=full +hub_stalls``, run ``test=full,hub_stalls``), which first runs all of full as before.
+The run takes 4,776 cycles against 2,691, and the twelve runs took 9.3 s of simulation together in the run below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Scenario
+     - What it shows
+   * - Full tracker, ``INJECT_EN`` 0
+     - 72 commands offered with nothing injected, so no entry frees. Four reads while the hub waits must rise each time, and 0x0024, 0x0028, 0x00A0 and 0x8020 must read 0 while the count is above zero.
+   * - Reads as a stall ends
+     - ``INJECT_EN`` 1 with completions held. Eight times, six reads follow each other at successive acknowledges while one completion is taken, so the held command is accepted for one io_clk cycle and the stall starts again, 12 to 19 cycles after the reads are queued. The last stalled cycle must end both two cycles before an acknowledge and at one (it ended at offsets -8 to 8).
+   * - Register reset alone
+     - A read pending through a ``rst_cfg_n`` pulse of 5 to 13 cycles, acknowledged 7 cycles after the release, must have gone on counting.
+   * - I/O reset alone
+     - Upstream and agent traffic, completions taken 30% of the time, then held until the tracker is full with the hub holding a command. Two reads during the reset, and one presented as ``rst_io_n`` rises, acknowledged at the first cfg_clk edge after the domain leaves reset. A stalled cycle must end at the edge where the reset applies (counted), and the hub must hold its command at the edge where it ends (not counted).
+   * - Ring reset
+     - Tracker full with ``INJECT_EN`` 0 and the hub holding one command through the reset and the quiet period. A read pending through it, acknowledged 4 cycles after the quiet period, must return 256 exactly, and the command must be accepted in the first cycle after it.
+
+Each run prints the number of reads checked, as in ``checks: 69 HUB_STALLS reads checked exactly, 256 stalled hub cycles since the last ring reset``.
+Seeds 1 to 30 of random, io_reset, ring_reset, cfg_reset and ``full +hub_stalls`` passed as well, by hand in Verilator, and every seed of the directed run found the offsets -2 and 0.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+The patched bench of commit a171b38 was run by hand in Verilator on five damaged copies of the patched RTL, none of them committed.
+Each fails ``test=full,hub_stalls``, with the first message below, and the last column names the other runs that fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Damage
+     - First message in full,hub_stalls
+     - Other runs failing
+   * - The stall flag in ``req_ingress`` has no reset
+     - ``cycle 3767: HUB_STALLS read acknowledged at cycle 3767 is 1156, expected 1152`` (during the I/O reset), and after the ring reset ``HUB_STALLS after a quiet period with the hub holding a command is 257, expected 256``
+     - ring_reset, io_reset, random
+   * - The counter is not gated by the phase (counts twice in each io_clk cycle)
+     - ``cycle 2611: HUB_STALLS read acknowledged at cycle 2611 is 1354, expected 677`` (in full's own counters)
+     - fairness, ring_reset, io_reset, random
+   * - A lag of 3: the increment waits one more ring_clk cycle
+     - ``cycle 2779: HUB_STALLS read acknowledged at cycle 2779 is 696, expected 697``
+     - none
+   * - The register reset clears the counter
+     - ``cycle 3579: HUB_STALLS read acknowledged at cycle 3579 is 2, expected 1089``, then ``HUB_STALLS did not go on counting through a register reset (1079, then 2)``
+     - none
+   * - The flag is reset by ``io_reset_next`` instead of ``io_reset``, so the cycle ending as the I/O reset applies is lost and the one ending as it is released counts
+     - ``cycle 3759: HUB_STALLS read acknowledged at cycle 3759 is 1151, expected 1152``, and after the ring reset ``HUB_STALLS after a quiet period with the hub holding a command is 257, expected 256``
+     - ring_reset, io_reset, random
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+These figures are from ``signoff run signoff/buller_ioc_eco1.toml --only lock,design,bench,coverage,mutants --out build/eco/bench_full -j 6`` at commit a171b38, on the patched RTL and bench.
+Every check passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Measure
+     - Result
+     - Bar
+   * - Lines
+     - 99.4% (471 of 474)
+     - 90%
+   * - Branches
+     - 99.5% (211 of 212)
+     - 90%
+   * - Mutants, all logic
+     - 29 of 30 caught (96.7%)
+     - 85%
+   * - Mutants, control logic
+     - 18 of 20 caught (90%)
+     - 70%
+
+The three lines and the branch never reached are the default arm of the sequencer's state case.
+The ring reset in the sequencer's start cycles is now reached, by ring_reset, whose timing the extra reads moved.
+The draw is the one of release 1.1, number 10 again proved equivalent, and the survivors are the same three (16, 94 and 102, see the table above).
+No mutant of the draw falls in the new logic, the stall flag of ``req_ingress`` or the counter and read entry of ``reg_port``, so that logic was mutated by hand as well.
+The 27 hand mutants below follow the sign-off command's kinds (one operand or constant bit stuck or inverted, a lost reset), each built and run through all twelve runs by hand in Verilator with the bench of commit eaaacfb, and the three that only full,hub_stalls or no run catches again with that of a171b38.
+25 are caught, and the two that survive are the wrap weak spot below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Place
+     - Mutants
+     - Result
+   * - Stall flag, ``req_ingress``
+     - Lost reset; reset condition stuck at 1; ``io_req_valid & ~io_req_ready`` stuck at 1; each operand stuck at 0 and at 1; the flag inverted where the counter takes it (8)
+     - All caught, by full,hub_stalls, ring_reset, io_reset and random at least
+   * - Counter, ``reg_port``
+     - Clear condition stuck at 0 and at 1; clear value bit 3; ``~io_edge`` stuck at 0 and at 1, and inverted; the flag stuck at 1 in the condition; increment bit 0 stuck at 0 and bit 4 stuck at 1 (9)
+     - All caught. ``io_edge`` inverted, which is a lag of 3, only by full,hub_stalls
+   * - Read entry, ``reg_port``
+     - Address constant bits 0, 1, 3 and 4 inverted; the entry reading 0; value bit 0 inverted; bits 12, 13 and 25 stuck at 0; bit 25 stuck at 1 (10)
+     - 8 caught. Bit 12 stuck at 0 only by fairness (4,625 stalled cycles); bits 13 and 25 stuck at 0 survive
+
+Weak spots of the release 1.2 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The wrap at 2\ :sup:`32` is never reached, and the largest count that a run reads is 4,625 (fairness). A counter or read bit from 13 up stuck at 0 therefore passes, as the hand mutants show. A run long enough to set bit 13 would need some 16,000 more stalled ring_clk cycles.
+* Most reads of the released runs come after their traffic has stopped. Reads while stalls begin and end, and around the resets, are in the directed run only, at one length of each reset pulse, and the random run reads ``HUB_STALLS`` only at its end.
+* A read acknowledged between a ``rst_ring_n`` assertion and the clearing of the count is expected to return the old count. The RTL begins no acknowledge later than the second ring_clk edge after the pin falls, so the case does not arise, and the specification does not say.
+* The reset pins move 0.25 to 0.85 of a period after a ring_clk edge, so the edge at which the synchronizers take them is never in doubt. The count around a pin edge close to a ring_clk edge is not checked.
+
 Own checks
 ----------
 
