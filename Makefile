@@ -70,7 +70,7 @@ endef
 
 .PHONY: all synth floorplan place early equivalence check-floorplan test-check-floorplan bench ci \
   cts grt route finish gds clock-report test-clock-report views open-views test-open-views image floorplan-image \
-  power-sources signoff clean FORCE
+  power-sources signoff signoff-release signoff-level clean FORCE
 all: place
 
 # Synthesis
@@ -719,8 +719,8 @@ test-own-checks: test-scan-sim test-xprop test-check-vt
 SIGNOFF_DIR := $(BUILD)/signoff
 
 # The whole run renews runs/signoff.csv, which the check 'record' compares with.
-# Add --release for a release run. The ECO level takes its own flags, so that
-# a run can record the ECO's figures alone while the base block's stay.
+# The ECO level takes its own flags, so that a run can record the ECO's
+# figures alone while the base block's stay.
 SIGNOFF_FLAGS ?= --record
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
@@ -740,6 +740,19 @@ signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
 	for log in $(BUILD)/signoff.log $(ECO_DIR)/signoff.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR)|must' $$log; \
 	done; \
+	test $$status -eq 0
+
+# The release bars on both levels, after make signoff has recorded the
+# figures: a release run compares them with the record and cannot write it
+signoff-release:
+	@status=0; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_release -j $(THREADS) --release \
+	  > $(BUILD)/signoff_release.log 2>&1 & base=$$!; \
+	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(THREADS) --release \
+	  > $(ECO_DIR)/signoff_release.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log; \
 	test $$status -eq 0
 
 signoff-level:
