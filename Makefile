@@ -493,7 +493,7 @@ SLVT_LIMIT ?= $(shell sed -n 's/^export SLVT_MAX_PERCENT *= *//p' flow/config.mk
 XPROP_SEEDS ?= 1 2 3 4
 CELL_MODELS := $(OWN_CHECKS_DIR)/cells/asap7_cells.v
 MACRO_MODELS := tb/models/fakeregfile_64x64.sv
-OWN_SIM_ENV = $(SIM_ENV) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)"
+OWN_SIM_ENV = $(SIM_ENV) CELL_MODELS=$(CELL_MODELS) MACRO_MODELS="$(MACRO_MODELS)" XPROP_ID=$(XPROP_ID)
 
 .PHONY: own-checks test-own-checks scan-sim test-scan-sim xprop xprop-gates test-xprop check-vt test-check-vt \
   ir-drop test-ir-drop ir-map test-bench-cold-reset test-bench-retry-deadline
@@ -727,7 +727,7 @@ ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 # Both levels of the release: release 1.1's routed block and the ECO made on
 # it, each signed off with its own checks, side by side
 ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
-  OWN_CHECKS_DIR=$(ECO_DIR)/own_checks
+  OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
 
 signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
 	$(MAKE) --no-print-directory eco

@@ -33,16 +33,16 @@ The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a
    * - 1
      - ring_clk
      - 463, inverted
-     - 478, true
+     - 478, direct
      - ``hub_stalls`` bits 8, 5, 31 at 49 to 51; 27, 29, 30, 25, 1, 23, 11 at 359 to 365; 19, 22, 17, 15, 13 at 408 to 412
    * - 2
      - ring_clk
-     - 462, true
+     - 462, direct
      - 479, inverted
      - ``hub_stalls`` bits 9, 6, 24, 2, 28, 3, 26, 20 at 76 to 83; 16, 10, 14, 21, 12, 18, 7, 0, 4 at 89 to 97
    * - 13
      - io_clk
-     - 408, true
+     - 408, direct
      - 409, inverted
      - the stall flag at 7
    * - Others

@@ -50,7 +50,7 @@ def expected_positions(cell):
 
 
 def polarity(length):
-    return "inverted" if length % 2 else "true"
+    return "inverted" if length % 2 else "direct"
 
 
 def main():

@@ -20,7 +20,7 @@ log=$work/xprop_${kind/:/_}.log
 echo "xprop: $kind of $*"
 printf '%s\n' "$CELL_MODELS" $MACRO_MODELS "$@" "$here/xprop_tb.sv" > "$work/files_${kind/:/_}.f"
 status=0
-bash "$SIM_SCRIPT" "$kind" xprop_tb "$work/files_${kind/:/_}.f" "$log" || status=1
+bash "$SIM_SCRIPT" "$kind" xprop_tb "$work/files_${kind/:/_}.f" "$log" ${XPROP_ID:+"+id=$XPROP_ID"} || status=1
 grep -q '^xprop: PASS' "$log" || status=1
 
 verdict=$([ $status -eq 0 ] && echo PASS || echo FAIL)

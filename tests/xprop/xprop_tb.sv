@@ -203,7 +203,12 @@ module xprop_tb;
 
   initial begin
     logic [31:0] read_data;
+    logic [31:0] expected_id;
     int          failed;
+
+    // Take the ID of the design's release, release 1.1's unless told
+    expected_id = 32'h00B1_0C01;
+    void'($value$plusargs("id=%h", expected_id));
 
     // Power up in a cold reset with idle inputs
     cycle = 0;
@@ -256,8 +261,8 @@ module xprop_tb;
     // Access the registers
     register_access(1'b1, 16'h0008, 32'h0008_1001, read_data);
     register_access(1'b0, 16'h0000, 32'h0, read_data);
-    if (read_data !== 32'h00B1_0C01) begin
-      $error("xprop: ID reads %h", read_data);
+    if (read_data !== expected_id) begin
+      $error("xprop: ID reads %h, expected %h", read_data, expected_id);
     end
     register_access(1'b0, 16'h000C, 32'h0, read_data);
 
