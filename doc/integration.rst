@@ -15,7 +15,7 @@ The interface specification (section *Registers*) gives the count's definition a
 No other register, port or behaviour changes.
 
 The pins, the LEF and the port budgets stay as they were.
-The abstract of the release 1.2 database is line for line the same as release 1.1's, apart from the lines that name its date and writer, and the constraints of both modes are unchanged.
+The abstract that ``make views`` writes from the release 1.2 database (run r41) is byte for byte the LEF of release 1.1 (run r37), and the constraints of both modes are unchanged.
 
 The scan chains change.
 The 32 counter flip-flops join chains 1 and 2, the only chains that hold flip-flops of the counter's clock leaves, and the stall flag joins chain 13.

@@ -752,9 +752,10 @@ A stalled cycle ends at io_clk edge E0, the flag is set at E0, the counter adds 
 A read sampled at a cfg_clk edge E therefore holds every stalled cycle that ended at or before E - 2, so L is 2 ring_clk cycles.
 
 Every new path is a single-cycle path of the three clocks, so no exception is added.
-The flag launches on io_clk and the counter captures on the next ring_clk edge (one ring_clk period, as a ring_clk to io_clk crossing in reverse).
+The flag launches on io_clk and the counter captures at the next ring_clk edge, one ring_clk period later.
 The counter launches on ring_clk and the read data registers capture on cfg_clk, like the four other counters.
 ``io_req_valid`` gains one hold path, to the flag, with the hub ports' minimum input delay of 0.
+The ring protocol is untouched, so the protocol models (``make model``) were not run again for release 1.2.
 
 Implementation
 ~~~~~~~~~~~~~~

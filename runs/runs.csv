@@ -41,3 +41,6 @@ r34_slew_margin,2026-12-20,d9e2549,finish,24.1,0.0,11.1,0,0,39307,9931,5% slew m
 r35_recovery_slew,2026-12-20,f024228,finish,24.1,0.0,11.1,0,0,39307,9931,threshold recovery keeps slews under 190 ps: sign-off slack and electrical pass; 2561 hold buffers; views and open check pass (record r26)
 r36_release_try,2026-12-20,f024228,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout: SIGNOFF FAIL on sdc alone (shift mode port entry allowed no ring_in minimum); layout identical to r35 (record r37)
 r37_release_1_1,2026-12-20,e441bbb,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout at six threads in 50 min 33 s: SIGNOFF PASS (28 passed) with runs/signoff.csv rewritten; layout identical to r35 and r36; 2561 hold buffers; own checks and bad inputs pass (record r37)
+r38_eco_reuse,2026-12-21,before 9edb9aa,eco,-17.0,-26.8,10.5,,,,,first ECO stage on the rebuilt release 1.1 database: sign-off equiv fails on 64 registers because old gates were reused where the layout's repair had rebuilt them; flow setup -17.0 ps after one repair round (record r38)
+r39_eco_moved,2026-12-21,before 9edb9aa,eco,12.6,0.0,10.2,,,,,gates reused only where unchanged down to registers; repair rounds; equiv passes; frozen placement fails on 3 start cells that the repair resized and moved (record r38)
+r40_eco_names,2026-12-21,9edb9aa,signoff,34.0,0.0,1.2,0,0,39476,5405,start cells held in the repair; frozen passes; sign-off of the ECO fails parasitics on 78 nets of the new flip-flops (bare brackets in their names) so its slacks miss those wires; with escaped names at 1b113f5 29 checks pass with setup +31.4 ps and record has no rows (record r38)

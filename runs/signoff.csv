@@ -17,3 +17,21 @@ buller_ioc,setup_slack_ns,0.034986
 buller_ioc,synth_cells,29386
 buller_ioc,timed_endpoints,38990
 buller_ioc,wire_length_um,375373
+buller_ioc_eco1,bench_cycles,9812
+buller_ioc_eco1,bench_mixed_gbps,34
+buller_ioc_eco1,bench_read_gbps,34
+buller_ioc_eco1,bench_retried_gbps,34
+buller_ioc_eco1,bench_write_gbps,34
+buller_ioc_eco1,cell_area_um2,5405.39
+buller_ioc_eco1,core_area_um2,17108.8
+buller_ioc_eco1,die_area_um2,18291
+buller_ioc_eco1,excepted_endpoints,156
+buller_ioc_eco1,exceptions,5
+buller_ioc_eco1,hold_slack_ns,0.001214
+buller_ioc_eco1,max_delays_ns,0.941176
+buller_ioc_eco1,period_ns,0.941176
+buller_ioc_eco1,power_mw,109.234
+buller_ioc_eco1,setup_slack_ns,0.03143
+buller_ioc_eco1,synth_cells,29531
+buller_ioc_eco1,timed_endpoints,39155
+buller_ioc_eco1,wire_length_um,379536
