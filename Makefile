@@ -366,7 +366,7 @@ test-open-views:
 	@ln -s $(CURDIR)/$(HANDOFF_DIR)/* $(BAD_HANDOFF_DIR)/
 	@echo "Open check with the TT timing model cut in half (must fail)"
 	@rm $(BAD_HANDOFF_DIR)/$(DESIGN)_tt.lib
-	@head -c $$(( $$(stat -c %s $(HANDOFF_DIR)/$(DESIGN)_tt.lib) / 2 )) $(HANDOFF_DIR)/$(DESIGN)_tt.lib \
+	@head -n $$(( $$(wc -l < $(HANDOFF_DIR)/$(DESIGN)_tt.lib) / 2 )) $(HANDOFF_DIR)/$(DESIGN)_tt.lib \
 	  > $(BAD_HANDOFF_DIR)/$(DESIGN)_tt.lib
 	@if $(VIEW_ORFS) VIEWS_DIR=$(CURDIR)/$(BAD_HANDOFF_DIR) do-6_project_open_views OPEN_PART=abstract \
 	    OPEN_CORNERS="$(VIEW_CORNERS)" OPEN_LOG=6_5_open_cut_liberty > /dev/null 2>&1; then \
