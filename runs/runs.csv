@@ -44,3 +44,4 @@ r37_release_1_1,2026-12-20,e441bbb,signoff,35.0,0.0,1.2,0,0,39307,9931,make sign
 r38_eco_reuse,2026-12-21,before 9edb9aa,eco,-17.0,-26.8,10.5,,,,,first ECO stage on the rebuilt release 1.1 database: sign-off equiv fails on 64 registers because old gates were reused where the layout's repair had rebuilt them; flow setup -17.0 ps after one repair round (record r38)
 r39_eco_moved,2026-12-21,before 9edb9aa,eco,12.6,0.0,10.2,,,,,gates reused only where unchanged down to registers; repair rounds; equiv passes; frozen placement fails on 3 start cells that the repair resized and moved (record r38)
 r40_eco_names,2026-12-21,9edb9aa,signoff,34.0,0.0,1.2,0,0,39476,5405,start cells held in the repair; frozen passes; sign-off of the ECO fails parasitics on 78 nets of the new flip-flops (bare brackets in their names) so its slacks miss those wires; with escaped names at 1b113f5 29 checks pass with setup +31.4 ps and record has no rows (record r38)
+r41_release_1_2,2026-12-21,f0c1036,signoff,31.4,0.0,1.2,0,0,39476,5405,make signoff from a clean checkout in 54 min: buller_ioc SIGNOFF PASS under --release; the ECO level's --release with --record refused; make signoff-eco with --record SIGNOFF PASS (29 passed) then signoff run --release SIGNOFF PASS (30 passed); ECO own checks rerun at d549180; views and open check pass (record r38)
