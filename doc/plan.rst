@@ -775,7 +775,7 @@ Implementation
    * - Placement
      - Each new cell starts at the mean of the cells and pins on its nets, and detailed placement legalizes the new cells alone, every start cell locked. No macro, pin or supply shape moves.
    * - Clock
-     - Each new flip-flop joins the nearest existing leaf, counting 1 um for each sink that the leaf already drives, among the leaves that the settings name: the counter among the leaves of the crossing branch that feed the four counters into the read data registers, the flag among the io_clk leaves of the hub request registers that launch into ring_clk. A plain ring_clk leaf lands about 25 ps earlier and would put the counter to read data pair near 89 ps.
+     - Each new flip-flop joins the nearest existing leaf, counting 1 um for each sink that the leaf already drives, among the leaves that the settings name: the counter among the leaves of the crossing branch that feed the four counters into the read data registers, the flag among the io_clk leaves of the hub request registers that launch into ring_clk. A plain ring_clk leaf was estimated to land about 25 ps earlier, which would put the counter to read data pair near 89 ps, and on the crossing leaves that pair measures 65.1 ps at SS (run r41).
    * - Scan
      - Each new flip-flop is a scan flip-flop and goes into a chain of its own clock, ahead of a member on the same leaf and never between the two stages of a synchronizer, in the shortest such chain. Only chains 1 and 2 hold flip-flops of the counter's leaves, so the counter splits between them.
    * - Routing
