@@ -412,6 +412,11 @@ A read lives for one circuit, the home's memory latency and about 12 cycles of p
 Full rate is therefore specified for a ring circuit of at most 32 cycles (eight stops of four cycles each) and a memory latency of at most 40 cycles, with free ring slots and no retries.
 Longer rings or latencies give less than full rate, and never a wrong result.
 
+The 1.2 GHz grade runs ring_clk at 0.833333 ns and io_clk at 1.666667 ns, which gives a full rate of 38.4 GB/s.
+A read must still live at most 96 ring_clk cycles, which is 80 ns at 1.2 GHz.
+With a 32-cycle circuit and about 12 cycles of pipeline, full rate therefore holds for a memory latency of at most 52 cycles, or 43.3 ns.
+The memory latency is a time, so the grade's throughput is checked at 46 cycles (38.3 ns), the 40 cycles (37.6 ns) specified at 1.0625 GHz rounded up to whole cycles at 1.2 GHz.
+
 Registers
 ---------
 

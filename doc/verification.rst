@@ -461,6 +461,7 @@ The count is cleared at that last edge, so the quiet period's 256 io_clk cycles 
 Every ``HUB_STALLS`` read in every run is checked exactly, in the cycle *E* in which its acknowledge rises: it must return the count that stood at *E* - 2 (the lag *L* = 2).
 Stalled cycles end only at io_clk edges, and *E* - 1 is none, so a lag of 1 cannot be told from 2 at the ports. A lag of 3 or more reads one stalled cycle short in any read taken while a stall goes on.
 ``expect_counters`` reads ``HUB_STALLS`` as well, so every run checks it at least once, from 0 in cfg_reset to 4,625 stalled cycles in fairness.
+The directed run reads it up to 8,655 (`Long count and proof of the counter`_).
 
 The patch removes no check of the released bench and changes three things in it besides the ``ID`` value.
 The register map of cfg_reset lists 0x0028 as unmapped in place of 0x0020, still six addresses, and writes ``HUB_STALLS`` as a read-only register and reads it with the low address bits set.
@@ -490,6 +491,8 @@ The run takes 4,776 cycles against 2,691, and the twelve runs took 9.3 s of simu
      - Upstream and agent traffic, completions taken 30% of the time, then held until the tracker is full with the hub holding a command. Two reads during the reset, and one presented as ``rst_io_n`` rises, acknowledged at the first cfg_clk edge after the domain leaves reset. A stalled cycle must end at the edge where the reset applies (counted), and the hub must hold its command at the edge where it ends (not counted).
    * - Ring reset
      - Tracker full with ``INJECT_EN`` 0 and the hub holding one command through the reset and the quiet period. A read pending through it, acknowledged 4 cycles after the quiet period, must return 256 exactly, and the command must be accepted in the first cycle after it.
+   * - Long stall
+     - Tracker full with ``INJECT_EN`` 1 and completions held, one taken about every 3,400 cycles. Reads every 550 cycles, and the count must pass 8,192 (`Long count and proof of the counter`_).
 
 Each run prints the number of reads checked, as in ``checks: 69 HUB_STALLS reads checked exactly, 256 stalled hub cycles since the last ring reset``.
 Seeds 1 to 30 of random, io_reset, ring_reset, cfg_reset and ``full +hub_stalls`` passed as well, by hand in Verilator, and every seed of the directed run found the offsets -2 and 0.
@@ -576,10 +579,141 @@ The 27 hand mutants below follow the sign-off command's kinds (one operand or co
 Weak spots of the release 1.2 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The wrap at 2\ :sup:`32` is never reached, and the largest count that a run reads is 4,625 (fairness). A counter or read bit from 13 up stuck at 0 therefore passes, as the hand mutants show. A run long enough to set bit 13 would need some 16,000 more stalled ring_clk cycles.
+* The wrap at 2\ :sup:`32` is never reached, and the largest count that a run reads is 4,625 (fairness). A counter or read bit from 13 up stuck at 0 therefore passes, as the hand mutants show. A run long enough to set bit 13 would need some 16,000 more stalled ring_clk cycles. The long stall and the proof in the next section now cover these bits.
 * Most reads of the released runs come after their traffic has stopped. Reads while stalls begin and end, and around the resets, are in the directed run only, at one length of each reset pulse, and the random run reads ``HUB_STALLS`` only at its end.
 * A read acknowledged between a ``rst_ring_n`` assertion and the clearing of the count is expected to return the old count. The RTL begins no acknowledge later than the second ring_clk edge after the pin falls, so the case does not arise, and the specification does not say.
 * The reset pins move 0.25 to 0.85 of a period after a ring_clk edge, so the edge at which the synchronizers take them is never in doubt. The count around a pin edge close to a ring_clk edge is not checked.
+
+Long count and proof of the counter
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 13 and 25 of the read value stuck at 0 survived the hand mutants, because no run counted past 4,625 stalled cycles.
+Bit 13 is now set by a longer run, and a proof covers bit 14 and above and the wrap, which no run can reach.
+
+After the ring reset scenario, full,hub_stalls fills the tracker again with ``INJECT_EN`` 1 and completions held, so the hub holds a command.
+One completion is taken about every 3,400 cycles, because the watchdog stops a run that neither accepts nor completes a command for 4,000 cycles.
+``HUB_STALLS`` is read every 550 cycles and checked exactly at each acknowledge, as every read is.
+The run fails if the last read is below 8,192.
+The figures below are from the sign-off command's design and bench checks of ``signoff/buller_ioc_eco1.toml``, and the times are those of each run's program run again on its own, one run after another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - full,hub_stalls
+     - Before
+     - After
+   * - Cycles
+     - 4,776
+     - 21,796
+   * - ``HUB_STALLS`` reads checked exactly
+     - 69
+     - 100
+   * - Stalled cycles at the end
+     - 256
+     - 8,655
+   * - Simulation time of the run (median of five)
+     - 0.38 s
+     - 1.56 s
+   * - Simulation time of all twelve runs (median of five)
+     - 8.5 s
+     - 9.5 s
+   * - ``rtl_simulation_s`` of the sign-off command
+     - 9.0 s
+     - 10.5 to 10.9 s
+
+``make prove-hub-stalls`` proves the counter and its read path in SymbiYosys, on ``reg_port.sv`` as ``eco/rtl.patch`` leaves it in ``build/eco/src``.
+The harness ``tests/formal/hub_stalls_check.sv`` leaves every input of ``reg_port`` free and drives cfg_clk and ring_clk from one clock.
+cfg_clk is ring_clk with edges removed, and each property concerns a single edge of one register, so the shared clock hides no case.
+The counter starts from any value, so the proof covers all 32 bits and the wrap without counting up to them.
+``tests/formal/prove.sh`` passes only on a full proof by induction, and fails on a counterexample, an undecided proof, a time-out of 300 s, a missing input or a missing tool.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Property
+     - Checked in every cycle
+   * - ``clear``
+     - After a cycle with ``ring_reset`` high, the counter is 0.
+   * - ``step``
+     - After a cycle with the count enable (``~io_edge & hub_stall``) and no ring reset, the counter is its old value plus 1, modulo 2\ :sup:`32`.
+   * - ``wrap``
+     - In that case 0xFFFF_FFFF is followed by 0.
+   * - ``keep``
+     - After any other cycle, the counter holds.
+   * - ``read``
+     - In the acknowledge cycle of a read of word address 0x0020, ``cfg_rdata`` is the counter as it stood at the edge that accepted the read.
+
+The proof passed by induction at depth 4 in about 1 s (2 s for the make target).
+``make test-prove-hub-stalls`` runs it on four copies of ``reg_port.sv``, each changed by ``tests/cases/hub_stalls_mutant.py``, and passes only when each fails with a counterexample.
+``make test-bench-hub-stalls`` builds the ECO bench in Verilator on a copy of the ECO's RTL with bit 13 and then bit 25 stuck, and runs full,hub_stalls on each.
+It passes when the bench fails on bit 13 with a ``HUB_STALLS`` mismatch, and reports bit 25 as a miss.
+It takes about 4 minutes, almost all of it in the two builds, and the proof targets take seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Mutant
+     - Proof
+     - Bench, full,hub_stalls
+   * - ``read-bit13``, read bit 13 stuck at 0
+     - Fails: ``read``
+     - Fails: ``cycle 21024: HUB_STALLS read acknowledged at cycle 21024 is 178, expected 8370``
+   * - ``read-bit25``, read bit 25 stuck at 0
+     - Fails: ``read``
+     - Passes, a listed miss
+   * - ``wrap-saturate``, the counter stays at 0xFFFF_FFFF
+     - Fails: ``step``, ``wrap``
+     - Not run
+   * - ``wrap-one``, the counter wraps from 0xFFFF_FFFF to 1
+     - Fails: ``step``, ``wrap``
+     - Not run
+
+The bench still misses any read or counter bit from 14 up stuck at 0, and a wrong wrap.
+Bit 25 alone would take 2\ :sup:`25` stalled cycles, some 67 million ring_clk cycles and well over an hour in Verilator, so only the proof catches it.
+The proof covers ``reg_port`` alone, and the stall flag of ``req_ingress`` and the phase that gates the count rest on the bench.
+The sign-off command's coverage and mutant checks were not run again on the longer run.
+
+1.2 GHz grade
+-------------
+
+The 1.2 GHz grade (level ``buller_ioc_fast``) runs the ECO's RTL with ring_clk at 0.833333 ns (Buller-IOC interface specification, section Full rate).
+``fast/design.json`` names a copy of ``rtl/`` and ``tb/`` in ``build/fast/src`` with ``eco/rtl.patch``, ``eco/bench.patch`` and ``fast/bench.patch`` applied in that order.
+``fast/bench.patch`` adds one plusarg, ``+home_latency=N``, the memory latency of workload in ring_clk cycles, which stays 40 when it is absent.
+Every run of the grade carries ``+period_ns=0.833333``, and workload also takes ``+home_latency=46``.
+
+All twelve runs passed the sign-off command's design and bench checks, run with a configuration that includes ``signoff/buller_ioc.limits.toml`` and names ``fast/design.json``.
+The twelve runs took 9.0 to 10.6 s together, one after another, and the sign-off command gave ``rtl_simulation_s`` as 9.9 to 10.8 s in three runs.
+Each stream must reach 38.4 GB/s, one line every io_clk cycle at 1.2 GHz, and the grade's sign-off goals hold write, read and mixed to that bar.
+The goals check passed all three in a second run with the grade's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure of workload at 46 cycles
+     - Result
+     - Bar
+   * - ``write_gbps``
+     - 38.40
+     - 38.4
+   * - ``read_gbps``
+     - 38.40
+     - 38.4
+   * - ``mixed_gbps``
+     - 38.40
+     - 38.4
+   * - ``retried_gbps``
+     - 38.40
+     - none
+   * - ``cycles``
+     - 9,824
+     - none
+
+Run by hand at other latencies, the read stream keeps 38.40 GB/s up to 52 cycles and falls to 37.63 GB/s at 53 and 35.48 GB/s at 60, which matches the bound of 52 cycles.
+The bench's own rate check still fails a stream only below 33.99 GB/s, the line rate at 1.0625 GHz, so at this grade a stream between 34.0 and 38.4 GB/s passes the bench and only the goals catch it.
 
 Own checks
 ----------

@@ -259,7 +259,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
      expect_register(ADDR_ID, ID_VALUE, "ID after a write");
      expect_register(ADDR_STOP, {26'b0, stop_number}, "STOP after a write");
      expect_status(0);
-@@ -2245,6 +2326,220 @@
+@@ -2245,6 +2326,241 @@
      upstream.rate_percent = 0;
    endtask
  
@@ -473,6 +473,27 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
 +    hub_take_tokens = -1;
 +    wait_hub_idle(3000, "after the ring reset");
 +    read_stalls(value);
++
++    // Carry the count past 8192 with reads every 550 cycles. One completion is taken about every 3,400 cycles, because
++    // the watchdog stops a run that neither accepts nor completes a command for 4,000 cycles.
++    model.note("hub stalls: count carried past 8192, the hub held on a full tracker");
++    cfg_write_register(ADDR_CTRL, CTRL_RESET);
++    hub_take_tokens = 0;
++    for (int i = 0; i < ENTRIES + 5; i++) void'(hub_read(base + 300 + i));
++    wait_full_and_holding(600, "long stall");
++    for (int k = 0; k < 5; k++) begin
++      for (int r = 0; r < 6; r++) begin
++        wait_cycles(550);
++        read_stalls(value);
++      end
++      hub_take_tokens = 1;
++      wait_full_and_holding(200, "long stall");
++    end
++    read_stalls(value);
++    model.note($sformatf("hub stalls: %0d stalled cycles after the long stall", value));
++    if (value < 32'd8192) error($sformatf("HUB_STALLS reached only %0d in the long stall, below 8192", value));
++    hub_take_tokens = -1;
++    wait_hub_idle(3000, "after the long stall");
 +    model.note($sformatf("hub stalls: %0d stalled cycles ended at the edge of an I/O reset, %0d commands held at a release",
 +                         cover_stall_at_io_assert, cover_held_at_io_release));
 +  endtask
@@ -480,7 +501,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
    task automatic run_test();
      case (test_name)
        // The sign-off command takes twelve runs at most, so the no-home cases share the basic run
-@@ -2266,6 +2561,9 @@
+@@ -2266,6 +2582,9 @@
        "random": test_random();
        default: error($sformatf("unknown test %s", test_name));
      endcase
@@ -490,7 +511,7 @@ diff -ru a/tb/buller_ioc_tb.sv b/tb/buller_ioc_tb.sv
    endtask
  
    // Run
-@@ -2274,6 +2572,7 @@
+@@ -2274,6 +2593,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("trace_from=%d", trace_from));
      void'($value$plusargs("trace_to=%d", trace_to));
