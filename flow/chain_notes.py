@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import hashlib
 import re
 import sys
 
@@ -49,16 +50,72 @@ def expected_positions(cell):
     return positions
 
 
+def read_grade_table(path):
+    """Rows of the notes' table of the grade's chains, as lists of cells"""
+    text = open(path).read()
+    start = text.find("Order (SHA-256 of the list")
+    if start < 0:
+        raise ValueError(f"{path} has no table of the grade's scan chains")
+    end = text.find("\n\n", start)
+    return [[cell.strip().strip("`") for cell in re.split(r"\n     - ", block)]
+            for block in re.split(r"\n   \* - ", text[start:end])[1:]]
+
+
+def order_digest(names):
+    return hashlib.sha256("\n".join(names).encode()).hexdigest()[:12]
+
+
+def check_grade(listing, notes):
+    """Each chain of the grade against its row: domain, length, output, ends and order"""
+    try:
+        chains = read_chains(listing)
+        domains = {}
+        with open(listing) as stream:
+            next(stream)
+            for line in stream:
+                domains[int(line.split("\t")[0])] = line.split("\t")[1]
+        rows = read_grade_table(notes)
+    except (OSError, ValueError) as error:
+        print(f"chain-notes: FAIL: {error}")
+        return 1
+    failures = 0
+    if len(rows) != len(chains):
+        print(f"chain-notes: FAIL: the notes give {len(rows)} chains, the list holds {len(chains)}")
+        failures += 1
+    for cells in rows:
+        chain = int(cells[0])
+        names = [name.split("$")[0] for name in chains.get(chain, [])]
+        if not names:
+            print(f"chain-notes: FAIL: chain {chain} is not in the list")
+            failures += 1
+            continue
+        found = [str(chain), domains[chain], str(len(names)), polarity(len(names)), names[0], names[-1],
+                 order_digest(names)]
+        if cells != found:
+            print(f"chain-notes: FAIL: chain {chain} is {found}, the notes say {cells}")
+            failures += 1
+        else:
+            print(f"chain-notes: chain {chain}: {len(names)} flip-flops, {polarity(len(names))}, as the notes say")
+    if failures:
+        print(f"chain-notes: FAIL: {failures} differences")
+        return 1
+    print(f"chain-notes: PASS: {len(chains)} chains of the grade as the notes give them")
+    return 0
+
+
 def polarity(length):
     return "inverted" if length % 2 else "direct"
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("base", help="release 1.1's chain list")
-    parser.add_argument("eco", help="the ECO's chain list")
+    parser.add_argument("base", nargs="?", help="release 1.1's chain list")
+    parser.add_argument("eco", help="the ECO's chain list, or the grade's with --grade")
     parser.add_argument("notes", help="the integration notes")
+    parser.add_argument("--grade", action="store_true", help="check the grade's table of whole chains")
     args = parser.parse_args()
+    if args.grade:
+        return check_grade(args.eco, args.notes)
 
     try:
         base = read_chains(args.base)

@@ -245,12 +245,22 @@ proc refine_tree {group clock buffer target corner} {
 }
 
 # Legalize the new cells, land the trees again on the legal placement, keep
-# the cells that land the trees as they are, and report where the trees land
+# the cells that land the trees as they are, and report where the trees land.
+# The trees of one clock share the cells above their roots, so a root that is
+# sized anew moves its sibling. Further passes land again the trees that are
+# off their targets by more than the tolerance.
 detailed_placement
 estimate_parasitics -placement
-foreach root $::clock_tree_roots {
-  lassign $root group clock buffer
-  refine_tree $group $clock $buffer [dict get $tree_targets $group] $corner
+set passes [expr {[info exists ::env(CLOCK_REFINE_PASSES)] ? $::env(CLOCK_REFINE_PASSES) : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  foreach root $::clock_tree_roots {
+    lassign $root group clock buffer
+    set target [dict get $tree_targets $group]
+    if {$pass > 1 && abs([lindex [tree_arrivals $buffer $clock $corner] 1] - $target) <= $tolerance} {
+      continue
+    }
+    refine_tree $group $clock $buffer $target $corner
+  }
 }
 detailed_placement
 estimate_parasitics -placement

@@ -60,3 +60,19 @@ do-6_project_hold_classes:
 	rm -f $(REPORTS_DIR)/hold_classes.txt
 	$(call project_step,6_7_hold_classes,hold_classes)
 	test -f $(REPORTS_DIR)/hold_classes.txt
+
+# Time the ring outputs' hold promise at one corner, in the sign-off timer's
+# convention
+.PHONY: do-6_project_ring_promise
+do-6_project_ring_promise:
+	mkdir -p $(LOG_DIR)
+	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads 1 -exit -no_splash -no_init $(FLOW_DIR)/ring_promise.tcl 2>&1 \
+	  | tee $(LOG_DIR)/6_8_ring_promise_$(TIMING_CORNER)$(RING_PROMISE_TAG).log'
+
+# Write the endpoints that fail at one corner in one mode, with their paths'
+# ends and clocks
+.PHONY: do-6_project_path_classes
+do-6_project_path_classes:
+	mkdir -p $(LOG_DIR)
+	bash -o pipefail -c '$(OPEN_VIEWS_EXE) -threads 1 -exit -no_splash -no_init $(FLOW_DIR)/path_classes.tcl 2>&1 \
+	  | tee $(LOG_DIR)/6_9_path_classes_$(notdir $(basename $(CLASS_PATHS))).log'

@@ -1,0 +1,30 @@
+# Ring hold promise
+
+source $::env(FLOW_DIR)/corner_timing.tcl
+
+# Time the hold check of every ring output against the corner's promise, which
+# the constraints set as the minimum output delay
+set outputs [get_ports -filter "direction == output" ring_out_*]
+set ends [find_timing_paths -path_delay min -to $outputs -group_path_count [llength $outputs] \
+  -endpoint_path_count 1]
+set worst ""
+set failing 0
+foreach end $ends {
+  set slack [get_property $end slack]
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_port [get_full_name [get_property $end endpoint]]
+  }
+  if {$slack < 0} {
+    incr failing
+  }
+}
+set corner_name [string toupper $corner]
+if {[llength $ends] != [llength $outputs] || [llength $outputs] != 400} {
+  puts "FAIL  ring hold promise at $corner_name: [llength $ends] of [llength $outputs] outputs timed"
+  exit 1
+}
+set verdict [expr {$failing == 0 ? "PASS" : "FAIL"}]
+puts [format "%s  ring hold promise at %s: %d outputs, %d failing, worst %+.1f ps at %s" \
+  $verdict $corner_name [llength $ends] $failing $worst $worst_port]
+exit [expr {$failing == 0 ? 0 : 1}]
