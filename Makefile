@@ -23,7 +23,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("tb/")))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 endif
-FLOW_SDC ?= constraints/func.sdc
+CONSTRAINTS_DIR ?= constraints
+FLOW_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 # Kit views for synthesis: every threshold at the slow corner, macros last
@@ -57,7 +58,7 @@ $(MACRO_FAST_LIB): $(MACRO_LIB_FILES)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f $(CURDIR)/flow/stages.mk \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ORFS_DIR) NUM_CORES=$(THREADS) \
   OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_DIR=$(CURDIR)/$(SYNTH_DIR) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
-  MACRO_FAST_LIB=$(CURDIR)/$(MACRO_FAST_LIB)
+  MACRO_FAST_LIB=$(CURDIR)/$(MACRO_FAST_LIB) $(FLOW_SETTINGS)
 FLOW_FILES := flow/config.mk flow/stages.mk flow/layer_rc.tcl
 
 # Rewrite a stamp only when the content of its input files or its settings
@@ -97,7 +98,7 @@ synth: $(SYNTH_NETLIST)
 
 $(STAMPS)/floorplan: $(SYNTH_NETLIST) FORCE
 	$(call stamp,$(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_FILES) flow/floorplan.tcl flow/scan_swap.tcl \
-	  flow/macro_tracks.tcl flow/tapcell.tcl flow/pdn.tcl,$(THREADS))
+	  flow/macro_tracks.tcl flow/tapcell.tcl flow/pdn.tcl $(FLOW_SETTING_FILES),$(THREADS) $(FLOW_SETTINGS))
 
 $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(MACRO_FAST_LIB)
 	mkdir -p $(RESULTS)
@@ -168,7 +169,7 @@ bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-CI_STEPS := bench eco-bench test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks
+CI_STEPS := bench eco-bench fast-bench prove-hub-stalls test-prove-hub-stalls test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks fast-early
 
 ci:
 	@passed=0; failed=0; \
@@ -252,7 +253,7 @@ clock-report:
 	  for corner in $(CLOCK_REPORT_CORNERS); do \
 	    echo "Clock report: $$mode mode at $$corner"; \
 	    $(VIEW_ORFS) do-6_project_clock_report CORNERS=$$corner CLOCK_REPORT_MODE=$$mode \
-	      CLOCK_REPORT_SDC=$(CURDIR)/constraints/$$mode.sdc CLOCK_REPORT_LOG=6_3_clock_report_$${mode}_$$corner \
+	      CLOCK_REPORT_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc CLOCK_REPORT_LOG=6_3_clock_report_$${mode}_$$corner \
 	      CLOCK_REPORT_FILE=clock_report_$${mode}_$$corner.txt > $(BUILD)/clock_report.log 2>&1 || \
 	      { status=1; grep -E 'ERROR|Error' $(BUILD)/clock_report.log; }; \
 	  done; \
@@ -302,13 +303,13 @@ views:
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	$(VIEW_ORFS) do-6_project_view_parasitics VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_CORNERS="$(VIEW_CORNERS)"
 	for mode in func shift; do \
-	  $(VIEW_STEP) VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc CORNERS=ss || exit 1; \
+	  $(VIEW_STEP) VIEW_KIND=constraints VIEW_MODE=$$mode VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc CORNERS=ss || exit 1; \
 	done
 	@status=0; jobs=""; \
 	for mode in func shift; do \
 	  for corner in $(VIEW_CORNERS); do \
 	    $(VIEW_ORFS) do-6_project_view_constraints VIEWS_DIR=$(CURDIR)/$(HANDOFF_DIR) VIEW_MODE=$$mode \
-	      VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/constraints/$$mode.sdc > /dev/null 2>&1 & \
+	      VIEW_CORNER=$$corner VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc > /dev/null 2>&1 & \
 	    jobs="$$jobs $$!"; \
 	  done; \
 	done; \
@@ -416,6 +417,78 @@ hold-promise:
 	  grep -h "^Hold promise:" $(HOLD_PROMISE_DIR)/$${0}_$$1.log'
 	python3 flow/hold_promise.py $(foreach mode,func shift,$(foreach corner,ss ff,$(HOLD_PROMISE_DIR)/$(mode)_$(corner).tsv)) \
 	  --promise $(HOLD_PROMISE_PS) --output $(HOLD_PROMISE)
+
+# Failing endpoints of the hand-off views by clock and path class, in both
+# modes at SS, TT and FF, one session for each and THREADS at a time. Set
+# CONSTRAINTS_DIR to time the views with another level's constraints.
+CLASS_VIEWS ?= $(HANDOFF_DIR)
+CLASS_DIR := $(BUILD)/path_classes
+CLASS_REPORT := $(BUILD)/path_classes.txt
+CLASS_STEP = $(VIEW_ORFS) do-6_project_path_classes TIMING_DEF=$(CURDIR)/$(CLASS_VIEWS)/$(DESIGN).def
+
+.PHONY: path-classes
+path-classes:
+	@for file in $(DESIGN).def $(foreach corner,ss tt ff,$(DESIGN)_$(corner).spef) \
+	    $(foreach mode,func shift,$(DESIGN)_$(mode)_clock_gates.sdc); do \
+	  test -f $(CLASS_VIEWS)/$$file -o -f $(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$$file || \
+	    { echo "Missing $$file: run make views first"; exit 1; }; \
+	done
+	@rm -rf $(CLASS_DIR) $(CLASS_REPORT) && mkdir -p $(CLASS_DIR)
+	@printf '%s %s\n' func ss func tt func ff shift ss shift tt shift ff | xargs -P $(THREADS) -n 2 sh -c \
+	  'echo "Path classes: $$0 mode at $$1"; \
+	  $(CLASS_STEP) TIMING_CORNER=$$1 TIMING_SPEF=$(CURDIR)/$(CLASS_VIEWS)/$(DESIGN)_$$1.spef \
+	    TIMING_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$0.sdc \
+	    TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_$${0}_clock_gates.sdc \
+	    CLASS_PATHS=$(CURDIR)/$(CLASS_DIR)/$${0}_$$1.tsv > $(CLASS_DIR)/$${0}_$$1.log 2>&1 || \
+	    { echo "Path classes: the $$0 mode at $$1 failed, see $(CLASS_DIR)/$${0}_$$1.log"; exit 1; }'
+	python3 flow/path_classes.py $(foreach mode,func shift,$(foreach corner,ss tt ff,$(CLASS_DIR)/$(mode)_$(corner).tsv)) \
+	  --output $(CLASS_REPORT)
+
+# Ring hold promise of the routed block at SS, TT and FF in the sign-off
+# timer's convention, which counts the ring outputs' minimum output delay from
+# the reference register's early arrival. The flow's own timer takes the late
+# arrival and cannot repair this check, so it is run before sign-off.
+RING_PROMISE_DIR := $(BUILD)/ring_promise
+RING_PROMISE_CORNERS := ss tt ff
+RING_PROMISE_STEP = $(VIEW_ORFS) do-6_project_ring_promise TIMING_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc \
+  TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_func_clock_gates.sdc
+
+.PHONY: ring-promise test-ring-promise
+ring-promise:
+	@test -f $(RESULTS)/6_final.def || { echo "Missing $(RESULTS)/6_final.def: run make gds"; exit 1; }
+	@rm -rf $(RING_PROMISE_DIR) && mkdir -p $(RING_PROMISE_DIR)
+	@$(VIEW_ORFS) do-6_project_view_parasitics VIEWS_DIR=$(CURDIR)/$(RING_PROMISE_DIR) VIEW_CORNERS=ss \
+	  > $(RING_PROMISE_DIR)/parasitics.log 2>&1 || { echo "Ring promise: extraction failed"; exit 1; }
+	@$(VIEW_ORFS) do-6_project_views VIEWS_DIR=$(CURDIR)/$(RING_PROMISE_DIR) VIEW_KIND=constraints VIEW_MODE=func \
+	  VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc CORNERS=ss > $(RING_PROMISE_DIR)/clock_gates.log 2>&1 || \
+	  { echo "Ring promise: the clock gate section was not written"; exit 1; }
+	@status=0; jobs=""; \
+	for corner in $(RING_PROMISE_CORNERS); do \
+	  $(RING_PROMISE_STEP) TIMING_CORNER=$$corner TIMING_DEF=$(CURDIR)/$(RESULTS)/6_final.def \
+	    TIMING_SPEF=$(CURDIR)/$(RING_PROMISE_DIR)/$(DESIGN)_ss.spef > $(RING_PROMISE_DIR)/$$corner.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	for corner in $(RING_PROMISE_CORNERS); do \
+	  grep -h -E '^(PASS|FAIL)' $(RING_PROMISE_DIR)/$$corner.log || { echo "FAIL  ring hold promise at $$corner: no verdict"; status=1; }; \
+	done; \
+	exit $$status
+
+# The same check on a copy of the routed block whose R4 flip-flops are SLVT
+test-ring-promise:
+	@test -f $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef || { echo "Missing $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef: run make ring-promise"; exit 1; }
+	@echo "Ring hold promise with the R4 flip-flops in SLVT (must fail)"
+	@sed -E '/^ *- u_ring_stop\.(data|request)_r4\\\[/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(RESULTS)/6_final.def \
+	  > $(RING_PROMISE_DIR)/fast_r4.def
+	@test $$(diff $(RESULTS)/6_final.def $(RING_PROMISE_DIR)/fast_r4.def | grep -c '^>') -eq 400 || \
+	  { echo "FAIL: the copy does not hold 400 faster R4 flip-flops"; exit 1; }
+	@if $(RING_PROMISE_STEP) TIMING_CORNER=tt TIMING_DEF=$(CURDIR)/$(RING_PROMISE_DIR)/fast_r4.def \
+	    TIMING_SPEF=$(CURDIR)/$(RING_PROMISE_DIR)/$(DESIGN)_ss.spef RING_PROMISE_TAG=_fast_r4 \
+	    > $(RING_PROMISE_DIR)/fast_r4.log 2>&1; then \
+	  echo "FAIL: the check passed a block with faster R4 flip-flops"; exit 1; \
+	fi
+	@grep -E '^FAIL  ring hold promise at TT: 400 outputs, [0-9]+ failing' $(RING_PROMISE_DIR)/fast_r4.log
+	@echo "PASS: the check failed on the faster R4, as it must"
 
 # OpenSTA behind a clock gate held open, outside CI: the gate with its enable
 # tied high leaves both registers untimed in OpenROAD. An enable on a port,
@@ -615,11 +688,12 @@ test-check-vt:
 # table, fed at the sign-off configuration's points. The sign-off command adds
 # 0.4 mW to each macro's own Liberty power instead.
 IR_DIR := $(OWN_CHECKS_DIR)/ir
+LIMITS_FILE ?= signoff/$(DESIGN).limits.toml
 IR_DEF ?= $(RESULTS)/6_final.def
 IR_POWER_TABLE ?= $(SIGNOFF_DIR)/power/instances.tsv
 IR_ENV = TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef CELL_LEFS="$(SYNTH_LEF_FILES)" \
-  IR_SUPPLY=0.7 IR_LIMIT_PCT=$(shell sed -n 's/^ir_drop_pct *= *//p' signoff/$(DESIGN).limits.toml) \
-  IR_MACRO_MW=$(shell sed -n 's/^macro_mw.fakeregfile_64x64 *= *//p' signoff/$(DESIGN).limits.toml) \
+  IR_SUPPLY=0.7 IR_LIMIT_PCT=$(shell sed -n 's/^ir_drop_pct *= *//p' $(LIMITS_FILE)) \
+  IR_MACRO_MW=$(shell sed -n 's/^macro_mw.fakeregfile_64x64 *= *//p' $(LIMITS_FILE)) \
   OPENROAD_CHECK_EXE=openroad
 
 ir-drop:
@@ -718,42 +792,59 @@ test-own-checks: test-scan-sim test-xprop test-check-vt
 
 SIGNOFF_DIR := $(BUILD)/signoff
 
-# The whole run renews runs/signoff.csv, which the check 'record' compares with.
-# The ECO level takes its own flags, so that a run can record the ECO's
-# figures alone while the base block's stay.
-SIGNOFF_FLAGS ?= --record
-ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# A run with --record renews the level's rows of runs/signoff.csv, which the
+# check 'record' compares with. Each level takes its own flags, so that only
+# the levels whose figures move record them, and no two runs write the file at
+# once.
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?=
+FAST_SIGNOFF_FLAGS ?= --record
 
-# Both levels of the release: release 1.1's routed block and the ECO made on
-# it, each signed off with its own checks, side by side
+# The three levels of the release: release 1.1's rebuilt block, the ECO made
+# on it (release 1.2) and the 1.2 GHz grade. The grade's flow runs beside the
+# rebuild and the ECO, and the three sign-off runs side by side, each with its
+# own checks. Run it with THREADS=6: the grade builds on FAST_THREADS.
 ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
   OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
+LEVEL_SIGNOFF_THREADS ?= 4
 
-signoff: $(RESULTS)/6_final.gds $(POWER_SOURCES)
-	$(MAKE) --no-print-directory eco
-	@mkdir -p $(ECO_DIR)
+signoff:
+	@mkdir -p $(ECO_DIR) $(FAST_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level > $(BUILD)/signoff.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory signoff-eco > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory fast > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
+	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco; } || status=1; \
+	wait $$fast || { status=1; echo "The grade's flow failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
+	test $$status -eq 0 || exit 1; \
+	$(MAKE) --no-print-directory signoff-level SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
+	  > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
+	  > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & fast=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	for log in $(BUILD)/signoff.log $(ECO_DIR)/signoff.log; do \
+	wait $$fast || status=1; \
+	for log in $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log; do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR)|must' $$log; \
 	done; \
 	test $$status -eq 0
 
-# The release bars on both levels, after make signoff has recorded the
+# The release bars on the three levels, after make signoff has recorded the
 # figures: a release run compares them with the record and cannot write it
 signoff-release:
 	@status=0; \
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_release -j $(THREADS) --release \
-	  > $(BUILD)/signoff_release.log 2>&1 & base=$$!; \
-	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(THREADS) --release \
-	  > $(ECO_DIR)/signoff_release.log 2>&1 & eco=$$!; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
+	  --release > $(BUILD)/signoff_release.log 2>&1 & base=$$!; \
+	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
+	  --release > $(ECO_DIR)/signoff_release.log 2>&1 & eco=$$!; \
+	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release -j $(FAST_THREADS) \
+	  --release > $(FAST_DIR)/signoff_release.log 2>&1 & fast=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
-	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log; \
+	wait $$fast || status=1; \
+	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log; \
 	test $$status -eq 0
+
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff-level:
 	@status=0; \
@@ -763,7 +854,9 @@ signoff-level:
 	else \
 	  echo "power sources: $(SIGNOFF_CONFIG) does not hold the lines of $(POWER_SOURCES)"; status=1; \
 	fi; \
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory ring-promise || status=1; \
+	$(MAKE) --no-print-directory test-ring-promise || status=1; \
+	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_STAGE=6_final || status=1; \
 	$(MAKE) --no-print-directory test-own-checks OWN_CHECK_STAGE=6_final || status=1; \
@@ -802,3 +895,5 @@ clean:
 	rm -rf $(BUILD)
 
 include eco/eco.mk
+include fast/fast.mk
+include tests/formal/formal.mk

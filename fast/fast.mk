@@ -1,0 +1,73 @@
+# Release 1.3: the 1.2 GHz speed grade
+
+# Release 1.2's function, built anew inside the same outline and pins, with
+# its own constraints, settings and build folder. Its RTL is the ECO's patched
+# copy, and its bench that copy with the grade's own run argument.
+FAST_DIR := build/fast
+FAST_SOURCES := $(FAST_DIR)/src
+FAST_BUILD := $(FAST_DIR)/flow
+FAST_PATCHES := $(ECO_PATCHES) fast/bench.patch
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
+FAST_RTL_FILES := $(addprefix $(FAST_SOURCES)/,$(RTL_FILES))
+FAST_THREADS ?= 8
+FAST_SIGNOFF_THREADS ?= 6
+
+# Settings of the grade. Every other setting is release 1.1's.
+# Synthesis maps to the regular and low thresholds, the latter priced lower so
+# that the late paths start on low-threshold cells, and leaves SLVT to the
+# repairs of the paths that still fail. The ring outputs get release 1.1's
+# flip-flop, inverter and port buffer once the grid is built, before placement.
+# The clock trees are landed again until each is on its target, and no tree's
+# top net is driven by a pad weaker than BUFx3, whose slew reached the limit.
+FAST_SYNTH_VTS := RVT LVT
+FAST_LEAK_PRICE := 0.01
+FAST_FLOW_SETTINGS := POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
+  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R \
+  RING_OUTPUT_CELL_EXCEPTIONS=ring_out_data.283:SDFHx1_ASAP7_75t_R,INVx5_ASAP7_75t_R,BUFx3_ASAP7_75t_R:ring_out_req.87:SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx3_ASAP7_75t_R \
+  CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R"
+
+FAST_LEVEL = BUILD=$(FAST_BUILD) SIGNOFF_CONFIG=$(FAST_CONFIG) RTL_FILES="$(FAST_RTL_FILES)" \
+  CONSTRAINTS_DIR=constraints/fast LIMITS_FILE=signoff/$(DESIGN)_fast.limits.toml \
+  OWN_CHECKS_DIR=$(FAST_DIR)/own_checks XPROP_ID=00B10C02 THREADS=$(FAST_THREADS) \
+  SYNTH_VTS="$(FAST_SYNTH_VTS)" SYNTH_LEAK_PRICE=$(FAST_LEAK_PRICE) FLOW_SETTINGS='$(FAST_FLOW_SETTINGS)' \
+  FLOW_SETTING_FILES=flow/ring_output_cells.tcl
+
+.PHONY: fast-sources fast-bench fast-synth fast-place fast-early fast signoff-fast
+
+# Patched copy of the RTL and the bench
+$(FAST_DIR)/stamps/sources: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*) $(FAST_PATCHES),)
+
+$(FAST_SOURCES)/patched: $(FAST_DIR)/stamps/sources
+	@rm -rf $(FAST_SOURCES) && mkdir -p $(FAST_SOURCES)
+	@cp -r rtl tb $(FAST_SOURCES)/
+	@for patch in $(FAST_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(FAST_SOURCES) < $$patch || exit 1; \
+	done
+	@touch $@
+
+fast-sources: $(FAST_SOURCES)/patched
+
+# Lock, design and bench checks of the grade, for CI
+fast-bench: fast-sources
+	$(SIGNOFF_EXE) run $(FAST_CONFIG) --only lock,design,bench --out $(FAST_DIR)/bench -j $(THREADS)
+
+fast-synth: fast-sources
+	$(MAKE) --no-print-directory synth $(FAST_LEVEL)
+
+# The grade's synthesized netlist under the early checks, for CI
+fast-early: fast-synth
+	$(SIGNOFF_EXE) run $(FAST_CONFIG) --early $(FAST_BUILD)/synth/$(DESIGN).v --out $(FAST_DIR)/early -j $(THREADS)
+
+fast-place: fast-sources
+	$(MAKE) --no-print-directory place $(FAST_LEVEL)
+
+# The grade's routed block and its GDS
+fast: fast-sources
+	$(MAKE) --no-print-directory gds power-sources $(FAST_LEVEL)
+
+# Sign-off of the grade with its own checks
+signoff-fast:
+	$(MAKE) --no-print-directory signoff-level $(FAST_LEVEL) SIGNOFF_FLAGS="$(FAST_SIGNOFF_FLAGS)" \
+	  SIGNOFF_THREADS=$(FAST_SIGNOFF_THREADS)
