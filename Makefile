@@ -471,6 +471,7 @@ ring-promise:
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for corner in $(RING_PROMISE_CORNERS); do \
 	  grep -h -E '^(PASS|FAIL)' $(RING_PROMISE_DIR)/$$corner.log || { echo "FAIL  ring hold promise at $$corner: no verdict"; status=1; }; \
+	  grep -h -E '^Ring inputs' $(RING_PROMISE_DIR)/$$corner.log; \
 	done; \
 	exit $$status
 

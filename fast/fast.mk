@@ -67,7 +67,39 @@ fast-place: fast-sources
 fast: fast-sources
 	$(MAKE) --no-print-directory gds power-sources $(FAST_LEVEL)
 
+# The grade's hand-off views and their reports, as for the other levels
+FAST_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
+  floorplan-image
+.PHONY: $(addprefix fast-,$(FAST_REPORTS))
+$(addprefix fast-,$(FAST_REPORTS)): fast-%:
+	$(MAKE) --no-print-directory $* $(FAST_LEVEL) OWN_CHECK_STAGE=6_final
+
 # Sign-off of the grade with its own checks
 signoff-fast:
+	$(MAKE) --no-print-directory check-fast-chain-notes
+	$(MAKE) --no-print-directory test-fast-chain-notes
 	$(MAKE) --no-print-directory signoff-level $(FAST_LEVEL) SIGNOFF_FLAGS="$(FAST_SIGNOFF_FLAGS)" \
 	  SIGNOFF_THREADS=$(FAST_SIGNOFF_THREADS)
+
+# The grade's scan chains against the integration notes' table of its chains
+FAST_CHAIN_NOTES = python3 flow/chain_notes.py --grade $(FAST_BUILD)/orfs/results/asap7/$(DESIGN)/base/scan_chains.txt
+
+.PHONY: check-fast-chain-notes test-fast-chain-notes
+check-fast-chain-notes:
+	$(FAST_CHAIN_NOTES) doc/integration.rst
+
+test-fast-chain-notes:
+	@mkdir -p $(FAST_DIR)
+	@echo "Chain check with the notes' digest of chain 7 changed (must fail)"
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("Order (SHA-256 of the list"); row = text.index("\n   * - 7\n", start); \
+	  cell = text.index("``", text.index("     - ``", text.index("     - ``", text.index("     - ``", row) + 1) + 1)); \
+	  end = text.index("``", cell + 2); \
+	  open(sys.argv[2], "w").write(text[:cell + 2] + "000000000000" + text[end:])' \
+	  doc/integration.rst $(FAST_DIR)/bad_notes.rst
+	@! cmp -s doc/integration.rst $(FAST_DIR)/bad_notes.rst
+	@if $(FAST_CHAIN_NOTES) $(FAST_DIR)/bad_notes.rst > $(FAST_DIR)/bad_notes.log 2>&1; then \
+	  echo "FAIL: the check passed notes with a wrong order of chain 7"; exit 1; \
+	fi
+	@grep -E '^chain-notes: FAIL: chain 7 is ' $(FAST_DIR)/bad_notes.log
+	@echo "PASS: the check failed on the bad notes, as it must"

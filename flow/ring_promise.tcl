@@ -27,4 +27,21 @@ if {[llength $ends] != [llength $outputs] || [llength $outputs] != 400} {
 set verdict [expr {$failing == 0 ? "PASS" : "FAIL"}]
 puts [format "%s  ring hold promise at %s: %d outputs, %d failing, worst %+.1f ps at %s" \
   $verdict $corner_name [llength $ends] $failing $worst $worst_port]
+
+# Give the worst hold slack of the ring inputs, and the lateness of a
+# downstream copy's clock pin that the two checks together allow: the hold
+# uncertainty and both slacks
+set inputs [get_ports -filter "direction == input" ring_in_*]
+set input_worst ""
+foreach end [find_timing_paths -path_delay min -from $inputs -group_path_count [llength $inputs] \
+    -endpoint_path_count 1] {
+  set slack [get_property $end slack]
+  if {$input_worst eq "" || $slack < $input_worst} {
+    set input_worst $slack
+  }
+}
+if {$input_worst ne ""} {
+  puts [format "Ring inputs at %s: worst hold slack %+.1f ps; a downstream copy's clock may be %.1f ps later" \
+    $corner_name $input_worst [expr {10.0 + $worst + $input_worst}]]
+}
 exit [expr {$failing == 0 ? 0 : 1}]
