@@ -7,6 +7,7 @@ Items S-1 to S-8 were suspected without a failing case, and the named test or ru
 Items R2-1 to R2-4 come from a second review of the plan against the requirements. Each held for the plan as first written, and the fix is part of the design.
 Items R3-1 to R3-4 come from a review of the port budgets of release 1.1 against the requirements, the constraints of both modes and the integration notes, with assumed FF figures. Each was fixed before the budgets were written.
 Items E1 to E3 come from a review of the release 1.2 ECO's plan against the requirements, with the built release 1.1 for facts. Each was fixed before the patches and the ECO stage were written.
+Items S1 to S5, not to be confused with the suspected items S-1 to S-8, come from a review of the 1.2 GHz grade's plan against the requirements, with release 1.1's signed-off figures for facts. Each was fixed before the grade's first layout.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -148,3 +149,28 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - minor
      - The interface specification states the lag, 2 ring_clk cycles: a read sampled at edge E returns exactly the stalled cycles that ended at or before E - 2 since the last ring reset.
      - Bench run ``+test=full +hub_stalls`` (reads in the cycles around a stall's end and in the first cycle after each reset, checked against the bench's count with the stated lag), run r41.
+   * - S1
+     - The bench's home answers after 40 ring cycles at every clock, so at 1.2 GHz the modelled memory is 33.3 ns against the 37.6 ns of the specified home, and the grade's throughput run would pass at a latency that no home gives. The grade's bound was also stated in cycles only.
+     - serious
+     - The interface specification (section Full rate) states the grade's bound in time: a read lives at most 80 ns, so with a 32-cycle circuit full rate holds up to 43.3 ns (52 cycles) of memory latency. A bench patch of the grade's own (``fast/bench.patch``) adds only the run argument ``+home_latency``, and the grade's workload runs at 46 cycles, the specified 40 cycles held in time and rounded up. The grade's goals hold write, read and mixed streams to 38.4 GB/s.
+     - The grade's workload run, ``+test=workload +home_latency=46 +period_ns=0.833333``, whose three figures the grade's goals read, run r44.
+   * - S2
+     - The 73 ps that the worst ring_clk path must win covers only that path. Every io_clk path loses 216 ps and every cfg_clk path 431 ps, and release 1.1's threshold recovery left many paths just inside their margins.
+     - serious
+     - Release 1.2's routed database was timed with the grade's constraints in both modes at SS, TT and FF before the grade's first layout, and the failing endpoints were counted by clock and path class (``make path-classes``). 1,507 endpoints failed, all at SS in the functional mode and within 77 ps, none of them a hub, register port or macro path. The design plan (section Release 1.3: the 1.2 GHz grade) derives the threshold plan from that table, and no class needed a floorplan change.
+     - Run r42, recorded before the first layout of the grade, and the grade's sign-off slack items in both modes, run r44.
+   * - S3
+     - The ring outputs meet the promise by 3.6, 1.2 and 3.4 ps at SS, TT and FF, so a low-threshold R4 flip-flop or output buffer that saves more than 1.2 ps of clock to output fails the TT check on up to 400 bits, and the flow's hold repair never sees it, because the flow leaves that check to sign-off.
+     - serious
+     - The grade's R4 flip-flops, output inverters and ring output buffers get release 1.1's cells before placement (``flow/ring_output_cells.tcl``), the inverters and buffers held. ``make ring-promise`` times the promise on the routed database at SS, TT and FF in the sign-off timer's convention before sign-off.
+     - Sign-off output hold items on ``ring_out_*`` at SS, TT and FF, and ``make test-ring-promise``, which fails on a copy of the grade's database with SLVT R4 flip-flops (395 of 400 outputs failing at TT, worst -11.5 ps), run r44.
+   * - S4
+     - The plan named a further pipeline stage as the RTL change to list if setup failed. On the R1 to R2 match or the WDB read to R4 a fifth stage makes a passing flit leave after five registers, against the requirement of four, and moves every other stop's slots.
+     - serious
+     - For a path inside R1 to R4 the change to list must keep four stages (logic moved between stages, or a select computed a cycle earlier), or the record must say that none exists.
+     - None needed: the grade closed setup on its first layouts (record r43), so no miss and no RTL change is listed.
+   * - S5
+     - A new placement restitches the chains, so chip test patterns built from release 1.2's chain list fail on the grade, and the plan gave no chain list for it. The plan also said that every stop on the chip is this block while keeping the promise for stops of other designs.
+     - serious
+     - The integration notes (section The 1.2 GHz grade) give the grade's chain list with each chain's length, output polarity, end flip-flops and a digest of its order, with its hold-buffer and minimum input delay tables. The plan says that every I/O stop of the faster chip is this grade, and the ring's other stops are of other designs.
+     - ``make scan-sim`` through every chain of the grade's netlist, and ``make check-fast-chain-notes``, which compares the grade's chain list with the notes' table, run r44.

@@ -53,6 +53,316 @@ The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a
 
 The hub input ``io_req_valid`` gains a hold path, to the stall flag, so the hold-buffer and minimum input delay figures below are those of the release 1.2 database.
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.3 adds a speed grade of release 1.2 for the chip's faster bin, whose ring runs at 1.2 GHz.
+Every I/O stop of that chip is this grade, and the ring's other stops there are of other designs.
+The grade has release 1.2's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
+Its layout inside the outline is new, so its scan chains, hold buffers and timing models are its own.
+Its figures come from run r44, and the design plan (section Release 1.3: the 1.2 GHz grade) gives its budgets and threshold plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Insertion delay window
+   * - ``ring_clk``
+     - 833.333 ps (1.2 GHz)
+     - 332.5 to 350 ps
+   * - ``io_clk``
+     - 1666.667 ps (600 MHz)
+     - 399 to 420 ps
+   * - ``cfg_clk``
+     - 3333.333 ps (300 MHz)
+     - 399 to 420 ps
+   * - ``ring_clk`` in shift mode
+     - 5000 ps (200 MHz)
+     - not applied
+
+The hub moves one line every io_clk cycle, 38.4 GB/s each way, while the memory home answers within 43.3 ns (interface specification, section Full rate).
+
+Scan chains of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's placement gives chains of its own, so chip test patterns built from release 1.2's chain list fail on the grade.
+Its chain list is ``buller_ioc_scan_chains.txt`` among its hand-off views, in shift order from ``scan_in`` (position 0) to ``scan_out``.
+Every chain flip-flop's output is inverted (SDFHx1 gives QN alone), so a chain of odd length delivers its bits inverted.
+The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its ordered flip-flop names, one to a line with no trailing newline.
+``make check-fast-chain-notes`` compares the table with the grade's chain list, and ``make test-fast-chain-notes`` shows it failing on a wrong digest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flip-flops
+     - Output
+     - First (``scan_in``)
+     - Last (``scan_out``)
+     - Order (SHA-256 of the list, first 12 digits)
+   * - 0
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.data_r1[288]``
+     - ``u_ring_stop.data_r2[247]``
+     - ``1cad9b7cd0dd``
+   * - 1
+     - ring
+     - 465
+     - inverted
+     - ``u_reg_port.hub_stalls[30]``
+     - ``u_responder.snoops[10]``
+     - ``10c58a6fc6a4``
+   * - 2
+     - ring
+     - 465
+     - inverted
+     - ``u_responder.snoops[0]``
+     - ``u_clock_reset.state[1]``
+     - ``3ea7db3d2a3d``
+   * - 3
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.delay[8][7]``
+     - ``u_tracker.delay[47][3]``
+     - ``d6da6b644454``
+   * - 4
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.delay[28][2]``
+     - ``u_tracker.delay[12][2]``
+     - ``7beea9bd0bf5``
+   * - 5
+     - ring
+     - 469
+     - inverted
+     - ``u_clock_reset.u_sync_cfg.stage1``
+     - ``u_ring_stop.request_r2[2]``
+     - ``ee9bd839d932``
+   * - 6
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.request_r3[86]``
+     - ``u_tracker.line[36][38]``
+     - ``193ff6033a2c``
+   * - 7
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.line[15][37]``
+     - ``u_ring_stop.data_r1[271]``
+     - ``8dd5bd2ad18a``
+   * - 8
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.data_r3[298]``
+     - ``u_tracker.line[8][38]``
+     - ``484a663db864``
+   * - 9
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.request_r3[31]``
+     - ``u_ring_stop.data_r2[264]``
+     - ``729a5db2cc0d``
+   * - 10
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.request_r3[30]``
+     - ``u_ring_stop.send_entry_r3[0]``
+     - ``0663aea7fc01``
+   * - 11
+     - ring
+     - 466
+     - direct
+     - ``u_ring_stop.request_r4[9]``
+     - ``u_ring_stop.request_r4[84]``
+     - ``7550789bdc36``
+   * - 12
+     - io
+     - 408
+     - direct
+     - ``u_read_return.io_rsp_data[272]``
+     - ``u_tracker.offer_taken``
+     - ``7c25604fbc6e``
+   * - 13
+     - io
+     - 409
+     - inverted
+     - ``u_ingress.command_entry[2]``
+     - ``u_ingress.command_line[36]``
+     - ``0af5148bc5fe``
+   * - 14
+     - io
+     - 409
+     - inverted
+     - ``u_ingress.line_data[347]``
+     - ``u_ingress.line_data[98]``
+     - ``e45fa88d71a3``
+   * - 15
+     - cfg
+     - 51
+     - inverted
+     - ``u_reg_port.cfg_rdata[25]``
+     - ``u_reg_port.starve_limit[2]``
+     - ``8c6073648794``
+
+
+Abstract and timing models of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract that ``make fast-views`` writes from the grade's database is byte for byte the LEF of release 1.2 (``cmp`` of the two files, runs r41 and r44), so the grade drops into the same place with the same outline, pins and blockages.
+The timing models of the grade are written as for release 1.2, one corner a session from that corner's hand-off constraints, and the open check passes on them.
+They describe a block clocked at 1.2 GHz, so use them only with the chip's 1.2 GHz constraints.
+Their port timing differs from release 1.2's as the table gives, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface, SS
+     - Release 1.2 (r41)
+     - Grade (r44)
+   * - ``ring_out_*`` clock to output, late
+     - 450.0 to 583.7 ps
+     - 459.5 to 493.0 ps
+   * - ``ring_in_*`` setup
+     - -222.1 to -99.2 ps
+     - -219.0 to -135.1 ps
+   * - ``io_*`` inputs, setup
+     - -183.7 to 360.3 ps
+     - -204.7 to 216.6 ps
+   * - ``io_*`` outputs, clock to output, late
+     - 559.6 to 707.2 ps
+     - 558.1 to 684.0 ps
+   * - ``cfg_*`` inputs, setup
+     - -207.0 to 336.0 ps
+     - -177.3 to 305.3 ps
+   * - ``cfg_*`` outputs, clock to output, late
+     - 574.5 to 637.4 ps
+     - 564.4 to 637.4 ps
+   * - ``phase_io``, ``phase_cfg`` clock to output, late
+     - 531.0 to 534.5 ps
+     - 548.7 to 558.0 ps
+
+At FF the earliest ``ring_out_*`` change is 237.6 ps after the ring_clk pin in the grade against 228.0 ps in release 1.2, and the earliest hub output change 280.9 ps against 277.2 ps.
+The ring outputs' clock to output spreads over 34 ps at SS in the grade against 134 ps in release 1.2.
+
+Ring hold promise between grade stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF, and its ring output cells are release 1.1's.
+``make fast-ring-promise`` times the promise in the sign-off timer's convention, and gives the worst ring input hold slack beside it.
+Derived as in section Ring hold promise, the downstream grade stop's clock pin can be up to 10 ps plus the output and the input hold slack later than the upstream one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade, run r44, worst of the 400 bits
+     - SS
+     - TT
+     - FF
+   * - ``ring_out_*`` hold slack against D
+     - +6.8 ps
+     - +8.2 ps
+     - +10.6 ps
+   * - ``ring_in_*`` hold slack with D
+     - +93.5 ps
+     - +49.1 ps
+     - +21.1 ps
+   * - Allowance between two grade stops
+     - 110.3 ps
+     - 67.3 ps
+     - 41.8 ps
+   * - Release 1.2, for comparison
+     - 78.9 ps
+     - 45.8 ps
+     - 24.5 ps
+
+Between a grade stop and a stop of another design, the ring-wide condition of section Ring hold promise applies unchanged.
+
+Hold buffers and minimum input delay of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade holds 2,562 hold buffers (180.4 um2) against 2,502 (174.6 um2) in release 1.2.
+``make fast-hold-classes`` counts them by the worst hold path through each at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class
+     - Release 1.2 (r41)
+     - Grade (r44)
+   * - Hub inputs
+     - 1,601
+     - 1,091
+   * - Ring inputs
+     - 67
+     - 616
+   * - Register port inputs
+     - 20
+     - 29
+   * - Scan ports
+     - 79
+     - 77
+   * - Shift paths between flip-flops
+     - 136
+     - 114
+   * - Register file inputs
+     - 553
+     - 516
+   * - Between registers
+     - 46
+     - 119
+   * - All
+     - 2,502 (174.6 um2)
+     - 2,562 (180.4 um2)
+
+The ring inputs carry 616 hold buffers, where release 1.2 needed 67, and their worst hold slack with the promise is +21.1 ps at FF against +11.1 ps, so the repair padded them further than the sign-off timing needs.
+The cause was not traced.
+``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Inputs with a hold path
+     - Hold buffers on their worst paths
+     - Removable with no promise
+     - at 10 ps
+     - at 20 ps
+     - at 30 ps
+   * - ``io_*`` (I/O hub, io_clk)
+     - 657
+     - 1,087
+     - 394
+     - 474
+     - 756
+     - 1,083
+   * - ``cfg_*`` (register master, cfg_clk)
+     - 33
+     - 32
+     - 32
+     - 32
+     - 32
+     - 32
+   * - Both
+     - 690
+     - 1,119
+     - 426
+     - 506
+     - 788
+     - 1,115
+
+The worst hold slack of the hub inputs is +19.3 ps at FF and +63.2 ps at SS, and of the register inputs +38.4 ps and +86.6 ps, the same in both modes.
+
 Clock
 -----
 

@@ -811,3 +811,146 @@ Its goals bound the frozen figures from the synthesized difference.
    * - Nets routed again
      - Twice the 634 nets that the ECO connects (535 in the copied logic, and the clock, scan input and scan enable of each new flip-flop), for the neighbours that the router moves
      - 1,268
+
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+The chip's faster bin runs the ring at 1.2 GHz, and every I/O stop on that chip is this grade of the block.
+The grade is release 1.2's function, RTL and ID, built anew for the shorter periods inside release 1.1's outline, with the same pins on the same tracks and layers, so its abstract is release 1.2's.
+Its port budgets in picoseconds, insertion delay targets and ring hold promise are release 1.1's, because the neighbouring stops and the chip's clock rely on them.
+Only the layout inside the outline is new.
+``make fast`` builds it in ``build/fast`` from ``fast/fast.mk``, and ``signoff/buller_ioc_fast.toml`` signs it off as the level ``buller_ioc_fast`` with the grade's locked limits.
+No RTL change is made for speed.
+
+Clocks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 22 18 18
+
+   * - SDC clock
+     - Period (ps)
+     - Setup / hold uncertainty (ps)
+     - Insertion delay target (ps)
+     - Landing window (ps)
+   * - ``ring_clk``
+     - 833.333
+     - 30 / 10
+     - 350
+     - 332.5 to 350
+   * - ``io_clk``
+     - 1666.667
+     - 55 / 10
+     - 420
+     - 399 to 420
+   * - ``cfg_clk``
+     - 3333.333
+     - 110 / 10
+     - 420
+     - 399 to 420
+   * - ``ring_clk`` in shift mode
+     - 5000
+     - 30 / 10
+     - not applied
+     -
+
+The constraints in ``constraints/fast`` are release 1.1's with the ring_clk period of 833.333 ps, which the divided clocks follow.
+The shift mode keeps its 5 ns clock, and the static inputs' bound of one ring_clk period follows the new period.
+
+Budgets
+~~~~~~~
+
+The budgets are derived as for release 1.1 (section Timing budgets), with the same 500, 750 and 1700 ps port delays and 35 and 42 ps of OCV on the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 19 19
+
+   * - Path
+     - Budget at 1.2 GHz
+     - At 1.2 GHz
+     - At 1.0625 GHz
+   * - Ring pin to R1, R4 to ring pin
+     - 833.3 - 500 - 30, less 35 ps of OCV
+     - 268 ps
+     - 376 ps
+   * - R1 to R2 match
+     - 833.3 - 30, less clock to output, setup and up to 80 ps of skew
+     - about 600 ps
+     - about 710 ps
+   * - WDB read to R4
+     - 803 ps, less 240 ps of macro clock to output, setup and skew
+     - about 450 ps (estimate)
+     - about 560 ps
+   * - Hub port to register
+     - 1666.7 - 750 - 55, less 42 ps of OCV
+     - 820 ps
+     - 1035 ps
+   * - Register port to register
+     - 3333.3 - 1700 - 110, less 42 ps of OCV
+     - 1481 ps
+     - 1913 ps
+   * - ``phase_io``, ``phase_cfg`` to pin
+     - 500 ps output delay on ring_clk, as on the ring
+     - 268 ps
+     - 376 ps
+   * - ``scan_en`` in the functional mode
+     - 833.3 - 300 - 30, for the enable's buffer tree
+     - 503 ps
+     - 611 ps
+
+Every ring_clk path loses 108 ps against release 1.1, every io_clk path 216 ps and every cfg_clk path 431 ps.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+Release 1.2's routed database, timed with the grade's constraints before any layout of the grade, fails setup at SS in the functional mode on 1,507 endpoints, all within 77 ps, and nowhere else (record r42).
+The failing paths are the event counters' incrementers, the scan enable's tree, the tracker's allocation and snoop match, and a few crossings into ring_clk.
+No hub, register port or macro path fails, because their slack at 1.0625 GHz covered what the divided clocks lose.
+In the kit's SS views a low-threshold gate is about a fifth faster than its regular twin, which covers 77 ps on a few hundred picoseconds of gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Cells
+     - Threshold
+   * - Logic
+     - Synthesis maps to the regular and low thresholds, with the leaky twin priced at 0.01 of a cell's area in place of 0.04, so that the late paths start on low-threshold cells and the rest on regular ones.
+   * - Paths that still fail
+     - The repairs at placement, after the clock trees and at global route may take SLVT. The share aimed at is at most 15% of the cells, so that the 25% limit keeps a margin.
+   * - After detailed routing
+     - The recovery moves low-threshold cells back to the regular threshold where 25 ps of setup slack and the slew margin remain, as for release 1.1.
+   * - R4, its output inverters and the ring output buffers
+     - Release 1.1's cells, SDFHx1, INVx1 and BUFx2 in the regular threshold (INVx5 and BUFx3 on the two outputs that had them), set before placement, with the inverters and buffers held, because the ring hold promise rests on their clock to output (section Ring hold promise).
+
+The grade's database (run r43b) has 6.9% of its cells in the low threshold and 1.4% in SLVT, against 5.0% and 1.2% in release 1.2.
+Its leakage and power are compared with release 1.2's in the integration notes (section The 1.2 GHz grade).
+
+What the grade keeps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - In the grade
+   * - Outline, pins, macros
+     - Release 1.1's, because no failing path class is a wire across the die, a macro read or a port (record r42). The abstract is the same file.
+   * - Power grid and feed points
+     - Release 1.1's, with 0.452 mW for each macro in the drop analysis, the stated 0.4 mW scaled with the clock.
+   * - Clock
+     - The same trunk, generator, trees and aims. The landing runs up to three passes, because the two trees of a clock share the cells above their roots and the grade's local ring_clk root changed size after the crossing tree had landed, which took the crossing tree 14 ps early (record r43). The pads that land the trees are BUFx3 at least, because a BUFx2 on the top net of the io_clk crossing tree gave 202 ps of slew.
+   * - Useful skew
+     - None beyond the crossing registers' own branches of release 1.1, whose lead stays 25 ps.
+   * - Scan
+     - Sixteen chains stitched after placement and ordered by clock tree leaf, as in release 1.1. The new placement gives new chains, listed in the integration notes.
+   * - Repairs
+     - Release 1.1's at placement, after the trees and at global route, with the same margins, and the same hold repair.
+   * - Ring hold promise
+     - The same 85, 55 and 35 ps at SS, TT and FF. ``make ring-promise`` times it on the routed database at each corner in the sign-off timer's convention before sign-off, and ``make test-ring-promise`` shows it failing on a copy whose R4 flip-flops are SLVT.
+
+If three different, well-founded attempts had left setup failing, the grade's miss would stand with its best figure and the path class that limits it, and the RTL change that would remove it would be named, keeping four stages on the ring's pass-through.
+The first two layouts closed setup (record r43), so no such change is needed.

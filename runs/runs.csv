@@ -45,3 +45,6 @@ r38_eco_reuse,2026-12-21,before 9edb9aa,eco,-17.0,-26.8,10.5,,,,,first ECO stage
 r39_eco_moved,2026-12-21,before 9edb9aa,eco,12.6,0.0,10.2,,,,,gates reused only where unchanged down to registers; repair rounds; equiv passes; frozen placement fails on 3 start cells that the repair resized and moved (record r38)
 r40_eco_names,2026-12-21,9edb9aa,signoff,34.0,0.0,1.2,0,0,39476,5405,start cells held in the repair; frozen passes; sign-off of the ECO fails parasitics on 78 nets of the new flip-flops (bare brackets in their names) so its slacks miss those wires; with escaped names at 1b113f5 29 checks pass with setup +31.4 ps and record has no rows (record r38)
 r41_release_1_2,2026-12-21,f0c1036,signoff,31.4,0.0,1.2,0,0,39476,5405,make signoff from a clean checkout in 54 min: buller_ioc SIGNOFF PASS under --release; the ECO level's --release with --record refused; make signoff-eco with --record SIGNOFF PASS (29 passed) then signoff run --release SIGNOFF PASS (30 passed); ECO own checks rerun at d549180; views and open check pass (record r38)
+r42_grade_timing,2026-12-21,6129602,sta,-76.4,-45624.6,,,,39476,,release 1.2's routed database (r41 build) timed with the 1.2 GHz grade's constraints in both modes at SS/TT/FF: 1507 endpoints fail setup at SS func (counters; scan enable; tracker match; crossings into ring_clk); hold and every other corner clean; no hub; register port or macro path fails (record r42)
+r43a_grade_first,2026-12-21,before 6129602,route,19.9,0.0,9.9,0,,39930,,first layout of the grade: sign-off setup +24.1 ps; hold +9.0 ps; ring_clk mean insertion 327.8 ps below its window; ring to cfg pair 81.3 ps; two io_clk tree pins at 202 ps of slew; cause a sibling root resized after the crossing tree landed and a BUFx2 pad on a tree's top net (record r43)
+r43b_grade_landing,2026-12-21,6129602,route,2.0,0.0,9.9,0,,39586,,landing passes and pads of BUFx3 at least: sign-off setup +9.8 ps; hold +6.8 ps; clocks 337.6/404.1/402.7 ps; crossings within 68.2 ps; ring promise +6.8/+8.2/+10.6 ps; LVT 6.9% SLVT 1.4% (record r43)
