@@ -73,7 +73,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "constraints/fast/func.sdc"
     ]
   },
   "goal": {
