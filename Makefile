@@ -31,12 +31,16 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 SYNTH_VTS := RVT LVT SLVT
-SYNTH_LIB_FILES := $(foreach vt,$(SYNTH_VTS),\
+kit_lib_files = $(foreach vt,$(1),\
   $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_LIB_FILES := $(call kit_lib_files,$(SYNTH_VTS))
+
+# Every threshold, which a laid-out netlist may hold whatever synthesis took
+LAYOUT_LIB_FILES := $(call kit_lib_files,RVT LVT SLVT)
 MACRO_LIB_FILES := $(KIT_LIB_DIR)/fakeregfile_64x64.lib
 SYNTH_LEF_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
@@ -141,7 +145,7 @@ $(STAMPS)/equivalence: $(RESULTS)/3_place.def FORCE
 $(EQUIV_DIR)/pass: $(STAMPS)/equivalence
 	@rm -f $@
 	@DESIGN_NAME=$(DESIGN) NETLIST=$(RESULTS)/3_place.v WORK_DIR=$(EQUIV_DIR) THREADS=$(THREADS) \
-	SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" RTL_FILES="$(RTL_FILES)" \
+	SYNTH_LIB_FILES="$(LAYOUT_LIB_FILES)" MACRO_LIB_FILES="$(MACRO_LIB_FILES)" RTL_FILES="$(RTL_FILES)" \
 	CLOCK_PORT=ring_clk SCAN_ENABLE_PORT=scan_en SCAN_OUT_PORT=scan_out STAGES_DIR=$(SYNTH_DIR)/stages \
 	SYNTH_EXE=$(SYNTH_EXE) EQUIV_EXE=$(EQUIV_EXE) bash $(EQUIV_JOB_SCRIPT)
 	touch $@
@@ -733,7 +737,7 @@ POWER_GROUPS_NETLIST ?= $(RESULTS)/6_final.v
 POWER_GROUPS := $(BUILD)/power_groups.txt
 POWER_GROUPS_TEST_DIR := $(BUILD)/power_groups_test
 POWER_GROUPS_RUN = python3 flow/power_groups.py $(1) $(2) $(addprefix --lef ,$(SYNTH_LEF_FILES)) \
-  $(addprefix --liberty ,$(or $(3),$(SYNTH_LIB_FILES))) --clock-port ring_clk
+  $(addprefix --liberty ,$(or $(3),$(LAYOUT_LIB_FILES))) --clock-port ring_clk
 
 # Hold buffers of the routed block by the class of the worst hold path through
 # each, at the fast corner in the flow's timing
@@ -765,7 +769,7 @@ test-power-groups:
 	@grep -E '^power-groups: FAIL: missing netlist' $(POWER_GROUPS_TEST_DIR)/no_netlist.log
 	@echo "Power groups without the Liberty of the flip-flops (must fail)"
 	@if $(call POWER_GROUPS_RUN,$(POWER_GROUPS_SIGNOFF)/power/instances.tsv,$(POWER_GROUPS_NETLIST),$(filter-out \
-	    %_SEQ_RVT_SS_nldm_220123.lib,$(SYNTH_LIB_FILES))) > $(POWER_GROUPS_TEST_DIR)/no_seq.log 2>&1; then \
+	    %_SEQ_RVT_SS_nldm_220123.lib,$(LAYOUT_LIB_FILES))) > $(POWER_GROUPS_TEST_DIR)/no_seq.log 2>&1; then \
 	  echo "FAIL: the grouping passed cells that it cannot classify"; exit 1; \
 	fi
 	@grep -E '^power-groups: FAIL: [0-9]+ standard cells fit no group' $(POWER_GROUPS_TEST_DIR)/no_seq.log
