@@ -363,6 +363,50 @@ The cause was not traced.
 
 The worst hold slack of the hub inputs is +19.3 ps at FF and +63.2 ps at SS, and of the register inputs +38.4 ps and +86.6 ps, the same in both modes.
 
+Power and thresholds of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade runs every clock 12.9% faster, so its power at the same activity per cycle is higher.
+The sign-off power is 122.70 mW against 109.23 mW, each on its own workload at the typical corner with the stated macro power added to each macro's own Liberty power (0.452 mW at 1.2 GHz, 0.4 mW at 1.0625 GHz).
+``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Typical corner, workload activity
+     - Release 1.2 (r41)
+     - Grade (r44)
+   * - Clock network
+     - 4.222 mW, 320 cells
+     - 4.756 mW, 362 cells
+   * - Registers
+     - 9.378 mW
+     - 10.514 mW
+   * - Combinational logic
+     - 4.959 mW
+     - 5.349 mW
+   * - Hold buffers
+     - 0.342 mW
+     - 0.383 mW
+   * - Leakage of all standard cells
+     - 0.013 mW
+     - 0.014 mW
+   * - Standard cells in all
+     - 18.914 mW
+     - 21.016 mW
+   * - Macros, from their Liberty
+     - 82.720 mW
+     - 93.100 mW
+   * - Standard cells, placed
+     - 39,476
+     - 39,586
+   * - RVT, LVT, SLVT
+     - 93.8%, 5.0%, 1.2%
+     - 91.7%, 6.9%, 1.4%
+
+The standard cells' power rose 11.1%, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
+The static drop on the sign-off basis is 1.75% on VDD and 1.80% on VSS, against 1.70% and 1.60% in release 1.2.
+
 Clock
 -----
 
@@ -811,3 +855,5 @@ Open items
 * Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs miss the hold promise by up to 36.2, 25.3 and 16.0 ps at SS, TT and FF, while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. ``make views`` lists these 400 checks as left to the sign-off timing.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
 * The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
+* The 1.2 GHz grade's ring inputs carry 616 hold buffers against 67 in release 1.2, with 21.1 ps of hold slack at FF, and the cause was not traced (section Hold buffers and minimum input delay of the grade). Its hub inputs carry 1,091.
+* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.

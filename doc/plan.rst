@@ -925,7 +925,7 @@ In the kit's SS views a low-threshold gate is about a fifth faster than its regu
    * - R4, its output inverters and the ring output buffers
      - Release 1.1's cells, SDFHx1, INVx1 and BUFx2 in the regular threshold (INVx5 and BUFx3 on the two outputs that had them), set before placement, with the inverters and buffers held, because the ring hold promise rests on their clock to output (section Ring hold promise).
 
-The grade's database (run r43b) has 6.9% of its cells in the low threshold and 1.4% in SLVT, against 5.0% and 1.2% in release 1.2.
+The grade's database (runs r43b and r44, the same layout) has 6.9% of its cells in the low threshold and 1.4% in SLVT, against 5.0% and 1.2% in release 1.2.
 Its leakage and power are compared with release 1.2's in the integration notes (section The 1.2 GHz grade).
 
 What the grade keeps

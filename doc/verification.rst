@@ -684,10 +684,9 @@ The 1.2 GHz grade (level ``buller_ioc_fast``) runs the ECO's RTL with ring_clk a
 ``fast/bench.patch`` adds one plusarg, ``+home_latency=N``, the memory latency of workload in ring_clk cycles, which stays 40 when it is absent.
 Every run of the grade carries ``+period_ns=0.833333``, and workload also takes ``+home_latency=46``.
 
-All twelve runs passed the sign-off command's design and bench checks, run with a configuration that includes ``signoff/buller_ioc.limits.toml`` and names ``fast/design.json``.
-The twelve runs took 9.0 to 10.6 s together, one after another, and the sign-off command gave ``rtl_simulation_s`` as 9.9 to 10.8 s in three runs.
+All twelve runs pass the sign-off command's bench, coverage, mutant and gate-level checks of ``signoff/buller_ioc_fast.toml`` (run r44), with 99.4% of lines and 99.5% of branches covered and 29 of 30 and 18 of 20 mutants caught, the survivors being release 1.1's 16, 94 and 102.
+The twelve runs took 9.6 s of simulation together in the sign-off run.
 Each stream must reach 38.4 GB/s, one line every io_clk cycle at 1.2 GHz, and the grade's sign-off goals hold write, read and mixed to that bar.
-The goals check passed all three in a second run with the grade's limits.
 
 .. list-table::
    :header-rows: 1
