@@ -5,6 +5,7 @@ Buller-IOC is a hard block, ``buller_ioc``, placed four times on the chip, once 
 Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell the copies apart by the ``stop_id`` strap.
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
 Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
+Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
 The README's table says which run signed each of them off.
 
 Changes in release 1.2

@@ -37,7 +37,7 @@ r30_ring_out_kept,2026-12-20,c3cdce2,route,12.1,0.0,10.0,0,,,,slew repaired afte
 r31_ring_out_flow,2026-12-20,df10753,finish,24.7,0.0,10.9,0,0,39129,9918,ring outputs' hold left to sign-off in the flow: no cell on ring outputs; sign-off output hold misses the promise by 17.6 ps at FF; io_clk insertion 393.6 ps (record r26)
 r32_refined_landing,2026-12-20,6c814f4,finish,21.4,0.0,11.2,0,0,39374,9916,trees landed again on the legal placement (io_clk aim 415 and promise 80/60/45 ps as before): every clock target passes; ring_out slack at a minimum of 0 is 90.6/57.3/39.1 ps (record r26)
 r33_promise,2026-12-20,6aabc73,finish,24.1,0.0,11.1,0,0,39307,9931,promise 85/55/35 ps and io_clk aim 420 ps: sign-off slack passes with setup +35.0 ps; electrical fails on 3 pins at 200.03 ps (record r26)
-r34_slew_margin,2026-12-20,d9e2549,finish,24.1,0.0,11.1,0,0,39307,9931,5% slew margin at global route: the same 3 pins fail, driven by a cell that the threshold recovery weakened (record r26)
+r34_slew_margin,2026-12-20,d9e2549,finish,24.1,0.0,11.1,0,0,39307,9931,"5% slew margin at global route: the same 3 pins fail, driven by a cell that the threshold recovery weakened (record r26)"
 r35_recovery_slew,2026-12-20,f024228,finish,24.1,0.0,11.1,0,0,39307,9931,threshold recovery keeps slews under 190 ps: sign-off slack and electrical pass; 2561 hold buffers; views and open check pass (record r26)
 r36_release_try,2026-12-20,f024228,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout: SIGNOFF FAIL on sdc alone (shift mode port entry allowed no ring_in minimum); layout identical to r35 (record r37)
 r37_release_1_1,2026-12-20,e441bbb,signoff,35.0,0.0,1.2,0,0,39307,9931,make signoff from a clean checkout at six threads in 50 min 33 s: SIGNOFF PASS (28 passed) with runs/signoff.csv rewritten; layout identical to r35 and r36; 2561 hold buffers; own checks and bad inputs pass (record r37)
@@ -48,3 +48,4 @@ r41_release_1_2,2026-12-21,f0c1036,signoff,31.4,0.0,1.2,0,0,39476,5405,make sign
 r42_grade_timing,2026-12-21,6129602,sta,-76.4,-45624.6,,,,39476,,release 1.2's routed database (r41 build) timed with the 1.2 GHz grade's constraints in both modes at SS/TT/FF: 1507 endpoints fail setup at SS func (counters; scan enable; tracker match; crossings into ring_clk); hold and every other corner clean; no hub; register port or macro path fails (record r42)
 r43a_grade_first,2026-12-21,before 6129602,route,19.9,0.0,9.9,0,,39930,,first layout of the grade: sign-off setup +24.1 ps; hold +9.0 ps; ring_clk mean insertion 327.8 ps below its window; ring to cfg pair 81.3 ps; two io_clk tree pins at 202 ps of slew; cause a sibling root resized after the crossing tree landed and a BUFx2 pad on a tree's top net (record r43)
 r43b_grade_landing,2026-12-21,6129602,route,2.0,0.0,9.9,0,,39586,,landing passes and pads of BUFx3 at least: sign-off setup +9.8 ps; hold +6.8 ps; clocks 337.6/404.1/402.7 ps; crossings within 68.2 ps; ring promise +6.8/+8.2/+10.6 ps; LVT 6.9% SLVT 1.4% (record r43)
+r44_release_1_3,2026-12-21,3ffd513,signoff,9.8,0.0,6.8,0,0,39586,5375,make signoff THREADS=6 from a clean checkout in 61 min 53 s: release 1.1 rebuilt with r37 sums (29 passed); ECO byte for byte r41 (30 passed); 1.2 GHz grade byte for byte r43b (28 passed; 18 figures recorded); all SIGNOFF PASS with own checks and bad inputs passing; figures are the grade's (record r44)
