@@ -90,7 +90,7 @@ Scan chains of the grade
 The grade's placement gives chains of its own, so chip test patterns built from release 1.2's chain list fail on the grade.
 Its chain list is ``buller_ioc_scan_chains.txt`` among its hand-off views, in shift order from ``scan_in`` (position 0) to ``scan_out``.
 Every chain flip-flop's output is inverted (SDFHx1 gives QN alone), so a chain of odd length delivers its bits inverted.
-The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its ordered flip-flop names, one to a line with no trailing newline.
+The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its flip-flop names in shift order, written as the table writes them (without the part from ``$`` on), one to a line with no trailing newline.
 ``make check-fast-chain-notes`` compares the table with the grade's chain list, and ``make test-fast-chain-notes`` shows it failing on a wrong digest.
 
 .. list-table::

@@ -72,7 +72,15 @@ On release 1.1 and the ECO the ring promise check gives +3.6, +1.2 and +3.4 ps, 
      - 34.0 GB/s each
      - 38.4 GB/s each, home latency 46 cycles
 
-``make signoff-release THREADS=6`` then ran the release bars on the three configurations on the same build (below).
+``make signoff-release THREADS=6`` then ran the release bars on the three configurations of the same build, side by side, in 55 min 46 s:
+
+::
+
+    SIGNOFF PASS buller_ioc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars the check ``record`` compares each level's figures with ``runs/signoff.csv``, the grade's included, and passed on all three.
 
 What was not run
 ----------------
