@@ -302,6 +302,18 @@ estimate_parasitics -placement
 # register.
 set_false_path -hold -to [get_ports $::env(RING_OUTPUT_PORTS)]
 
+# Pad the ring inputs to the clock lateness that a downstream copy of the
+# block may have, beyond the hold margin. The reserve times them against a
+# neighbour that launches that much ahead of the promise, at both corners.
+set reserve [expr {[info exists ::env(RING_INPUT_HOLD_RESERVE)] ? $::env(RING_INPUT_HOLD_RESERVE) : 0}]
+if {$reserve > 0} {
+  if {![info exists ring_hold]} {
+    utl::error FLW 975 "The constraints set no ring_hold for the ring inputs' reserve"
+  }
+  set_input_delay -min [expr {$ring_hold - $reserve}] {*}[at_mean_arrival ring_clk] -add_delay \
+    [get_ports -filter "direction == input" $::env(RING_INPUT_PORTS)]
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement

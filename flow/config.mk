@@ -54,8 +54,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export TIE_SEPARATION = 0
 
-# Ring outputs, whose hold check the flow leaves to the sign-off timing
+# Ring ports: the flow leaves the outputs' hold check to the sign-off timing
 export RING_OUTPUT_PORTS = ring_out_*
+export RING_INPUT_PORTS = ring_in_*
 
 # Scan
 export SCAN_ENABLE_PORT = scan_en
