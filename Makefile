@@ -110,7 +110,7 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan $(MACRO_FAST_LIB)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-2_1_project_floorplan do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
-	  do-2_floorplan do-2_floorplan.sdc
+	  do-2_floorplan do-2_floorplan.sdc do-2_5_project_spares
 
 floorplan: $(RESULTS)/2_floorplan.odb
 
@@ -167,13 +167,39 @@ test-check-floorplan: $(RESULTS)/3_place.def
 	@grep -E '^  FAIL' $(FAULT_LOG) || { echo "FAIL: the check stopped without a verdict"; exit 1; }
 	@echo "PASS: the check failed on the bad floorplan, as it must"
 
+# Spare cell groups: the same check on a database that lacks a group, and on
+# one with a spare input left open
+SPARE_FAULTS := spare_group_removed spare_input_untied
+.PHONY: test-check-spares check-routed
+test-check-spares: $(RESULTS)/3_place.def
+	@status=0; \
+	for fault in $(SPARE_FAULTS); do \
+	  echo "Check of the spare groups with $$fault (must fail)"; \
+	  log=$(LOGS)/3_7_check_$${fault}_place.log; rm -f $$log; \
+	  if $(ORFS) do-3_7_project_check_floorplan CHECK_EDIT=$(CURDIR)/tests/cases/$$fault.tcl \
+	      CHECK_LOG=3_7_check_$$fault > /dev/null 2>&1; then \
+	    echo "FAIL: the check passed the spare groups with $$fault"; status=1; \
+	  elif grep -E '^  FAIL' $$log; then \
+	    echo "PASS: the check failed with $$fault, as it must"; \
+	  else \
+	    echo "FAIL: the check stopped without a verdict on $$fault"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# The floorplan, scan and spare checks on the routed block
+check-routed:
+	@test -f $(RESULTS)/6_final.odb || { echo "Missing $(RESULTS)/6_final.odb: run make gds"; exit 1; }
+	$(ORFS) do-6_project_check_routed
+
 # Continuous integration: sources and bench, the flow through placement and its checks
 
 bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-CI_STEPS := bench eco-bench fast-bench prove-hub-stalls test-prove-hub-stalls test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks fast-early
+CI_STEPS := bench eco-bench fast-bench prove-hub-stalls test-prove-hub-stalls test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks fast-early \
+  fast-check-floorplan fast-test-check-spares
 
 ci:
 	@passed=0; failed=0; \
@@ -329,6 +355,9 @@ views:
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN).v
 	cp $(RESULTS)/6_final.def $(HANDOFF_DIR)/$(DESIGN).def
 	cp $(RESULTS)/scan_chains.txt $(HANDOFF_DIR)/$(DESIGN)_scan_chains.txt
+	if [ -f $(RESULTS)/spare_groups.txt ]; then \
+	  $(ORFS) do-6_project_spare_list && cp $(RESULTS)/spare_cells.txt $(HANDOFF_DIR)/$(DESIGN)_spare_cells.txt; \
+	fi
 	$(MAKE) --no-print-directory clock-report
 	cp $(CLOCK_REPORT) $(HANDOFF_DIR)/$(DESIGN)_clock_report.txt
 	$(MAKE) --no-print-directory open-views
@@ -454,8 +483,10 @@ path-classes:
 # arrival and cannot repair this check, so it is run before sign-off.
 RING_PROMISE_DIR := $(BUILD)/ring_promise
 RING_PROMISE_CORNERS := ss tt ff
+RING_ALLOWANCE_FLOORS ?=
 RING_PROMISE_STEP = $(VIEW_ORFS) do-6_project_ring_promise TIMING_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc \
-  TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_func_clock_gates.sdc
+  TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_func_clock_gates.sdc \
+  RING_ALLOWANCE_FLOORS="$(RING_ALLOWANCE_FLOORS)"
 
 .PHONY: ring-promise test-ring-promise
 ring-promise:
@@ -494,6 +525,25 @@ test-ring-promise:
 	fi
 	@grep -E '^FAIL  ring hold promise at TT: 400 outputs, [0-9]+ failing' $(RING_PROMISE_DIR)/fast_r4.log
 	@echo "PASS: the check failed on the faster R4, as it must"
+
+# The published lateness between two stops, on a copy of the routed block
+# whose hold buffers are the fast corner's quickest buffer
+.PHONY: test-ring-allowance
+test-ring-allowance:
+	@test -n "$(RING_ALLOWANCE_FLOORS)" || { echo "FAIL: this level publishes no lateness between two stops"; exit 1; }
+	@test -f $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef || { echo "Missing $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef: run make ring-promise"; exit 1; }
+	@echo "Lateness allowed between two stops with fast hold buffers (must fail)"
+	@sed -E '/^ *- hold[0-9]+ HB[0-9]xp67_ASAP7_75t_R /s/ HB[0-9]xp67_ASAP7_75t_R / BUFx2_ASAP7_75t_SL /' \
+	  $(RESULTS)/6_final.def > $(RING_PROMISE_DIR)/fast_hold.def
+	@test $$(diff $(RESULTS)/6_final.def $(RING_PROMISE_DIR)/fast_hold.def | grep -c '^>') -gt 0 || \
+	  { echo "FAIL: the copy holds no faster hold buffer"; exit 1; }
+	@if $(RING_PROMISE_STEP) TIMING_CORNER=ff TIMING_DEF=$(CURDIR)/$(RING_PROMISE_DIR)/fast_hold.def \
+	    TIMING_SPEF=$(CURDIR)/$(RING_PROMISE_DIR)/$(DESIGN)_ss.spef RING_PROMISE_TAG=_fast_hold \
+	    > $(RING_PROMISE_DIR)/fast_hold.log 2>&1; then \
+	  echo "FAIL: the check passed a block with fast hold buffers"; exit 1; \
+	fi
+	@grep -E '^FAIL  clock lateness allowed between two stops at FF' $(RING_PROMISE_DIR)/fast_hold.log
+	@echo "PASS: the check failed on the fast hold buffers, as it must"
 
 # OpenSTA behind a clock gate held open, outside CI: the gate with its enable
 # tied high leaves both registers untimed in OpenROAD. An enable on a port,

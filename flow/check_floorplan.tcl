@@ -326,13 +326,16 @@ foreach net_name {VDD VSS} {
 
 # Routing layers: no signal pin or wire above the top signal layer
 set high_wires 0
+set shape_iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
+    $shape_iterator begin $wire
+    while {[$shape_iterator next $shape]} {
       if {[$shape isVia] == 0 && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
         incr high_wires
         break
@@ -341,6 +344,328 @@ foreach net [$block getNets] {
   }
 }
 verdict [expr {$high_wires == 0}] "$high_wires signal nets with wires above $top_signal_layer"
+
+# Spare cell groups: count, mix, place, tie-offs, held cells, free sites and reach
+proc spare_least {radius} {
+  # Sweep the group spans over each row piece's sites for the least count of
+  # groups within radius, outside and inside the corner zones
+  set least_out ""
+  set least_in ""
+  foreach {y pieces} $::spare_lines {
+    set near {}
+    foreach centre $::spare_centres {
+      lassign $centre cx cy
+      set dy [expr {abs($y - $cy)}]
+      if {$dy <= $radius} {
+        lappend near $cx [expr {sqrt($radius * $radius - $dy * $dy) + 1e-6}]
+      }
+    }
+    foreach piece $pieces {
+      lassign $piece x0 pitch count corners
+      set events [list 0 0 $count 0]
+      foreach span $corners {
+        lappend events [lindex $span 0] 0 [expr {[lindex $span 1] + 1}] 0
+      }
+      foreach {cx half} $near {
+        set first [expr {max(0, int(ceil(($cx - $half - $x0) / $pitch - 0.5)))}]
+        set last [expr {min($count - 1, int(floor(($cx + $half - $x0) / $pitch - 0.5)))}]
+        if {$first <= $last} {
+          lappend events $first 1 [expr {$last + 1}] -1
+        }
+      }
+      set events [lsort -integer -stride 2 -index 0 $events]
+      set level 0
+      set length [llength $events]
+      for {set index 0} {$index < $length} {incr index 2} {
+        set position [lindex $events $index]
+        incr level [lindex $events $index+1]
+        if {$index + 2 >= $length || [lindex $events $index+2] == $position || $position >= $count} {
+          continue
+        }
+        set in_corner 0
+        foreach span $corners {
+          if {$position >= [lindex $span 0] && $position <= [lindex $span 1]} {
+            set in_corner 1
+          }
+        }
+        if {$in_corner} {
+          if {$least_in eq "" || $level < $least_in} {
+            set least_in $level
+          }
+        } elseif {$least_out eq "" || $level < $least_out} {
+          set least_out $level
+        }
+      }
+    }
+  }
+  return [list $least_out $least_in]
+}
+
+proc spare_radius {need zone} {
+  # Bisect for the smallest radius, to 0.05 um, that gives every site of the
+  # zone need groups
+  set low 0.0
+  set high [expr {hypot([$::core dx], [$::core dy])}]
+  set least [lindex [spare_least $high] $zone]
+  if {$least eq "" || $least < $need} {
+    return -
+  }
+  while {$high - $low > 0.05 * $::dbu} {
+    set middle [expr {($low + $high) / 2}]
+    if {[lindex [spare_least $middle] $zone] >= $need} {
+      set high $middle
+    } else {
+      set low $middle
+    }
+  }
+  return [format %.2f [um $high]]
+}
+
+if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CELLS)] ne ""} {
+  set spare_mix {}
+  foreach entry $::env(SPARE_GROUP_CELLS) {
+    lassign [split $entry :] name count
+    dict incr spare_mix $name $count
+  }
+  set spare_mix [lsort -stride 2 -index 0 $spare_mix]
+
+  # Gather the spare cells by group
+  set spare_groups [dict create]
+  set strays {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^(spare_[0-9]+)_[A-Za-z0-9]+_[0-9]+$} $name -> group]} {
+      dict lappend spare_groups $group $inst
+    } elseif {[string match spare_* $name]} {
+      lappend strays $name
+    }
+  }
+
+  # Count against the list that the spare step wrote
+  set group_file $::env(RESULTS_DIR)/spare_groups.txt
+  if {[file exists $group_file]} {
+    set listed {}
+    set channel [open $group_file]
+    foreach line [split [read $channel] \n] {
+      if {[string trim $line] ne "" && ![string match #* $line]} {
+        lappend listed [lindex $line 0]
+      }
+    }
+    close $channel
+    set mismatches {}
+    foreach group $listed {
+      if {![dict exists $spare_groups $group]} {
+        lappend mismatches "missing $group"
+      }
+    }
+    foreach group [dict keys $spare_groups] {
+      if {$group ni $listed} {
+        lappend mismatches "unlisted $group"
+      }
+    }
+    verdict [expr {[dict size $spare_groups] == [llength $listed] && [llength $mismatches] == 0}] \
+      "[dict size $spare_groups] spare groups, [llength $listed] in spare_groups.txt [join [lrange $mismatches 0 4] {, }]"
+  } else {
+    verdict 0 "[dict size $spare_groups] spare groups, no $group_file"
+  }
+
+  # Mix of every group, thresholds included
+  set odd_groups {}
+  dict for {group cells} $spare_groups {
+    set found {}
+    foreach inst $cells {
+      dict incr found [[$inst getMaster] getName]
+    }
+    if {[lsort -stride 2 -index 0 $found] ne $spare_mix} {
+      lappend odd_groups $group
+      foreach inst $cells {
+        lappend strays [$inst getName]
+      }
+    }
+  }
+  set group_size [tcl::mathop::+ {*}[dict values $spare_mix]]
+  verdict [expr {[llength $odd_groups] == 0 && [llength $strays] == 0}] \
+    "spare groups of $group_size cells in the mix of SPARE_GROUP_CELLS, odd groups [lrange $odd_groups 0 4], [llength $strays] spare cells outside a whole group [lrange $strays 0 4]"
+
+  # Fixed cells on the rows' site grid
+  set row_pieces [dict create]
+  foreach row [$block getRows] {
+    dict lappend row_pieces [lindex [$row getOrigin] 1] $row
+  }
+  set spares [concat {*}[dict values $spare_groups]]
+  set unfixed {}
+  set off_grid {}
+  foreach inst $spares {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend unfixed [$inst getName]
+    }
+    set box [$inst getBBox]
+    set legal 0
+    if {[dict exists $row_pieces [$box yMin]]} {
+      foreach row [dict get $row_pieces [$box yMin]] {
+        set row_box [$row getBBox]
+        if {[$box xMin] >= [$row_box xMin] && [$box xMax] <= [$row_box xMax] && [$box yMax] <= [$row_box yMax]
+            && ([$box xMin] - [$row_box xMin]) % [$row getSpacing] == 0 && [$inst getOrient] eq [$row getOrient]} {
+          set legal 1
+        }
+      }
+    }
+    if {!$legal} {
+      lappend off_grid [$inst getName]
+    }
+  }
+  verdict [expr {[llength $unfixed] == 0}] "[llength $spares] spare cells fixed, not fixed [lrange $unfixed 0 4]"
+  verdict [expr {[llength $off_grid] == 0}] "spare cells on a row's sites and orientation, off them [lrange $off_grid 0 4]"
+
+  # Tie-offs: inputs on the group's own tie-low net, other outputs open
+  set bad_ties {}
+  set loose_nets {}
+  dict for {group cells} $spare_groups {
+    set tie_net [$block findNet ${group}_tie_lo]
+    if {$tie_net eq "NULL"} {
+      lappend bad_ties "no net ${group}_tie_lo"
+      continue
+    }
+    foreach inst $cells {
+      set tie [string match TIELO* [[$inst getMaster] getName]]
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] || ($tie && [$iterm isOutputSignal])} {
+          set ok [expr {$net eq $tie_net}]
+        } else {
+          set ok [expr {$net eq "NULL"}]
+        }
+        if {!$ok} {
+          lappend bad_ties "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    set drivers 0
+    foreach iterm [$tie_net getITerms] {
+      set inst [$iterm getInst]
+      if {$inst ni $cells} {
+        lappend bad_ties "[$inst getName] on ${group}_tie_lo"
+      } elseif {[$iterm isOutputSignal] && [string match TIELO* [[$inst getMaster] getName]]} {
+        incr drivers
+      }
+    }
+    if {$drivers != 1 || [llength [$tie_net getBTerms]] > 0} {
+      lappend bad_ties "${group}_tie_lo not driven by its TIELO alone"
+    }
+    if {![$tie_net isDoNotTouch]} {
+      lappend loose_nets ${group}_tie_lo
+    }
+  }
+  verdict [expr {[llength $bad_ties] == 0}] \
+    "spare inputs on their group's tie-low net from its TIELO, other spare outputs open, [llength $bad_ties] wrong [lrange $bad_ties 0 4]"
+
+  # Held cells: gates and ties, not the flip-flops, which clock tree synthesis must reach
+  set bad_holds $loose_nets
+  foreach inst $spares {
+    set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+    if {[$inst isDoNotTouch] == $flop} {
+      lappend bad_holds [$inst getName]
+    }
+  }
+  verdict [expr {[llength $bad_holds] == 0}] \
+    "dont_touch on spare gates, ties and tie nets, not on spare flip-flops [lrange $bad_holds 0 4]"
+
+  # Free sites: one on each side of every spare cell, open to fill cells only
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  # Index the free sites by row and 2 um slot, so that each cell is compared
+  # with the few sites near it only
+  set bucket [expr {round(2.0 * $dbu)}]
+  set free_sites [dict create]
+  foreach inst $spares {
+    set box [$inst getBBox]
+    foreach x0 [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
+      set x1 [expr {$x0 + $site_width}]
+      foreach slot [lsort -unique [list [expr {$x0 / $bucket}] [expr {($x1 - 1) / $bucket}]]] {
+        dict lappend free_sites "[$box yMin] $slot" [list $x0 $x1 [$inst getName]]
+      }
+    }
+  }
+  set free_heights [lsort -integer -unique [lmap key [dict keys $free_sites] {lindex $key 0}]]
+  set crowded [dict create]
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced] || [regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box dy] <= $row_height} {
+      set heights [list [$box yMin]]
+    } else {
+      set heights [lmap y $free_heights {expr {$y >= [$box yMin] && $y < [$box yMax] ? $y : [continue]}}]
+    }
+    foreach y $heights {
+      for {set slot [expr {[$box xMin] / $bucket}]} {$slot <= ([$box xMax] - 1) / $bucket} {incr slot} {
+        if {![dict exists $free_sites "$y $slot"]} {
+          continue
+        }
+        foreach site [dict get $free_sites "$y $slot"] {
+          if {[$box xMin] < [lindex $site 1] && [$box xMax] > [lindex $site 0]} {
+            dict set crowded "[lindex $site 2] next to [$inst getName]" 1
+          }
+        }
+      }
+    }
+  }
+  verdict [expr {[dict size $crowded] == 0}] \
+    "free site on each side of every spare cell, [dict size $crowded] taken [lrange [dict keys $crowded] 0 3]"
+
+  # Reach: group centres against every site
+  set spare_centres {}
+  dict for {group cells} $spare_groups {
+    set box [[lindex $cells 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
+    foreach inst $cells {
+      set box [$inst getBBox]
+      set x_low [expr {min($x_low, [$box xMin])}]
+      set y_low [expr {min($y_low, [$box yMin])}]
+      set x_high [expr {max($x_high, [$box xMax])}]
+      set y_high [expr {max($y_high, [$box yMax])}]
+    }
+    lappend spare_centres [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+  }
+  set corner_reach [expr {$::env(SPARE_CORNER_REACH) * $dbu}]
+  set core_corners [list [$core xMin] [$core yMin] [$core xMax] [$core yMin] \
+    [$core xMin] [$core yMax] [$core xMax] [$core yMax]]
+  set spare_lines [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x0 y0
+    set x0 [expr {double($x0)}]
+    set pitch [$row getSpacing]
+    set count [$row getSiteCount]
+    set y [expr {$y0 + [[$row getSite] getHeight] / 2.0}]
+    set corners {}
+    foreach {cx cy} $core_corners {
+      set dy [expr {abs($y - $cy)}]
+      if {$dy > $corner_reach} {
+        continue
+      }
+      set half [expr {sqrt($corner_reach * $corner_reach - $dy * $dy) + 1e-6}]
+      set first [expr {max(0, int(ceil(($cx - $half - $x0) / $pitch - 0.5)))}]
+      set last [expr {min($count - 1, int(floor(($cx + $half - $x0) / $pitch - 0.5)))}]
+      if {$first <= $last} {
+        lappend corners [list $first $last]
+      }
+    }
+    dict lappend spare_lines $y [list $x0 $pitch $count $corners]
+  }
+
+  lassign [spare_least [expr {$::env(SPARE_REACH) * $dbu}]] least_out least_in
+  set reach_out [spare_radius $::env(SPARE_NEAR) 0]
+  set reach_in [spare_radius $::env(SPARE_CORNER_NEAR) 1]
+  puts "  info  least spare groups within $::env(SPARE_REACH) um of a site: $least_out outside the corner zones, $least_in inside them"
+  puts "  info  the nearest $::env(SPARE_NEAR) groups within $reach_out um of every site outside the corner zones,\
+    the nearest $::env(SPARE_CORNER_NEAR) within $reach_in um inside them"
+  verdict [expr {$least_out ne "" && $least_out >= $::env(SPARE_NEAR) && ($least_in eq "" || $least_in >= $::env(SPARE_CORNER_NEAR))}] \
+    "every site has $::env(SPARE_NEAR) spare groups within $::env(SPARE_REACH) um, $::env(SPARE_CORNER_NEAR) within $::env(SPARE_CORNER_REACH) um of a core corner"
+}
 
 # Scan chains: trace each from its scan input to its scan output
 proc through_buffers {net} {
@@ -395,7 +720,7 @@ proc clock_gate_of {inst} {
   return ""
 }
 
-if {$::env(CHECK_STAGE) eq "place"} {
+if {$::env(CHECK_STAGE) in {place route}} {
   set gates [dict create]
   foreach entry $::env(SCAN_DOMAINS) {
     lassign [split $entry :] domain gate
@@ -452,6 +777,23 @@ if {$::env(CHECK_STAGE) eq "place"} {
   verdict [expr {$chains == $chain_target}] "$chains of $chain_target scan chains whole, each in one clock domain [lrange $bad_chains 0 4]"
   set loose [expr {[llength $flops] - [dict size $chained]}]
   verdict [expr {$loose == 0}] "$loose scan flip-flops on no chain"
+
+  # Spare flip-flops: the only ones left off the chains
+  set spare_flops 0
+  set unchained {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" || [string match ICG* [$master getName]] || [$master findMTerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } elseif {![dict exists $chained $inst]} {
+      lappend unchained [$inst getName]
+    }
+  }
+  puts "  info  $spare_flops spare flip-flops outside the chains"
+  verdict [expr {[llength $unchained] == 0}] "[llength $unchained] flip-flops neither on a chain nor spare [lrange $unchained 0 4]"
 
   # Scan enable: a buffer tree from the port to every scan flip-flop
   set enabled 0

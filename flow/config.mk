@@ -90,6 +90,16 @@ export POWER_BUMP_PAD = 16
 export POWER_PAD_POINT_PITCH = 2
 export POWER_BUMP_ORIGIN_MACROS = $(WDB_DATA_MACROS) $(WDB_MASK_MACROS)
 
+# Spare cell groups, placed after the grid and before global placement where
+# a level names the cells of a group as CELL:COUNT. Every standard-cell site
+# has SPARE_NEAR groups within SPARE_REACH um, and SPARE_CORNER_NEAR within
+# SPARE_CORNER_REACH um of a core corner.
+export SPARE_GROUP_CELLS ?=
+export SPARE_REACH ?= 25
+export SPARE_NEAR ?= 4
+export SPARE_CORNER_REACH ?= 10
+export SPARE_CORNER_NEAR ?= 2
+
 # Placement
 export SLVT_MAX_PERCENT = 25
 export PLACE_DENSITY = 0.60

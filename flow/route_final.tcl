@@ -9,6 +9,18 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 5 -cap_margin 5
 detailed_placement
 
+# Free the sites beside the spare cells for the fill cells, now that no later
+# step places a cell. A row with an empty site breaks its n-well, which then
+# reaches no tap.
+set block [ord::get_db_block]
+set site [[lindex [$block getRows] 0] getSite]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$box dx] == [$site getWidth] && [$box dy] == [$site getHeight]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Route every net again: the repairs put their cells on incremental routes,
 # which left an overflow where a whole route has none
 set report $::env(REPORTS_DIR)/congestion_final.rpt

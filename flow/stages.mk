@@ -10,6 +10,14 @@ do-2_1_project_floorplan:
 	$(call project_step,2_1_floorplan,floorplan)
 	test -f $(RESULTS_DIR)/2_2_floorplan_macro.odb
 
+.PHONY: do-2_5_project_spares
+do-2_5_project_spares:
+ifneq ($(SPARE_GROUP_CELLS),)
+	rm -f $(RESULTS_DIR)/2_5_floorplan_spares.odb $(RESULTS_DIR)/spare_groups.txt
+	$(call project_step,2_5_spares,spare_cells)
+	cp $(RESULTS_DIR)/2_5_floorplan_spares.odb $(RESULTS_DIR)/2_floorplan.odb
+endif
+
 .PHONY: do-3_2_project_pins
 do-3_2_project_pins:
 	cp $(RESULTS_DIR)/2_floorplan.odb $(RESULTS_DIR)/3_2_place_iop.odb
@@ -30,6 +38,16 @@ do-3_7_project_check_floorplan:
 	CHECK_DB=3_place.odb CHECK_STAGE=place CHECK_EDIT=$(CHECK_EDIT) \
 	  $(call project_step,$(CHECK_LOG)_place,check_floorplan) || status=1; \
 	exit $$status
+
+.PHONY: do-6_project_spare_list
+do-6_project_spare_list:
+	rm -f $(RESULTS_DIR)/spare_cells.txt
+	$(call project_step,6_9_spare_list,spare_list)
+	test -f $(RESULTS_DIR)/spare_cells.txt
+
+.PHONY: do-6_project_check_routed
+do-6_project_check_routed:
+	CHECK_DB=6_final.odb CHECK_STAGE=route $(call project_step,6_9_check_routed,check_floorplan)
 
 .PHONY: do-5_1_project_gate
 do-5_1_project_gate:

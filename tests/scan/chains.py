@@ -107,7 +107,10 @@ def main():
     except FileNotFoundError:
         sys.exit(f"ERROR: missing netlist {args.netlist}")
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDFH")}
-    print(f"Netlist: {len(cells)} cells, {len(scan_flops)} scan flip-flops")
+    plain_flops = {name for name, (master, _) in cells.items() if master.startswith("DFF")}
+    spare_flops = {name for name in plain_flops if name.startswith("spare_")}
+    print(f"Netlist: {len(cells)} cells, {len(scan_flops)} scan flip-flops, "
+          f"{len(spare_flops)} spare flip-flops outside the chains")
 
     # Compare the chain list with the netlist
     faults = []
@@ -119,6 +122,8 @@ def main():
                 faults.append(f"chain {chain} position {position}: {name} is no scan flip-flop of the netlist")
     if listed_names != scan_flops:
         faults.append(f"{len(scan_flops - listed_names)} scan flip-flops of the netlist are in no chain")
+    if plain_flops - spare_flops:
+        faults.append(f"{len(plain_flops - spare_flops)} flip-flops without scan are no spare cells")
 
     # Trace every chain and write its length and polarity
     lengths = []
