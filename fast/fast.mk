@@ -21,16 +21,26 @@ FAST_SIGNOFF_THREADS ?= 6
 # top net is driven by a pad weaker than BUFx3, whose slew reached the limit.
 FAST_SYNTH_VTS := RVT LVT
 FAST_LEAK_PRICE := 0.01
+# Spare cell groups of release 1.4: low-threshold gates, regular-threshold
+# flip-flops and a tie pair
+FAST_SPARE_CELLS := DFFHQNx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \
+  NOR3x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:2 XNOR2x1_ASAP7_75t_L:2 \
+  INVx2_ASAP7_75t_L:2 BUFx4_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
 FAST_FLOW_SETTINGS := POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
   RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R \
   RING_OUTPUT_CELL_EXCEPTIONS=ring_out_data.283:SDFHx1_ASAP7_75t_R,INVx5_ASAP7_75t_R,BUFx3_ASAP7_75t_R:ring_out_req.87:SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx3_ASAP7_75t_R \
-  CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R"
+  CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
+  SPARE_GROUP_CELLS="$(FAST_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 GLOBAL_ROUTE_HOLD_OPTIONS=1
+
+# Clock lateness allowed between two grade stops, by corner, as the
+# integration notes publish it since release 1.3
+FAST_RING_ALLOWANCE := SS:110.3 TT:67.3 FF:41.8
 
 FAST_LEVEL = BUILD=$(FAST_BUILD) SIGNOFF_CONFIG=$(FAST_CONFIG) RTL_FILES="$(FAST_RTL_FILES)" \
   CONSTRAINTS_DIR=constraints/fast LIMITS_FILE=signoff/$(DESIGN)_fast.limits.toml \
   OWN_CHECKS_DIR=$(FAST_DIR)/own_checks XPROP_ID=00B10C02 THREADS=$(FAST_THREADS) \
   SYNTH_VTS="$(FAST_SYNTH_VTS)" SYNTH_LEAK_PRICE=$(FAST_LEAK_PRICE) FLOW_SETTINGS='$(FAST_FLOW_SETTINGS)' \
-  FLOW_SETTING_FILES=flow/ring_output_cells.tcl
+  FLOW_SETTING_FILES="flow/ring_output_cells.tcl flow/spare_cells.tcl" RING_ALLOWANCE_FLOORS="$(FAST_RING_ALLOWANCE)"
 
 .PHONY: fast-sources fast-bench fast-synth fast-place fast-early fast signoff-fast
 
@@ -69,7 +79,7 @@ fast: fast-sources
 
 # The grade's hand-off views and their reports, as for the other levels
 FAST_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
-  floorplan-image
+  floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance
 .PHONY: $(addprefix fast-,$(FAST_REPORTS))
 $(addprefix fast-,$(FAST_REPORTS)): fast-%:
 	$(MAKE) --no-print-directory $* $(FAST_LEVEL) OWN_CHECK_STAGE=6_final
@@ -80,6 +90,8 @@ signoff-fast:
 	$(MAKE) --no-print-directory test-fast-chain-notes
 	$(MAKE) --no-print-directory signoff-level $(FAST_LEVEL) SIGNOFF_FLAGS="$(FAST_SIGNOFF_FLAGS)" \
 	  SIGNOFF_THREADS=$(FAST_SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory test-ring-allowance $(FAST_LEVEL)
+	$(MAKE) --no-print-directory check-routed $(FAST_LEVEL)
 
 # The grade's scan chains against the integration notes' table of its chains
 FAST_CHAIN_NOTES = python3 flow/chain_notes.py --grade $(FAST_BUILD)/orfs/results/asap7/$(DESIGN)/base/scan_chains.txt

@@ -33,10 +33,29 @@ def classify(row):
     return "other logic"
 
 
+def reach_table(label, rows, reach):
+    groups = collections.defaultdict(list)
+    for row in rows:
+        if row["check"] == "setup":
+            groups[(row["capture"], classify(row), row["launch"])].append(float(row["slack"]))
+    total = sum(len(slacks) for slacks in groups.values())
+    reached = sum(1 for slacks in groups.values() for slack in slacks if slack >= reach)
+    lines = [f"{label} setup: {reached} of {total} endpoints with at least {reach:.0f} ps",
+             f"  {'capture':8} {'class':14} {'launch':>8} {'endpoints':>9} {'reached':>8} {'share':>6}"]
+    for (capture, name, launch), slacks in sorted(groups.items()):
+        count = sum(1 for slack in slacks if slack >= reach)
+        lines.append(f"  {capture:8} {name:14} {launch:>8} {len(slacks):9d} {count:8d} {100.0 * count / len(slacks):5.1f}%")
+    if total == 0:
+        raise SystemExit(f"path-classes: FAIL: no setup endpoint in {label}")
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("tables", nargs="+", help="MODE_CORNER.tsv files of flow/path_classes.tcl")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--reach", type=float,
+                        help="count the setup endpoints with at least this slack in ps, instead of the failing ones")
     args = parser.parse_args()
 
     lines = []
@@ -52,6 +71,9 @@ def main():
             if None in row.values() or set(row) != {"check", "slack", "endpoint", "startpoint", "launch", "capture"}:
                 print(f"path-classes: FAIL: cannot parse a row of {path}")
                 return 1
+        if args.reach is not None:
+            lines += reach_table(label, rows, args.reach)
+            continue
         for check in ("setup", "hold"):
             groups = collections.defaultdict(list)
             for row in rows:

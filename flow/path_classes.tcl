@@ -7,7 +7,11 @@ set output $::env(CLASS_PATHS)
 set margin [expr {[info exists ::env(CLASS_MARGIN)] ? $::env(CLASS_MARGIN) : 0}]
 set stream [open $output w]
 puts $stream [join {check slack endpoint startpoint launch capture} \t]
+set checks [expr {[info exists ::env(CLASS_CHECKS)] ? $::env(CLASS_CHECKS) : "setup hold"}]
 foreach kind {max min} check {setup hold} {
+  if {$check ni $checks} {
+    continue
+  }
   set ends [find_timing_paths -path_delay $kind -group_path_count 10000000 -endpoint_path_count 1 \
     -slack_max $margin]
   foreach end $ends {

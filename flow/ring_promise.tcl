@@ -40,8 +40,26 @@ foreach end [find_timing_paths -path_delay min -from $inputs -group_path_count [
     set input_worst $slack
   }
 }
-if {$input_worst ne ""} {
-  puts [format "Ring inputs at %s: worst hold slack %+.1f ps; a downstream copy's clock may be %.1f ps later" \
-    $corner_name $input_worst [expr {10.0 + $worst + $input_worst}]]
+if {$input_worst eq ""} {
+  puts "FAIL  ring inputs at $corner_name: no hold path timed"
+  exit 1
+}
+set allowance [expr {10.0 + $worst + $input_worst}]
+puts [format "Ring inputs at %s: worst hold slack %+.1f ps; a downstream copy's clock may be %.1f ps later" \
+  $corner_name $input_worst $allowance]
+
+# Hold that lateness to the figure that the integration notes publish for
+# the corner, where the level names one
+set floors [expr {[info exists ::env(RING_ALLOWANCE_FLOORS)] ? $::env(RING_ALLOWANCE_FLOORS) : ""}]
+foreach entry $floors {
+  lassign [split $entry :] floor_corner floor
+  if {$floor_corner eq $corner_name} {
+    set kept [expr {round($allowance * 10) >= round($floor * 10)}]
+    puts [format "%s  clock lateness allowed between two stops at %s: %.1f ps, published %.1f ps" \
+      [expr {$kept ? "PASS" : "FAIL"}] $corner_name $allowance $floor]
+    if {!$kept} {
+      incr failing
+    }
+  }
 }
 exit [expr {$failing == 0 ? 0 : 1}]
