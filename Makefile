@@ -477,6 +477,24 @@ path-classes:
 	python3 flow/path_classes.py $(foreach mode,func shift,$(foreach corner,ss tt ff,$(CLASS_DIR)/$(mode)_$(corner).tsv)) \
 	  --output $(CLASS_REPORT)
 
+# Setup endpoints at SS in functional mode by capture clock, class and launch
+# clock, and those with at least SETUP_REACH ps of slack, where a fix by a
+# spare gate and up to 25 um of wire can land
+SETUP_REACH := 100
+SETUP_REACH_REPORT := $(BUILD)/setup_reach.txt
+.PHONY: setup-reach
+setup-reach:
+	@for file in $(DESIGN).def $(DESIGN)_ss.spef; do \
+	  test -f $(CLASS_VIEWS)/$$file || { echo "Missing $$file: run make views first"; exit 1; }; \
+	done
+	@mkdir -p $(CLASS_DIR)
+	$(CLASS_STEP) TIMING_CORNER=ss TIMING_SPEF=$(CURDIR)/$(CLASS_VIEWS)/$(DESIGN)_ss.spef \
+	  TIMING_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/func.sdc \
+	  TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_func_clock_gates.sdc \
+	  CLASS_MARGIN=1000000 CLASS_CHECKS=setup CLASS_PATHS=$(CURDIR)/$(CLASS_DIR)/reach_func_ss.tsv \
+	  > $(CLASS_DIR)/reach_func_ss.log 2>&1 || { echo "Setup reach: timing failed, see $(CLASS_DIR)/reach_func_ss.log"; exit 1; }
+	python3 flow/path_classes.py $(CLASS_DIR)/reach_func_ss.tsv --reach $(SETUP_REACH) --output $(SETUP_REACH_REPORT)
+
 # Ring hold promise of the routed block at SS, TT and FF in the sign-off
 # timer's convention, which counts the ring outputs' minimum output delay from
 # the reference register's early arrival. The flow's own timer takes the late
