@@ -107,114 +107,114 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
      - ring
      - 465
      - inverted
-     - ``u_ring_stop.data_r1[288]``
-     - ``u_ring_stop.data_r2[247]``
-     - ``1cad9b7cd0dd``
+     - ``u_ring_stop.data_r1[254]``
+     - ``u_ring_stop.request_r1[14]``
+     - ``9e32e946a7f1``
    * - 1
      - ring
      - 465
      - inverted
-     - ``u_reg_port.hub_stalls[30]``
-     - ``u_responder.snoops[10]``
-     - ``10c58a6fc6a4``
+     - ``u_responder.snoops[9]``
+     - ``u_ring_stop.request_r1[93]``
+     - ``32203e787d3b``
    * - 2
      - ring
      - 465
      - inverted
-     - ``u_responder.snoops[0]``
-     - ``u_clock_reset.state[1]``
-     - ``3ea7db3d2a3d``
+     - ``u_ring_stop.request_wait[7]``
+     - ``u_tracker.delay[36][6]``
+     - ``f620f3d7b965``
    * - 3
      - ring
      - 465
      - inverted
-     - ``u_tracker.delay[8][7]``
-     - ``u_tracker.delay[47][3]``
-     - ``d6da6b644454``
+     - ``u_ring_stop.request_r2[11]``
+     - ``u_tracker.delay[35][5]``
+     - ``f427a1c61f11``
    * - 4
      - ring
-     - 465
-     - inverted
-     - ``u_tracker.delay[28][2]``
-     - ``u_tracker.delay[12][2]``
-     - ``7beea9bd0bf5``
+     - 466
+     - direct
+     - ``u_tracker.delay[47][0]``
+     - ``u_tracker.delay[29][1]``
+     - ``c5349eb2127d``
    * - 5
      - ring
-     - 469
-     - inverted
-     - ``u_clock_reset.u_sync_cfg.stage1``
-     - ``u_ring_stop.request_r2[2]``
-     - ``ee9bd839d932``
+     - 468
+     - direct
+     - ``u_tracker.delay[28][1]``
+     - ``u_tracker.delay[3][2]``
+     - ``6da4c0c6f979``
    * - 6
      - ring
      - 465
      - inverted
-     - ``u_ring_stop.request_r3[86]``
-     - ``u_tracker.line[36][38]``
-     - ``193ff6033a2c``
+     - ``u_ring_stop.request_r2[89]``
+     - ``u_ring_stop.data_r1[267]``
+     - ``0a8eb94f20d3``
    * - 7
      - ring
      - 465
      - inverted
-     - ``u_tracker.line[15][37]``
-     - ``u_ring_stop.data_r1[271]``
-     - ``8dd5bd2ad18a``
+     - ``u_tracker.line[37][37]``
+     - ``u_tracker.line[43][32]``
+     - ``13fa0a2c3af0``
    * - 8
      - ring
      - 465
      - inverted
-     - ``u_ring_stop.data_r3[298]``
-     - ``u_tracker.line[8][38]``
-     - ``484a663db864``
+     - ``u_tracker.line[29][31]``
+     - ``u_ring_stop.request_r2[19]``
+     - ``110133b388bf``
    * - 9
      - ring
      - 465
      - inverted
-     - ``u_ring_stop.request_r3[31]``
-     - ``u_ring_stop.data_r2[264]``
-     - ``729a5db2cc0d``
+     - ``u_tracker.line[7][31]``
+     - ``u_ring_stop.request_r3[68]``
+     - ``675c958147bd``
    * - 10
      - ring
      - 465
      - inverted
-     - ``u_ring_stop.request_r3[30]``
-     - ``u_ring_stop.send_entry_r3[0]``
-     - ``0663aea7fc01``
+     - ``u_ring_stop.request_r3[18]``
+     - ``u_ring_stop.data_r4[300]``
+     - ``b07ae6e48036``
    * - 11
      - ring
      - 466
      - direct
-     - ``u_ring_stop.request_r4[9]``
-     - ``u_ring_stop.request_r4[84]``
-     - ``7550789bdc36``
+     - ``u_ring_stop.request_r4[6]``
+     - ``u_ring_stop.request_r4[65]``
+     - ``126f3a35ba6f``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[272]``
-     - ``u_tracker.offer_taken``
-     - ``7c25604fbc6e``
+     - ``u_read_return.io_rsp_data[257]``
+     - ``u_read_return.io_rsp_data[407]``
+     - ``bbed4157b615``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_entry[2]``
-     - ``u_ingress.command_line[36]``
-     - ``0af5148bc5fe``
+     - ``u_ingress.command_line[44]``
+     - ``u_ingress.command_line[28]``
+     - ``254551817404``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[347]``
-     - ``u_ingress.line_data[98]``
-     - ``e45fa88d71a3``
+     - ``u_ingress.line_data[260]``
+     - ``u_ingress.line_data[108]``
+     - ``42129ed32e32``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[25]``
-     - ``u_reg_port.starve_limit[2]``
-     - ``8c6073648794``
+     - ``u_reg_port.cfg_rdata[15]``
+     - ``u_reg_port.cfg_rdata[3]``
+     - ``91a4e6e37d39``
 
 
 Abstract and timing models of the grade
