@@ -20,12 +20,14 @@ PIN_GROUPS = [
     ("ring_clk", ["ring_clk"], "#d0102a"),
 ]
 SUPPLY_PINS = {"VDD", "VSS"}
-SPARE_CELLS = ["FILLER*", "DECAP*", "TAPCELL*"]
+FILL_CELLS = ["FILLER*", "DECAP*", "TAPCELL*"]
+SPARE_PREFIX = "spare_"
 
 # Layers of the picture, bottom to top: name, fill, frame, solid fill
 STYLES = [
     ("rows", "#efeadb", "#efeadb", True),
     ("cells", "#b9bfc6", "#b9bfc6", True),
+    ("spares", "#d0102a", "#d0102a", True),
     ("core", None, "#8a8a8a", False),
     ("macros", "#cfe0f2", "#24476b", True),
     ("pin_edges", "#24476b", "#24476b", True),
@@ -232,11 +234,14 @@ def main():
     def shapes(name):
         return canvas.shapes(layers[name])
 
-    # Sort the instances into macros, logic cells and spare cells
+    # Sort the instances into macros, logic cells, spare groups and fill
     cells = pya.Region()
+    spares = pya.Region()
     macros = []
     logic_count = 0
+    fill_count = 0
     spare_count = 0
+    spare_names = set()
     row_height = None
     for instance in top.each_inst():
         # Skip the via cells of the routing, which carry no instance name
@@ -249,8 +254,13 @@ def main():
             continue
         if row_height is None or outline.height() < row_height:
             row_height = outline.height()
-        if any(fnmatch.fnmatchcase(master.name, pattern) for pattern in SPARE_CELLS):
+        if any(fnmatch.fnmatchcase(master.name, pattern) for pattern in FILL_CELLS):
+            fill_count += 1
+            continue
+        if str(instance.property(INSTANCE_NAME)).startswith(SPARE_PREFIX):
             spare_count += 1
+            spare_names.add(str(instance.property(INSTANCE_NAME)).split("_")[1])
+            spares.insert(outline)
             continue
         logic_count += 1
         cells.insert(outline)
@@ -258,7 +268,8 @@ def main():
         fail("no macro matches %s" % " ".join(arguments.macro))
     if row_height is None:
         fail("no standard cell placed in " + arguments.def_file)
-    step("%d macros, %d logic cells, %d fill and tap cells" % (len(macros), logic_count, spare_count))
+    step("%d macros, %d logic cells, %d spare cells, %d fill and tap cells"
+         % (len(macros), logic_count, spare_count, fill_count))
 
     # Draw the rows, the core outline and the cells
     rows = read_rows(arguments.def_file, row_height)
@@ -271,6 +282,9 @@ def main():
     shapes("core").insert(core)
     cells.merge()
     shapes("cells").insert(cells)
+    # Draw each spare group as one block, widened so that it shows at the picture's scale
+    spares.merge()
+    shapes("spares").insert(spares.sized(700).merged())
     shapes("die").insert(die)
     step("core %.3f x %.3f um from %d rows" % (core.width() / 1000, core.height() / 1000, row_count))
 
@@ -375,8 +389,10 @@ def main():
     written = add_text(shapes("text"), generator, title, pya.Point(die.left, y), label_height, align="left")
     x = written.right + 4 * label_height
     swatch = label_height
-    for layer, text in (("rows", "rows"), ("cells", "standard cells"), ("macros", "macro"),
-                        ("pin_edges", "macro pin edge")):
+    key = [("rows", "rows"), ("cells", "standard cells"), ("macros", "macro"), ("pin_edges", "macro pin edge")]
+    if spare_count:
+        key.append(("spares", "spare cell group (%d)" % len(spare_names)))
+    for layer, text in key:
         box = pya.Box(x, y - swatch // 2, x + swatch * 2, y + swatch // 2)
         if layer == "pin_edges":
             shapes("macros").insert(box)
