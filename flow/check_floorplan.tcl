@@ -485,7 +485,7 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
   }
   set group_size [tcl::mathop::+ {*}[dict values $spare_mix]]
   verdict [expr {[llength $odd_groups] == 0 && [llength $strays] == 0}] \
-    "spare groups of $group_size cells in the mix of SPARE_GROUP_CELLS, odd groups [lrange $odd_groups 0 4], [llength $strays] spare cells outside a whole group [lrange $strays 0 4]"
+    "spare groups of $group_size cells in the mix of SPARE_GROUP_CELLS, [llength $odd_groups] groups off the mix [lrange $odd_groups 0 4], [llength $strays] spare cells outside a whole group [lrange $strays 0 4]"
 
   # Fixed cells on the rows' site grid
   set row_pieces [dict create]
@@ -514,8 +514,8 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
       lappend off_grid [$inst getName]
     }
   }
-  verdict [expr {[llength $unfixed] == 0}] "[llength $spares] spare cells fixed, not fixed [lrange $unfixed 0 4]"
-  verdict [expr {[llength $off_grid] == 0}] "spare cells on a row's sites and orientation, off them [lrange $off_grid 0 4]"
+  verdict [expr {[llength $unfixed] == 0}] "[llength $spares] spare cells, [llength $unfixed] not fixed [lrange $unfixed 0 4]"
+  verdict [expr {[llength $off_grid] == 0}] "spare cells on a row's sites and orientation, [llength $off_grid] off them [lrange $off_grid 0 4]"
 
   # Tie-offs: inputs on the group's own tie-low net, other outputs open
   set bad_ties {}
@@ -571,7 +571,7 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
     }
   }
   verdict [expr {[llength $bad_holds] == 0}] \
-    "dont_touch on spare gates, ties and tie nets, not on spare flip-flops [lrange $bad_holds 0 4]"
+    "dont_touch on spare gates, ties and tie nets, not on spare flip-flops, [llength $bad_holds] wrong [lrange $bad_holds 0 4]"
 
   # Free sites: one on each side of every spare cell, open to fill cells only
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
