@@ -79,7 +79,7 @@ fast: fast-sources
 
 # The grade's hand-off views and their reports, as for the other levels
 FAST_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
-  floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance setup-reach
+  floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance setup-reach open-views
 .PHONY: $(addprefix fast-,$(FAST_REPORTS))
 $(addprefix fast-,$(FAST_REPORTS)): fast-%:
 	$(MAKE) --no-print-directory $* $(FAST_LEVEL) OWN_CHECK_STAGE=6_final

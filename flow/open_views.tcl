@@ -188,11 +188,18 @@ if {$part eq "netlist"} {
 
   set parasitics $views/${design}_$corner.spef
   if {[step "read_spef $parasitics" {read_spef $parasitics}]} {
-    with_output_to_variable annotation {report_parasitic_annotation}
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
     regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+
+    # Count the spare cells' outputs apart: they are open by design, so no
+    # wire and no parasitics belong to them
+    set spare_outputs [regexp -all -line {^\s*spare_\d+_\S+/\S+\s*$} $annotation]
     set nets [llength [get_nets *]]
+    if {[info exists unannotated]} {
+      set unannotated [expr {$unannotated - $spare_outputs}]
+    }
     judge [expr {[info exists unannotated] && $unannotated <= 0.01 * $nets}] \
-      "parasitics cover the nets: [expr {[info exists unannotated] ? $unannotated : "?"}] of $nets drivers unannotated"
+      "parasitics cover the nets: [expr {[info exists unannotated] ? $unannotated : "?"}] of $nets drivers unannotated, $spare_outputs open spare outputs apart"
   }
 
   set constraints $views/${design}_${mode}_$corner.sdc
