@@ -8,6 +8,7 @@ Items R2-1 to R2-4 come from a second review of the plan against the requirement
 Items R3-1 to R3-4 come from a review of the port budgets of release 1.1 against the requirements, the constraints of both modes and the integration notes, with assumed FF figures. Each was fixed before the budgets were written.
 Items E1 to E3 come from a review of the release 1.2 ECO's plan against the requirements, with the built release 1.1 for facts. Each was fixed before the patches and the ECO stage were written.
 Items S1 to S5, not to be confused with the suspected items S-1 to S-8, come from a review of the 1.2 GHz grade's plan against the requirements, with release 1.1's signed-off figures for facts. Each was fixed before the grade's first layout.
+Items P1 to P5 come from a review of the spare cell plan of release 1.4 against the requirements, with the grade's signed-off figures, the flow's scripts and the sign-off command's notes for facts. Each was fixed before the first layout with spares. The same review noted, without a failing case, that a [frozen] table with ``base_layers`` alone passes an ECO that reroutes nets on every metal layer, so the plan has the next ECO list the layers that it must leave unchanged (section Release 1.4: spare cells in the 1.2 GHz grade, The next ECO).
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -174,3 +175,28 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - serious
      - The integration notes (section The 1.2 GHz grade) give the grade's chain list with each chain's length, output polarity, end flip-flops and a digest of its order, with its hold-buffer and minimum input delay tables. The plan says that every I/O stop of the faster chip is this grade, and the ring's other stops are of other designs.
      - ``make scan-sim`` through every chain of the grade's netlist, and ``make check-fast-chain-notes``, which compares the grade's chain list with the notes' table, run r44.
+   * - P1
+     - Four groups of the first mix held 4 XOR2 cells and fractional-drive gates, so they gave a 12-bit compare, not 32. At SS a fractional-drive spare driving 25 um takes 68 to 116 ps and the tapped net gains 2 to 4 fF, while the grade's worst path has +9.8 ps, and the flow bars fractional-drive cells, so synthesis of a fix never maps onto them.
+     - serious
+     - Low-threshold spares of x1 drive or more, with two XOR2 and two XNOR2 a group, so that four groups give a 16-bit equality compare with its reduction (the design plan, section Release 1.4: spare cells in the 1.2 GHz grade). The integration notes give, by clock and path class, the endpoints with at least 100 ps of setup slack at SS, where a metal-only fix can land (``make setup-reach``).
+     - The floorplan check's mix and threshold items on the placed database (CI) and on the routed one (``make check-routed``), and the setup reach table in the notes, run r46.
+   * - P2
+     - Sixty groups on an 18 um grid need more area than the core has; an 18 um grid over the standard-cell area holds 32 to 40 groups, the 14 um south band takes one row, and 29 to 40% of the area, 74 to 95% of the south band, has its fourth-nearest group beyond 25 um.
+     - serious
+     - The places are derived from the standard-cell regions by query: candidate stretches of three stacked rows, picked until every sample of the sites has four groups within 25 um (two within 10 um of a core corner), and groups that no site needs are dropped. The grade gets 67 groups.
+     - The floorplan check's reach, measured exactly over every site (fourth-nearest group at most 24.71 um, second-nearest in the corner zones 24.52 um), and ``make test-check-spares``, which fails on a database with a group removed, run r46.
+   * - P3
+     - The timing-driven global placement removes a buffer whose input is tied and whose output is open, while holding every spare with dont_touch makes the clock tree builder stop on the held spare flip-flops.
+     - serious
+     - Spare gates, tie cells and tie nets are held with dont_touch, and spare flip-flops are left free with fixed places and tied pins.
+     - The floorplan check's count, mix, tie-off and held-cell items on the routed database (``make check-routed``), run r46.
+   * - P4
+     - A fix like release 1.2's, a new ring_clk bit read into cfg_clk read data, on a plain ring_clk leaf lands about 25 ps earlier than the crossing branch; with the grade's largest crossing pair at 68.2 ps the new pair is about 93 ps, over 80 ps, and a metal-only change cannot move a clock cell.
+     - serious
+     - A spare flip-flop that launches or captures across clocks joins a leaf of that crossing's own branch, and the clock report checks the new pair (the integration notes, section Spare cells and metal-only fixes).
+     - The clock report's crossing pairs on the ECO that uses a spare flip-flop; no such ECO exists yet.
+   * - P5
+     - The notes publish the lateness allowed between two grade stops as 10 ps plus the ring outputs' and inputs' hold slack, 41.8 ps at FF. Taking the inputs' slack from 21.1 to about 11 ps, with the outputs back near release 1.2's 3.4 ps, gives 24.5 to 31.7 ps, so a chip laid out for release 1.3 with two grade stops 35 ps apart fails ring hold with release 1.4.
+     - serious
+     - Release 1.4 keeps at least 110.3, 67.3 and 41.8 ps at SS, TT and FF. The ring inputs are padded on purpose to that floor, and only the padding above it goes. ``make ring-promise`` fails where the lateness falls under the published figure.
+     - ``make ring-promise`` at SS, TT and FF (122.7, 79.9 and 52.1 ps) and ``make test-ring-allowance``, which fails on a copy with fast hold buffers, run r46; the first layout with spares missed the floor and was laid out again (record r45).

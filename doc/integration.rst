@@ -220,65 +220,78 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
 Abstract and timing models of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract that ``make fast-views`` writes from the grade's database is byte for byte the LEF of release 1.2 (``cmp`` of the two files, runs r41 and r44), so the grade drops into the same place with the same outline, pins and blockages.
+The abstract that ``make fast-views`` writes from the grade's database is byte for byte the LEF of release 1.2 (``cmp`` of the two files, runs r41, r44 and r46), so the grade drops into the same place with the same outline, pins and blockages, with or without spare cells.
 The timing models of the grade are written as for release 1.2, one corner a session from that corner's hand-off constraints, and the open check passes on them.
 They describe a block clocked at 1.2 GHz, so use them only with the chip's 1.2 GHz constraints.
 Their port timing differs from release 1.2's as the table gives, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface.
+Release 1.4's models replace release 1.3's.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface, SS
      - Release 1.2 (r41)
-     - Grade (r44)
+     - Release 1.3 (r44)
+     - Release 1.4 (r46)
    * - ``ring_out_*`` clock to output, late
      - 450.0 to 583.7 ps
      - 459.5 to 493.0 ps
+     - 452.7 to 482.6 ps
    * - ``ring_in_*`` setup
      - -222.1 to -99.2 ps
      - -219.0 to -135.1 ps
+     - -193.5 to -103.3 ps
    * - ``io_*`` inputs, setup
      - -183.7 to 360.3 ps
      - -204.7 to 216.6 ps
+     - -234.4 to 103.6 ps
    * - ``io_*`` outputs, clock to output, late
      - 559.6 to 707.2 ps
      - 558.1 to 684.0 ps
+     - 562.7 to 687.0 ps
    * - ``cfg_*`` inputs, setup
      - -207.0 to 336.0 ps
      - -177.3 to 305.3 ps
+     - -211.6 to 342.7 ps
    * - ``cfg_*`` outputs, clock to output, late
      - 574.5 to 637.4 ps
      - 564.4 to 637.4 ps
+     - 573.2 to 607.9 ps
    * - ``phase_io``, ``phase_cfg`` clock to output, late
      - 531.0 to 534.5 ps
      - 548.7 to 558.0 ps
+     - 513.9 to 543.0 ps
 
-At FF the earliest ``ring_out_*`` change is 237.6 ps after the ring_clk pin in the grade against 228.0 ps in release 1.2, and the earliest hub output change 280.9 ps against 277.2 ps.
-The ring outputs' clock to output spreads over 34 ps at SS in the grade against 134 ps in release 1.2.
+At FF the earliest ``ring_out_*`` change is 230.2 ps after the ring_clk pin in release 1.4, against 237.6 ps in release 1.3 and 228.0 ps in release 1.2, and the earliest hub output change 286.9 ps, against 280.9 and 277.2 ps.
+The ring outputs' clock to output spreads over 30 ps at SS in release 1.4 and 34 ps in release 1.3, against 134 ps in release 1.2.
 
 Ring hold promise between grade stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF, and its ring output cells are release 1.1's.
+The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF, and its ring output cells are release 1.1's, in release 1.4 as in release 1.3.
 ``make fast-ring-promise`` times the promise in the sign-off timer's convention, and gives the worst ring input hold slack beside it.
 Derived as in section Ring hold promise, the downstream grade stop's clock pin can be up to 10 ps plus the output and the input hold slack later than the upstream one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Grade, run r44, worst of the 400 bits
+   * - Worst of the 400 bits
      - SS
      - TT
      - FF
-   * - ``ring_out_*`` hold slack against D
-     - +6.8 ps
-     - +8.2 ps
-     - +10.6 ps
-   * - ``ring_in_*`` hold slack with D
-     - +93.5 ps
-     - +49.1 ps
-     - +21.1 ps
-   * - Allowance between two grade stops
+   * - ``ring_out_*`` hold slack against D, release 1.4 (r46)
+     - +1.2 ps
+     - +0.1 ps
+     - +3.3 ps
+   * - ``ring_in_*`` hold slack with D, release 1.4 (r46)
+     - +111.4 ps
+     - +69.8 ps
+     - +38.8 ps
+   * - Allowance between two grade stops, release 1.4 (r46)
+     - 122.7 ps
+     - 79.9 ps
+     - 52.1 ps
+   * - Allowance between two grade stops, release 1.3 (r44), the published floor
      - 110.3 ps
      - 67.3 ps
      - 41.8 ps
@@ -287,12 +300,16 @@ Derived as in section Ring hold promise, the downstream grade stop's clock pin c
      - 45.8 ps
      - 24.5 ps
 
+The allowance between two grade stops is published as at least 110.3, 67.3 and 41.8 ps at SS, TT and FF, release 1.3's figures, and a chip may rely on it for any grade stop from release 1.3 on.
+Release 1.4 pads its ring inputs on purpose to keep it, and ``make fast-ring-promise`` fails where it falls under those figures.
+Note that release 1.4's outputs meet the promise by only 0.1 ps at TT, so the inputs carry nearly all of the allowance.
+
 Between a grade stop and a stop of another design, the ring-wide condition of section Ring hold promise applies unchanged.
 
 Hold buffers and minimum input delay of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade holds 2,562 hold buffers (180.4 um2) against 2,502 (174.6 um2) in release 1.2.
+Release 1.4 of the grade holds 2,110 hold buffers (160.3 um2), against 2,562 (180.4 um2) in release 1.3 and 2,502 (174.6 um2) in release 1.2.
 ``make fast-hold-classes`` counts them by the worst hold path through each at FF.
 
 .. list-table::
@@ -300,35 +317,44 @@ The grade holds 2,562 hold buffers (180.4 um2) against 2,502 (174.6 um2) in rele
 
    * - Path class
      - Release 1.2 (r41)
-     - Grade (r44)
+     - Release 1.3 (r44)
+     - Release 1.4 (r46)
    * - Hub inputs
      - 1,601
      - 1,091
+     - 940
    * - Ring inputs
      - 67
      - 616
+     - 553
    * - Register port inputs
      - 20
      - 29
+     - 13
    * - Scan ports
      - 79
      - 77
+     - 68
    * - Shift paths between flip-flops
      - 136
      - 114
+     - 46
    * - Register file inputs
      - 553
      - 516
+     - 455
    * - Between registers
      - 46
      - 119
+     - 35
    * - All
      - 2,502 (174.6 um2)
      - 2,562 (180.4 um2)
+     - 2,110 (160.3 um2)
 
-The ring inputs carry 616 hold buffers, where release 1.2 needed 67, and their worst hold slack with the promise is +21.1 ps at FF against +11.1 ps, so the repair padded them further than the sign-off timing needs.
-The cause was not traced.
-``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in the grade.
+Release 1.3's repair after global route kept slack in hand at ends that already met the flow's 10 ps hold margin, and release 1.4 gives it the options of the repair after the clock trees, which pad no such end, so every class lost buffers.
+Release 1.4 pads the ring inputs on purpose to keep the allowance between two grade stops (section Ring hold promise between grade stops), and the design plan (section Release 1.4: spare cells in the 1.2 GHz grade) gives the trace of release 1.3's ring-input buffers.
+``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in release 1.4 of the grade.
 
 .. list-table::
    :header-rows: 1
@@ -342,27 +368,27 @@ The cause was not traced.
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 1,087
-     - 394
-     - 474
-     - 756
-     - 1,083
+     - 940
+     - 306
+     - 329
+     - 451
+     - 930
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 32
-     - 32
-     - 32
-     - 32
-     - 32
+     - 13
+     - 13
+     - 13
+     - 13
+     - 13
    * - Both
      - 690
-     - 1,119
-     - 426
-     - 506
-     - 788
-     - 1,115
+     - 953
+     - 319
+     - 342
+     - 464
+     - 943
 
-The worst hold slack of the hub inputs is +19.3 ps at FF and +63.2 ps at SS, and of the register inputs +38.4 ps and +86.6 ps, the same in both modes.
+The worst hold slack of the hub inputs is +17.4 ps at FF and +39.9 ps at SS, and of the register inputs +21.6 ps and +61.7 ps, the same in both modes (release 1.3: +19.3, +63.2, +38.4 and +86.6 ps).
 
 Power and thresholds of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -407,6 +433,175 @@ The sign-off power is 122.70 mW against 109.23 mW, each on its own workload at t
 
 The standard cells' power rose 11.1%, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
 The static drop on the sign-off basis is 1.75% on VDD and 1.80% on VSS, against 1.70% and 1.60% in release 1.2.
+
+Spare cells and metal-only fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 of the grade carries 67 groups of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone.
+Releases 1.1 to 1.3 have none.
+Each group holds 19 cells: two DFFHQNx1 in the regular threshold, and in the low threshold two each of NAND2x1, NOR2x1, XOR2x1, XNOR2x1 and INVx2, one each of NAND3x1, NOR3x1, AOI22x1, OAI22x1 and BUFx4, with one TIEHIx1 and one TIELOx1.
+Four groups make a 16-bit equality compare with its reduction, or a small change to a state machine.
+The design plan (section Release 1.4: spare cells in the 1.2 GHz grade) derives the mix and the places.
+
+The groups are drawn red in ``doc/floorplan_fast.png``, and ``buller_ioc_spare_cells.txt`` among the grade's hand-off views lists every spare cell with its group, cell, threshold, place and orientation.
+Every standard-cell site has at least four groups within 25 um of straight-line distance from the site's centre to the group's centre, the fourth-nearest at most 24.71 um away, and every site within 10 um of a core corner has at least two, the second-nearest at most 24.52 um away (run r46).
+
+A spare cell is named ``spare_<group>_<cell>_<index>`` (for example ``spare_07_XOR2x1_1``), and every input of the group's cells, the flip-flops' clock and data pins included, is on the net ``spare_<group>_tie_lo`` from the group's TIELOx1.
+Outputs are open, and the TIEHIx1 is a spare source of a logic one.
+The gates, the tie cells and the tie nets carry dont_touch, and the flip-flops do not.
+Every spare cell is fixed and has a free site, filled with a fill cell, on each side.
+
+To use a cell in a fix, cut the tie net at the pins that the fix needs and wire them to the fix's nets, leave the other pins of the group on the tie net, and lift dont_touch from the cells and net that you change.
+A spare flip-flop's clock pin goes to a leaf of the clock that it needs.
+A spare flip-flop that launches or captures across clocks joins a leaf of that crossing's own branch (the crossing registers' branches of section The 1.2 GHz grade's clock report), because a plain leaf lands about 25 ps earlier and would take the crossing pair over 80 ps; run the clock report on the ECO's database to check the new pair.
+A spare flip-flop joins no scan chain, so a fix that uses one adds a register that scan does not reach.
+
+A spare gate and a wire of up to 25 um take about 35 to 70 ps at SS, and the tapped net gains a few femtofarads, so a metal-only fix fits only paths with that room.
+The table gives, from the grade's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make fast-setup-reach``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture clock
+     - Path class
+     - Launch clock
+     - Setup endpoints
+     - With 100 ps or more
+   * - cfg_clk
+     - crossings
+     - ring_clk
+     - 51
+     - 20
+   * - cfg_clk
+     - other logic
+     - cfg_clk
+     - 50
+     - 50
+   * - cfg_clk
+     - other logic
+     - none (static input)
+     - 6
+     - 6
+   * - cfg_clk
+     - register port
+     - cfg_clk
+     - 33
+     - 33
+   * - cfg_clk
+     - scan
+     - ring_clk
+     - 52
+     - 17
+   * - io_clk
+     - crossings
+     - ring_clk
+     - 14
+     - 7
+   * - io_clk
+     - hub ports
+     - io_clk
+     - 1,733
+     - 1,733
+   * - io_clk
+     - macro writes
+     - io_clk
+     - 733
+     - 733
+   * - io_clk
+     - macro writes
+     - ring_clk
+     - 63
+     - 63
+   * - io_clk
+     - other logic
+     - io_clk
+     - 1,236
+     - 1,236
+   * - io_clk
+     - scan
+     - ring_clk
+     - 1,229
+     - 619
+   * - ring_clk
+     - crossings
+     - cfg_clk
+     - 76
+     - 8
+   * - ring_clk
+     - crossings
+     - io_clk
+     - 2,716
+     - 2,282
+   * - ring_clk
+     - macro writes
+     - cfg_clk
+     - 1
+     - 1
+   * - ring_clk
+     - macro writes
+     - ring_clk
+     - 637
+     - 637
+   * - ring_clk
+     - other logic
+     - none (static input)
+     - 3
+     - 3
+   * - ring_clk
+     - other logic
+     - ring_clk
+     - 3,705
+     - 3,623
+   * - ring_clk
+     - ring pipeline
+     - cfg_clk
+     - 16
+     - 0
+   * - ring_clk
+     - ring pipeline
+     - none (static input)
+     - 30
+     - 30
+   * - ring_clk
+     - ring pipeline
+     - ring_clk
+     - 4,278
+     - 3,580
+   * - ring_clk
+     - scan
+     - cfg_clk
+     - 1
+     - 1
+   * - ring_clk
+     - scan
+     - io_clk
+     - 3
+     - 3
+   * - ring_clk
+     - scan
+     - ring_clk
+     - 5,612
+     - 2,905
+   * - ring_clk
+     - tracker match
+     - io_clk
+     - 336
+     - 0
+   * - ring_clk
+     - tracker match
+     - ring_clk
+     - 432
+     - 384
+   * - All
+     -
+     -
+     - 23,046
+     - 17,974
+
+The path classes are those of ``make path-classes``: scan paths start at ``scan_en`` or ``scan_in``, crossings launch and capture on different clocks, and a path of the ring stop's registers is in the ring pipeline.
+Every tracker match path launched on io_clk and every ring pipeline path launched on cfg_clk keeps less than 100 ps, and so do about half of the scan paths and nine in ten crossings into ring_clk from cfg_clk, so a fix on them needs a new layout. Every hub port, register port and macro write path keeps more, and so do most paths inside each clock.
+
+A fix on a path class whose endpoints keep less than 100 ps, or that needs a cell that no group holds, changes base layers.
 
 Clock
 -----

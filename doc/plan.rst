@@ -954,3 +954,235 @@ What the grade keeps
 
 If three different, well-founded attempts had left setup failing, the grade's miss would stand with its best figure and the path class that limits it, and the RTL change that would remove it would be named, keeping four stages on the ring's pass-through.
 The first two layouts closed setup (record r43), so no such change is needed.
+
+Release 1.4: spare cells in the 1.2 GHz grade
+---------------------------------------------
+
+Release 1.4 lays the 1.2 GHz grade out again with spare cell groups, so that a logic fix found after the masks are made can be made in metal and vias alone.
+It is the grade's database that tapes out for the chip's 1.2 GHz bin.
+Its function, RTL, bench, constraints, limits, outline, pins and port budgets are release 1.3's, its abstract is release 1.2's LEF, and the level keeps its name, ``buller_ioc_fast``.
+The figures that the integration notes promise the chip, the ring hold promise and the clock lateness allowed between two grade stops, are kept.
+Every new setting enters the flow as a variable whose default leaves release 1.1's flow as it was, and ``fast/fast.mk`` sets them for the grade.
+
+Spare cell groups
+~~~~~~~~~~~~~~~~~
+
+A group is a fixed set of unconnected cells, placed together and tied off.
+Its mix follows the logic that late fixes need: gates to decode, gate or select, exclusive-or cells for a compare, a count or a parity, flip-flops to hold or delay a state, and a buffer for a longer wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Cell
+     - Threshold
+     - In a group
+     - Area (um2)
+     - Inputs tied
+   * - DFFHQNx1
+     - regular
+     - 2
+     - 0.583
+     - 4
+   * - NAND2x1, NOR2x1
+     - low
+     - 2 each
+     - 0.350
+     - 8
+   * - NAND3x1, NOR3x1
+     - low
+     - 1 each
+     - 0.321
+     - 6
+   * - AOI22x1, OAI22x1
+     - low
+     - 1 each
+     - 0.292
+     - 8
+   * - XOR2x1, XNOR2x1
+     - low
+     - 2 each
+     - 0.700
+     - 8
+   * - INVx2
+     - low
+     - 2
+     - 0.117
+     - 2
+   * - BUFx4
+     - low
+     - 1
+     - 0.102
+     - 1
+   * - TIEHIx1, TIELOx1
+     - regular
+     - 1 each
+     - 0.087
+     - the tie-low drives the 37
+   * - Group
+     -
+     - 19
+     - 2.552
+     - 37
+
+The logic cells have x1 drive or more, because the flow bars the fractional-drive cells from synthesis and repair and a fix is mapped by synthesis onto what the spares offer.
+They are low-threshold cells, because a metal-only fix cannot change a threshold or a size, and the grade's paths run at 833 ps.
+Four groups give 16 exclusive-or cells, 32 other gates, 8 inverters, 4 buffers and 8 flip-flops, enough for a 16-bit equality compare with its reduction or a small change to a state machine.
+
+Every spare input is on the group's tie-low net, the flip-flops' clock and data pins included, so no spare output toggles and a spare draws only leakage.
+A spare flip-flop loads no clock tree and is on no scan chain.
+Outputs stay unconnected.
+The cells are named ``spare_<group>_<cell>_<index>`` (for example ``spare_07_XOR2x1_1``), and the tie net ``spare_<group>_tie_lo``.
+
+Places and count
+~~~~~~~~~~~~~~~~
+
+The goal is that every standard-cell site has at least four groups within 25 um, and that a site within 10 um of a core corner has at least two.
+Distances are straight lines from the site's centre to the group's centre.
+A 25 um wire and one spare gate cost about 35 to 70 ps at SS, so this reach is what a metal-only fix can afford on the paths that have room for it (integration notes, section Spare cells and metal-only fixes).
+
+A square grid does not meet the goal with a sensible count, because the band south of the macros is 14 um tall and the ring edges and core corners lie far from any interior grid point.
+``flow/spare_cells.tcl`` therefore derives the places from the standard-cell regions.
+It reads the rows, their fixed cells (taps) and the core from the database.
+Candidate places are stretches of three stacked rows that are free for a group's width, every eighth row and every 3 um, and sample points stand for the sites, every fourth row and every 1.5 um along it.
+The step picks, each time, the candidate that reaches most points still short of groups, with a reach shortened by 1 um for the spacing of the points, then drops every group that no point needs.
+The count follows from the places, 67 groups in the grade's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Region
+     - Groups
+   * - South band, under the macro rows
+     - 11
+   * - Channels and edges beside the RRB and WDB macros
+     - 17
+   * - Centre, between the two macro blocks
+     - 15
+   * - North area, above the macro rows and around the payload macros
+     - 24
+   * - All
+     - 67
+
+The 67 groups hold 1,273 cells and 171.0 um2, 3.2% of the grade's standard-cell area, and the utilization at the floorplan is 54.0% with them against 53.0% without, inside the same outline.
+On the grade's placed and routed database every site has at least four groups within 25 um, and the fourth-nearest lies at most 24.71 um away; in the corner zones every site has two within 25 um, the second-nearest at most 24.52 um away (run r46).
+The margin is small by design, so the loss of any one group breaks the goal at some site, which the floorplan check shows.
+
+Each cell of a group sits between two free sites, so that a fix's wires can reach its pins, and a one-site hard blockage keeps each of them free through placement, the clock tree and the repairs.
+The blockages are removed after the last legalization, in the step after global routing, so that the fill cells close the rows.
+A row with an empty site breaks its n-well, and sign-off's well check found 272 n-wells without a tap on the first layout, which kept them (record r45).
+
+Order in the flow
+~~~~~~~~~~~~~~~~~
+
+The groups are placed and fixed after the macros, taps and supply grid and before global placement, as the step ``do-2_5_project_spares`` of the floorplan, so that the placer, the clock trees and the repairs work around them and the router routes their tie nets with the rest.
+The spare gates, the tie cells and the tie nets are held with dont_touch, since a timing-driven repair removes a buffer that drives nothing and the threshold recovery would move a low-threshold spare to the regular threshold.
+The spare flip-flops are left free, because a held flip-flop stops the clock tree builder, and their fixed places and tied pins give no repair a reason to touch them.
+
+Checks
+~~~~~~
+
+The spare cells must not change what the sign-off command proves of the design: the final netlist still equals the synthesized one and the RTL, the structure check finds no undriven or multiply driven net, and the spare flip-flops, whose clock pins are tied low, appear as no failing endpoint in either mode.
+The sign-off configuration needs no entry for them.
+
+The floorplan check (``flow/check_floorplan.tcl``) checks the groups on the placed database in CI and on the routed one in ``make signoff`` (``make check-routed``): their count against the step's list, their mix and thresholds, that each cell is fixed on a row's sites, the tie-offs, the held cells, the free sites and the reach, which it measures exactly by sweeping each row's sites.
+``make test-check-spares`` shows it failing on a database with a group removed and on one with a spare input left untied.
+The scan checks count the spare flip-flops apart, by name, as outside the chains, and fail on any other flip-flop that is on no chain.
+Power and static drop include the spares' leakage.
+
+The ring inputs' hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's ring inputs carry 616 hold buffers where release 1.2 needs 67, with 21.1 ps of hold slack at FF.
+The paths through those buffers on release 1.3's database were traced back to the repair that placed each buffer (record r45).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Source of the ring inputs' hold buffers
+     - Releases 1.1 and 1.2 (r44's rebuild)
+     - Release 1.3 (r44)
+   * - Repair after the clock trees, to the 10 ps hold margin
+     - 0
+     - 277
+   * - Repair after global route
+     - 67
+     - 339
+   * - All
+     - 67
+     - 616
+
+The first 277 are needed for the flow's hold margin.
+On the path from ``ring_in_req[70]``, for example, the grade's R1 flip-flop clocks 27.2 ps after the reference register at FF against 22.6 ps in release 1.1, and its hold time is 1.1 ps longer, so the path's slack without a hold buffer fell from +11.1 to +7.4 ps, under the 10 ps margin.
+The other 339 are the flow's doing.
+The repair after global route ran without the hold options of the tree step's repair, so it kept slack in hand at ends that already met the margin, and the ring inputs, half of which sat less than 8 ps above it after the tree step, took one more buffer each.
+The same repair placed 1,060 buffers in release 1.1 and 1,087 in release 1.3, most of them at such ends.
+The minimum input delay and the corners that the repair reads are not the cause: the flow times the ring inputs with the least promise, 35 ps, which is sign-off's at FF, and its slow corner keeps at least 43 ps there.
+
+The padding is not all excess.
+The clock lateness allowed between two grade stops is 10 ps plus the ring outputs' and inputs' hold slack, and the notes publish 110.3, 67.3 and 41.8 ps at SS, TT and FF, which a chip laid out for release 1.3 relies on.
+Only the padding above that floor may go.
+
+The grade therefore gives the repair after global route the tree step's hold options (``GLOBAL_ROUTE_HOLD_OPTIONS=1``), and pads the ring inputs on purpose to the floor: ``RING_INPUT_HOLD_RESERVE`` times them against a neighbour that launches that many picoseconds ahead of the promise.
+The first layout with spares used a reserve of 14 ps and missed the floor at every corner (record r45), because its outputs kept the promise by only 1.2, 0.3 and 3.5 ps, against 6.8, 8.2 and 10.6 ps in release 1.3.
+An unbuffered ring input's slack was there at least 63.9 ps higher at SS and 25.3 ps higher at TT than at FF, so to keep the floors with those outputs the inputs need 35.2 ps at FF (the SS floor: 110.3 - 10 - 1.2 - 63.9), and the flow aims 2 ps past it, a reserve of 27 ps over its 10 ps margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Grade
+     - Release 1.3 (r44)
+     - First layout with spares (r45a)
+     - Release 1.4 (r46)
+   * - Ring-input hold buffers
+     - 616
+     - 536
+     - 553
+   * - Hold buffers in all
+     - 2,562
+     - 2,109
+     - 2,110
+   * - Ring inputs' worst hold slack, SS / TT / FF
+     - +93.5 / +49.1 / +21.1 ps
+     - +87.6 / +52.4 / +23.7 ps
+     - +111.4 / +69.8 / +38.8 ps
+   * - Ring outputs against the promise, SS / TT / FF
+     - +6.8 / +8.2 / +10.6 ps
+     - +1.2 / +0.3 / +3.5 ps
+     - +1.2 / +0.1 / +3.3 ps
+   * - Lateness allowed between two grade stops, SS / TT / FF
+     - 110.3 / 67.3 / 41.8 ps
+     - 98.8 / 62.7 / 37.2 ps
+     - 122.7 / 79.9 / 52.1 ps
+
+``make ring-promise`` now also fails where the lateness falls under the figure that the level publishes, and ``make test-ring-allowance`` shows it failing on a copy whose hold buffers are the fastest buffer.
+
+What release 1.4 keeps
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Part
+     - In release 1.4
+   * - Function, RTL, bench, constraints, limits
+     - Release 1.3's, unchanged.
+   * - Outline, pins, macros, power grid
+     - Release 1.3's. The abstract is release 1.2's LEF byte for byte.
+   * - Thresholds, R4 cells, clock trees, scan
+     - Release 1.3's settings. The new placement gives new scan chains and hold buffers, listed in the integration notes.
+   * - Repairs
+     - Release 1.3's, with the hold options of the tree step's repair also after global route, and the ring inputs' reserve.
+   * - Ring hold promise and lateness between grade stops
+     - The same promise, 85, 55 and 35 ps, and at least 110.3, 67.3 and 41.8 ps of lateness, both checked before sign-off.
+
+The next ECO
+~~~~~~~~~~~~
+
+The next release is expected to be a metal-only ECO on this database.
+The sign-off command judges it by a [frozen] table with ``base_layers``, which keeps every cell in its place, fill included, and names the spare cells that the ECO uses in its exception.
+``base_layers`` alone lets a change reroute nets on every metal layer, so the ECO's table also lists in ``layers`` the metal and via layers that it must leave as they are, and the ECO's plan states which masks it changes.

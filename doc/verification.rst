@@ -714,6 +714,33 @@ Each stream must reach 38.4 GB/s, one line every io_clk cycle at 1.2 GHz, and th
 Run by hand at other latencies, the read stream keeps 38.40 GB/s up to 52 cycles and falls to 37.63 GB/s at 53 and 35.48 GB/s at 60, which matches the bound of 52 cycles.
 The bench's own rate check still fails a stream only below 33.99 GB/s, the line rate at 1.0625 GHz, so at this grade a stream between 34.0 and 38.4 GB/s passes the bench and only the goals catch it.
 
+Release 1.4: spare cells
+------------------------
+
+Release 1.4 changes no RTL and no bench, so the grade's runs, coverage and mutant figures above stand, and the sign-off command runs them again on the new netlists.
+The spare cells add checks of the layout, all written by the project and each seen failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Target
+     - What it checks
+     - Bad input seen failing
+   * - ``make fast-check-floorplan`` (CI), ``make fast-check-routed`` (``make signoff``)
+     - On the placed and on the routed database: the group count against the list that the spare step writes, each group's mix of cells and thresholds, every spare cell fixed on a row's sites, every spare input on its group's tie-low net and no other spare output connected, dont_touch on gates, ties and tie nets and not on flip-flops, a free site beside every spare cell, and the reach, measured exactly by sweeping the sites of every row: at least four groups within 25 um of every site, two within 10 um of a core corner. Spare flip-flops are counted apart from the chains, and any other flip-flop off the chains fails.
+     - ``make fast-test-check-spares`` (CI): with group ``spare_66`` removed the count and the reach fail (66 groups, three within 25 um at some site), and with input A of ``spare_00_NAND2x1_0`` left open the tie-off item fails.
+   * - ``make scan-sim``
+     - Also counts the netlist's flip-flops without scan, which must all be spare cells (134 in the grade).
+     - ``make test-scan-sim``, as before.
+   * - ``make ring-promise``
+     - Also holds the clock lateness allowed between two grade stops (10 ps plus the outputs' and the inputs' worst hold slack) to the figures that the integration notes publish, 110.3, 67.3 and 41.8 ps at SS, TT and FF.
+     - ``make fast-test-ring-allowance``: a copy of the routed database whose hold buffers are BUFx2 in SLVT allows 31.7 ps at FF.
+
+On the grade's database of run r46 the spare items pass on the placed and the routed block, with the fourth-nearest group at most 24.71 um from any site and the second-nearest at most 24.52 um in the corner zones, and the lateness is 122.7, 79.9 and 52.1 ps.
+The checks were also seen failing, by hand, on a logic cell and a tap moved into free sites, a spare cell left unfixed or moved off the site grid, a threshold swapped, dont_touch set wrongly, a stray ``spare_*`` cell and a connected output.
+The floorplan check's own bad floorplan of earlier releases now also fails the free-site item, because its turned macro covers the free sites of ``spare_11``.
+
 Own checks
 ----------
 

@@ -20,8 +20,8 @@ foreach kind {max min} check {setup hold} {
     set capture [get_property $end endpoint_clock]
     puts $stream [join [list $check [format %.1f [get_property $end slack]] \
       [get_full_name [get_property $end endpoint]] [get_full_name $start] \
-      [expr {$launch eq "" ? "none" : [get_name $launch]}] \
-      [expr {$capture eq "" ? "none" : [get_name $capture]}]] \t]
+      [expr {$launch in {"" NULL} ? "none" : [get_name $launch]}] \
+      [expr {$capture in {"" NULL} ? "none" : [get_name $capture]}]] \t]
   }
   puts "Path classes: $check at $corner, [llength $ends] endpoints under $margin ps"
 }
