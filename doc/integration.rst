@@ -394,7 +394,7 @@ Power and thresholds of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs every clock 12.9% faster, so its power at the same activity per cycle is higher.
-The sign-off power is 122.70 mW against 109.23 mW, each on its own workload at the typical corner with the stated macro power added to each macro's own Liberty power (0.452 mW at 1.2 GHz, 0.4 mW at 1.0625 GHz).
+The sign-off power of release 1.4 is 122.76 mW against 122.70 mW in release 1.3 and 109.23 mW in release 1.2, each on its own workload at the typical corner with the stated macro power added to each macro's own Liberty power (0.452 mW at 1.2 GHz, 0.4 mW at 1.0625 GHz).
 ``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does release 1.2's.
 
 .. list-table::
@@ -402,37 +402,49 @@ The sign-off power is 122.70 mW against 109.23 mW, each on its own workload at t
 
    * - Typical corner, workload activity
      - Release 1.2 (r41)
-     - Grade (r44)
+     - Release 1.3 (r44)
+     - Release 1.4 (r46)
    * - Clock network
      - 4.222 mW, 320 cells
      - 4.756 mW, 362 cells
+     - 4.749 mW, 380 cells
    * - Registers
      - 9.378 mW
      - 10.514 mW
+     - 10.512 mW
    * - Combinational logic
      - 4.959 mW
      - 5.349 mW
+     - 5.435 mW
    * - Hold buffers
      - 0.342 mW
      - 0.383 mW
+     - 0.353 mW
    * - Leakage of all standard cells
      - 0.013 mW
      - 0.014 mW
+     - 0.014 mW, 1.3 uW of it in the spare cells
    * - Standard cells in all
      - 18.914 mW
      - 21.016 mW
+     - 21.062 mW
    * - Macros, from their Liberty
      - 82.720 mW
      - 93.100 mW
+     - 93.108 mW
    * - Standard cells, placed
      - 39,476
      - 39,586
+     - 40,576, 1,273 of them spare cells
    * - RVT, LVT, SLVT
      - 93.8%, 5.0%, 1.2%
      - 91.7%, 6.9%, 1.4%
+     - 90.5%, 8.5%, 1.0%
 
-The standard cells' power rose 11.1%, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
-The static drop on the sign-off basis is 1.75% on VDD and 1.80% on VSS, against 1.70% and 1.60% in release 1.2.
+In release 1.3 the standard cells' power rose 11.1% against release 1.2, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
+Release 1.4 draws 0.2% more than release 1.3: the spare cells switch nothing and leak 1.3 uW, and the 452 fewer hold buffers save 30 uW.
+Without the spare cells its mix is 92.7%, 6.3% and 1.0%, since the spare gates are low-threshold cells.
+The static drop on the sign-off basis is 1.76% on VDD and 1.80% on VSS in release 1.4, against 1.75% and 1.80% in release 1.3 and 1.70% and 1.60% in release 1.2.
 
 Spare cells and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,7 +465,8 @@ Every spare cell is fixed and has a free site, filled with a fill cell, on each 
 
 To use a cell in a fix, cut the tie net at the pins that the fix needs and wire them to the fix's nets, leave the other pins of the group on the tie net, and lift dont_touch from the cells and net that you change.
 A spare flip-flop's clock pin goes to a leaf of the clock that it needs.
-A spare flip-flop that launches or captures across clocks joins a leaf of that crossing's own branch (the crossing registers' branches of section The 1.2 GHz grade's clock report), because a plain leaf lands about 25 ps earlier and would take the crossing pair over 80 ps; run the clock report on the ECO's database to check the new pair.
+A spare flip-flop that launches or captures across clocks joins a leaf of that crossing's own branch (the ``clock_<clock>_crossing`` tree, which lands 25 ps apart from the clock's other registers), because a plain leaf lands about 25 ps earlier and would take the crossing pair over 80 ps.
+Run the clock report (``make clock-report`` on the ECO's build) to check the new pair.
 A spare flip-flop joins no scan chain, so a fix that uses one adds a register that scan does not reach.
 
 A spare gate and a wire of up to 25 um take about 35 to 70 ps at SS, and the tapped net gains a few femtofarads, so a metal-only fix fits only paths with that room.

@@ -40,16 +40,16 @@ buller_ioc_fast,bench_mixed_gbps,38.4
 buller_ioc_fast,bench_read_gbps,38.4
 buller_ioc_fast,bench_retried_gbps,38.4
 buller_ioc_fast,bench_write_gbps,38.4
-buller_ioc_fast,cell_area_um2,5375.44
+buller_ioc_fast,cell_area_um2,5559.09
 buller_ioc_fast,core_area_um2,17108.8
 buller_ioc_fast,die_area_um2,18291
 buller_ioc_fast,excepted_endpoints,156
 buller_ioc_fast,exceptions,5
-buller_ioc_fast,hold_slack_ns,0.006781
+buller_ioc_fast,hold_slack_ns,0.000109
 buller_ioc_fast,max_delays_ns,0.833333
 buller_ioc_fast,period_ns,0.833333
-buller_ioc_fast,power_mw,122.704
-buller_ioc_fast,setup_slack_ns,0.009757
+buller_ioc_fast,power_mw,122.758
+buller_ioc_fast,setup_slack_ns,0.002303
 buller_ioc_fast,synth_cells,29545
 buller_ioc_fast,timed_endpoints,39155
-buller_ioc_fast,wire_length_um,369431
+buller_ioc_fast,wire_length_um,370667
