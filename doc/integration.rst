@@ -6,6 +6,7 @@ Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
 Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
 Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
+Release 1.4 lays the grade out again with spare cells for fixes in metal alone (section Spare cells and metal-only fixes), and its figures come from run r46; it replaces release 1.3 as the grade that the chip takes.
 The README's table says which run signed each of them off.
 
 Changes in release 1.2
@@ -61,7 +62,8 @@ Release 1.3 adds a speed grade of release 1.2 for the chip's faster bin, whose r
 Every I/O stop of that chip is this grade, and the ring's other stops there are of other designs.
 The grade has release 1.2's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
 Its layout inside the outline is new, so its scan chains, hold buffers and timing models are its own.
-Its figures come from run r44, and the design plan (section Release 1.3: the 1.2 GHz grade) gives its budgets and threshold plan.
+Release 1.4 lays it out once more, with spare cells, so its scan chains, hold buffers and timing models change again, and this section gives release 1.4's, from run r46, with release 1.3's (run r44) beside them where they differ.
+The design plan (sections Release 1.3: the 1.2 GHz grade and Release 1.4: spare cells in the 1.2 GHz grade) gives its budgets, threshold plan and spare cells.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +89,7 @@ The hub moves one line every io_clk cycle, 38.4 GB/s each way, while the memory 
 Scan chains of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's placement gives chains of its own, so chip test patterns built from release 1.2's chain list fail on the grade.
+The grade's placement gives chains of its own, so chip test patterns built from release 1.2's or release 1.3's chain list fail on release 1.4 of the grade, whose chains the table gives.
 Its chain list is ``buller_ioc_scan_chains.txt`` among its hand-off views, in shift order from ``scan_in`` (position 0) to ``scan_out``.
 Every chain flip-flop's output is inverted (SDFHx1 gives QN alone), so a chain of odd length delivers its bits inverted.
 The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its flip-flop names in shift order, written as the table writes them (without the part from ``$`` on), one to a line with no trailing newline.
