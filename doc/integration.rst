@@ -1066,5 +1066,6 @@ Open items
 * Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs miss the hold promise by up to 36.2, 25.3 and 16.0 ps at SS, TT and FF, while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. ``make views`` lists these 400 checks as left to the sign-off timing.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
 * The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
-* The 1.2 GHz grade's ring inputs carry 616 hold buffers against 67 in release 1.2, with 21.1 ps of hold slack at FF, and the cause was not traced (section Hold buffers and minimum input delay of the grade). Its hub inputs carry 1,091.
+* Release 1.4 of the grade pads its ring inputs on purpose (553 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 1.2, 0.1 and 3.3 ps at SS, TT and FF (section Ring hold promise between grade stops). Its hub inputs carry 940.
+* A metal-only fix on release 1.4 of the grade has not been made yet, so the rule for a spare flip-flop at a crossing (section Spare cells and metal-only fixes) has not been checked on a database.
 * The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.
