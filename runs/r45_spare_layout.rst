@@ -64,7 +64,7 @@ The sign-off command's equivalence, rtl, structure, crossings, electrical and sl
 Run r45b: reserve of 27 ps and filled free sites
 ------------------------------------------------
 
-The second layout passed every check that r45a failed and the sign-off command's checks (``signoff run`` on ``build/fast2``).
+The second layout passed every check that r45a failed, and the sign-off command's checks on ``build/fast2`` from lock to mutants, lvs, drc, equiv, rtl, slack and ir among them; that run was stopped before clocks, constrained, sdc, exceptions and goals, which run r46 passed on the same database.
 The ring inputs' worst hold slack rose to +111.4, +69.8 and +38.8 ps, and the lateness between two grade stops to 122.7, 79.9 and 52.1 ps.
 The ring-input hold buffers are 553, and all hold buffers 2,110.
 Setup at SS closed at +2.3 ps in sign-off, on ``scan_en`` into a flip-flop's scan enable in the functional mode, against +9.8 ps in release 1.3; the next class is the snoop responder at +17.1 ps.
@@ -115,4 +115,5 @@ Setup at SS closed at +2.3 ps in sign-off, on ``scan_en`` into a flip-flop's sca
      - 0
 
 The sign-off run of r45a was stopped after its LVS failure and before its figures were written, and its own checks were not run.
+The floorplan check's loop over routing layers called a method that the database does not have, which went unseen because no wire exists before routing; it stopped the check on the first routed database and was mended before ``make check-routed`` was written.
 The ring outputs' margin at TT, +0.1 ps, is a weak point: the outputs keep release 1.1's cells and no flow step holds their clock against the mean.
