@@ -421,6 +421,26 @@ proc spare_radius {need zone} {
   return [format %.2f [um $high]]
 }
 
+proc spare_reach {groups} {
+  # Return the least groups within the reach and the radii of the nearest
+  # groups for a set of groups, and keep them, so that each set is swept once
+  set key [lsort $groups]
+  if {![dict exists $::reach_cache $key]} {
+    set ::spare_centres [lmap group $key {dict get $::group_centres $group}]
+    set figures [spare_least [expr {$::env(SPARE_REACH) * $::dbu}]]
+    lappend figures [spare_radius $::env(SPARE_NEAR) 0] [spare_radius $::env(SPARE_CORNER_NEAR) 1]
+    dict set ::reach_cache $key $figures
+  }
+  return [dict get $::reach_cache $key]
+}
+
+# Spare cells that a metal-only fix uses, as its ECO stage lists them
+set used_cells [dict create]
+set used_file ""
+if {[info exists ::env(SPARE_USED_LIST)] && $::env(SPARE_USED_LIST) ne ""} {
+  set used_file [file join $::env(RESULTS_DIR) $::env(SPARE_USED_LIST)]
+}
+
 if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CELLS)] ne ""} {
   set spare_mix {}
   foreach entry $::env(SPARE_GROUP_CELLS) {
@@ -445,10 +465,12 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
   set group_file $::env(RESULTS_DIR)/spare_groups.txt
   if {[file exists $group_file]} {
     set listed {}
+    set group_corners [dict create]
     set channel [open $group_file]
     foreach line [split [read $channel] \n] {
       if {[string trim $line] ne "" && ![string match #* $line]} {
         lappend listed [lindex $line 0]
+        dict set group_corners [lindex $line 0] [lmap value [lrange $line 1 2] {expr {round($value * $dbu)}}]
       }
     }
     close $channel
@@ -466,7 +488,82 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
     verdict [expr {[dict size $spare_groups] == [llength $listed] && [llength $mismatches] == 0}] \
       "[dict size $spare_groups] spare groups, [llength $listed] in spare_groups.txt [join [lrange $mismatches 0 4] {, }]"
   } else {
+    set group_corners [dict create]
     verdict 0 "[dict size $spare_groups] spare groups, no $group_file"
+  }
+
+  # Used cells: instance, master and the net of every signal pin on each line
+  set used_groups [dict create]
+  if {$used_file ne ""} {
+    set bad_lines {}
+    if {[file exists $used_file]} {
+      set channel [open $used_file]
+      set number 0
+      foreach line [split [read $channel] \n] {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] == 0 || [string match #* [lindex $fields 0]]} {
+          continue
+        }
+        set pins [dict create]
+        set parsed [expr {[llength $fields] >= 3}]
+        foreach field [lrange $fields 2 end] {
+          if {![regexp {^([^=]+)=(.+)$} $field -> pin net] || [dict exists $pins $pin]} {
+            set parsed 0
+          } else {
+            dict set pins $pin $net
+          }
+        }
+        lassign $fields name master
+        set inst [$block findInst $name]
+        if {!$parsed} {
+          lappend bad_lines "line $number does not parse"
+        } elseif {$inst eq "NULL"} {
+          lappend bad_lines "no cell $name"
+        } elseif {![regexp {^(spare_[0-9]+)_[A-Za-z0-9]+_[0-9]+$} $name -> group]} {
+          lappend bad_lines "$name is no spare cell"
+        } elseif {[[$inst getMaster] getName] ne $master} {
+          lappend bad_lines "$name is [[$inst getMaster] getName], listed $master"
+        } elseif {[dict exists $used_cells $inst]} {
+          lappend bad_lines "$name listed twice"
+        } else {
+          dict set used_cells $inst $pins
+          dict set used_groups $group 1
+        }
+      }
+      close $channel
+    } else {
+      lappend bad_lines "no file $used_file"
+    }
+    verdict [expr {[llength $bad_lines] == 0}] \
+      "[dict size $used_cells] used spare cells read from [file tail $used_file], [llength $bad_lines] wrong lines [join [lrange $bad_lines 0 4] {, }]"
+    puts "  info  groups with used cells: [lsort [dict keys $used_groups]]"
+
+    # Every signal pin of a used cell named, and on the listed net
+    set miswired {}
+    dict for {inst pins} $used_cells {
+      set signal_pins {}
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        lappend signal_pins $pin
+        set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+        if {![dict exists $pins $pin]} {
+          lappend miswired "[$inst getName]/$pin not listed"
+        } elseif {[dict get $pins $pin] ne $net} {
+          lappend miswired "[$inst getName]/$pin on $net, listed [dict get $pins $pin]"
+        }
+      }
+      foreach pin [dict keys $pins] {
+        if {$pin ni $signal_pins} {
+          lappend miswired "[$inst getName] has no pin $pin"
+        }
+      }
+    }
+    verdict [expr {[llength $miswired] == 0}] \
+      "used spare cells' pins on their listed nets, [llength $miswired] wrong [join [lrange $miswired 0 4] {, }]"
   }
 
   # Mix of every group, thresholds included
@@ -517,9 +614,41 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
   verdict [expr {[llength $unfixed] == 0}] "[llength $spares] spare cells, [llength $unfixed] not fixed [lrange $unfixed 0 4]"
   verdict [expr {[llength $off_grid] == 0}] "spare cells on a row's sites and orientation, [llength $off_grid] off them [lrange $off_grid 0 4]"
 
+  # Used cells unmoved: at the offset from their group's corner that the same cell has in the whole groups
+  if {$used_file ne ""} {
+    set offsets [dict create]
+    dict for {group cells} $spare_groups {
+      if {[dict exists $used_groups $group] || ![dict exists $group_corners $group]} {
+        continue
+      }
+      lassign [dict get $group_corners $group] group_x group_y
+      foreach inst $cells {
+        regexp {^spare_[0-9]+_(.*)$} [$inst getName] -> cell
+        lassign [$inst getLocation] x y
+        dict set offsets [list $cell [expr {$x - $group_x}] [expr {$y - $group_y}] [$inst getOrient]] 1
+      }
+    }
+    set moved {}
+    dict for {inst pins} $used_cells {
+      regexp {^(spare_[0-9]+)_(.*)$} [$inst getName] -> group cell
+      lassign [$inst getLocation] x y
+      if {![dict exists $group_corners $group]} {
+        lappend moved [$inst getName]
+        continue
+      }
+      lassign [dict get $group_corners $group] group_x group_y
+      if {![dict exists $offsets [list $cell [expr {$x - $group_x}] [expr {$y - $group_y}] [$inst getOrient]]]} {
+        lappend moved [$inst getName]
+      }
+    }
+    verdict [expr {[llength $moved] == 0}] \
+      "used spare cells where the whole groups hold the same cell, [llength $moved] moved [lrange $moved 0 4]"
+  }
+
   # Tie-offs: inputs on the group's own tie-low net, other outputs open
   set bad_ties {}
   set loose_nets {}
+  set cut_nets {}
   dict for {group cells} $spare_groups {
     set tie_net [$block findNet ${group}_tie_lo]
     if {$tie_net eq "NULL"} {
@@ -527,6 +656,9 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
       continue
     }
     foreach inst $cells {
+      if {[dict exists $used_cells $inst]} {
+        continue
+      }
       set tie [string match TIELO* [[$inst getMaster] getName]]
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
@@ -555,18 +687,25 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
     if {$drivers != 1 || [llength [$tie_net getBTerms]] > 0} {
       lappend bad_ties "${group}_tie_lo not driven by its TIELO alone"
     }
-    if {![$tie_net isDoNotTouch]} {
+    # A fix lifts dont_touch from the tie nets that it cuts, so only the whole groups' tie nets must keep it
+    if {![$tie_net isDoNotTouch] && [dict exists $used_groups $group]} {
+      lappend cut_nets ${group}_tie_lo
+    } elseif {![$tie_net isDoNotTouch]} {
       lappend loose_nets ${group}_tie_lo
     }
   }
   verdict [expr {[llength $bad_ties] == 0}] \
     "spare inputs on their group's tie-low net from its TIELO, other spare outputs open, [llength $bad_ties] wrong [lrange $bad_ties 0 4]"
 
+  if {$used_file ne ""} {
+    puts "  info  [llength $cut_nets] tie nets of used groups without dont_touch [lrange $cut_nets 0 4]"
+  }
+
   # Held cells: gates and ties, not the flip-flops, which clock tree synthesis must reach
   set bad_holds $loose_nets
   foreach inst $spares {
     set flop [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
-    if {[$inst isDoNotTouch] == $flop} {
+    if {[$inst isDoNotTouch] == $flop && ![dict exists $used_cells $inst]} {
       lappend bad_holds [$inst getName]
     }
   }
@@ -581,6 +720,9 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
   set bucket [expr {round(2.0 * $dbu)}]
   set free_sites [dict create]
   foreach inst $spares {
+    if {[dict exists $used_cells $inst]} {
+      continue
+    }
     set box [$inst getBBox]
     foreach x0 [list [expr {[$box xMin] - $site_width}] [$box xMax]] {
       set x1 [expr {$x0 + $site_width}]
@@ -614,11 +756,12 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
       }
     }
   }
+  set which [expr {$used_file ne "" ? "unused spare cell" : "spare cell"}]
   verdict [expr {[dict size $crowded] == 0}] \
-    "free site on each side of every spare cell, [dict size $crowded] taken [lrange [dict keys $crowded] 0 3]"
+    "free site on each side of every $which, [dict size $crowded] taken [lrange [dict keys $crowded] 0 3]"
 
   # Reach: group centres against every site
-  set spare_centres {}
+  set group_centres [dict create]
   dict for {group cells} $spare_groups {
     set box [[lindex $cells 0] getBBox]
     lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_low y_low x_high y_high
@@ -629,7 +772,7 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
       set x_high [expr {max($x_high, [$box xMax])}]
       set y_high [expr {max($y_high, [$box yMax])}]
     }
-    lappend spare_centres [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
+    dict set group_centres $group [list [expr {($x_low + $x_high) / 2.0}] [expr {($y_low + $y_high) / 2.0}]]
   }
   set corner_reach [expr {$::env(SPARE_CORNER_REACH) * $dbu}]
   set core_corners [list [$core xMin] [$core yMin] [$core xMax] [$core yMin] \
@@ -657,14 +800,43 @@ if {[info exists ::env(SPARE_GROUP_CELLS)] && [string trim $::env(SPARE_GROUP_CE
     dict lappend spare_lines $y [list $x0 $pitch $count $corners]
   }
 
-  lassign [spare_least [expr {$::env(SPARE_REACH) * $dbu}]] least_out least_in
-  set reach_out [spare_radius $::env(SPARE_NEAR) 0]
-  set reach_in [spare_radius $::env(SPARE_CORNER_NEAR) 1]
+  set reach_cache [dict create]
+  lassign [spare_reach [dict keys $group_centres]] least_out least_in reach_out reach_in
   puts "  info  least spare groups within $::env(SPARE_REACH) um of a site: $least_out outside the corner zones, $least_in inside them"
   puts "  info  the nearest $::env(SPARE_NEAR) groups within $reach_out um of every site outside the corner zones,\
     the nearest $::env(SPARE_CORNER_NEAR) within $reach_in um inside them"
   verdict [expr {$least_out ne "" && $least_out >= $::env(SPARE_NEAR) && ($least_in eq "" || $least_in >= $::env(SPARE_CORNER_NEAR))}] \
     "every site has $::env(SPARE_NEAR) spare groups within $::env(SPARE_REACH) um, $::env(SPARE_CORNER_NEAR) within $::env(SPARE_CORNER_REACH) um of a core corner"
+
+  # Reach left after a fix: by whole group, and by the groups that keep an unused cell of each kind
+  if {$used_file ne ""} {
+    set whole [lmap group [dict keys $group_centres] {expr {[dict exists $used_groups $group] ? [continue] : $group}}]
+    lassign [spare_reach $whole] least_out least_in reach_out reach_in
+    puts "  info  reach of the [llength $whole] whole spare groups: the nearest $::env(SPARE_NEAR) within $reach_out um of every site\
+      outside the corner zones, the nearest $::env(SPARE_CORNER_NEAR) within $reach_in um inside them"
+    set met [expr {$least_out ne "" && $least_out >= $::env(SPARE_NEAR) && ($least_in eq "" || $least_in >= $::env(SPARE_CORNER_NEAR))}]
+    # Report the goal over the whole groups as a figure, since a fix that uses a group's cells can take the reach
+    # near that group past the goal, and the placement verdict above stands for the release that placed the groups
+    puts "  info  goal of $::env(SPARE_NEAR) groups within $::env(SPARE_REACH) um, $::env(SPARE_CORNER_NEAR) within\
+      $::env(SPARE_CORNER_REACH) um of a core corner, over the whole groups after the fix: [expr {$met ? "met" : "not met"}],\
+      least $least_out outside the corner zones and $least_in inside them (a figure, not a verdict, on an ECO database)"
+    foreach master [dict keys $spare_mix] {
+      set keeping {}
+      dict for {group cells} $spare_groups {
+        foreach inst $cells {
+          if {[[$inst getMaster] getName] eq $master && ![dict exists $used_cells $inst]} {
+            lappend keeping $group
+            break
+          }
+        }
+      }
+      lassign [spare_reach $keeping] least_out least_in reach_out reach_in
+      puts "  info  reach of $master, unused in [llength $keeping] groups: the nearest $::env(SPARE_NEAR) within $reach_out um\
+        outside the corner zones, the nearest $::env(SPARE_CORNER_NEAR) within $reach_in um inside them"
+    }
+  }
+} elseif {$used_file ne ""} {
+  verdict 0 "used spare cells listed in $used_file, but SPARE_GROUP_CELLS names no spare groups"
 }
 
 # Scan chains: trace each from its scan input to its scan output
@@ -780,19 +952,27 @@ if {$::env(CHECK_STAGE) in {place route}} {
 
   # Spare flip-flops: the only ones left off the chains
   set spare_flops 0
+  set used_flops {}
   set unchained {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" || [string match ICG* [$master getName]] || [$master findMTerm CLK] eq "NULL"} {
       continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[dict exists $used_cells $inst]} {
+      set clock [[$inst findITerm CLK] getNet]
+      lappend used_flops "[$inst getName] clocked by [expr {$clock eq "NULL" ? "no net" : [$clock getName]}]"
+    } elseif {[string match spare_* [$inst getName]]} {
       incr spare_flops
     } elseif {![dict exists $chained $inst]} {
       lappend unchained [$inst getName]
     }
   }
   puts "  info  $spare_flops spare flip-flops outside the chains"
+  if {$used_file ne ""} {
+    puts "  info  [llength $used_flops] used spare flip-flops outside the chains, as a fix's flip-flop joins none:\
+      [join $used_flops {, }]"
+  }
   verdict [expr {[llength $unchained] == 0}] "[llength $unchained] flip-flops neither on a chain nor spare [lrange $unchained 0 4]"
 
   # Scan enable: a buffer tree from the port to every scan flip-flop
