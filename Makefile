@@ -198,11 +198,31 @@ bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-CI_STEPS := bench eco-bench fast-bench prove-hub-stalls test-prove-hub-stalls test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim xprop check-vt test-own-checks fast-early \
-  fast-check-floorplan fast-test-check-spares
+# The four levels' bench runs go side by side, each on THREADS, and the other
+# steps one after another
+CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench
+CI_STEPS := prove-hub-stalls test-prove-hub-stalls prove-cfg-reset test-prove-cfg-reset test-bench-cfg-reset-sweep \
+  test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim \
+  xprop check-vt test-own-checks fast-early fast-check-floorplan fast-test-check-spares
+CI_DIR := build/ci
 
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; jobs=""; \
+	mkdir -p $(CI_DIR); \
+	start=$$(date +%s); \
+	for step in $(CI_BENCHES); do \
+	  echo "ci: $$step, log $(CI_DIR)/$$step.log"; \
+	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
+	done; \
+	for job in $$jobs; do \
+	  step=$${job%%:*}; \
+	  if wait $${job##*:}; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    failed=$$((failed + 1)); tail -20 $(CI_DIR)/$$step.log; echo "ci: $$step failed"; \
+	  fi; \
+	  grep -h -E '^(PASS|FAIL|SIGNOFF)' $(CI_DIR)/$$step.log; \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  start=$$(date +%s); \
@@ -494,6 +514,34 @@ setup-reach:
 	  CLASS_MARGIN=1000000 CLASS_CHECKS=setup CLASS_PATHS=$(CURDIR)/$(CLASS_DIR)/reach_func_ss.tsv \
 	  > $(CLASS_DIR)/reach_func_ss.log 2>&1 || { echo "Setup reach: timing failed, see $(CLASS_DIR)/reach_func_ss.log"; exit 1; }
 	python3 flow/path_classes.py $(CLASS_DIR)/reach_func_ss.tsv --reach $(SETUP_REACH) --output $(SETUP_REACH_REPORT)
+
+# Setup and hold slack of the registers that the register reset fix reaches,
+# in both modes at SS and FF, from every endpoint's worst path: cfg_reset, the
+# acknowledge, the read data and CTRL registers, and the spare flip-flop
+FIX_REGISTERS ?= ^(u_clock_reset\.cfg_reset\$$|u_reg_port\.(cfg_ack|cfg_rdata|inject_enable|starve_limit|retry_delay)|spare_65_DFFHQNx1_0$$)
+FIX_REGISTER_COUNT ?= 52
+FIX_SLACK_DIR := $(BUILD)/fix_slack
+FIX_SLACK_REPORT := $(BUILD)/fix_slack.txt
+
+.PHONY: fix-slack
+fix-slack:
+	@test -f $(RESULTS)/6_final.def || { echo "Missing $(RESULTS)/6_final.def: run make gds"; exit 1; }
+	@rm -rf $(FIX_SLACK_DIR) $(FIX_SLACK_REPORT) && mkdir -p $(FIX_SLACK_DIR)
+	@$(VIEW_ORFS) do-6_project_view_parasitics VIEWS_DIR=$(CURDIR)/$(FIX_SLACK_DIR) VIEW_CORNERS="ss ff" \
+	  > $(FIX_SLACK_DIR)/parasitics.log 2>&1 || { echo "Fix slack: extraction failed"; exit 1; }
+	@for mode in func shift; do \
+	  $(VIEW_ORFS) do-6_project_views VIEWS_DIR=$(CURDIR)/$(FIX_SLACK_DIR) VIEW_KIND=constraints VIEW_MODE=$$mode \
+	    VIEW_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$mode.sdc CORNERS=ss > $(FIX_SLACK_DIR)/gates_$$mode.log 2>&1 || \
+	    { echo "Fix slack: the $$mode clock gate section was not written"; exit 1; }; \
+	done
+	@printf '%s %s\n' func ss func ff shift ss shift ff | xargs -P $(THREADS) -n 2 sh -c \
+	  '$(VIEW_ORFS) do-6_project_path_classes TIMING_DEF=$(CURDIR)/$(RESULTS)/6_final.def TIMING_CORNER=$$1 \
+	    TIMING_SPEF=$(CURDIR)/$(FIX_SLACK_DIR)/$(DESIGN)_$$1.spef TIMING_SDC=$(CURDIR)/$(CONSTRAINTS_DIR)/$$0.sdc \
+	    TIMING_GATES=$(CURDIR)/$(ORFS_DIR)/objects/asap7/$(DESIGN)/base/$(DESIGN)_$${0}_clock_gates.sdc \
+	    CLASS_MARGIN=1000000 CLASS_PATHS=$(CURDIR)/$(FIX_SLACK_DIR)/$${0}_$$1.tsv > $(FIX_SLACK_DIR)/$${0}_$$1.log 2>&1 || \
+	    { echo "Fix slack: the $$0 mode at $$1 failed, see $(FIX_SLACK_DIR)/$${0}_$$1.log"; exit 1; }'
+	python3 flow/fix_slack.py $(foreach mode,func shift,$(foreach corner,ss ff,$(FIX_SLACK_DIR)/$(mode)_$(corner).tsv)) \
+	  --registers '$(FIX_REGISTERS)' --count $(FIX_REGISTER_COUNT) --output $(FIX_SLACK_REPORT)
 
 # Ring hold promise of the routed block at SS, TT and FF in the sign-off
 # timer's convention, which counts the ring outputs' minimum output delay from
@@ -871,37 +919,42 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # once.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
-FAST_SIGNOFF_FLAGS ?= --record
+FAST_SIGNOFF_FLAGS ?=
+FAST_ECO_SIGNOFF_FLAGS ?= --record
 
-# The three levels of the release: release 1.1's rebuilt block, the ECO made
-# on it (release 1.2) and the 1.2 GHz grade. The grade's flow runs beside the
-# rebuild and the ECO, and the three sign-off runs side by side, each with its
+# The four levels of the release: release 1.1's rebuilt block, the ECO made on
+# it (release 1.2), the 1.2 GHz grade (release 1.4) and the metal-only ECO made
+# on the grade (release 1.5). The grade's flow and its ECO run beside the
+# rebuild and its ECO, and the four sign-off runs side by side, each with its
 # own checks. Run it with THREADS=6: the grade builds on FAST_THREADS.
 ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
   OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
 LEVEL_SIGNOFF_THREADS ?= 4
+SIGNOFF_LOGS = $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log $(FAST_ECO_DIR)/signoff.log
 
 signoff:
-	@mkdir -p $(ECO_DIR) $(FAST_DIR)
+	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR)
 	@status=0; \
-	$(MAKE) --no-print-directory fast > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory fast-eco1 > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
 	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco; } || status=1; \
-	wait $$fast || { status=1; echo "The grade's flow failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
+	wait $$fast || { status=1; echo "The grade's flow or its ECO failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
 	test $$status -eq 0 || exit 1; \
 	$(MAKE) --no-print-directory signoff-level SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
 	  > $(BUILD)/signoff.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
 	  > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
 	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory signoff-fast-eco1 > $(FAST_ECO_DIR)/signoff.log 2>&1 & fast_eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
-	for log in $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log; do \
-	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR)|must' $$log; \
+	wait $$fast_eco || status=1; \
+	for log in $(SIGNOFF_LOGS); do \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR|eco-wires|eco-frozen)|must' $$log; \
 	done; \
 	test $$status -eq 0
 
-# The release bars on the three levels, after make signoff has recorded the
+# The release bars on the four levels, after make signoff has recorded the
 # figures: a release run compares them with the record and cannot write it
 signoff-release:
 	@status=0; \
@@ -909,12 +962,16 @@ signoff-release:
 	  --release > $(BUILD)/signoff_release.log 2>&1 & base=$$!; \
 	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
 	  --release > $(ECO_DIR)/signoff_release.log 2>&1 & eco=$$!; \
-	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release -j $(FAST_THREADS) \
+	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) \
 	  --release > $(FAST_DIR)/signoff_release.log 2>&1 & fast=$$!; \
+	$(SIGNOFF_EXE) run $(FAST_ECO_CONFIG) -D build=$(FAST_ECO_BUILD) -D base=$(FAST_BUILD) \
+	  --out $(FAST_ECO_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_ECO_DIR)/signoff_release.log 2>&1 & fast_eco=$$!; \
 	wait $$base || status=1; \
 	wait $$eco || status=1; \
 	wait $$fast || status=1; \
-	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log; \
+	wait $$fast_eco || status=1; \
+	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log \
+	  $(FAST_ECO_DIR)/signoff_release.log; \
 	test $$status -eq 0
 
 SIGNOFF_THREADS ?= $(THREADS)

@@ -10,7 +10,7 @@ FAST_PATCHES := $(ECO_PATCHES) fast/bench.patch
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 FAST_RTL_FILES := $(addprefix $(FAST_SOURCES)/,$(RTL_FILES))
 FAST_THREADS ?= 8
-FAST_SIGNOFF_THREADS ?= 6
+FAST_SIGNOFF_THREADS ?= 4
 
 # Settings of the grade. Every other setting is release 1.1's.
 # Synthesis maps to the regular and low thresholds, the latter priced lower so
