@@ -178,6 +178,24 @@ module xprop_tb;
     io_req_valid = 1'b0;
   endtask
 
+  // Pull one reset low for a number of ring_clk cycles from the middle of a
+  // phase 2 cycle, so that a two-cycle register reset pulse ends between two
+  // cfg_clk edges and only a held request takes it
+  task automatic pulse_reset(string name, int cycles);
+    while (phase_cfg !== 1'b1) @(negedge ring_clk);
+    repeat (3) @(negedge ring_clk);
+    $display("xprop: cycle %0d, %s low for %0d cycles", cycle, name, cycles);
+    case (name)
+      "rst_ring_n": rst_ring_n = 1'b0;
+      "rst_io_n": rst_io_n = 1'b0;
+      default: rst_cfg_n = 1'b0;
+    endcase
+    repeat (cycles) @(negedge ring_clk);
+    rst_ring_n = 1'b1;
+    rst_io_n = 1'b1;
+    rst_cfg_n = 1'b1;
+  endtask
+
   // Make a register request and hold it until the cfg_clk edge that acknowledges it
   task automatic register_access(logic write, logic [15:0] address, logic [31:0] write_data,
                                  output logic [31:0] read_data);
@@ -275,6 +293,30 @@ module xprop_tb;
     end
     if (completions < 2) begin
       $error("xprop: %0d of 2 commands completed", completions);
+    end
+    repeat (50) @(negedge ring_clk);
+
+    // Reset each domain alone, the register domain with a pulse of the
+    // shortest length allowed, and access the registers after each
+    pulse_reset("rst_io_n", 8);
+    register_access(1'b0, 16'h000C, 32'h0, read_data);
+    pulse_reset("rst_cfg_n", 2);
+    register_access(1'b0, 16'h0008, 32'h0, read_data);
+    if (read_data !== 32'h0008_1001) begin
+      $error("xprop: CTRL reads %h after the register reset, expected 00081001", read_data);
+    end
+    pulse_reset("rst_ring_n", 8);
+    repeat (2) @(negedge ring_clk);
+    for (int wait_cycles = 0; io_req_ready !== 1'b1; wait_cycles++) begin
+      if (wait_cycles > READY_TIMEOUT) begin
+        $error("xprop: io_req_ready not high %0d cycles after the ring reset", READY_TIMEOUT);
+        break;
+      end
+      @(negedge ring_clk);
+    end
+    register_access(1'b0, 16'h0000, 32'h0, read_data);
+    if (read_data !== expected_id) begin
+      $error("xprop: ID reads %h after the ring reset, expected %h", read_data, expected_id);
     end
     repeat (50) @(negedge ring_clk);
 
