@@ -907,6 +907,7 @@ Resets
 
 Drive ``rst_ring_n``, ``rst_io_n`` and ``rst_cfg_n`` from the chip's reset logic, asynchronously and active low, with ring_clk running.
 Each is synchronized on ring_clk and must stay low for at least two ring_clk cycles.
+In releases 1.0 to 1.4, hold ``rst_cfg_n`` low for at least four ring_clk cycles instead (section Erratum: short register reset pulses).
 
 At power-up, give every stop on the ring a cold reset at the same time: all three resets low together for at least 16 ring_clk cycles with the clock running.
 A cold reset empties every slot that leaves the stop, so that no flit or reservation survives from the power-up state of the pass-through registers, and resets the I/O and register domains with their clocks running.
@@ -924,6 +925,40 @@ A command can be accepted in the first io_clk cycle after the reset ends, if an 
 
 ``rst_cfg_n`` alone resets the register domain and returns ``CTRL`` to its reset value.
 A request can be acknowledged from the second cfg_clk cycle after the reset ends.
+
+Erratum: short register reset pulses
+------------------------------------
+
+Releases 1.0 to 1.4 can miss a ``rst_cfg_n`` pulse shorter than four ring_clk cycles, and the register domain is then not reset at all.
+The pin is synchronized on ring_clk, but the register domain's reset register takes the synchronizer output only at a cfg_clk edge, at the end of each phase 3 cycle (the cycle in which ``phase_cfg`` is high).
+When the synchronizer output is low only between two cfg_clk edges, the pulse is lost.
+Whether that happens depends on the phase of the ring_clk cycle in which the pin falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse, ring_clk cycles
+     - Phases in which it is missed, of four
+   * - 1
+     - 3
+   * - 2
+     - 2
+   * - 3
+     - 1
+   * - 4 or more
+     - none
+
+The *Buller-IOC interface specification*, section *Resets*, gives the phases and the edges at which the reset asserts and releases.
+
+In the failing case, software has written ``CTRL`` with ``INJECT_EN`` 0, and ``rst_cfg_n`` falls in a phase 2 cycle and stays low for two ring_clk cycles.
+The synchronizer output is low in the phase 0 and phase 1 cycles that follow, no cfg_clk edge sees it, and ``CTRL`` keeps ``INJECT_EN`` 0.
+The block goes on accepting commands but injects no request, so after 48 commands the tracker is full, and the hub waits until software writes ``CTRL`` again.
+
+For releases 1.0 to 1.4, hold ``rst_cfg_n`` low for at least four ring_clk cycles, one cfg_clk period, which every phase catches.
+The four cycles count ring_clk edges that sample the pin low, so a pulse that your reset logic does not time to ring_clk needs a fifth cycle of margin.
+Release 1.2, the 1.0625 GHz part, is not changed, so the workaround stays in force for it.
+Release 1.5, a change of the 1.2 GHz grade only, fixes the fault.
+From release 1.5 every pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, section *Register reset*).
 
 Scan
 ----
@@ -952,6 +987,11 @@ The scan flip-flop of ASAP7 has an inverting output, so the data inverts at ever
      - 51
 
 ``make scan-sim`` shifts a pattern through every chain of the routed netlist, and the exact order of each chain is in ``scan_chains.txt`` beside the routed database.
+
+Release 1.5 adds a flip-flop that is on no scan chain, a spare flip-flop on ring_clk that holds a register reset request until a cfg_clk edge takes it.
+Scan does not load it, and it feeds the register port's captured scan cells on chain 15 (``cfg_ack``, ``cfg_rdata``, ``CTRL`` and ``cfg_reset``), so it is an uncontrolled source in capture.
+Model it as an unknown value (X) in capture when you build the chip's test patterns for release 1.5, or those cells can miscompare.
+Shift is not affected, and faults in the gates that feed the flip-flop are not observed by scan.
 
 Supply
 ------

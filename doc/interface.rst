@@ -436,7 +436,7 @@ Every address is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x00B1_0C02. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 from release 1.2.
+     - 0x00B1_0C03 from release 1.5. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 in releases 1.2 to 1.4 (0x00B1_0C02), 0x03 from release 1.5.
    * - 0x0004
      - ``STOP``
      - RO
@@ -496,8 +496,61 @@ The three resets are asynchronous and active low.
 Each is synchronized by two registers on ring_clk, which keeps running through every reset, and is applied to its own domain at that domain's next clock edge.
 A synchronizer on a divided clock would stop with the dividers in a ring reset, and release its domain late.
 A reset pulse must last at least two ring_clk cycles, and a shorter one may be missed.
+In releases 1.0 to 1.4 a ``rst_cfg_n`` pulse of two or three cycles can be missed as well, as the table below gives.
 The times below count from the edge at which the domain's reset register changes.
-That is the third ring_clk edge after a ``rst_ring_n`` edge, 3 to 4 ring_clk edges after a ``rst_io_n`` edge, and 3 to 6 after a ``rst_cfg_n`` edge.
+That is the third ring_clk edge after a ``rst_ring_n`` edge, 3 to 4 ring_clk edges after a ``rst_io_n`` edge, and 3 to 6 after a ``rst_cfg_n`` edge for a pulse that every release catches.
+
+The register domain's reset register (``cfg_reset``) changes only at a cfg_clk edge, so its edges depend on the divider phase.
+Let ``rst_cfg_n`` fall in a ring_clk cycle of phase p, stay low for exactly N ring_clk cycles (N ring_clk edges sample it low) and rise in a cycle of phase q, which is p + N modulo 4.
+The ring_clk edge that ends the cycle in which the pin changes is counted as edge 1.
+The first cfg_clk edge from edge 3 on is edge a after the fall and edge b after the rise, where a depends on p and b on q as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase of the cycle in which the pin changes
+     - 0
+     - 1
+     - 2
+     - 3
+   * - a (from the fall) or b (from the rise)
+     - 4
+     - 3
+     - 6
+     - 5
+   * - Shortest pulse that releases 1.0 to 1.4 catch, a - 2
+     - 2
+     - 1
+     - 4
+     - 3
+
+A pulse of N cycles is caught by every release when N is at least a - 2, because the synchronizer output is then still low at cfg_clk edge a.
+For a shorter pulse, the synchronizer output is low only between two cfg_clk edges.
+Pulses of 1, 2 and 3 cycles are therefore missed by releases 1.0 to 1.4 in 3, 2 and 1 of the four phases, and a pulse of 4 cycles in none.
+From release 1.5 such a pulse is held as a request until the next cfg_clk edge, which is edge a after the fall and also edge b after the rise, and the reset lasts one cfg_clk cycle.
+The edges of ``cfg_reset``, outside a ring reset, are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Release
+     - ``cfg_reset`` rises
+     - ``cfg_reset`` falls
+   * - N at least a - 2
+     - every release
+     - edge a after the fall (3 to 6)
+     - edge b after the rise (3 to 6)
+   * - N less than a - 2
+     - 1.0 to 1.4
+     - never
+     -
+   * - N less than a - 2
+     - 1.5
+     - edge a after the fall (4 to 6), which is edge b after the rise (3 to 5)
+     - edge b + 4 after the rise (7 to 9)
+
+For example, a pulse of two cycles that falls in a phase 2 cycle (a = 6, q = 0, b = 4) is missed by release 1.4, while release 1.5 raises ``cfg_reset`` at edge 6 after the fall and lowers it at edge 8 after the rise.
 
 Ring reset
 ~~~~~~~~~~
@@ -547,3 +600,12 @@ Register reset
 ``CTRL`` returns to its reset value, and ``cfg_ack`` is low while the reset is asserted.
 The counters, ``HUB_STALLS`` included, keep their values and go on counting.
 A request can be acknowledged from the second cycle after the reset ends.
+
+From release 1.5 every ``rst_cfg_n`` pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, in whichever phase it falls.
+A ring_clk register takes the synchronized reset as a request and holds it until a cfg_clk edge asserts the reset.
+While the request waits for that edge, and while the reset is asserted, the port acknowledges nothing, so that no write is acknowledged and then undone by the reset.
+No request is therefore acknowledged in a cfg_clk cycle that begins at any edge from the third ring_clk edge after the fall up to the edge at which the reset ends.
+A write acknowledged in a cycle that begins earlier is overwritten by the reset, as in every release.
+
+Releases 1.0 to 1.4 miss a pulse of one to three ring_clk cycles in some phases (see `Resets`_), and the register domain is then not reset at all, so ``CTRL`` keeps the value last written.
+The *Buller-IOC integration notes*, section *Erratum: short register reset pulses*, give the failing case and the workaround.
