@@ -1186,3 +1186,155 @@ The next ECO
 The next release is expected to be a metal-only ECO on this database.
 The sign-off command judges it by a [frozen] table with ``base_layers``, which keeps every cell in its place, fill included, and names the spare cells that the ECO uses in its exception.
 ``base_layers`` alone lets a change reroute nets on every metal layer, so the ECO's table also lists in ``layers`` the metal and via layers that it must leave as they are, and the ECO's plan states which masks it changes.
+
+Release 1.5: the register reset fix, as a metal-only ECO on the 1.2 GHz grade
+----------------------------------------------------------------------------
+
+Release 1.5 fixes the register reset erratum of releases 1.0 to 1.4 (*Buller-IOC integration notes*, section *Erratum: short register reset pulses*) in the 1.2 GHz grade, by connecting spare cells of release 1.4's routed database.
+Only metal and via masks change.
+The function, constraints, limits, outline, pins and port budgets are release 1.4's, except for the held reset request and the ID revision 0x03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
+Release 1.2, the 1.0625 GHz part, is not changed, since its fix would move base layers.
+
+The RTL and bench changes are the patches ``eco/cfg_reset.patch`` and ``eco/cfg_reset_bench.patch``, which ``make fast-eco1-sources`` applies on top of the grade's patches in ``build/fast_eco1/src``, so the RTL and bench of releases 1.1 to 1.4 stay as they are.
+``make fast-eco1`` rebuilds release 1.4's grade, synthesizes the patched copy with the grade's script, and runs the ECO stage (``flow/metal_eco.tcl``) on the routed grade.
+The level is ``buller_ioc_fast_eco1``, signed off by ``signoff/buller_ioc_fast_eco1.toml`` with the grade's locked limits.
+
+The fault
+~~~~~~~~~
+
+``rst_cfg_n`` is synchronized on ring_clk, and ``cfg_reset`` takes ``cfg_reset_next`` only at a cfg_clk edge, at the end of a phase 3 cycle.
+A synchronizer-low run that has no phase 3 cycle is therefore lost: a pulse of 1, 2 or 3 ring_clk cycles is missed at 3, 2 or 1 of the four phases, and a pulse of 4 at none.
+The bench's register reset sweep shows exactly these misses on release 1.4's function (record r47), and the proof on the reset logic finds a counterexample to both of its properties there.
+
+Logic
+~~~~~
+
+A ring_clk register without reset, ``cfg_pending``, holds the request:
+
+.. code-block:: systemverilog
+
+   cfg_pending <= ~cfg_released | (cfg_pending & ~cfg_reset);   // ring_clk
+   cfg_request  = cfg_pending & ~cfg_reset;
+   cfg_reset   <= cfg_reset_next | cfg_request;                  // cfg_clk
+   hold         = quiet | cfg_request;                           // the register port's hold input
+
+The register is set in the cycle after the synchronizer output is low and cleared by the first ring_clk edge that sees ``cfg_reset`` high, since the request has then been taken.
+A pulse that release 1.4 catches raises ``cfg_reset`` at the same edge as before, and ``cfg_request`` is low once ``cfg_reset`` is high, so its release edge is the same too.
+A pulse that only the fix catches is taken at the next cfg_clk edge and released one cfg_clk cycle later.
+``cfg_request`` reaches both readers of the reset request: the D input of ``cfg_reset``, and the register port's ``accept`` through its ``hold`` input, so no acknowledge is given while a request waits (review finding M1).
+A cold reset sets ``cfg_pending`` through the synchronizer and the first edge that sees ``cfg_reset`` high clears it, so no control output is unknown after power-up or any reset order, which the four-state simulation checks.
+
+Clearing the register in the phase 3 cycle, as first planned, was tried on the ECO database and rejected.
+The phase register ``phase_cfg`` sits 18 um from the nearest group, and its output also drives the ``phase_cfg`` port, whose path lost 7.8 ps to the extra load (10.1 to 2.3 ps at SS in the flow's timing), while its hold path into the spare flip-flop, which clocks about 52 ps later on ring_clk's crossing branch, failed by 1.2 ps at FF.
+Clearing on ``cfg_reset`` gives the same edges at the ports, which the sweep and the proof check, from a register 3 um from the group.
+
+The ID revision sets bit 0 of read data at word address 0.
+Release 1.4's netlist already holds the word-address-0 decode, in bit 1's read mux, whose ID leg is an AO32 of the read strobe and a NOR2 of the address bits.
+The new term takes those two nets and joins bit 0's leg of the ``stop_id`` strap and ``CTRL`` ahead of the final OR of the mux, so the ring-domain counters' paths into ``cfg_rdata[0]`` are not lengthened (review finding M2).
+
+Gates from the spares
+~~~~~~~~~~~~~~~~~~~~~
+
+``flow/metal_eco.tcl`` finds every net below by query on release 1.4's database and prints it: the synchronizer's second stage and the ``quiet`` and ``cfg_reset`` registers by name, the ``cfg_reset_next`` gate as the one that reads the synchronizer and drives ``cfg_reset`` through its hold buffer, the ``accept`` gate as the one that reads ``cfg_reset_next`` and the inverted ``quiet`` register, and the two read mux legs by their registers and the ports that they read.
+The flip-flops store their output inverted (QN), so the spare flip-flop takes the inverse of its next state and its output is ``cfg_pending`` itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Function
+     - Spare cell
+     - Connections
+   * - ``cfg_pending``
+     - ``spare_65_DFFHQNx1_0``
+     - CLK on ``clknet_leaf_116_clock_ring_clk_crossing8379``, D from the AOI22 below, QN is ``cfg_fix_pending``
+   * - next state, inverted
+     - ``spare_65_AOI22x1_0``
+     - not (``cfg_pending`` and not ``cfg_reset``, or the synchronizer's inverted output on B1 and B2)
+   * - ``cfg_pending`` inverted
+     - ``spare_65_INVx2_1``
+     -
+   * - ``hold``
+     - ``spare_65_NAND2x1_0``
+     - the inverted ``quiet`` register and the inverted ``cfg_pending``, into the ``accept`` OR5 in place of the ``quiet`` inverter's output
+   * - ``cfg_reset_next`` inverted
+     - ``spare_65_INVx2_0``
+     -
+   * - D of ``cfg_reset``
+     - ``spare_65_OAI22x1_0``
+     - ``cfg_reset_next``, or ``cfg_pending`` while ``cfg_reset`` is low, into the hold buffer ahead of ``cfg_reset``'s D, which stays on the path
+   * - ID term, inverted
+     - ``spare_63_AOI22x1_0``
+     - not (read strobe and word address 0, or the strap leg on B1 and B2)
+   * - strap leg with the ID term
+     - ``spare_63_INVx2_1``
+     - into the final OR of bit 0's read mux in place of the strap leg
+
+Within ``accept``, which already includes ``cfg_reset``, the hold term takes ``cfg_pending`` rather than ``cfg_request``, which gives the same function with one gate less.
+Each function takes the nearest group that still holds the cells that it needs, by the mean distance of the group's cells from the cells that it joins: group 65, 3.0 um from the reset logic, and group 63, 8.0 um from bit 0's read mux.
+The spare flip-flop joins the leaf of the synchronizer's second stage and the ``quiet`` register, which launch into the same cfg_clk registers, so its crossing pairs have their skew (review finding P4).
+No logic is added to ``scan_en`` or to the ring outputs.
+The cells whose outputs the fix replaces stay in place: the ``quiet`` inverter keeps its other loads, and the strap leg's AO32 drives the new AOI22.
+
+Nets, layers and masks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fix changes the pins of 20 nets: 8 new nets, the two groups' tie-low nets, the clock leaf, and nine design nets that gain or lose a pin.
+A net that loses a pin loses its wires and is routed anew; a net that only gains a pin keeps its wires, and the router joins the new pin to them.
+The changed signal nets keep to M2 to M4, with M1 for the ways into pins.
+Every other net keeps its wires, and no cell is added, removed, moved or resized, fill included.
+``make fast-eco1-wires`` (``flow/eco_wires.py``) compares the ECO's DEF with release 1.4's and lists the rerouted nets and the layers of the wires and vias that were added or taken away.
+The masks that change are M1, V1, M2, V2, M3, V3 and M4; V4 to M9 are unchanged (record r48).
+
+Timing before the change
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-fix-slack`` times every endpoint of release 1.4's routed grade in both modes at SS and FF and reports the 51 cfg_clk registers that the fix reaches (``cfg_reset``, ``cfg_ack``, the 32 read data registers and the 17 of ``CTRL``).
+The figures below are the worst path to each register, in ps, from the rebuild of release 1.4's database (record r48).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Registers
+     - Setup, SS, func
+     - Hold, SS, func
+     - Setup, FF, func
+     - Hold, FF, func
+   * - ``cfg_reset``
+     - 67.1
+     - 40.4
+     - 247.2
+     - 15.2
+   * - ``cfg_ack``
+     - 29.6
+     - 66.9
+     - 229.1
+     - 29.0
+   * - ``cfg_rdata[0]``
+     - 67.9
+     - 37.3
+     - 244.9
+     - 19.3
+   * - ``cfg_rdata``, worst of 32
+     - 36.7
+     - 33.4
+     - 226.7
+     - 11.9
+   * - ``CTRL``, worst of 17
+     - 58.4
+     - 38.7
+     - 252.1
+     - 18.5
+
+In the shift mode every register has at least 394 ps of setup slack at SS and the same hold slack as in the functional mode.
+A spare gate and a few micrometres of wire cost 15 to 40 ps at SS, so every register keeps positive slack, and the worst setup path of the grade, the ``scan_en`` tree at +2.3 ps, is not touched.
+
+Timing after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the ECO (run r49) the grade's worst paths are release 1.4's: setup +2.3 ps at SS on the ``scan_en`` tree, and hold +1.2, +0.1 and +3.3 ps at SS, TT and FF on the ring outputs, whose cells and wires the fix does not touch.
+``make fast-eco1-fix-slack`` gives the 51 registers and the spare flip-flop.
+The largest change is the hold of ``cfg_reset``, whose new path from the spare flip-flop runs through two spare gates and the hold buffer: 24.5 ps at SS and 9.3 ps at FF, against 40.4 and 15.2 ps before.
+``cfg_ack`` keeps +29.5 ps of setup and 59.6 ps of hold at SS, ``CTRL`` at least +53.8 ps of setup, and ``cfg_rdata[0]`` its figures in the functional mode, with 433.8 ps of setup in the shift mode against 494.8 ps.
+The spare flip-flop has 506.4 ps of setup and 66.5 ps of hold at SS, and 25.4 ps of hold at FF, and the clock report finds its pair with ``cfg_reset`` 67.1 ps apart at SS, within the 80 ps of a crossing.
