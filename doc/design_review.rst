@@ -9,6 +9,7 @@ Items R3-1 to R3-4 come from a review of the port budgets of release 1.1 against
 Items E1 to E3 come from a review of the release 1.2 ECO's plan against the requirements, with the built release 1.1 for facts. Each was fixed before the patches and the ECO stage were written.
 Items S1 to S5, not to be confused with the suspected items S-1 to S-8, come from a review of the 1.2 GHz grade's plan against the requirements, with release 1.1's signed-off figures for facts. Each was fixed before the grade's first layout.
 Items P1 to P5 come from a review of the spare cell plan of release 1.4 against the requirements, with the grade's signed-off figures, the flow's scripts and the sign-off command's notes for facts. Each was fixed before the first layout with spares. The same review noted, without a failing case, that a [frozen] table with ``base_layers`` alone passes an ECO that reroutes nets on every metal layer, so the plan has the next ECO list the layers that it must leave unchanged (section Release 1.4: spare cells in the 1.2 GHz grade, The next ECO).
+Items M1 to M5 come from a review of the release 1.5 plan for the register reset fix against the requirements, with the RTL of the reset logic and the register port, the interface specification, the integration notes, release 1.2's sign-off configuration and the sign-off command's notes for facts. The fix's logic held through every pulse length and phase, each reset alone and together, and scan shift, and each item was fixed before the ECO stage was written. The same review noted, without a failing case, that the spare flip-flop is an uncontrolled source into the register port's captured scan cells, and the integration notes say so (section Scan).
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -200,3 +201,28 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - serious
      - Release 1.4 keeps at least 110.3, 67.3 and 41.8 ps at SS, TT and FF. The ring inputs are padded on purpose to that floor, and only the padding above it goes. ``make ring-promise`` fails where the lateness falls under the published figure.
      - ``make ring-promise`` at SS, TT and FF (122.7, 79.9 and 52.1 ps) and ``make test-ring-allowance``, which fails on a copy with fast hold buffers, run r46; the first layout with spares missed the floor and was laid out again (record r45).
+   * - M1
+     - ``accept`` reads ``cfg_reset_next``. With the held request wired into ``cfg_reset`` alone, a held write of ``CTRL`` with ``INJECT_EN`` 0 is acknowledged at the edge that asserts ``cfg_reset`` and lost at the next. Put on the ``cfg_reset_next`` net instead, the new gate's delay lands on 50 cfg_clk registers across the crossing.
+     - serious
+     - The request reaches both readers: the D input of ``cfg_reset``, cut ahead of its hold buffer, and ``accept`` through its ``hold`` input, which takes the held request in place of the ``quiet`` inverter's output. The ``cfg_reset_next`` net only gains one inverter's load. The slack of the 51 cfg_clk registers that the fix reaches was taken before the change (``make fast-fix-slack``) and after it.
+     - ``+test=cfg_reset +cfg_reset_sweep`` with a register request held across each reset, the proof's ``ack`` property (``make prove-cfg-reset``), ``make fast-eco1-fix-slack`` and the clock report on the ECO, runs r47 and r49.
+   * - M2
+     - ID revision 0x03 sets bit 0, which has no address-0 term in release 1.4. Rebuilding the word-address-0 decode takes about ten gates, and an OR after the read mux puts 35 to 70 ps on the ring-domain counters' paths into ``cfg_rdata[0]``, a crossing endpoint.
+     - medium
+     - The decode is found in release 1.4's netlist, in bit 1's read mux, whose ID leg is the read strobe and a NOR2 of the address. The new term takes those two nets through one AOI22 and an inverter into bit 0's leg of the ``stop_id`` strap and ``CTRL``, ahead of the final OR, so the counters' paths are not lengthened.
+     - The bench's ``ID`` reads in every run, ``make xprop`` with ``ID`` 0x00B1_0C03, and the setup and hold of ``cfg_rdata[0]`` before and after the change (``make fast-fix-slack``, ``make fast-eco1-fix-slack``), run r49.
+   * - M3
+     - A pin that falls in a phase 0 cycle leaves the synchronizer low in the phase 2 and 3 cycles, and the cfg_clk edge at the end of phase 3 takes it, so a test built from a case stated by the pin passes on the faulty RTL.
+     - medium
+     - The failing case is stated by the synchronizer output (low in the phase 0 and 1 cycles, the pin falling in a phase 2 cycle), and the bench sweeps pulses of one to four cycles from all four phases.
+     - ``make test-bench-cfg-reset-sweep``, which passes only if the sweep misses exactly the 18 cases on release 1.4's RTL (run r47, in CI), and ``make bench-cfg-reset-sweep`` on release 1.5's RTL.
+   * - M4
+     - The routed spare check fails every spare cell whose inputs leave the tie net, whose output is connected or whose dont_touch is lifted, so a used spare fails it, and losing a group's cell moves the reach figure, already 24.71 um against 25 um.
+     - medium
+     - The ECO writes its list of used spares, the check verifies those as connected as listed and every other spare as tied and held, and the reach of the spares left is measured again by group and by cell kind and published in the integration notes. The spare list among the views marks the used cells.
+     - ``make fast-eco1-check-routed`` on the ECO database (whole groups 30.40 um, three cell kinds over 25 um), and ``make test-fast-eco1-spares``, which fails with a group removed, a spare input untied and a used cell's pin moved, run r49.
+   * - M5
+     - Release 1.2's ECO rerouted 270 nets beyond the 594 that it changed. In a metal-only change each such neighbour changes masks, so the ``layers`` list is unknown in advance, and a neighbour can take the +2.3 ps setup margin or the +0.1 ps ring output hold margin at TT.
+     - serious
+     - Only a net that lost a pin loses its wires, a net that gained one keeps them, and the changed signal nets keep to M2 to M4. The ECO's DEF is compared with release 1.4's: exactly the 20 changed nets are rerouted, and V4 to M9 are unchanged, which the frozen table's ``layers`` lists. The ring promise and the worst setup paths are read again on the ECO.
+     - Sign-off ``frozen`` (``nets_rerouted`` exactly 20), ``make fast-eco1-wires``, which also fails on a copy with one unchanged wire moved (``make test-fast-eco1-wires``), and ``make ring-promise`` on the ECO (+1.2, +0.1 and +3.3 ps), runs r48 and r49.

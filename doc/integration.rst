@@ -7,6 +7,7 @@ The ports and their behaviour are given in the *Buller-IOC interface specificati
 Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
 Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
 Release 1.4 lays the grade out again with spare cells for fixes in metal alone (section Spare cells and metal-only fixes), and its figures come from run r46; it replaces release 1.3 as the grade that the chip takes.
+Release 1.5 fixes the short register reset pulse of the erratum in the grade alone, in metal and vias, and replaces release 1.4 (section Release 1.5: the register reset fix).
 The README's table says which run signed each of them off.
 
 Changes in release 1.2
@@ -618,6 +619,45 @@ Every tracker match path launched on io_clk and every ring pipeline path launche
 
 A fix on a path class whose endpoints keep less than 100 ps, or that needs a cell that no group holds, changes base layers.
 
+Release 1.5: the register reset fix
+-----------------------------------
+
+Release 1.5 is release 1.4 of the 1.2 GHz grade with the register reset fix made in metal and vias alone, and it replaces release 1.4 as the grade that the chip takes.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
+Nothing else that the chip sees changes: the function, the pins, the LEF, the port budgets, the timing constraints, the ring hold promise and the lateness allowed between two grade stops are release 1.4's.
+Releases 1.0 to 1.4 keep the fault, and the erratum below gives its workaround.
+
+The fix uses eight spare cells of two groups, which ``buller_ioc_spare_cells.txt`` among the views marks as used, with the nets that they now connect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Group
+     - Cells used
+     - Function
+   * - ``spare_65``
+     - ``DFFHQNx1_0``, ``AOI22x1_0``, ``INVx2_0``, ``INVx2_1``, ``NAND2x1_0``, ``OAI22x1_0``
+     - the held request, the D input of ``cfg_reset``, the register port's hold term
+   * - ``spare_63``
+     - ``AOI22x1_0``, ``INVx2_1``
+     - bit 0 of the ID revision
+
+No cell is added, removed, moved or resized, and the fill is unchanged.
+The fix changes 20 nets, and only those are routed again, on M1 to M4.
+The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.4's.
+The spare flip-flop is clocked from a leaf of ring_clk's crossing branch, the leaf of the reset synchronizer's second stage, and is on no scan chain (section Scan).
+The scan chains, their order and their output polarity are release 1.4's.
+
+With two groups partly used, fewer whole groups are left near the register port.
+Counting only groups with no used cell, every site outside the corner zones has four groups within 30.40 um and every site in the corner zones two within 24.52 um, so the goal of four within 25 um no longer holds everywhere.
+Counted by cell kind, four groups that still hold an unused cell of the kind lie within 24.71 um of every site for every kind but three: AOI22x1 (30.40 um), OAI22x1 and INVx2 (26.53 um).
+The floorplan check prints these figures on the routed ECO database (``make fast-eco1-check-routed``).
+
+The fix leaves the timing that the chip sees as release 1.4 left it: setup +2.3 ps at SS, the ring outputs' hold against the promise +1.2, +0.1 and +3.3 ps at SS, TT and FF, and the lateness allowed between two grade stops 122.7, 79.9 and 52.1 ps, against the published 110.3, 67.3 and 41.8 ps (run r49).
+The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make fast-eco1-views``, and the abstract is byte for byte release 1.4's, and so release 1.2's.
+
+
 Clock
 -----
 
@@ -1107,5 +1147,8 @@ Open items
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
 * The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
 * Release 1.4 of the grade pads its ring inputs on purpose (553 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 1.2, 0.1 and 3.3 ps at SS, TT and FF (section Ring hold promise between grade stops). Its hub inputs carry 940.
-* A metal-only fix on release 1.4 of the grade has not been made yet, so the rule for a spare flip-flop at a crossing (section Spare cells and metal-only fixes) has not been checked on a database.
-* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.
+* Release 1.5 used the spare flip-flop rule for a crossing: its spare flip-flop joins a leaf of ring_clk's crossing branch, and the clock report checks it against every cfg_clk register that it reaches (section Release 1.5: the register reset fix).
+* After release 1.5, the groups with no used cell leave a site whose fourth-nearest whole group is 30.40 um away, and AOI22x1, OAI22x1 and INVx2 cells are scarcer near the register port, so the next metal-only fix there may need longer wires or a new layout.
+* Release 1.5's spare flip-flop is on no scan chain, so scan cannot load it and does not observe the gates that feed it (section Scan).
+* The workaround of the erratum, four ring_clk cycles of ``rst_cfg_n``, has no margin for a pin that is not timed to ring_clk (section Erratum: short register reset pulses).
+* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, and release 1.5's by ``make fast-eco1-views`` into ``build/fast_eco1/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.

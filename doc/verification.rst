@@ -741,6 +741,39 @@ On the grade's database of run r46 the spare items pass on the placed and the ro
 The checks were also seen failing, by hand, on a logic cell and a tap moved into free sites, a spare cell left unfixed or moved off the site grid, a threshold swapped, dont_touch set wrongly, a stray ``spare_*`` cell and a connected output.
 The floorplan check's own bad floorplan of earlier releases now also fails the free-site item, because its turned macro covers the free sites of ``spare_11``.
 
+Release 1.5: the register reset fix
+-----------------------------------
+
+Release 1.5 changes the register reset logic and the ID revision of the grade (``eco/cfg_reset.patch``), and its bench is the grade's with ``eco/cfg_reset_bench.patch``.
+The patch extends the reference model, which now predicts the edges of ``cfg_reset`` for every pulse and resets ``CTRL`` for any synchronizer-low run of one cycle or more, and adds the register reset sweep.
+The sweep runs after the register test in ``+test=cfg_reset +cfg_reset_sweep``, so the level keeps twelve runs, and ``+test=cfg_reset_sweep`` runs it alone.
+It pulls ``rst_cfg_n`` low for exactly 1, 2, 3 and 4 ring_clk cycles from a cycle of each of the four divider phases, each after a write of ``CTRL`` to a value other than its reset value, in three variants: with the block idle, in mid-traffic with hub commands running, and with a read or a write of ``CTRL`` held by the master across the reset.
+Each of the 48 cases prints one line and checks at the ports that ``CTRL`` holds the value that the model predicts afterwards, that ``cfg_ack`` stays low from the first cfg_clk edge after the synchronizer output falls until the reset ends, and that the first request after the reset, or the held one, is acknowledged in the second cfg_clk cycle after it.
+The pin changes away from the clock edge, so a pulse of one cycle is always sampled once.
+With ``+cfg_reset_probe`` the make targets add ``tb/buller_ioc_probe.sv`` to the four-state run, which watches ``cfg_reset`` inside the block and checks its rising and falling edges against the model's, since the bench itself reads the ports only and runs unchanged on the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - What it checks
+     - Bad input seen failing
+   * - ``make bench-cfg-reset-sweep``
+     - The sweep with the probe on release 1.5's RTL: all 48 cases caught.
+     - ``make test-bench-cfg-reset-sweep`` (CI) runs it on release 1.4's RTL, where it must miss exactly the 18 cases whose synchronizer-low run holds no phase 3 cycle, in each variant (record r47). Two copies of release 1.5's RTL were also seen failing by hand: one with the held request off the port's hold input (an acknowledge inside the reset) and one with the request no longer masked by ``cfg_reset`` (acknowledge timing).
+   * - ``make prove-cfg-reset`` (CI)
+     - A proof by induction (SymbiYosys with Yices, depth 24, about 3 s) on ``clock_reset``, ``sync_2ff``, ``clock_gate`` and ``reg_port`` with the top's own wiring, the other units black boxes: once the pin is sampled low at two edges, ``cfg_reset`` is high within four ring_clk cycles of the synchronizer output falling, and ``cfg_ack`` never follows an edge at which the register domain was in reset, was going into it, or had a synchronizer-low run pending since the last cfg_clk edge. The pending condition is built in the harness from the synchronizer output and the phase alone, so the same harness runs on release 1.4.
+     - ``make test-prove-cfg-reset`` (CI) runs the proof on release 1.4's RTL, where it must find a counterexample to both properties (record r47). Three damaged copies of release 1.5's RTL failed by hand, each on the property that it breaks.
+   * - ``make xprop``, ``make xprop-gates``
+     - After the cold reset and the traffic, each domain is now reset alone: ``rst_io_n`` for 8 cycles, ``rst_cfg_n`` for 2 cycles from a phase 2 cycle, where only the held request of release 1.5 takes it, and ``rst_ring_n`` for 8 cycles, each followed by a register access. Every watched output must stay known, and ``CTRL`` and ``ID`` must read their values. This runs on every level.
+     - ``make test-xprop``, as before.
+
+The proof covers ``cfg_reset`` and ``cfg_ack`` only, and the sweep shows that ``CTRL`` returns to its reset value.
+The proof's second start state, from which the base case can reach the end of the quiet period without 512 cycles of cold reset, admits some states that no reset reaches, so a counterexample could start from an impossible state; the two on release 1.4 do not.
+The harness repeats the sequencer's state numbers, which it cannot take from the RTL by name.
+The sign-off command's mutant check runs on release 1.5's RTL with its bench, and the proof and sweep are the tests written for the new logic.
+
 Own checks
 ----------
 
@@ -763,7 +796,7 @@ Each check also fails on a missing input or a missing simulator.
      - Shifts through every scan chain of the netlist at 5 ns with ``scan_en`` high and the resets low. Each chain gets a walking one, a walking zero, alternating bits and LFSR bits, and ``scan_out`` is compared after exactly the chain's length, 192 bits per chain, with the chain's inversion traced from the netlist. A chain fails on any X, any mismatch or fewer than 192 bits compared.
      - ``make test-scan-sim`` cuts chain 5 at position 231 and leaves the scan input open. A netlist with one flip-flop of chain 15 skipped failed as well, run by hand.
    * - ``xprop``
-     - Simulates the RTL from power-up through a cold reset of 32 cycles, the quiet period, a ``CTRL`` write, ``ID`` and ``STATUS`` reads, and one hub write and read. Each control output must be known, and low in reset, from its own cycle: the ring valid and mark bits from the fourth edge, the phase outputs and port handshakes from cycle 23, and ``io_rsp_status`` from the first completion offered.
+     - Simulates the RTL from power-up through a cold reset of 32 cycles, the quiet period, a ``CTRL`` write, ``ID`` and ``STATUS`` reads, one hub write and read, and then a reset of each domain alone, each followed by a register read. Each control output must be known, and low in reset, from its own cycle: the ring valid and mark bits from the fourth edge, the phase outputs and port handshakes from cycle 23, and ``io_rsp_status`` from the first completion offered.
      - ``make test-xprop`` removes the cold reset of the request slot from the ring stop, and the check fails on ``ring_out_req[95]``.
    * - ``xprop-gates``
      - The same on the netlist, with the flip-flops started at random values (seeds 1 to 4). ``XPROP_SEEDS=x`` starts them from X instead.
@@ -842,4 +875,4 @@ Known weak spots
 * The sign-off runs are in Verilator only. In the four-state simulator ``make test-bench-cold-reset`` and ``make test-bench-retry-deadline`` run cfg_reset and retry, and all twelve runs passed there by hand in run r22. The earlier version of the bench gave the same results in the four-state simulator and with random initial register values.
 * The 48-injection term of the retry deadline has not been seen failing on its own. A request held that long is caught first by the free-slot term whenever a slot passes free, and with no other flit of the block in flight under a full flood the watchdog's 4,000 cycles come first unless ``STARVE_LIMIT`` is 10 or less. The longest wait in run r22 is 1,546 cycles, under a third of its bound of 5,203.
 * A slot marked with the block's own number that leaves empty is never taken as a free slot left empty, because the bench cannot see whether the block still holds that reservation. A block that leaves its own reserved slot empty while a retried request waits is therefore caught only by the injection bound and the 48-injection term.
-* The four-state check covers the cold reset only. The ring, I/O and register resets alone are not simulated in four states.
+* The four-state check resets each domain alone once, after the cold reset, with one pulse length each. It does not reset two domains at once apart from the cold reset.
