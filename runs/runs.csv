@@ -53,3 +53,4 @@ r45a_spare_first,2026-12-21,before 1bca2c0,route,20.3,0.0,5.0,0,,40604,,first la
 r45b_spare_second,2026-12-21,cbe7f51,signoff,2.3,0.0,1.2,0,0,40576,,reserve 27 ps and free sites filled after the last legalization: lateness 122.7/79.9/52.1 ps; hold buffers 2110 (ring inputs 553); sign-off setup +2.3 ps (scan_en in func); hold +1.2/+0.1/+3.3 ps on ring outputs; lvs; drc; equiv; rtl pass; spare check 67 groups; fourth-nearest 24.71 um (record r45)
 r46_release_1_4,2026-12-21,7aaea37,signoff,2.3,0.0,0.1,0,0,40576,5559,make signoff THREADS=6 from a clean checkout in 74 min 11 s (machine shared for its first half): release 1.1 rebuilt with r37 sums (29 passed); ECO byte for byte r41 (30 passed); 1.2 GHz grade with 67 spare groups byte for byte r45b (28 passed; 18 figures recorded); all SIGNOFF PASS with own checks; ring promise; lateness 122.7/79.9/52.1 ps; routed spare check and bad inputs passing (record r46)
 r47_reset_sweep,2026-12-21,,bench,,,,,,,,release 1.5 bench and proof on release 1.4's function: the register reset sweep misses 18 of 48 cases (pulses of 1 2 3 cycles at 3 2 1 phases in each of three variants); the proof finds counterexamples to reset and ack (record r47)
+r48_metal_eco,2026-12-21,0193db9,route,10.1,0.0,6.6,0,0,40576,,metal-only ECO of release 1.5 on the grade: 8 spare cells of groups 65 and 63; 20 nets rerouted and no other; masks M1 to M4 and V1 to V3; first try cleared the request on phase_cfg (port path 10.1 to 2.3 ps and hold -1.2 ps at FF in the flow) and was replaced by clearing on cfg_reset; sign-off of 20 checks passed before the run was stopped for memory (record r48)

@@ -53,3 +53,21 @@ buller_ioc_fast,setup_slack_ns,0.002303
 buller_ioc_fast,synth_cells,29545
 buller_ioc_fast,timed_endpoints,39155
 buller_ioc_fast,wire_length_um,370667
+buller_ioc_fast_eco1,bench_cycles,9824
+buller_ioc_fast_eco1,bench_mixed_gbps,38.4
+buller_ioc_fast_eco1,bench_read_gbps,38.4
+buller_ioc_fast_eco1,bench_retried_gbps,38.4
+buller_ioc_fast_eco1,bench_write_gbps,38.4
+buller_ioc_fast_eco1,cell_area_um2,5559.09
+buller_ioc_fast_eco1,core_area_um2,17108.8
+buller_ioc_fast_eco1,die_area_um2,18291
+buller_ioc_fast_eco1,excepted_endpoints,156
+buller_ioc_fast_eco1,exceptions,5
+buller_ioc_fast_eco1,hold_slack_ns,0.000109
+buller_ioc_fast_eco1,max_delays_ns,0.833333
+buller_ioc_fast_eco1,period_ns,0.833333
+buller_ioc_fast_eco1,power_mw,122.76
+buller_ioc_fast_eco1,setup_slack_ns,0.002303
+buller_ioc_fast_eco1,synth_cells,29536
+buller_ioc_fast_eco1,timed_endpoints,39157
+buller_ioc_fast_eco1,wire_length_um,370722
