@@ -1188,7 +1188,7 @@ The sign-off command judges it by a [frozen] table with ``base_layers``, which k
 ``base_layers`` alone lets a change reroute nets on every metal layer, so the ECO's table also lists in ``layers`` the metal and via layers that it must leave as they are, and the ECO's plan states which masks it changes.
 
 Release 1.5: the register reset fix, as a metal-only ECO on the 1.2 GHz grade
-----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 Release 1.5 fixes the register reset erratum of releases 1.0 to 1.4 (*Buller-IOC integration notes*, section *Erratum: short register reset pulses*) in the 1.2 GHz grade, by connecting spare cells of release 1.4's routed database.
 Only metal and via masks change.
