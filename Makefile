@@ -1028,5 +1028,6 @@ include eco/eco.mk
 include fast/fast.mk
 include tests/formal/formal.mk
 include eco/fast_eco1.mk
+include eco/eco2.mk
 include tests/formal/cfg_reset.mk
 include tests/bench/cfg_reset.mk

@@ -54,4 +54,5 @@ r45b_spare_second,2026-12-21,cbe7f51,signoff,2.3,0.0,1.2,0,0,40576,,reserve 27 p
 r46_release_1_4,2026-12-21,7aaea37,signoff,2.3,0.0,0.1,0,0,40576,5559,make signoff THREADS=6 from a clean checkout in 74 min 11 s (machine shared for its first half): release 1.1 rebuilt with r37 sums (29 passed); ECO byte for byte r41 (30 passed); 1.2 GHz grade with 67 spare groups byte for byte r45b (28 passed; 18 figures recorded); all SIGNOFF PASS with own checks; ring promise; lateness 122.7/79.9/52.1 ps; routed spare check and bad inputs passing (record r46)
 r47_reset_sweep,2026-12-21,,bench,,,,,,,,release 1.5 bench and proof on release 1.4's function: the register reset sweep misses 18 of 48 cases (pulses of 1 2 3 cycles at 3 2 1 phases in each of three variants); the proof finds counterexamples to reset and ack (record r47)
 r48_metal_eco,2026-12-21,0193db9,route,10.1,0.0,6.6,0,0,40576,,metal-only ECO of release 1.5 on the grade: 8 spare cells of groups 65 and 63; 20 nets rerouted and no other; masks M1 to M4 and V1 to V3; first try cleared the request on phase_cfg (port path 10.1 to 2.3 ps and hold -1.2 ps at FF in the flow) and was replaced by clearing on cfg_reset; sign-off of 20 checks passed before the run was stopped for memory (record r48)
-r49_release_1_5,2026-12-21,04fe027,signoff,2.3,0.0,0.1,0,0,40576,5559,make signoff THREADS=6 from a clean checkout in 100 min 40 s (another sign-off sharing the machine for 45 min): release 1.1 rebuilt with r37 sums (29 passed); release 1.2 ECO (30 passed); grade rebuilt with eco/release_1_4.sha256 (29 passed); release 1.5 metal-only ECO, 8 spare cells, 20 nets rerouted, masks M1-M4 V1-V3 (29 passed; 18 figures recorded); all SIGNOFF PASS with own checks; signoff-release PASS on all four in 64 min 16 s (record r49)
+r49_release_1_5,2026-12-21,04fe027,signoff,2.3,0.0,0.1,0,0,40576,5559,"make signoff THREADS=6 from a clean checkout in 100 min 40 s (another sign-off sharing the machine for 45 min): release 1.1 rebuilt with r37 sums (29 passed); release 1.2 ECO (30 passed); grade rebuilt with eco/release_1_4.sha256 (29 passed); release 1.5 metal-only ECO, 8 spare cells, 20 nets rerouted, masks M1-M4 V1-V3 (29 passed; 18 figures recorded); all SIGNOFF PASS with own checks; signoff-release PASS on all four in 64 min 16 s (record r49)"
+r50_reset_sweep_part,2026-12-21,,bench,,,,,,,,release 1.6 bench at the part's 941.176 ps: the register reset sweep misses exactly r47's 18 of 48 cases on release 1.2's RTL and none on release 1.6's; release 1.6's RTL is byte for byte release 1.5's so the proof of prove-cfg-reset covers it (record r50)
