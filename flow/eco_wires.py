@@ -79,7 +79,9 @@ def main():
     parser.add_argument("--changed", help="nets whose pins the ECO changed, one a line")
     parser.add_argument("--layers", default="M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9",
                         help="every metal and via layer of the stack, bottom up")
-    parser.add_argument("--config", help="sign-off configuration whose frozen layers must be the unchanged ones")
+    parser.add_argument("--config", help="sign-off configuration whose frozen layers must be unchanged")
+    parser.add_argument("--added", help="cells that a functional ECO adds, as its stage lists them; fill may change too")
+    parser.add_argument("--neighbours", help="nets that a functional ECO may route again beyond those it changed")
     parser.add_argument("--output", help="report file")
     args = parser.parse_args()
 
@@ -94,9 +96,21 @@ def main():
         return 1
     lines = []
 
-    # Cells: the ECO moves, adds and removes none
-    moved = len(set(start_components) ^ set(final_components))
+    # Cells: a metal-only ECO moves, adds and removes none. A functional ECO
+    # adds the cells that its stage lists, and the fill around them changes.
+    differ = set(start_components) ^ set(final_components)
+    if args.added:
+        added = {line.split("\t")[1] for line in open(args.added) if line.startswith("added\t")}
+        fill = re.compile(r"^- \S+ (FILLER|DECAP)\S*_ASAP7_")
+        found = {line.split()[1] for line in differ if line.split()[1] in added}
+        differ = {line for line in differ if line.split()[1] not in added and not fill.match(line)}
+        lines.append(f"cells added: {len(found)} of the {len(added)} listed")
+        if found != added:
+            differ.add("listed cells missing")
+    moved = len(differ)
     lines.append(f"component lines that differ: {moved}")
+    for line in sorted(differ)[:20]:
+        lines.append(f"  differs: {line}")
 
     # Nets whose wiring differs, and the layers of the wires and vias that
     # were added or taken away, which are the masks that change
@@ -120,7 +134,11 @@ def main():
     status = 0
     if args.changed:
         changed = sorted(line.strip() for line in open(args.changed) if line.strip())
-        extra = sorted(set(rerouted) - set(changed))
+        allowed = set()
+        if args.neighbours:
+            allowed = {line.split("\t")[0] for line in open(args.neighbours) if line.strip() and not line.startswith("#")}
+            lines.append(f"neighbours that may be routed again: {len(allowed)}, routed again: {len(allowed & set(rerouted))}")
+        extra = sorted(set(rerouted) - set(changed) - allowed)
         missing = sorted(set(changed) - set(rerouted))
         lines.append(f"nets that the ECO changed: {len(changed)}, rerouted beyond them: {len(extra)}, "
                      f"changed but not rerouted: {len(missing)}")
@@ -135,11 +153,11 @@ def main():
         found = re.findall(r"^layers = \[(.*)\]$", open(args.config).read(), re.M)
         unchanged = [layer for layer in stack if layer not in layers]
         listed = re.findall(r'"([^"]+)"', found[0]) if len(found) == 1 else None
-        if listed != unchanged:
+        if listed is None or not set(listed) <= set(unchanged):
             lines.append(f"the frozen layers of {args.config} are {listed}, the unchanged layers {unchanged}")
             status = 1
         else:
-            lines.append(f"the frozen layers of {args.config} are the unchanged layers")
+            lines.append(f"the frozen layers of {args.config} are unchanged")
     for name in rerouted:
         lines.append(f"rerouted {name}")
     text = "\n".join(lines) + "\n"
