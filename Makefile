@@ -198,10 +198,11 @@ bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-# The four levels' bench runs go side by side, each on THREADS, and the other
+# The five levels' bench runs go side by side, each on THREADS, and the other
 # steps one after another
-CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench
+CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench eco2-bench
 CI_STEPS := prove-hub-stalls test-prove-hub-stalls prove-cfg-reset test-prove-cfg-reset test-bench-cfg-reset-sweep \
+  test-bench-cfg-reset-sweep-eco2 \
   test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim \
   xprop check-vt test-own-checks fast-early fast-check-floorplan fast-test-check-spares
 CI_DIR := build/ci
@@ -922,56 +923,73 @@ ECO_SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?=
 FAST_ECO_SIGNOFF_FLAGS ?= --record
 
-# The four levels of the release: release 1.1's rebuilt block, the ECO made on
-# it (release 1.2), the 1.2 GHz grade (release 1.4) and the metal-only ECO made
-# on the grade (release 1.5). The grade's flow and its ECO run beside the
-# rebuild and its ECO, and the four sign-off runs side by side, each with its
-# own checks. Run it with THREADS=6: the grade builds on FAST_THREADS.
+# The five levels of the release: release 1.1's rebuilt block, the ECO made on
+# it (release 1.2), the 1.2 GHz grade (release 1.4), the metal-only ECO made
+# on the grade (release 1.5) and the functional ECO made on release 1.2
+# (release 1.6). The grade's flow and its ECO run beside the rebuild and its
+# two ECOs. Four sign-off runs go side by side, each with its own checks, and
+# release 1.6's starts when the first of them ends, since five at once
+# outgrow the machine's memory. Run it with THREADS=6: the grade builds on
+# FAST_THREADS.
 ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
   OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
 LEVEL_SIGNOFF_THREADS ?= 4
-SIGNOFF_LOGS = $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log $(FAST_ECO_DIR)/signoff.log
+# Release 1.6's run ends alone, so it takes more threads
+ECO2_SIGNOFF_THREADS ?= 6
+SIGNOFF_LOGS = $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log $(FAST_ECO_DIR)/signoff.log \
+  $(ECO2_DIR)/signoff.log
 
 signoff:
-	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR)
+	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR) $(ECO2_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory fast-eco1 > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
-	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco; } || status=1; \
+	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco && \
+	  $(MAKE) --no-print-directory eco2; } || status=1; \
 	wait $$fast || { status=1; echo "The grade's flow or its ECO failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
 	test $$status -eq 0 || exit 1; \
+	declare -A runs; \
 	$(MAKE) --no-print-directory signoff-level SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
-	  > $(BUILD)/signoff.log 2>&1 & base=$$!; \
+	  > $(BUILD)/signoff.log 2>&1 & runs[$$!]="release 1.1"; \
 	$(MAKE) --no-print-directory signoff-eco SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
-	  > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & fast=$$!; \
-	$(MAKE) --no-print-directory signoff-fast-eco1 > $(FAST_ECO_DIR)/signoff.log 2>&1 & fast_eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	wait $$fast || status=1; \
-	wait $$fast_eco || status=1; \
+	  > $(ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.2"; \
+	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.4"; \
+	$(MAKE) --no-print-directory signoff-fast-eco1 > $(FAST_ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.5"; \
+	wait -n -p first $${!runs[@]} || status=1; \
+	echo "The sign-off of $${runs[$$first]} ended, and release 1.6's starts"; \
+	$(MAKE) --no-print-directory signoff-eco2 SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) \
+	  > $(ECO2_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.6"; \
+	for run in $${!runs[@]}; do \
+	  if [ $$run != $$first ]; then wait $$run || status=1; fi; \
+	done; \
 	for log in $(SIGNOFF_LOGS); do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR|eco-wires|eco-frozen)|must' $$log; \
 	done; \
 	test $$status -eq 0
 
-# The release bars on the four levels, after make signoff has recorded the
-# figures: a release run compares them with the record and cannot write it
+# The release bars on the five levels, after make signoff has recorded the
+# figures: a release run compares them with the record and cannot write it.
+# Release 1.6's run starts when the first of the other four ends.
 signoff-release:
 	@status=0; \
+	declare -A runs; \
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
-	  --release > $(BUILD)/signoff_release.log 2>&1 & base=$$!; \
+	  --release > $(BUILD)/signoff_release.log 2>&1 & runs[$$!]="release 1.1"; \
 	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
-	  --release > $(ECO_DIR)/signoff_release.log 2>&1 & eco=$$!; \
+	  --release > $(ECO_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.2"; \
 	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) \
-	  --release > $(FAST_DIR)/signoff_release.log 2>&1 & fast=$$!; \
+	  --release > $(FAST_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.4"; \
 	$(SIGNOFF_EXE) run $(FAST_ECO_CONFIG) -D build=$(FAST_ECO_BUILD) -D base=$(FAST_BUILD) \
-	  --out $(FAST_ECO_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_ECO_DIR)/signoff_release.log 2>&1 & fast_eco=$$!; \
-	wait $$base || status=1; \
-	wait $$eco || status=1; \
-	wait $$fast || status=1; \
-	wait $$fast_eco || status=1; \
+	  --out $(FAST_ECO_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_ECO_DIR)/signoff_release.log 2>&1 & \
+	runs[$$!]="release 1.5"; \
+	wait -n -p first $${!runs[@]} || status=1; \
+	echo "The release run of $${runs[$$first]} ended, and release 1.6's starts"; \
+	$(SIGNOFF_EXE) run $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D base=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff_release \
+	  -j $(ECO2_SIGNOFF_THREADS) --release > $(ECO2_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.6"; \
+	for run in $${!runs[@]}; do \
+	  if [ $$run != $$first ]; then wait $$run || status=1; fi; \
+	done; \
 	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log \
-	  $(FAST_ECO_DIR)/signoff_release.log; \
+	  $(FAST_ECO_DIR)/signoff_release.log $(ECO2_DIR)/signoff_release.log; \
 	test $$status -eq 0
 
 SIGNOFF_THREADS ?= $(THREADS)

@@ -102,3 +102,81 @@ eco2-frozen:
 
 check-eco2-frozen:
 	python3 flow/eco_frozen.py $(ECO2_FROZEN_LIST) $(ECO2_CONFIG)
+
+# The nets that the ECO routed again against those whose pins it changed and
+# the neighbours that it counted, the cells against the stage's list, and
+# the frozen table's layers against release 1.2's DEF
+ECO2_WIRES = python3 flow/eco_wires.py $(ECO2_RESULTS)/6_0_eco_start.def $(1) \
+  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --changed $(ECO2_RESULTS)/eco_nets.txt \
+  --added $(ECO2_RESULTS)/eco_cells.txt --neighbours $(ECO2_RESULTS)/eco_neighbours.txt --config $(ECO2_CONFIG)
+
+.PHONY: eco2-wires test-eco2-wires
+eco2-wires:
+	$(call ECO2_WIRES,$(ECO2_RESULTS)/6_final.def) --output $(ECO2_REPORTS)/eco_wires.txt
+
+# The same comparison on a copy of the ECO's DEF in which an existing cell
+# has moved by one site
+test-eco2-wires:
+	@mkdir -p $(ECO2_DIR)/wires_fault
+	@echo "Wire comparison with a start cell moved by one site (must fail)"
+	@awk 'BEGIN { done = 0 } /^COMPONENTS / { cells = 1 } \
+	  cells && !done && /^ *- [^ ]+ (AND|OR|NAND|NOR|INV|BUF)[^ ]* \+ PLACED \( [0-9]+ / { \
+	    match($$0, /\( [0-9]+ /); x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    sub("\\( " x " ", "( " (x + 54) " "); done = 1 } { print }' \
+	  $(ECO2_RESULTS)/6_final.def > $(ECO2_DIR)/wires_fault/6_final.def
+	@! cmp -s $(ECO2_RESULTS)/6_final.def $(ECO2_DIR)/wires_fault/6_final.def
+	@if $(call ECO2_WIRES,$(ECO2_DIR)/wires_fault/6_final.def) > $(ECO2_DIR)/wires_fault/run.log 2>&1; then \
+	  echo "FAIL: the comparison passed a DEF with a moved cell"; exit 1; \
+	fi
+	@grep -E '^  differs: ' $(ECO2_DIR)/wires_fault/run.log | head -2
+	@echo "PASS: the comparison failed on the moved cell, as it must"
+
+# The chain that takes the held request against the integration notes
+ECO2_CHAIN_NOTES = python3 flow/chain_notes.py --held $(ECO_RESULTS)/scan_chains.txt $(ECO2_RESULTS)/scan_chains.txt
+
+.PHONY: check-eco2-chain-notes test-eco2-chain-notes
+check-eco2-chain-notes:
+	$(ECO2_CHAIN_NOTES) doc/integration.rst
+
+test-eco2-chain-notes:
+	@mkdir -p $(ECO2_DIR)
+	@echo "Chain check with the held request's position in the notes moved by one (must fail)"
+	@awk '/Held request \(position from/ { table = 1 } \
+	  table && /^   \* - [0-9]+$$/ { row = 1; cell = 0 } row && /^     - / { cell++; \
+	    if (cell == 4) { n = $$2 + 1; sub(/[0-9]+$$/, n); row = 0; table = 0 } } { print }' \
+	  doc/integration.rst > $(ECO2_DIR)/bad_notes.rst
+	@! cmp -s doc/integration.rst $(ECO2_DIR)/bad_notes.rst
+	@if $(ECO2_CHAIN_NOTES) $(ECO2_DIR)/bad_notes.rst > $(ECO2_DIR)/bad_notes.log 2>&1; then \
+	  echo "FAIL: the check passed notes that misplace the held request"; exit 1; \
+	fi
+	@grep -E '^chain-notes: FAIL: chain [0-9]+ is ' $(ECO2_DIR)/bad_notes.log
+	@echo "PASS: the check failed on the bad notes, as it must"
+
+# Slack of the 51 cfg_clk registers that the fix reaches and of cfg_pending,
+# before the change on release 1.2 and after it on release 1.6
+ECO2_FIX_REGISTERS := ^(u_clock_reset\.(cfg_reset|cfg_pending)\$$|u_reg_port\.(cfg_ack|cfg_rdata|inject_enable|starve_limit|retry_delay))
+
+.PHONY: eco1-fix-slack eco2-fix-slack
+eco1-fix-slack:
+	$(MAKE) --no-print-directory fix-slack $(ECO_LEVEL) FIX_REGISTERS='$(ECO2_FIX_REGISTERS)' FIX_REGISTER_COUNT=51
+
+eco2-fix-slack:
+	$(MAKE) --no-print-directory fix-slack $(ECO2_LEVEL) FIX_REGISTERS='$(ECO2_FIX_REGISTERS)' FIX_REGISTER_COUNT=52
+
+# The ECO level's hand-off views and reports, as for release 1.2
+ECO2_REPORTS_LIST := views open-views clock-report ring-promise own-checks image
+.PHONY: $(addprefix eco2-,$(ECO2_REPORTS_LIST))
+$(addprefix eco2-,$(ECO2_REPORTS_LIST)): eco2-%:
+	$(MAKE) --no-print-directory $* $(ECO2_LEVEL) OWN_CHECK_STAGE=6_final
+
+# Sign-off of the ECO level with its own checks
+ECO2_SIGNOFF_FLAGS ?= --record
+
+.PHONY: signoff-eco2
+signoff-eco2:
+	$(MAKE) --no-print-directory check-eco2-frozen
+	$(MAKE) --no-print-directory eco2-wires
+	$(MAKE) --no-print-directory test-eco2-wires
+	$(MAKE) --no-print-directory check-eco2-chain-notes
+	$(MAKE) --no-print-directory test-eco2-chain-notes
+	$(MAKE) --no-print-directory signoff-level $(ECO2_LEVEL) SIGNOFF_FLAGS="$(ECO2_SIGNOFF_FLAGS)"

@@ -107,15 +107,63 @@ def polarity(length):
     return "inverted" if length % 2 else "direct"
 
 
+def check_held(base_listing, eco_listing, notes):
+    """Release 1.6's chains against its table: the chain that takes the held
+    request, its lengths, outputs, the request's position and the new order"""
+    try:
+        base = read_chains(base_listing)
+        eco = read_chains(eco_listing)
+        text = open(notes).read()
+        start = text.find("Held request (position from ``scan_in``")
+        if start < 0:
+            raise ValueError(f"{notes} has no table of the chain that takes the held request")
+        end = text.find("\n\n", text.find("* - Others", start))
+        rows = [[cell.strip().strip("`") for cell in re.split(r"\n     - ", block)]
+                for block in re.split(r"\n   \* - ", text[start:end])[1:]]
+    except (OSError, ValueError) as error:
+        print(f"chain-notes: FAIL: {error}")
+        return 1
+    failures = 0
+    listed = set()
+    for cells in rows:
+        if cells[0] == "Others":
+            continue
+        chain = int(cells[0])
+        listed.add(chain)
+        old = len(base[chain])
+        names = [name.split("$")[0] for name in eco[chain]]
+        held = [index for index, name in enumerate(names) if name == "u_clock_reset.cfg_pending"]
+        found = [str(chain), cells[1], f"{old}, {polarity(old)}", f"{len(names)}, {polarity(len(names))}",
+                 str(held[0]) if held else "none", order_digest(names)]
+        if cells != found:
+            print(f"chain-notes: FAIL: chain {chain} is {found}, the notes say {cells}")
+            failures += 1
+        else:
+            print(f"chain-notes: chain {chain}: {len(names)} flip-flops, the held request at {held[0]}, as the notes say")
+    for chain in sorted(set(base) | set(eco)):
+        if chain not in listed and base[chain] != eco[chain]:
+            print(f"chain-notes: FAIL: chain {chain} changed, and the notes list it as unchanged")
+            failures += 1
+    if failures:
+        print(f"chain-notes: FAIL: {failures} differences")
+        return 1
+    print(f"chain-notes: PASS: {len(eco)} chains as the notes give them")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", nargs="?", help="release 1.1's chain list")
     parser.add_argument("eco", help="the ECO's chain list, or the grade's with --grade")
     parser.add_argument("notes", help="the integration notes")
     parser.add_argument("--grade", action="store_true", help="check the grade's table of whole chains")
+    parser.add_argument("--held", action="store_true", help="check release 1.6's table of the chain that takes "
+                        "the held register reset request, against release 1.2's chain list")
     args = parser.parse_args()
     if args.grade:
         return check_grade(args.eco, args.notes)
+    if args.held:
+        return check_held(args.base, args.eco, args.notes)
 
     try:
         base = read_chains(args.base)
