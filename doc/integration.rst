@@ -966,6 +966,70 @@ A command can be accepted in the first io_clk cycle after the reset ends, if an 
 ``rst_cfg_n`` alone resets the register domain and returns ``CTRL`` to its reset value.
 A request can be acknowledged from the second cfg_clk cycle after the reset ends.
 
+Release 1.6: the register reset fix on the 1.0625 GHz part
+---------------------------------------------------------
+
+Release 1.6 is release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaces release 1.2 as the part that the chip takes.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
+The function is release 1.5's, and the pins, the LEF, the port budgets and the timing constraints are release 1.2's.
+
+The part has no spare cells, so the fix adds seven cells in free sites beside the cells that they join, where fill stood.
+No existing cell is moved, resized or removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Cell
+     - Kind
+     - Function
+   * - ``u_clock_reset.cfg_pending``
+     - SDFHx1 (scan flip-flop)
+     - the held request, on the ring_clk leaf of the reset synchronizer's second stage
+   * - ``cfg_fix_pending_gate``
+     - AOI21xp5
+     - its next state
+   * - ``cfg_fix_reset_gate``
+     - AO21x1
+     - the D input of ``cfg_reset``
+   * - ``cfg_fix_accept_gate_1``, ``cfg_fix_accept_gate_2``
+     - NOR2xp33, OR2x2
+     - the register port's two ``accept`` terms
+   * - ``cfg_fix_id_read_gate``, ``cfg_fix_id_leg_gate``
+     - NOR3xp33, OR2x2
+     - bit 0 of the ID revision
+
+The fix changes 19 nets, and only those are routed again, on M1 to M4.
+The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.2's.
+The start of the ECO is release 1.2's database as ``make eco`` rebuilds it, whose DEF, netlist and GDS have the sums that run r49 recorded, and which gives release 1.2's sign-off figures.
+The files of run r41, which signed off release 1.2, were not kept, so the start is not shown identical to them byte for byte.
+
+The held request is a scan flip-flop, so chain 2 grows by one and its output polarity flips.
+The other 15 chains are release 1.2's.
+``buller_ioc_scan_chains.txt`` among the views gives the new order, and ``make check-eco2-chain-notes`` checks the table below against it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Domain
+     - Release 1.2 flip-flops, output
+     - Release 1.6 flip-flops, output
+     - Held request (position from ``scan_in``, 0 first)
+     - Order (SHA-256 of the list, first 12 digits)
+   * - 2
+     - ring
+     - 479, inverted
+     - 480, direct
+     - 347
+     - ``9a03c2ff8a00``
+   * - Others
+     - all
+     - unchanged
+     - unchanged
+     -
+     -
+
 Erratum: short register reset pulses
 ------------------------------------
 
@@ -996,9 +1060,9 @@ The block goes on accepting commands but injects no request, so after 48 command
 
 For releases 1.0 to 1.4, hold ``rst_cfg_n`` low for at least four ring_clk cycles, one cfg_clk period, which every phase catches.
 The four cycles count ring_clk edges that sample the pin low, so a pulse that your reset logic does not time to ring_clk needs a fifth cycle of margin.
-Release 1.2, the 1.0625 GHz part, is not changed, so the workaround stays in force for it.
-Release 1.5, a change of the 1.2 GHz grade only, fixes the fault.
-From release 1.5 every pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, section *Register reset*).
+Release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part fix the fault.
+In both, every pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, section *Register reset*).
+The workaround is not needed with them.
 
 Scan
 ----
@@ -1032,6 +1096,8 @@ Release 1.5 adds a flip-flop that is on no scan chain, a spare flip-flop on ring
 Scan does not load it, and it feeds the register port's captured scan cells on chain 15 (``cfg_ack``, ``cfg_rdata``, ``CTRL`` and ``cfg_reset``), so it is an uncontrolled source in capture.
 Model it as an unknown value (X) in capture when you build the chip's test patterns for release 1.5, or those cells can miscompare.
 Shift is not affected, and faults in the gates that feed the flip-flop are not observed by scan.
+
+Release 1.6 holds the same request in a scan flip-flop that is stitched into chain 2, so scan loads and observes it, and chain 2 grows by one (section Release 1.6).
 
 Supply
 ------

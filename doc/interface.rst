@@ -436,7 +436,7 @@ Every address is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x00B1_0C03 from release 1.5. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 in releases 1.2 to 1.4 (0x00B1_0C02), 0x03 from release 1.5.
+     - 0x00B1_0C03 in releases 1.5 and 1.6. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 in releases 1.2 to 1.4 (0x00B1_0C02), 0x03 in release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part.
    * - 0x0004
      - ``STOP``
      - RO
@@ -527,7 +527,7 @@ The first cfg_clk edge from edge 3 on is edge a after the fall and edge b after 
 A pulse of N cycles is caught by every release when N is at least a - 2, because the synchronizer output is then still low at cfg_clk edge a.
 For a shorter pulse, the synchronizer output is low only between two cfg_clk edges.
 Pulses of 1, 2 and 3 cycles are therefore missed by releases 1.0 to 1.4 in 3, 2 and 1 of the four phases, and a pulse of 4 cycles in none.
-From release 1.5 such a pulse is held as a request until the next cfg_clk edge, which is edge a after the fall and also edge b after the rise, and the reset lasts one cfg_clk cycle.
+In releases 1.5 and 1.6 such a pulse is held as a request until the next cfg_clk edge, which is edge a after the fall and also edge b after the rise, and the reset lasts one cfg_clk cycle.
 The edges of ``cfg_reset``, outside a ring reset, are these.
 
 .. list-table::
@@ -546,11 +546,11 @@ The edges of ``cfg_reset``, outside a ring reset, are these.
      - never
      -
    * - N less than a - 2
-     - 1.5
+     - 1.5 and 1.6
      - edge a after the fall (4 to 6), which is edge b after the rise (3 to 5)
      - edge b + 4 after the rise (7 to 9)
 
-For example, a pulse of two cycles that falls in a phase 2 cycle (a = 6, q = 0, b = 4) is missed by release 1.4, while release 1.5 raises ``cfg_reset`` at edge 6 after the fall and lowers it at edge 8 after the rise.
+For example, a pulse of two cycles that falls in a phase 2 cycle (a = 6, q = 0, b = 4) is missed by releases 1.2 and 1.4, while releases 1.5 and 1.6 raise ``cfg_reset`` at edge 6 after the fall and lower it at edge 8 after the rise.
 
 Ring reset
 ~~~~~~~~~~
@@ -601,7 +601,7 @@ Register reset
 The counters, ``HUB_STALLS`` included, keep their values and go on counting.
 A request can be acknowledged from the second cycle after the reset ends.
 
-From release 1.5 every ``rst_cfg_n`` pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, in whichever phase it falls.
+In releases 1.5 and 1.6, every ``rst_cfg_n`` pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, in whichever phase it falls.
 A ring_clk register takes the synchronized reset as a request and holds it until a cfg_clk edge asserts the reset.
 While the request waits for that edge, and while the reset is asserted, the port acknowledges nothing, so that no write is acknowledged and then undone by the reset.
 No request is therefore acknowledged in a cfg_clk cycle that begins at any edge from the third ring_clk edge after the fall up to the edge at which the reset ends.
