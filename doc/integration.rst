@@ -967,7 +967,7 @@ A command can be accepted in the first io_clk cycle after the reset ends, if an 
 A request can be acknowledged from the second cfg_clk cycle after the reset ends.
 
 Release 1.6: the register reset fix on the 1.0625 GHz part
----------------------------------------------------------
+----------------------------------------------------------
 
 Release 1.6 is release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaces release 1.2 as the part that the chip takes.
 Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
