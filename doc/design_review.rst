@@ -10,6 +10,7 @@ Items E1 to E3 come from a review of the release 1.2 ECO's plan against the requ
 Items S1 to S5, not to be confused with the suspected items S-1 to S-8, come from a review of the 1.2 GHz grade's plan against the requirements, with release 1.1's signed-off figures for facts. Each was fixed before the grade's first layout.
 Items P1 to P5 come from a review of the spare cell plan of release 1.4 against the requirements, with the grade's signed-off figures, the flow's scripts and the sign-off command's notes for facts. Each was fixed before the first layout with spares. The same review noted, without a failing case, that a [frozen] table with ``base_layers`` alone passes an ECO that reroutes nets on every metal layer, so the plan has the next ECO list the layers that it must leave unchanged (section Release 1.4: spare cells in the 1.2 GHz grade, The next ECO).
 Items M1 to M5 come from a review of the release 1.5 plan for the register reset fix against the requirements, with the RTL of the reset logic and the register port, the interface specification, the integration notes, release 1.2's sign-off configuration and the sign-off command's notes for facts. The fix's logic held through every pulse length and phase, each reset alone and together, and scan shift, and each item was fixed before the ECO stage was written. The same review noted, without a failing case, that the spare flip-flop is an uncontrolled source into the register port's captured scan cells, and the integration notes say so (section Scan).
+Items F1 to F7 come from two readings of the release 1.6 plan for the functional fix on the 1.0625 GHz part against the requirements, with the reset logic's RTL and patches, the two earlier ECO stages and their sign-off configurations, the records of releases 1.2 and 1.5 and the sign-off command's notes on the frozen table for facts. The function held, and each item was fixed before the ECO stage was written.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -226,3 +227,38 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - serious
      - Only a net that lost a pin loses its wires, a net that gained one keeps them, and the changed signal nets keep to M2 to M4. The ECO's DEF is compared with release 1.4's: exactly the 20 changed nets are rerouted, and V4 to M9 are unchanged, which the frozen table's ``layers`` lists. The ring promise and the worst setup paths are read again on the ECO.
      - Sign-off ``frozen`` (``nets_rerouted`` exactly 20), ``make fast-eco1-wires``, which also fails on a copy with one unchanged wire moved (``make test-fast-eco1-wires``), and ``make ring-promise`` on the ECO (+1.2, +0.1 and +3.3 ps), runs r48 and r49.
+   * - F1
+     - The frozen table's ``except`` lists the new flip-flop, gates and hold buffers. Only the new clock sink is a change that placement or the clock tree sees, so the sign-off command reports the other names as matching no change and fails ``frozen``, as release 1.5's first sign-off did with seven wiring-only spares.
+     - serious
+     - ``except`` names only the new clock sink and any removed start cell, written by ``make eco2-frozen`` from the stage's list, and the goal on ``cells_added`` bounds the rest.
+     - Sign-off ``frozen`` on ``buller_ioc_eco2`` with ``u_clock_reset.cfg_pending`` alone, and ``make check-eco2-frozen`` in ``make signoff``, runs r51 and r52.
+   * - F2
+     - New cells in place of fill can sit under existing wires, so the router moves neighbours that the plan did not count. Release 1.2's ECO added 344 cells against 337 planned and routed 864 nets against 594 changed, and hold buffers are unknown before timing, so goals with min equal to max fail.
+     - serious
+     - ``cells_added`` is bounded by the logic cells below and those plus the counted hold buffers above, ``nets_rerouted`` by the changed nets below and those plus the neighbours that the stage counts before routing above, and moved and resized cells are 0. The stage prefers sites with no wire on the new pins, and found one for every cell, so no neighbour and no hold buffer is counted.
+     - Sign-off ``goals`` (7 cells added, 19 nets routed again) and ``make eco2-wires`` (no net routed beyond the 19), runs r51 and r52.
+   * - F3
+     - The crossing clock leaf gains a pin. A stage that routes every changed net anew deletes and reroutes the leaf, moving the arrival of every sink on it, the synchronizer and ``quiet`` among them, with 9.5 ps of crossing margin (70.5 of 80 ps at SS). Release 1.5's second stage did this to a 38-sink leaf.
+     - serious
+     - A net that only gains a pin keeps its wires and gains a branch, as in release 1.5's final stage.
+     - The leaf's wiring against release 1.2's DEF (one new M1 via and one M2 segment, no other change) and the clock report on the ECO, runs r51 and r52.
+   * - F4
+     - The plan quoted the starting utilization, 52.5%, but the routed part holds about 57.6% of its core (5,405 um\ :sup:`2` of cells and 4,448 um\ :sup:`2` of macros in 17,109 um\ :sup:`2`), so the free sites near the register port are fewer than it implied.
+     - medium
+     - The plan quotes both figures, and the stage places each new cell by query of free sites near the cells that it joins.
+     - The stage's placement lines and the plan's table of places (every cell within 6.86 um of its reference point), run r51.
+   * - F5
+     - The new flip-flop captures from ``cfg_reset`` (cfg_clk to ring_clk), the grade's worst crossing pair at -67.1 ps, and its D and scan inputs are new endpoints, none of them in the plan's slack table.
+     - serious
+     - The slack table and the clock report cover both directions and the flip-flop's own inputs.
+     - ``make eco2-fix-slack`` (``cfg_pending``: 202.7 ps setup at SS, 32.8 ps hold at FF) and the clock report's crossing pairs on the ECO, run r52.
+   * - F6
+     - A ``layers`` list of every layer that the comparison with release 1.2's DEF finds unchanged can only fail on M8, V8 and M9, whatever the stage routes, so the item checks nothing that the ECO can break.
+     - medium
+     - The stage routes its nets on M2 to M4 with M1 for the ways into pins, joins no net that reaches M5, and picks sites whose pins no wire blocks. ``layers`` is set to V4 and above before the run, the wire comparison is reported apart and must agree, and a neighbour that must be routed again would be counted with its layers, the list changing only with that reason.
+     - Sign-off ``frozen`` with V4 to M9, and ``make eco2-wires``, which fails on a copy with a start cell moved (``make test-eco2-wires``); the first stages, which let nets reach M5, changed V4 and M5 (record r51).
+   * - F7
+     - The stage starts from release 1.2's database as run r49 rebuilt it, whose sums it checks, but run r41's files were not kept, so a note that says unchanged since release 1.2 compares with r49's rebuild, not with the database that the chip took.
+     - low
+     - The notes say that the start equals release 1.2 in its sign-off figures and run r49's sums, and is not shown identical byte for byte to run r41's.
+     - The ``record`` check of ``buller_ioc_eco1`` in the release run, and the integration notes, section Release 1.6, run r52.

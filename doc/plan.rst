@@ -1338,3 +1338,220 @@ On the ECO (run r49) the grade's worst paths are release 1.4's: setup +2.3 ps at
 The largest change is the hold of ``cfg_reset``, whose new path from the spare flip-flop runs through two spare gates and the hold buffer: 24.5 ps at SS and 9.3 ps at FF, against 40.4 and 15.2 ps before.
 ``cfg_ack`` keeps +29.5 ps of setup and 59.6 ps of hold at SS, ``CTRL`` at least +53.8 ps of setup, and ``cfg_rdata[0]`` its figures in the functional mode, with 433.8 ps of setup in the shift mode against 494.8 ps.
 The spare flip-flop has 506.4 ps of setup and 66.5 ps of hold at SS, and 25.4 ps of hold at FF, and the clock report finds its pair with ``cfg_reset`` 67.1 ps apart at SS, within the 80 ps of a crossing.
+
+Release 1.6: the register reset fix on the 1.0625 GHz part, as a functional ECO
+-------------------------------------------------------------------------------
+
+Release 1.6 brings the register reset fix of release 1.5 to the 1.0625 GHz part, by adding cells to release 1.2's routed database.
+The part has no spare cells, so the fix places new cells in free sites, where fill stood, and every mask from M1 to M4 may change.
+The function is release 1.5's exactly: the RTL is release 1.1's with ``eco/rtl.patch`` and ``eco/cfg_reset.patch``, byte for byte the RTL of release 1.5, and the bench is release 1.2's with ``eco/bench.patch`` and ``eco/cfg_reset_bench.patch`` at the part's periods (941.176, 1882.353 and 3764.706 ps).
+``make eco2-sources`` applies them to a copy in ``build/eco2/src``, so the RTL and bench of the earlier releases stay as they are.
+The constraints, limits, outline, pins and port budgets are release 1.2's.
+
+``make eco2`` rebuilds release 1.2's database (release 1.1 to run r37's sums, then ``make eco``), checks its DEF, netlist and GDS against the sums that run r49 recorded (``eco/release_1_2.sha256``), synthesizes the patched copy with the release's script, and runs the ECO stage (``flow/reset_eco.tcl``).
+Run r41's files, which signed off release 1.2, were not kept, so the start equals release 1.2 in its sign-off figures (the ``record`` check of ``buller_ioc_eco1``) and run r49's sums, and is not shown identical to run r41 byte for byte (review finding F7).
+The level is ``buller_ioc_eco2``, signed off by ``signoff/buller_ioc_eco2.toml`` with the part's locked limits.
+
+Gates from the netlist
+~~~~~~~~~~~~~~~~~~~~~~
+
+The logic is release 1.5's (section Release 1.5, Logic), built from new cells on release 1.2's netlist, which differs from the grade's.
+``flow/reset_eco.tcl`` finds every object below by query and prints it.
+Release 1.2 has no inverter on the ``quiet`` register, and its register port holds two ``accept`` terms, an AND5 in the original logic, which drives ``cfg_ack`` and ``CTRL``, and an AND4 in the read logic that release 1.2's ECO copied, which drives ``cfg_rdata``.
+Both read the ``quiet`` register's low output, the register request, ``cfg_reset`` and ``cfg_ack``.
+
+A changed net is routed again, and a net whose wires reach M5 would then change the V4 and M5 masks, which the frozen table keeps (review finding F6).
+Several nets that the grade's fix used reach M5 here: the ``quiet`` register's output (one M5 jumper), the first net of ``cfg_reset``'s hold chain, ``cfg_reset``'s own output, the strap leg of bit 0's read mux, and the read strobe and word-address-0 decode nets.
+The fix therefore joins each reader on an input whose net keeps below M5, and the stage stops with an error if a net that it cuts or joins reaches M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Function
+     - New cell
+     - Connections
+   * - ``cfg_pending``
+     - SDFHx1, ``u_clock_reset.cfg_pending``
+     - CLK on ``clknet_leaf_78_clock_ring_clk_crossing8302``, D from the AOI21 below, QN is ``cfg_fix_pending``; SI and SE in chain 2
+   * - next state, inverted
+     - AOI21xp5
+     - not (``cfg_pending`` and not ``cfg_reset``, or the synchronizer's inverted output)
+   * - D of ``cfg_reset``
+     - AO21x1
+     - ``cfg_reset_next`` after the first of its four hold buffers, or ``cfg_pending`` while ``cfg_reset`` is low, into the second hold buffer
+   * - ``accept``, original logic
+     - NOR2xp33
+     - not (``cfg_ack`` or ``cfg_pending``), into the AND5 in place of ``cfg_ack``'s low output
+   * - ``accept``, read logic
+     - OR2x2
+     - ``cfg_ack`` or ``cfg_pending``, into the NOR2 that feeds the AND4, in place of ``cfg_ack``
+   * - ID term
+     - NOR3xp33
+     - not (the read strobe's low side, or either term of the word-address-0 decode)
+   * - bit 0's counter leg with the ID term
+     - OR2x2
+     - into the final OR of bit 0's read mux in place of the leg
+
+With ``cfg_reset`` low, an ``accept`` term that takes ``cfg_ack`` or ``cfg_pending`` blocks exactly when the ``hold`` term would, and with ``cfg_reset`` high ``accept`` is low anyway, so the port behaves as release 1.5's, which the sweep and the equivalence with the patched RTL check.
+The request joins ``accept`` on ``cfg_ack``, a cfg_clk register with over 3 ns of setup slack, rather than on the ``quiet`` net, which reaches M5, and the ``cfg_reset_next`` net gains no load (review finding M1).
+The request reads ``cfg_reset``'s low output through the register port's existing buffer (``rebuffer6079``), whose net keeps to M3.
+The ID term is built from the inputs of the read strobe's inverter and of the decode's NOR2, and joins the leg of the snoop and stall counters, the leg with the most setup slack (110.8 ps at SS) among those whose nets keep below M5.
+The strap leg, which release 1.5 used, reaches M5.
+No logic is added to ``scan_en`` or to the ring outputs, no start cell is removed, and the count of cells is seven: one flip-flop and six gates.
+
+Places, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~
+
+The routed part holds 5,405 um\ :sup:`2` of cells and 4,448 um\ :sup:`2` of macros in a core of 17,109 um\ :sup:`2`, about 57.6% where the floorplan started at 52.5%, so free sites are fewer than at the first layout (review finding F4).
+Each new cell takes the row site nearest to the cells that it joins, among sites that hold only fill, within 10 um, and fill that overlaps it is taken out.
+Of those sites it takes the nearest on whose pins no wire of another net lies on M1 or M2, so that the router need not move a neighbour, and only where no such site is within reach would it take the one with the fewest such nets and count them as neighbours.
+Every new cell found a free site with no wire on its pins, so no neighbour is counted.
+The flip-flop's reference point is the synchronizer's second stage, and the AOI21 sits between the two.
+After routing, fill closes the sites left beside the new cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cell
+     - Place (um)
+     - From its reference point (um)
+   * - ``cfg_fix_reset_gate``
+     - 52.002, 68.850
+     - 0.55, between the first and second hold buffers
+   * - ``cfg_fix_accept_gate_1``
+     - 49.410, 90.720
+     - 0.01, between ``cfg_ack``'s inverter and the AND5
+   * - ``cfg_fix_accept_gate_2``
+     - 49.734, 87.210
+     - 0.71, between ``cfg_ack``'s inverter and the NOR2
+   * - ``cfg_fix_id_read_gate``
+     - 46.602, 93.690
+     - 1.80, between the strobe's inverter and the decode's NOR2
+   * - ``cfg_fix_id_leg_gate``
+     - 46.332, 90.180
+     - 1.44, between the counter leg and the mux's final OR
+   * - ``u_clock_reset.cfg_pending``
+     - 59.130, 70.740
+     - 6.86 from the synchronizer's second stage
+   * - ``cfg_fix_pending_gate``
+     - 55.350, 71.550
+     - 2.51 from the midpoint of the flip-flop and the synchronizer
+
+The flip-flop launches into ``cfg_reset`` and, through ``accept``, into ``cfg_ack``, the 32 ``cfg_rdata`` registers and the 17 of ``CTRL``, and captures from ``cfg_reset``, so it is a crossing register both ways (review finding F5).
+Its clock pin joins the ring_clk leaf of the synchronizer's second stage, on ring_clk's crossing branch, whose registers launch into the same cfg_clk registers.
+The leaf only gains a pin, so it keeps its wires and gains one branch, and the arrivals of its other 47 sinks stay as they were (review finding F3).
+
+The flip-flop is the chains' own scan cell, stitched into the chain of the nearest flip-flop on its leaf whose scan input and scan enable nets keep below M5, ahead of that flip-flop and never after a synchronizer's first stage.
+That is chain 2, ahead of ``u_tracker.state[31][4]`` 2.5 um away, at position 347, so chain 2 grows from 479 to 480 and its output is no longer inverted.
+The stage writes the new chain list, and the integration notes give it (section Release 1.6).
+
+Nets, layers and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The fix changes the pins of 19 nets: seven new nets, five that lose a pin and are routed anew (the hold chain's second net, ``cfg_ack``'s two outputs, the counter leg and the scan link that the flip-flop cuts), and seven that only gain one (the synchronizer's output, ``cfg_reset``'s buffered output, the three ID inputs, the scan enable net and the clock leaf).
+A net that gains a pin keeps its wires, and the router joins the new pin to them; the changed signal nets keep to M2 to M4, with M1 for the ways into pins, so V4 to M9 keep their shapes, which the frozen table's ``layers`` lists before the run.
+``make eco2-wires`` compares the ECO's DEF with release 1.2's apart from the sign-off run: the nets routed again, the cells added against the stage's list, and the layers that changed.
+
+The frozen table keeps ports, pins, pin order, outline, placement and the clock tree, and excepts only the new clock sink, ``u_clock_reset.cfg_pending``, since an added gate changes neither placement nor the tree (review finding F1).
+``make eco2-frozen`` writes that name from the stage's list, and ``make signoff`` checks that it is current.
+The goals bound the rest (review finding F2): seven cells added, the logic cells and no hold buffer, since every new path keeps at least 32.8 ps of hold at FF in the flow's timing; no cell removed, resized or moved; and 19 nets routed again, the changed nets and no counted neighbour.
+
+Timing before and after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco1-fix-slack`` times every endpoint of release 1.2's routed database in both modes at SS and FF, and ``make eco2-fix-slack`` the ECO's, in the flow's timing with parasitics extracted from the DEF.
+The figures are the worst path to each group of registers, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - Registers
+     - Setup SS func
+     - Hold SS func
+     - Setup FF func
+     - Hold FF func
+     - Setup SS shift
+     - Hold FF shift
+   * - ``cfg_reset``, before
+     - 96.0
+     - 118.5
+     - 306.2
+     - 44.7
+     - 4277.1
+     - 44.7
+   * - ``cfg_reset``, after
+     - 96.1
+     - 115.1
+     - 306.2
+     - 44.7
+     - 4240.4
+     - 44.7
+   * - ``cfg_ack``, before
+     - 93.9
+     - 64.3
+     - 306.5
+     - 35.1
+     - 2932.9
+     - 35.1
+   * - ``cfg_ack``, after
+     - 94.0
+     - 64.1
+     - 306.6
+     - 35.1
+     - 2932.5
+     - 35.1
+   * - ``cfg_rdata[0]``, before
+     - 81.0
+     - 35.6
+     - 367.4
+     - 23.3
+     - 632.2
+     - 23.3
+   * - ``cfg_rdata[0]``, after
+     - 76.5
+     - 36.3
+     - 367.5
+     - 23.7
+     - 631.5
+     - 23.7
+   * - ``cfg_rdata``, worst of 32, before
+     - 47.3
+     - 9.2
+     - 302.9
+     - 9.9
+     - 489.7
+     - 9.9
+   * - ``cfg_rdata``, worst of 32, after
+     - 43.8
+     - 9.2
+     - 302.9
+     - 9.9
+     - 489.9
+     - 9.9
+   * - ``CTRL``, worst of 17, before
+     - 89.8
+     - 59.5
+     - 318.2
+     - 19.6
+     - 2478.2
+     - 19.6
+   * - ``CTRL``, worst of 17, after
+     - 88.9
+     - 59.6
+     - 318.2
+     - 19.6
+     - 2476.7
+     - 19.6
+   * - ``cfg_pending``, after
+     - 202.7
+     - 85.6
+     - 404.7
+     - 32.8
+     - 4522.5
+     - 32.8
+
+The worst hold of the read data, 9.2 ps at SS and 9.9 ps at FF, is ``cfg_rdata[4]``'s, which the fix does not reach.
+``cfg_rdata[0]`` loses 4.5 ps of setup to the OR2 on its counter leg, and the worst read data register, ``cfg_rdata[24]``, 3.5 ps to the rerouted ``cfg_ack`` nets.
+The part's worst paths are not on the fix's paths: setup +31.4 ps at SS, and the ring outputs' hold against the promise +1.2 ps at TT, whose cells and wires the fix leaves as they are.
