@@ -774,6 +774,38 @@ The proof's second start state, from which the base case can reach the end of th
 The harness repeats the sequencer's state numbers, which it cannot take from the RTL by name.
 The sign-off command's mutant check runs on release 1.5's RTL with its bench, and the proof and sweep are the tests written for the new logic.
 
+Release 1.6: the fix on the 1.0625 GHz part
+-------------------------------------------
+
+Release 1.6's RTL is byte for byte release 1.5's, and its bench is release 1.2's with ``eco/cfg_reset_bench.patch``, so the sweep runs at the part's 941.176 ps in ``+test=cfg_reset +cfg_reset_sweep`` of the level's twelve runs.
+The sweep counts ring_clk cycles, so it misses the same 18 cases on release 1.2's function as on release 1.4's (record r50).
+The proof runs on release 1.5's copy of the RTL, which ``cmp`` finds identical to release 1.6's, and stays in CI unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - What it checks
+     - Bad input seen failing
+   * - ``make bench-cfg-reset-sweep-eco2``
+     - The sweep with the probe on release 1.6's RTL at the part's periods: all 48 cases caught.
+     - ``make test-bench-cfg-reset-sweep-eco2`` (CI) runs it on release 1.2's RTL, where it must miss exactly the 18 listed cases (record r50). It was also seen failing by hand when given release 1.6's RTL, and with a wrong list of cases.
+   * - ``make eco2-bench`` (CI)
+     - The lock, design and bench checks of ``signoff/buller_ioc_eco2.toml``: the twelve runs on release 1.6's RTL.
+     - The sweep's case on release 1.2's RTL, above.
+   * - ``make scan-sim`` on release 1.6
+     - The shift through all 16 chains of the ECO's netlist, chain 2 with the held request at 480 flip-flops.
+     - ``make test-scan-sim``, as before.
+   * - ``make check-eco2-chain-notes``
+     - The chain that takes the held request against the integration notes' table: lengths, outputs, the request's position and the order's digest, and every other chain unchanged.
+     - ``make test-eco2-chain-notes`` moves the request's position in a copy of the notes by one.
+   * - ``make eco2-wires``
+     - The ECO's DEF against release 1.2's: the cells added against the stage's list, no other cell moved, the nets routed again against the changed nets and counted neighbours, and the frozen table's layers unchanged.
+     - ``make test-eco2-wires`` moves one start cell by a site in a copy of the DEF.
+
+The sign-off command's ``equiv`` check compares the ECO's netlist with the synthesis of the patched RTL, and ``rtl`` with the patched RTL, so the gates that the stage builds from release 1.2's netlist are proved to be release 1.5's function.
+
 Own checks
 ----------
 
