@@ -584,19 +584,24 @@ proc eco_mean {insts} {
 
 # Hold the register reset request: a scan flip-flop, the chains' own cell,
 # on the synchronizer's crossing leaf, set by the request and cleared once
-# cfg_reset is high. It stores its next state inverted, so that its output
-# is the request.
+# cfg_reset is high. It holds the request itself, as the RTL's register does,
+# because the equivalence check pairs registers by name and takes a register
+# of the same name to hold the same value; an inverter gives it to the gates.
 set pending_flop [eco_new_cell {u_clock_reset.cfg_pending$_DFF_P_} [[$sync_stage getMaster] getName]]
+set pending_n [eco_new_net pending_n]
 set pending [eco_new_net pending]
-set pending_next_n [eco_new_net pending_next_n]
+set pending_next [eco_new_net pending_next]
 eco_connect [eco_pin $pending_flop CLK] $sync_leaf
-eco_connect [eco_pin $pending_flop QN] $pending
-eco_connect [eco_pin $pending_flop D] $pending_next_n
-set pending_gate [eco_new_cell ${prefix}pending_gate AOI21xp5_ASAP7_75t_R]
+eco_connect [eco_pin $pending_flop QN] $pending_n
+eco_connect [eco_pin $pending_flop D] $pending_next
+set pending_inverter [eco_new_cell ${prefix}pending_inverter INVx2_ASAP7_75t_R]
+eco_connect [eco_pin $pending_inverter A] $pending_n
+eco_connect [eco_pin $pending_inverter Y] $pending
+set pending_gate [eco_new_cell ${prefix}pending_gate AO21x1_ASAP7_75t_R]
 eco_connect [eco_pin $pending_gate A1] $pending
 eco_connect [eco_pin $pending_gate A2] $cfg_reset_low
 eco_connect [eco_pin $pending_gate B] $reset_request
-eco_connect [eco_pin $pending_gate Y] $pending_next_n
+eco_connect [eco_pin $pending_gate Y] $pending_next
 
 # Reset the register domain at the next cfg_clk edge: cfg_reset_next, or the
 # request while cfg_reset is low
@@ -653,12 +658,13 @@ eco_connect $counter_leg $id_leg_net
 
 # Place the gates beside the cells that they join, then the flip-flop beside
 # the synchronizer, whose clock leaf it takes, then its next-state gate
-# between the two
+# between the two, and its inverter beside it
 dict for {gate cells} $joins {
   eco_place $gate {*}[eco_mean $cells]
 }
 eco_place $pending_flop {*}[eco_location $sync_stage]
 eco_place $pending_gate {*}[eco_mean [list $pending_flop $sync_stage]]
+eco_place $pending_inverter {*}[eco_location $pending_flop]
 check_placement -verbose
 
 # Stitch the flip-flop into the chain of the nearest flip-flop on its leaf,
@@ -701,7 +707,7 @@ if {$best eq ""} {
 }
 lassign $best chain index member distance
 set link [eco_net $member SI]
-eco_connect [eco_pin $member SI] $pending
+eco_connect [eco_pin $member SI] $pending_n
 eco_connect [eco_pin $pending_flop SI] $link
 eco_connect [eco_pin $pending_flop SE] [eco_net $member SE]
 dict set chains $chain [linsert [dict get $chains $chain] $index $pending_flop]
