@@ -918,10 +918,11 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # check 'record' compares with. Each level takes its own flags, so that only
 # the levels whose figures move record them, and no two runs write the file at
 # once.
+# Release 1.6's flags are ECO2_SIGNOFF_FLAGS in eco/eco2.mk.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?=
-FAST_ECO_SIGNOFF_FLAGS ?= --record
+FAST_ECO_SIGNOFF_FLAGS ?=
 
 # The five levels of the release: release 1.1's rebuilt block, the ECO made on
 # it (release 1.2), the 1.2 GHz grade (release 1.4), the metal-only ECO made
