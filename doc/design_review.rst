@@ -236,7 +236,7 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - New cells in place of fill can sit under existing wires, so the router moves neighbours that the plan did not count. Release 1.2's ECO added 344 cells against 337 planned and routed 864 nets against 594 changed, and hold buffers are unknown before timing, so goals with min equal to max fail.
      - serious
      - ``cells_added`` is bounded by the logic cells below and those plus the counted hold buffers above, ``nets_rerouted`` by the changed nets below and those plus the neighbours that the stage counts before routing above, and moved and resized cells are 0. The stage prefers sites with no wire on the new pins, and found one for every cell, so no neighbour and no hold buffer is counted.
-     - Sign-off ``goals`` (7 cells added, 19 nets routed again) and ``make eco2-wires`` (no net routed beyond the 19), runs r51 and r52.
+     - Sign-off ``goals`` (8 cells added, 20 nets routed again) and ``make eco2-wires`` (no net routed beyond the 20), runs r51 and r52.
    * - F3
      - The crossing clock leaf gains a pin. A stage that routes every changed net anew deletes and reroutes the leaf, moving the arrival of every sink on it, the synchronizer and ``quiet`` among them, with 9.5 ps of crossing margin (70.5 of 80 ps at SS). Release 1.5's second stage did this to a 38-sink leaf.
      - serious
@@ -251,7 +251,7 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - The new flip-flop captures from ``cfg_reset`` (cfg_clk to ring_clk), the grade's worst crossing pair at -67.1 ps, and its D and scan inputs are new endpoints, none of them in the plan's slack table.
      - serious
      - The slack table and the clock report cover both directions and the flip-flop's own inputs.
-     - ``make eco2-fix-slack`` (``cfg_pending``: 202.7 ps setup at SS, 32.8 ps hold at FF) and the clock report's crossing pairs on the ECO, run r52.
+     - ``make eco2-fix-slack`` (``cfg_pending``: 202.8 ps of setup at SS and 32.7 ps of hold at FF; its D input 450.3 ps of setup from ``cfg_reset``) and the clock report's crossing pairs on the ECO, run r52.
    * - F6
      - A ``layers`` list of every layer that the comparison with release 1.2's DEF finds unchanged can only fail on M8, V8 and M9, whatever the stage routes, so the item checks nothing that the ECO can break.
      - medium

@@ -973,7 +973,7 @@ Release 1.6 is release 1.2 of the 1.0625 GHz part with the register reset fix of
 Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
 The function is release 1.5's, and the pins, the LEF, the port budgets and the timing constraints are release 1.2's.
 
-The part has no spare cells, so the fix adds seven cells in free sites beside the cells that they join, where fill stood.
+The part has no spare cells, so the fix adds eight cells in free sites beside the cells that they join, where fill stood.
 No existing cell is moved, resized or removed.
 
 .. list-table::
@@ -986,9 +986,9 @@ No existing cell is moved, resized or removed.
    * - ``u_clock_reset.cfg_pending``
      - SDFHx1 (scan flip-flop)
      - the held request, on the ring_clk leaf of the reset synchronizer's second stage
-   * - ``cfg_fix_pending_gate``
-     - AOI21xp5
-     - its next state
+   * - ``cfg_fix_pending_inverter``, ``cfg_fix_pending_gate``
+     - INVx2, AO21x1
+     - the request to the gates, and its next state
    * - ``cfg_fix_reset_gate``
      - AO21x1
      - the D input of ``cfg_reset``
@@ -999,7 +999,7 @@ No existing cell is moved, resized or removed.
      - NOR3xp33, OR2x2
      - bit 0 of the ID revision
 
-The fix changes 19 nets, and only those are routed again, on M1 to M4.
+The fix changes 20 nets, and only those are routed again, on M1 to M4.
 The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.2's.
 The start of the ECO is release 1.2's database as ``make eco`` rebuilds it, whose DEF, netlist and GDS have the sums that run r49 recorded, and which gives release 1.2's sign-off figures.
 The files of run r41, which signed off release 1.2, were not kept, so the start is not shown identical to them byte for byte.

@@ -1373,10 +1373,13 @@ The fix therefore joins each reader on an input whose net keeps below M5, and th
      - Connections
    * - ``cfg_pending``
      - SDFHx1, ``u_clock_reset.cfg_pending``
-     - CLK on ``clknet_leaf_78_clock_ring_clk_crossing8302``, D from the AOI21 below, QN is ``cfg_fix_pending``; SI and SE in chain 2
-   * - next state, inverted
-     - AOI21xp5
-     - not (``cfg_pending`` and not ``cfg_reset``, or the synchronizer's inverted output)
+     - CLK on ``clknet_leaf_78_clock_ring_clk_crossing8302``, D from the AO21 below, QN is ``cfg_fix_pending_n``; SI and SE in chain 2
+   * - ``cfg_pending`` to the gates
+     - INVx2
+     - ``cfg_fix_pending``, the request for every gate below
+   * - next state
+     - AO21x1
+     - ``cfg_pending`` and not ``cfg_reset``, or the synchronizer's inverted output
    * - D of ``cfg_reset``
      - AO21x1
      - ``cfg_reset_next`` after the first of its four hold buffers, or ``cfg_pending`` while ``cfg_reset`` is low, into the second hold buffer
@@ -1398,7 +1401,8 @@ The request joins ``accept`` on ``cfg_ack``, a cfg_clk register with over 3 ns o
 The request reads ``cfg_reset``'s low output through the register port's existing buffer (``rebuffer6079``), whose net keeps to M3.
 The ID term is built from the inputs of the read strobe's inverter and of the decode's NOR2, and joins the leg of the snoop and stall counters, the leg with the most setup slack (110.8 ps at SS) among those whose nets keep below M5.
 The strap leg, which release 1.5 used, reaches M5.
-No logic is added to ``scan_en`` or to the ring outputs, no start cell is removed, and the count of cells is seven: one flip-flop and six gates.
+The flip-flop holds ``cfg_pending`` itself, not its inverse as the grade's spare does, because the sign-off command's equivalence check pairs registers by name and takes a register of the RTL's name to hold the RTL's value; a first stage that stored the inverse failed ``equiv`` on the 52 registers that read it (record r51).
+No logic is added to ``scan_en`` or to the ring outputs, no start cell is removed, and the count of cells is eight: one flip-flop and seven gates.
 
 Places, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1407,7 +1411,7 @@ The routed part holds 5,405 um\ :sup:`2` of cells and 4,448 um\ :sup:`2` of macr
 Each new cell takes the row site nearest to the cells that it joins, among sites that hold only fill, within 10 um, and fill that overlaps it is taken out.
 Of those sites it takes the nearest on whose pins no wire of another net lies on M1 or M2, so that the router need not move a neighbour, and only where no such site is within reach would it take the one with the fewest such nets and count them as neighbours.
 Every new cell found a free site with no wire on its pins, so no neighbour is counted.
-The flip-flop's reference point is the synchronizer's second stage, and the AOI21 sits between the two.
+The flip-flop's reference point is the synchronizer's second stage, the AO21 sits between the two, and the inverter beside the flip-flop.
 After routing, fill closes the sites left beside the new cells.
 
 .. list-table::
@@ -1435,12 +1439,15 @@ After routing, fill closes the sites left beside the new cells.
      - 59.130, 70.740
      - 6.86 from the synchronizer's second stage
    * - ``cfg_fix_pending_gate``
-     - 55.350, 71.550
-     - 2.51 from the midpoint of the flip-flop and the synchronizer
+     - 55.296, 71.550
+     - 2.54 from the midpoint of the flip-flop and the synchronizer
+   * - ``cfg_fix_pending_inverter``
+     - 60.480, 70.740
+     - 0.78 from the flip-flop
 
 The flip-flop launches into ``cfg_reset`` and, through ``accept``, into ``cfg_ack``, the 32 ``cfg_rdata`` registers and the 17 of ``CTRL``, and captures from ``cfg_reset``, so it is a crossing register both ways (review finding F5).
 Its clock pin joins the ring_clk leaf of the synchronizer's second stage, on ring_clk's crossing branch, whose registers launch into the same cfg_clk registers.
-The leaf only gains a pin, so it keeps its wires and gains one branch, and the arrivals of its other 47 sinks stay as they were (review finding F3).
+The leaf only gains a pin, so it keeps its wires and gains one branch, and the clock arrivals of its other 42 sinks, the synchronizer's among them, move by 0.3 ps at most at SS and 0.2 ps at FF in the flow's timing (review finding F3).
 
 The flip-flop is the chains' own scan cell, stitched into the chain of the nearest flip-flop on its leaf whose scan input and scan enable nets keep below M5, ahead of that flip-flop and never after a synchronizer's first stage.
 That is chain 2, ahead of ``u_tracker.state[31][4]`` 2.5 um away, at position 347, so chain 2 grows from 479 to 480 and its output is no longer inverted.
@@ -1449,13 +1456,13 @@ The stage writes the new chain list, and the integration notes give it (section 
 Nets, layers and goals
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The fix changes the pins of 19 nets: seven new nets, five that lose a pin and are routed anew (the hold chain's second net, ``cfg_ack``'s two outputs, the counter leg and the scan link that the flip-flop cuts), and seven that only gain one (the synchronizer's output, ``cfg_reset``'s buffered output, the three ID inputs, the scan enable net and the clock leaf).
+The fix changes the pins of 20 nets: eight new nets, five that lose a pin and are routed anew (the hold chain's second net, ``cfg_ack``'s two outputs, the counter leg and the scan link that the flip-flop cuts), and seven that only gain one (the synchronizer's output, ``cfg_reset``'s buffered output, the three ID inputs, the scan enable net and the clock leaf).
 A net that gains a pin keeps its wires, and the router joins the new pin to them; the changed signal nets keep to M2 to M4, with M1 for the ways into pins, so V4 to M9 keep their shapes, which the frozen table's ``layers`` lists before the run.
 ``make eco2-wires`` compares the ECO's DEF with release 1.2's apart from the sign-off run: the nets routed again, the cells added against the stage's list, and the layers that changed.
 
 The frozen table keeps ports, pins, pin order, outline, placement and the clock tree, and excepts only the new clock sink, ``u_clock_reset.cfg_pending``, since an added gate changes neither placement nor the tree (review finding F1).
 ``make eco2-frozen`` writes that name from the stage's list, and ``make signoff`` checks that it is current.
-The goals bound the rest (review finding F2): seven cells added, the logic cells and no hold buffer, since every new path keeps at least 32.8 ps of hold at FF in the flow's timing; no cell removed, resized or moved; and 19 nets routed again, the changed nets and no counted neighbour.
+The goals bound the rest (review finding F2): eight cells added, the logic cells and no hold buffer, since every new path keeps at least 32.7 ps of hold at FF in the flow's timing (table below); no cell removed, resized or moved; and 20 nets routed again, the changed nets and no counted neighbour.
 
 Timing before and after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1483,7 +1490,7 @@ The figures are the worst path to each group of registers, in ps.
      - 44.7
    * - ``cfg_reset``, after
      - 96.1
-     - 115.1
+     - 103.8
      - 306.2
      - 44.7
      - 4240.4
@@ -1524,7 +1531,7 @@ The figures are the worst path to each group of registers, in ps.
      - 489.7
      - 9.9
    * - ``cfg_rdata``, worst of 32, after
-     - 43.8
+     - 43.7
      - 9.2
      - 302.9
      - 9.9
@@ -1538,20 +1545,22 @@ The figures are the worst path to each group of registers, in ps.
      - 2478.2
      - 19.6
    * - ``CTRL``, worst of 17, after
-     - 88.9
+     - 89.0
      - 59.6
      - 318.2
      - 19.6
      - 2476.7
      - 19.6
    * - ``cfg_pending``, after
-     - 202.7
-     - 85.6
-     - 404.7
-     - 32.8
-     - 4522.5
-     - 32.8
+     - 202.8
+     - 85.5
+     - 404.8
+     - 32.7
+     - 4509.2
+     - 32.7
 
 The worst hold of the read data, 9.2 ps at SS and 9.9 ps at FF, is ``cfg_rdata[4]``'s, which the fix does not reach.
-``cfg_rdata[0]`` loses 4.5 ps of setup to the OR2 on its counter leg, and the worst read data register, ``cfg_rdata[24]``, 3.5 ps to the rerouted ``cfg_ack`` nets.
+``cfg_rdata[0]`` loses 4.5 ps of setup to the OR2 on its counter leg, and the worst read data register, ``cfg_rdata[24]``, 3.6 ps to the rerouted ``cfg_ack`` nets.
+The new flip-flop's own inputs keep wide margins: its D input 450.3 ps of setup at SS from ``cfg_reset`` (cfg_clk to ring_clk) and 48.4 ps of hold at FF from the synchronizer, and its scan input 752.0 ps of setup at SS and 32.7 ps of hold at FF from the chain's previous flip-flop.
+Every new path keeps at least 32.7 ps of hold at FF, so no hold buffer is needed.
 The part's worst paths are not on the fix's paths: setup +31.4 ps at SS, and the ring outputs' hold against the promise +1.2 ps at TT, whose cells and wires the fix leaves as they are.

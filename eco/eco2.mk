@@ -154,7 +154,7 @@ test-eco2-chain-notes:
 
 # Slack of the 51 cfg_clk registers that the fix reaches and of cfg_pending,
 # before the change on release 1.2 and after it on release 1.6
-ECO2_FIX_REGISTERS := ^(u_clock_reset\.(cfg_reset|cfg_pending)\$$|u_reg_port\.(cfg_ack|cfg_rdata|inject_enable|starve_limit|retry_delay))
+ECO2_FIX_REGISTERS := ^(u_clock_reset\.(cfg_reset|cfg_pending)\$$$$|u_reg_port\.(cfg_ack|cfg_rdata|inject_enable|starve_limit|retry_delay))
 
 .PHONY: eco1-fix-slack eco2-fix-slack
 eco1-fix-slack:
