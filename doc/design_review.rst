@@ -241,7 +241,7 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - The crossing clock leaf gains a pin. A stage that routes every changed net anew deletes and reroutes the leaf, moving the arrival of every sink on it, the synchronizer and ``quiet`` among them, with 9.5 ps of crossing margin (70.5 of 80 ps at SS). Release 1.5's second stage did this to a 38-sink leaf.
      - serious
      - A net that only gains a pin keeps its wires and gains a branch, as in release 1.5's final stage.
-     - The leaf's wiring against release 1.2's DEF (one new M1 via and one M2 segment, no other change) and the clock report on the ECO, runs r51 and r52.
+     - The leaf's wiring against release 1.2's DEF (the branch, one M1 via and one M2 segment, and one jog moved by 0.072 um), its sinks' arrivals in the flow's timing (0.3 ps at most) and the clock report on the ECO, runs r51 and r52.
    * - F4
      - The plan quoted the starting utilization, 52.5%, but the routed part holds about 57.6% of its core (5,405 um\ :sup:`2` of cells and 4,448 um\ :sup:`2` of macros in 17,109 um\ :sup:`2`), so the free sites near the register port are fewer than it implied.
      - medium

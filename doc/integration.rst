@@ -1007,6 +1007,7 @@ The files of run r41, which signed off release 1.2, were not kept, so the start 
 The held request is a scan flip-flop, so chain 2 grows by one and its output polarity flips.
 The other 15 chains are release 1.2's.
 ``buller_ioc_scan_chains.txt`` among the views gives the new order, and ``make check-eco2-chain-notes`` checks the table below against it.
+A chip scan test built from release 1.2's list fails on chain 2.
 
 .. list-table::
    :header-rows: 1
@@ -1029,6 +1030,10 @@ The other 15 chains are release 1.2's.
      - unchanged
      -
      -
+
+The fix leaves the timing that the chip sees as release 1.2 left it: setup +31.4 ps at SS, and the ring outputs' hold against the promise +3.6, +1.2 and +3.4 ps at SS, TT and FF (run r52).
+The held request's crossing pairs are within the limit: -68.4 ps from ``cfg_reset`` to it and 69.7 ps from it to the read data registers at SS, against 70.5 ps for the part's largest pair, which is unchanged.
+The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make eco2-views``, and the abstract is byte for byte release 1.2's.
 
 Erratum: short register reset pulses
 ------------------------------------

@@ -1447,7 +1447,7 @@ After routing, fill closes the sites left beside the new cells.
 
 The flip-flop launches into ``cfg_reset`` and, through ``accept``, into ``cfg_ack``, the 32 ``cfg_rdata`` registers and the 17 of ``CTRL``, and captures from ``cfg_reset``, so it is a crossing register both ways (review finding F5).
 Its clock pin joins the ring_clk leaf of the synchronizer's second stage, on ring_clk's crossing branch, whose registers launch into the same cfg_clk registers.
-The leaf only gains a pin, so it keeps its wires and gains one branch, and the clock arrivals of its other 42 sinks, the synchronizer's among them, move by 0.3 ps at most at SS and 0.2 ps at FF in the flow's timing (review finding F3).
+The leaf only gains a pin, so it keeps its wires and gains one branch, an M1 via and an M2 segment, and the router moved one jog of M2 to M4 beside it by 0.072 um (run r52); the clock arrivals of its other 42 sinks, the synchronizer's among them, move by 0.3 ps at most at SS and 0.2 ps at FF in the flow's timing (review finding F3).
 
 The flip-flop is the chains' own scan cell, stitched into the chain of the nearest flip-flop on its leaf whose scan input and scan enable nets keep below M5, ahead of that flip-flop and never after a synchronizer's first stage.
 That is chain 2, ahead of ``u_tracker.state[31][4]`` 2.5 um away, at position 347, so chain 2 grows from 479 to 480 and its output is no longer inverted.
@@ -1563,4 +1563,4 @@ The worst hold of the read data, 9.2 ps at SS and 9.9 ps at FF, is ``cfg_rdata[4
 ``cfg_rdata[0]`` loses 4.5 ps of setup to the OR2 on its counter leg, and the worst read data register, ``cfg_rdata[24]``, 3.6 ps to the rerouted ``cfg_ack`` nets.
 The new flip-flop's own inputs keep wide margins: its D input 450.3 ps of setup at SS from ``cfg_reset`` (cfg_clk to ring_clk) and 48.4 ps of hold at FF from the synchronizer, and its scan input 752.0 ps of setup at SS and 32.7 ps of hold at FF from the chain's previous flip-flop.
 Every new path keeps at least 32.7 ps of hold at FF, so no hold buffer is needed.
-The part's worst paths are not on the fix's paths: setup +31.4 ps at SS, and the ring outputs' hold against the promise +1.2 ps at TT, whose cells and wires the fix leaves as they are.
+The part's worst paths are not on the fix's paths: setup +31.4 ps at SS, and the ring outputs' hold against the promise +1.2 ps at TT, whose cells and wires the fix leaves as they are, and the sign-off run of the ECO gives both as release 1.2's (run r52).

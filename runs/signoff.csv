@@ -35,6 +35,24 @@ buller_ioc_eco1,setup_slack_ns,0.03143
 buller_ioc_eco1,synth_cells,29531
 buller_ioc_eco1,timed_endpoints,39155
 buller_ioc_eco1,wire_length_um,379536
+buller_ioc_eco2,bench_cycles,9812
+buller_ioc_eco2,bench_mixed_gbps,34
+buller_ioc_eco2,bench_read_gbps,34
+buller_ioc_eco2,bench_retried_gbps,34
+buller_ioc_eco2,bench_write_gbps,34
+buller_ioc_eco2,cell_area_um2,5406.29
+buller_ioc_eco2,core_area_um2,17108.8
+buller_ioc_eco2,die_area_um2,18291
+buller_ioc_eco2,excepted_endpoints,156
+buller_ioc_eco2,exceptions,5
+buller_ioc_eco2,hold_slack_ns,0.001214
+buller_ioc_eco2,max_delays_ns,0.941176
+buller_ioc_eco2,period_ns,0.941176
+buller_ioc_eco2,power_mw,109.236
+buller_ioc_eco2,setup_slack_ns,0.031424
+buller_ioc_eco2,synth_cells,29475
+buller_ioc_eco2,timed_endpoints,39160
+buller_ioc_eco2,wire_length_um,379623
 buller_ioc_fast,bench_cycles,9824
 buller_ioc_fast,bench_mixed_gbps,38.4
 buller_ioc_fast,bench_read_gbps,38.4
