@@ -14,7 +14,7 @@ Each try of the stage takes about 30 s on eight threads, from the start database
 Joined nets that reach M5
 -------------------------
 
-The first routed stage joined the held request to the nets that release 1.5's stage used on the grade, and held every changed signal net on M2 to M4.
+The first routed stage joined the new gates to ``cfg_reset``'s own output, the read strobe and the word-address-0 decode, as release 1.5's stage does on the grade, and the flip-flop to the nearest chain member's scan nets, and it held every changed signal net on M2 to M4.
 It changed exactly its 17 nets, but on M1 to M6:
 
 ::
