@@ -83,4 +83,21 @@ The crossing clock leaf kept its wires but for the branch to the new sink, one M
      - 109.23 mW, 1.70% / 1.60%
      - 109.24 mW, 1.70% / 1.60%
 
+Release bars
+------------
+
+``make signoff-release`` on the same build ran ``signoff run --release`` on the five configurations in 99 min 38 s, release 1.6's once release 1.4's had ended, and each compared its figures with the record:
+
+::
+
+    The release run of release 1.4 ended, and release 1.6's starts
+    SIGNOFF PASS buller_ioc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_fast_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Views
+-----
+
 Release 1.6's views (``make eco2-views``, on the development build, byte for byte this run's) wrote the GDS, LEF, Liberty and SPEF for each corner, netlist, SDC of both modes for each corner, the clock report and the chain list, and the LEF is byte for byte that of release 1.2's views, which ``make views`` wrote from release 1.2's database of the same build (SHA-256 e0a9c926899b).

@@ -57,4 +57,4 @@ r48_metal_eco,2026-12-21,0193db9,route,10.1,0.0,6.6,0,0,40576,,metal-only ECO of
 r49_release_1_5,2026-12-21,04fe027,signoff,2.3,0.0,0.1,0,0,40576,5559,"make signoff THREADS=6 from a clean checkout in 100 min 40 s (another sign-off sharing the machine for 45 min): release 1.1 rebuilt with r37 sums (29 passed); release 1.2 ECO (30 passed); grade rebuilt with eco/release_1_4.sha256 (29 passed); release 1.5 metal-only ECO, 8 spare cells, 20 nets rerouted, masks M1-M4 V1-V3 (29 passed; 18 figures recorded); all SIGNOFF PASS with own checks; signoff-release PASS on all four in 64 min 16 s (record r49)"
 r50_reset_sweep_part,2026-12-21,,bench,,,,,,,,release 1.6 bench at the part's 941.176 ps: the register reset sweep misses exactly r47's 18 of 48 cases on release 1.2's RTL and none on release 1.6's; release 1.6's RTL is byte for byte release 1.5's so the proof of prove-cfg-reset covers it (record r50)
 r51_functional_eco,2026-12-21,c8871e0,route,,,,0,0,39484,,"release 1.6's functional ECO stage on release 1.2's database (r49 sums): joined nets reaching M5 changed V4 and M5 twice, so the stage joins only nets below M5; a flip-flop stored inverted under the RTL register's name failed equiv on 52 registers and now keeps its polarity with an inverter; 8 cells, 20 nets, M1 to M4 (record r51)"
-r52_release_1_6,2026-12-21,d647ae2,signoff,31.4,0.0,1.2,0,0,39484,5406,"make signoff THREADS=6 from a clean checkout in 126 min 31 s: releases 1.1, 1.2, 1.4 and 1.5 rebuilt with the r37 and r49 sums and SIGNOFF PASS (29, 30, 29, 30); release 1.6 functional ECO, 8 cells added, 20 nets rerouted, masks M1 to M4 and V1 to V3, SIGNOFF PASS (29, 18 figures recorded); own checks, chain, wire and frozen checks with their bad inputs (record r52)"
+r52_release_1_6,2026-12-21,d647ae2,signoff,31.4,0.0,1.2,0,0,39484,5406,"make signoff THREADS=6 from a clean checkout in 126 min 31 s: releases 1.1, 1.2, 1.4 and 1.5 rebuilt with the r37 and r49 sums and SIGNOFF PASS (29, 30, 29, 30); release 1.6 functional ECO, 8 cells added, 20 nets rerouted, masks M1 to M4 and V1 to V3, SIGNOFF PASS (29, 18 figures recorded); own checks, chain, wire and frozen checks with their bad inputs; signoff-release PASS on all five in 99 min 38 s (record r52)"
