@@ -50,12 +50,15 @@ def expected_positions(cell):
     return positions
 
 
-def read_grade_table(path):
-    """Rows of the notes' table of the grade's chains, as lists of cells"""
+def read_grade_table(path, section=""):
+    """Rows of the notes' first table of whole chains after a section title,
+    as lists of cells"""
     text = open(path).read()
-    start = text.find("Order (SHA-256 of the list")
+    start = text.find(section)
+    if start >= 0:
+        start = text.find("Order (SHA-256 of the list", start)
     if start < 0:
-        raise ValueError(f"{path} has no table of the grade's scan chains")
+        raise ValueError(f"{path} has no table of whole scan chains after '{section}'")
     end = text.find("\n\n", start)
     return [[cell.strip().strip("`") for cell in re.split(r"\n     - ", block)]
             for block in re.split(r"\n   \* - ", text[start:end])[1:]]
@@ -65,7 +68,7 @@ def order_digest(names):
     return hashlib.sha256("\n".join(names).encode()).hexdigest()[:12]
 
 
-def check_grade(listing, notes):
+def check_grade(listing, notes, section=""):
     """Each chain of the grade against its row: domain, length, output, ends and order"""
     try:
         chains = read_chains(listing)
@@ -74,7 +77,7 @@ def check_grade(listing, notes):
             next(stream)
             for line in stream:
                 domains[int(line.split("\t")[0])] = line.split("\t")[1]
-        rows = read_grade_table(notes)
+        rows = read_grade_table(notes, section)
     except (OSError, ValueError) as error:
         print(f"chain-notes: FAIL: {error}")
         return 1
@@ -99,7 +102,7 @@ def check_grade(listing, notes):
     if failures:
         print(f"chain-notes: FAIL: {failures} differences")
         return 1
-    print(f"chain-notes: PASS: {len(chains)} chains of the grade as the notes give them")
+    print(f"chain-notes: PASS: {len(chains)} chains of the {'grade' if not section else 'level'} as the notes give them")
     return 0
 
 
@@ -159,9 +162,11 @@ def main():
     parser.add_argument("--grade", action="store_true", help="check the grade's table of whole chains")
     parser.add_argument("--held", action="store_true", help="check release 1.6's table of the chain that takes "
                         "the held register reset request, against release 1.2's chain list")
+    parser.add_argument("--section", default="", help="with --grade, the title of the notes' section whose table "
+                        "to check")
     args = parser.parse_args()
     if args.grade:
-        return check_grade(args.eco, args.notes)
+        return check_grade(args.eco, args.notes, args.section)
     if args.held:
         return check_held(args.base, args.eco, args.notes)
 

@@ -41,7 +41,16 @@ set top_signal_layer M7
 set channel_range {7.0 9.0}
 set short_row 14.0
 
-verdict [expr {$::env(CORE_UTILIZATION) == $utilization_target}] "setting CORE_UTILIZATION is $::env(CORE_UTILIZATION)"
+# A level with a slot of the chip takes its outline from the slot, so its
+# starting utilization is a result that the level states
+set slot [expr {[info exists ::env(DIE_SLOT_WIDTH)] && $::env(DIE_SLOT_WIDTH) ne ""}]
+if {$slot} {
+  set utilization_target $::env(SLOT_UTILIZATION)
+  verdict [expr {$::env(DIE_SLOT_WIDTH) == 160.0 && $::env(DIE_SLOT_HEIGHT) == 100.0}] \
+    "setting DIE_SLOT_WIDTH and DIE_SLOT_HEIGHT are $::env(DIE_SLOT_WIDTH) and $::env(DIE_SLOT_HEIGHT) um"
+} else {
+  verdict [expr {$::env(CORE_UTILIZATION) == $utilization_target}] "setting CORE_UTILIZATION is $::env(CORE_UTILIZATION)"
+}
 verdict [expr {$::env(DIE_ASPECT_RATIO) == $ratio_target}] "setting DIE_ASPECT_RATIO is $::env(DIE_ASPECT_RATIO)"
 verdict [expr {$::env(SCAN_CHAINS) == $chain_target}] "setting SCAN_CHAINS is $::env(SCAN_CHAINS)"
 set tech [[ord::get_db] getTech]
@@ -57,6 +66,10 @@ set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 verdict [expr {abs($ratio / $ratio_target - 1.0) < 0.01}] \
   [format "outline %.2f x %.2f um is %.3f:1, east-west" $die_width $die_height $ratio]
+if {$slot} {
+  verdict [expr {[$die xMin] == 0 && [$die yMin] == 0 && $die_width <= 160.0 && $die_height <= 100.0}] \
+    [format "die %.3f x %.3f um inside the slot of 160.000 x 100.000 um" $die_width $die_height]
+}
 
 # Utilization: cells and macros over the core, without taps
 set cell_area 0.0
@@ -68,7 +81,7 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   } elseif {[string match $::env(TAP_CELL_NAME) [$master getName]] || [$master getType] ne "CORE"} {
     continue
-  } elseif {[$inst findITerm SI] ne "NULL"} {
+  } elseif {[$inst findITerm SI] ne "NULL" && ![string match spare_* [$inst getName]]} {
     lappend flops $inst
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
@@ -78,6 +91,9 @@ set utilization [expr {100.0 * $cell_area / $core_area}]
 if {$::env(CHECK_STAGE) eq "floorplan"} {
   verdict [expr {abs($utilization - $utilization_target) <= 1.5}] \
     [format "utilization at the floorplan %.1f%% (cells with scan and macros over the core)" $utilization]
+} elseif {$slot && $::env(CHECK_STAGE) eq "route"} {
+  verdict [expr {abs($utilization - $::env(SLOT_ROUTED_UTILIZATION)) <= 1.5}] \
+    [format "utilization after routing %.1f%%, the level states %s%%" $utilization $::env(SLOT_ROUTED_UTILIZATION)]
 } else {
   puts [format "  info  utilization after placement %.1f%%" $utilization]
 }
@@ -99,6 +115,9 @@ foreach inst $macros {
     set wanted [expr {!$east_half && $south_half}]
   } elseif {[string match $::env(WDB_DATA_MACROS) $name] || [string match $::env(WDB_MASK_MACROS) $name]} {
     set wanted [expr {$east_half && $south_half}]
+  } elseif {$::env(PAYLOAD_PLACE) eq "gap"} {
+    # In the upper macro row, between the RRB and the WDB's upper data macros
+    set wanted [expr {$east_half && [$box yMin] > [$core yMin] + 14.0 * $dbu && [$core yMax] - [$box yMax] >= 14.0 * $dbu}]
   } else {
     # Moving a macro onto its pins' M4 tracks may leave it a few nanometres short of the core's top, which no row can use
     set wanted [expr {$east_half && !$south_half && [$core yMax] - [$box yMax] < 0.27 * $dbu}]
@@ -151,7 +170,8 @@ foreach inst $macros {
     }
   }
 }
-verdict [expr {[llength $bad_place] == 0}] "macro groups in their regions (RRB south-west, WDB south-east, payload north-east) $bad_place"
+set payload_region [expr {$::env(PAYLOAD_PLACE) eq "gap" ? "payload beside the WDB in the upper macro row" : "payload north-east"}]
+verdict [expr {[llength $bad_place] == 0}] "macro groups in their regions (RRB south-west, WDB south-east, $payload_region) $bad_place"
 verdict [expr {[llength $bad_orient] == 0}] "macro orientations R0 or MY, pins on the long edges $bad_orient"
 verdict [expr {[llength $bad_channel] == 0}] "macro pin edges face shared channels of 7 to 9 um $bad_channel"
 

@@ -41,25 +41,65 @@ proc tree_arrivals {buffer clock corner {stride 1}} {
 proc size_root_and_pad {root pad buffer clock corner target mean stride} {
   set sample_mean [lindex [tree_arrivals $buffer $clock $corner $stride] 1]
   set best_error ""
-  foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
-    $root swapMaster [[ord::get_db] findMaster $root_cell]
-    foreach cell [expr {$pad eq "" ? [list ""] : $::env(CLOCK_PAD_BUFFERS)}] {
-      if {$cell ne ""} {
-        $pad swapMaster [[ord::get_db] findMaster $cell]
-      }
-      set trial [expr {$mean + [lindex [tree_arrivals $buffer $clock $corner $stride] 1] - $sample_mean}]
-      if {$best_error eq "" || abs($trial - $target) < $best_error} {
-        set best [list $root_cell $cell]
-        set best_error [expr {abs($trial - $target)}]
+
+  # Where a level sets CLOCK_TREE_PAD_BUFFERS, size the pad that drives the
+  # tree as well. A chain's pads add about 25 ps each, and the root and the
+  # pad after it, which drive one input each, move the mean by a few ps only.
+  set tree_pad [tree_pad_of $pad]
+  set tree_cells [list ""]
+  if {$tree_pad ne "" && [info exists ::env(CLOCK_TREE_PAD_BUFFERS)] && $::env(CLOCK_TREE_PAD_BUFFERS) ne ""} {
+    set tree_cells $::env(CLOCK_TREE_PAD_BUFFERS)
+  }
+  foreach tree_cell $tree_cells {
+    if {$tree_cell ne ""} {
+      $tree_pad swapMaster [[ord::get_db] findMaster $tree_cell]
+    }
+    foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
+      $root swapMaster [[ord::get_db] findMaster $root_cell]
+      foreach cell [expr {$pad eq "" ? [list ""] : $::env(CLOCK_PAD_BUFFERS)}] {
+        if {$cell ne ""} {
+          $pad swapMaster [[ord::get_db] findMaster $cell]
+        }
+        set trial [expr {$mean + [lindex [tree_arrivals $buffer $clock $corner $stride] 1] - $sample_mean}]
+        if {$best_error eq "" || abs($trial - $target) < $best_error} {
+          set best [list $root_cell $cell $tree_cell]
+          set best_error [expr {abs($trial - $target)}]
+        }
       }
     }
   }
-  lassign $best root_cell cell
+  lassign $best root_cell cell tree_cell
   $root swapMaster [[ord::get_db] findMaster $root_cell]
   if {$cell ne ""} {
     $pad swapMaster [[ord::get_db] findMaster $cell]
   }
-  return $best
+  if {$tree_cell ne ""} {
+    $tree_pad swapMaster [[ord::get_db] findMaster $tree_cell]
+    return [list $root_cell "$cell, tree pad $tree_cell"]
+  }
+  return [lrange $best 0 1]
+}
+
+# Return the last pad of the chain that starts at a pad, the one that drives
+# the tree, or nothing where the chain is the pad alone
+proc tree_pad_of {pad} {
+  if {$pad eq ""} {
+    return ""
+  }
+  set last $pad
+  while {1} {
+    set loads {}
+    foreach iterm [[output_net $last] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match clock_*_pad* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set last [lindex $loads 0]
+  }
+  return [expr {$last eq $pad ? "" : $last}]
 }
 
 # Delay a tree that is early with buffers after its root, then size the root

@@ -39,9 +39,13 @@ override export DONT_USE_CELLS = A*xp*_ASAP7* FILLER*xp*_ASAP7* HA*xp*_ASAP7* IN
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
+# A slot of the chip, in um, sets the outline in place of the utilization
+export DIE_SLOT_WIDTH ?=
+export DIE_SLOT_HEIGHT ?=
 export MACRO_CHANNEL = 8.0
-export MACRO_SOUTH_BAND = 14.0
+export MACRO_SOUTH_BAND ?= 14.0
 export PAYLOAD_EAST_GAP = 30.0
+export PAYLOAD_PLACE ?= north
 export RRB_MACROS = *u_read_return*g_rrb_data*
 export WDB_DATA_MACROS = *u_ingress*g_wdb_data*
 export WDB_MASK_MACROS = *u_ingress*u_wdb_mask*

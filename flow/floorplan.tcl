@@ -53,6 +53,15 @@ set extra [expr {2.0 * $margin * ($ratio - 1.0)}]
 set core_height [expr {(-$extra + sqrt($extra * $extra + 4.0 * $ratio * $core_area)) / (2.0 * $ratio)}]
 set core_height [snap_up $core_height [expr {2 * $row_height}]]
 set core_width [snap_up [expr {$ratio * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
+
+# Take the largest die on the row and site grid inside a fixed slot instead,
+# where the chip gives the block one
+if {[info exists ::env(DIE_SLOT_WIDTH)] && $::env(DIE_SLOT_WIDTH) ne ""} {
+  set core_height [snap_down [expr {$::env(DIE_SLOT_HEIGHT) - 2 * $margin}] [expr {2 * $row_height}]]
+  set core_width [snap_down [expr {$::env(DIE_SLOT_WIDTH) - 2 * $margin}] $site_width]
+  puts [format "Floorplan: slot %.3f x %.3f um, starting utilization %.1f%%" $::env(DIE_SLOT_WIDTH) \
+    $::env(DIE_SLOT_HEIGHT) [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.3f:1)" \
@@ -201,6 +210,22 @@ set payload_pattern {MY channel R0}
 set payload_x0 [snap_down [expr {$core_x1 - $::env(PAYLOAD_EAST_GAP) \
   - [pattern_width $payload_pattern $macro_width $channel]}] $site_width]
 set payload_y [expr {$core_y1 - $macro_height}]
+set payload_top $core_y1
+set north_pins_end $payload_x0
+
+# Where the northern band is lower than a macro, place the pair in the upper
+# macro row instead, back to back with the WDB's first upper macro, so that
+# its R0 macro stands over the mask macro. The request half, which feeds the
+# ring out registers, then takes the east place and the completion half, which
+# feeds the hub's response, the west one.
+if {$::env(PAYLOAD_PLACE) eq "gap"} {
+  set payload [lreverse $payload]
+  set payload_x0 [expr {[lindex $wdb_columns 1 0] - [pattern_width $payload_pattern $macro_width $channel]}]
+  set payload_y $upper_y
+  set payload_top [expr {$upper_y + $macro_height}]
+} elseif {$::env(PAYLOAD_PLACE) ne "north"} {
+  utl::error FLW 904 "PAYLOAD_PLACE is $::env(PAYLOAD_PLACE), not north or gap"
+}
 set payload_columns [lay_columns $payload_x0 $payload_pattern $macro_width $channel $site_width]
 foreach inst $payload position $payload_columns {
   put_macro $inst [lindex $position 0] $payload_y [lindex $position 1]
@@ -217,7 +242,7 @@ proc soft_blockage {x0 y0 x1 y1} {
 
 foreach {columns bottom top} [list $rrb_columns $lower_y [expr {$upper_y + $macro_height}] \
     $wdb_columns $lower_y [expr {$upper_y + $macro_height}] \
-    $payload_columns $payload_y $core_y1] {
+    $payload_columns $payload_y $payload_top] {
   foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
     set gap_x0 [expr {[lindex $left 0] + $macro_width}]
     set gap_x1 [lindex $right 0]
@@ -342,7 +367,7 @@ spread_pins [find_ports {ring_out_*}] east $ring_y0 $core_y1 $horizontal_layers
 
 # Place the register port, resets, strap, scan and phase pins on the north
 # edge west of the payload macros, and the clock at the north-east corner
-spread_pins [find_ports {cfg_* rst_* stop_id* scan_* phase_cfg}] north $core_x0 $payload_x0 $vertical_layers
+spread_pins [find_ports {cfg_* rst_* stop_id* scan_* phase_cfg}] north $core_x0 $north_pins_end $vertical_layers
 spread_pins [find_ports $::env(CLOCK_PORT)] north [expr {$core_x1 - 2.0}] $core_x1 [lrange $vertical_layers end end]
 
 foreach bterm [$block getBTerms] {

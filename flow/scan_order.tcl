@@ -379,7 +379,7 @@ proc scan_order::run {} {
   puts "Scan order: $total flip-flops in $chains chains, $indirect links through [llength $link_cells] cells"
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
+    if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL" && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }

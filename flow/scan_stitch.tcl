@@ -95,7 +95,7 @@ foreach domain $domains {
 set stray {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL" || [$inst findITerm SE] eq "NULL"} {
+  if {$si eq "NULL" || [$inst findITerm SE] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set domain [clock_domain_of $inst $gates]

@@ -283,7 +283,7 @@ foreach place $places {
     }
     # Hold the gates and ties, which a repair would remove or move to the
     # regular threshold; a held flip-flop would stop the clock tree builder
-    if {![string match DFF* $name]} {
+    if {[[$inst getMaster] findMTerm CLK] eq "NULL"} {
       $inst setDoNotTouch 1
       incr held
     }

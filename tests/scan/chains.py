@@ -108,7 +108,8 @@ def main():
         sys.exit(f"ERROR: missing netlist {args.netlist}")
     scan_flops = {name for name, (master, _) in cells.items() if master.startswith("SDFH")}
     plain_flops = {name for name, (master, _) in cells.items() if master.startswith("DFF")}
-    spare_flops = {name for name in plain_flops if name.startswith("spare_")}
+    spare_flops = {name for name in plain_flops | scan_flops if name.startswith("spare_")}
+    scan_flops -= spare_flops
     print(f"Netlist: {len(cells)} cells, {len(scan_flops)} scan flip-flops, "
           f"{len(spare_flops)} spare flip-flops outside the chains")
 
