@@ -198,13 +198,14 @@ bench:
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-# The five levels' bench runs go side by side, each on THREADS, and the other
-# steps one after another
-CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench eco2-bench
+# The six levels' bench runs and the derivative's flow through placement go
+# side by side, each on its own threads, and the other steps one after another
+CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench eco2-bench compact-bench compact-place
 CI_STEPS := prove-hub-stalls test-prove-hub-stalls prove-cfg-reset test-prove-cfg-reset test-bench-cfg-reset-sweep \
   test-bench-cfg-reset-sweep-eco2 \
   test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim \
-  xprop check-vt test-own-checks fast-early fast-check-floorplan fast-test-check-spares
+  xprop check-vt test-own-checks fast-early fast-check-floorplan fast-test-check-spares \
+  prove-cfg-reset-compact compact-early compact-check-floorplan compact-test-check-slot compact-test-check-spares
 CI_DIR := build/ci
 
 ci:
@@ -923,30 +924,34 @@ SIGNOFF_FLAGS ?=
 ECO_SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?=
 FAST_ECO_SIGNOFF_FLAGS ?=
+COMPACT_SIGNOFF_FLAGS ?= --record
 
-# The five levels of the release: release 1.1's rebuilt block, the ECO made on
+# The six levels of the release: release 1.1's rebuilt block, the ECO made on
 # it (release 1.2), the 1.2 GHz grade (release 1.4), the metal-only ECO made
-# on the grade (release 1.5) and the functional ECO made on release 1.2
-# (release 1.6). The grade's flow and its ECO run beside the rebuild and its
-# two ECOs. Four sign-off runs go side by side, each with its own checks, and
-# release 1.6's starts when the first of them ends, since five at once
-# outgrow the machine's memory. Run it with THREADS=6: the grade builds on
-# FAST_THREADS.
+# on the grade (release 1.5), the functional ECO made on release 1.2 (release
+# 1.6) and the compact derivative (release 1.7). The grade's flow and its ECO
+# and the derivative's flow run beside the rebuild and its two ECOs. Four
+# sign-off runs go side by side, each with its own checks, since five at once
+# outgrow the machine's memory: release 1.6's starts when the first of them
+# ends and release 1.7's when the next one does. Run it with THREADS=6: the
+# grade and the derivative build on their own thread counts.
 ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
   OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
 LEVEL_SIGNOFF_THREADS ?= 4
-# Release 1.6's run ends alone, so it takes more threads
+# Releases 1.6 and 1.7 end alone, so they take more threads
 ECO2_SIGNOFF_THREADS ?= 6
 SIGNOFF_LOGS = $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log $(FAST_ECO_DIR)/signoff.log \
-  $(ECO2_DIR)/signoff.log
+  $(ECO2_DIR)/signoff.log $(COMPACT_DIR)/signoff.log
 
 signoff:
-	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR) $(ECO2_DIR)
+	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR) $(ECO2_DIR) $(COMPACT_DIR)
 	@status=0; \
 	$(MAKE) --no-print-directory fast-eco1 > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory compact > $(COMPACT_DIR)/flow.log 2>&1 & compact=$$!; \
 	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco && \
 	  $(MAKE) --no-print-directory eco2; } || status=1; \
 	wait $$fast || { status=1; echo "The grade's flow or its ECO failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
+	wait $$compact || { status=1; echo "The derivative's flow failed:"; tail -20 $(COMPACT_DIR)/flow.log; }; \
 	test $$status -eq 0 || exit 1; \
 	declare -A runs; \
 	$(MAKE) --no-print-directory signoff-level SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
@@ -955,21 +960,24 @@ signoff:
 	  > $(ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.2"; \
 	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.4"; \
 	$(MAKE) --no-print-directory signoff-fast-eco1 > $(FAST_ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.5"; \
-	wait -n -p first $${!runs[@]} || status=1; \
-	echo "The sign-off of $${runs[$$first]} ended, and release 1.6's starts"; \
+	wait -n -p done $${!runs[@]} || status=1; \
+	echo "The sign-off of $${runs[$$done]} ended, and release 1.6's starts"; unset "runs[$$done]"; \
 	$(MAKE) --no-print-directory signoff-eco2 SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) \
 	  > $(ECO2_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.6"; \
-	for run in $${!runs[@]}; do \
-	  if [ $$run != $$first ]; then wait $$run || status=1; fi; \
-	done; \
+	wait -n -p done $${!runs[@]} || status=1; \
+	echo "The sign-off of $${runs[$$done]} ended, and release 1.7's starts"; unset "runs[$$done]"; \
+	$(MAKE) --no-print-directory signoff-compact COMPACT_SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) \
+	  > $(COMPACT_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.7"; \
+	for run in $${!runs[@]}; do wait $$run || status=1; done; \
 	for log in $(SIGNOFF_LOGS); do \
 	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR|eco-wires|eco-frozen)|must' $$log; \
 	done; \
 	test $$status -eq 0
 
-# The release bars on the five levels, after make signoff has recorded the
+# The release bars on the six levels, after make signoff has recorded the
 # figures: a release run compares them with the record and cannot write it.
-# Release 1.6's run starts when the first of the other four ends.
+# Release 1.6's run starts when the first of the other four ends, and release
+# 1.7's when the next one does.
 signoff-release:
 	@status=0; \
 	declare -A runs; \
@@ -982,15 +990,17 @@ signoff-release:
 	$(SIGNOFF_EXE) run $(FAST_ECO_CONFIG) -D build=$(FAST_ECO_BUILD) -D base=$(FAST_BUILD) \
 	  --out $(FAST_ECO_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_ECO_DIR)/signoff_release.log 2>&1 & \
 	runs[$$!]="release 1.5"; \
-	wait -n -p first $${!runs[@]} || status=1; \
-	echo "The release run of $${runs[$$first]} ended, and release 1.6's starts"; \
+	wait -n -p done $${!runs[@]} || status=1; \
+	echo "The release run of $${runs[$$done]} ended, and release 1.6's starts"; unset "runs[$$done]"; \
 	$(SIGNOFF_EXE) run $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D base=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff_release \
 	  -j $(ECO2_SIGNOFF_THREADS) --release > $(ECO2_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.6"; \
-	for run in $${!runs[@]}; do \
-	  if [ $$run != $$first ]; then wait $$run || status=1; fi; \
-	done; \
+	wait -n -p done $${!runs[@]} || status=1; \
+	echo "The release run of $${runs[$$done]} ended, and release 1.7's starts"; unset "runs[$$done]"; \
+	$(SIGNOFF_EXE) run $(COMPACT_CONFIG) -D build=$(COMPACT_BUILD) --out $(COMPACT_BUILD)/signoff_release \
+	  -j $(ECO2_SIGNOFF_THREADS) --release > $(COMPACT_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.7"; \
+	for run in $${!runs[@]}; do wait $$run || status=1; done; \
 	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log \
-	  $(FAST_ECO_DIR)/signoff_release.log $(ECO2_DIR)/signoff_release.log; \
+	  $(FAST_ECO_DIR)/signoff_release.log $(ECO2_DIR)/signoff_release.log $(COMPACT_DIR)/signoff_release.log; \
 	test $$status -eq 0
 
 SIGNOFF_THREADS ?= $(THREADS)
@@ -1048,5 +1058,6 @@ include fast/fast.mk
 include tests/formal/formal.mk
 include eco/fast_eco1.mk
 include eco/eco2.mk
+include compact/compact.mk
 include tests/formal/cfg_reset.mk
 include tests/bench/cfg_reset.mk
