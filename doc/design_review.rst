@@ -11,6 +11,7 @@ Items S1 to S5, not to be confused with the suspected items S-1 to S-8, come fro
 Items P1 to P5 come from a review of the spare cell plan of release 1.4 against the requirements, with the grade's signed-off figures, the flow's scripts and the sign-off command's notes for facts. Each was fixed before the first layout with spares. The same review noted, without a failing case, that a [frozen] table with ``base_layers`` alone passes an ECO that reroutes nets on every metal layer, so the plan has the next ECO list the layers that it must leave unchanged (section Release 1.4: spare cells in the 1.2 GHz grade, The next ECO).
 Items M1 to M5 come from a review of the release 1.5 plan for the register reset fix against the requirements, with the RTL of the reset logic and the register port, the interface specification, the integration notes, release 1.2's sign-off configuration and the sign-off command's notes for facts. The fix's logic held through every pulse length and phase, each reset alone and together, and scan shift, and each item was fixed before the ECO stage was written. The same review noted, without a failing case, that the spare flip-flop is an uncontrolled source into the register port's captured scan cells, and the integration notes say so (section Scan).
 Items F1 to F7 come from two readings of the release 1.6 plan for the functional fix on the 1.0625 GHz part against the requirements, with the reset logic's RTL and patches, the two earlier ECO stages and their sign-off configurations, the records of releases 1.2 and 1.5 and the sign-off command's notes on the frozen table for facts. The function held, and each item was fixed before the ECO stage was written.
+Items C1 to C5 come from a review of the release 1.7 plan for the compact derivative against the requirements, with release 1.6's signed-off figures and the flow's floorplan scripts for facts. The reviewer recomputed the derivative's core, die, utilization, pin densities, northern band and gap, which held, and each item was fixed before the first layout. The same review raised without a failing case that the northern band may not hold its logic at a routable density, that a 99.9 um strap may be fed only near one end by a 50 um bump grid, and that a spare flip-flop stitched later on a crossing-branch leaf lands about 25 ps late against a plain-leaf neighbour. The first is settled by the band's area against the synthesized area in the design plan and by the floorplan record, the second by the strap table in the integration notes, and the third by the stitching rule there.
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -262,3 +263,28 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - low
      - The notes say that the start equals release 1.2 in its sign-off figures and run r49's sums, and is not shown identical byte for byte to run r41's.
      - The ``record`` check of ``buller_ioc_eco1`` in the release run, and the integration notes, section Release 1.6, run r52.
+   * - C1
+     - Release 1.6 places 8,982 um\ :sup:`2` at 52.5% of its core. At 53% the same netlist needs a core of about 16,950 um\ :sup:`2` and a die of about 170 by 106.5 um, 13% over the slot of 16,000 um\ :sup:`2`, and a floorplan sized from the utilization with release 1.1's settings builds that die.
+     - serious
+     - The derivative is defined by its slot. Its settings take the outline from the slot (the largest die on the row and site grid inside 160 by 100 um), and the starting utilization is a result that the plan derives and the floorplan check holds. The 53% stays the part's requirement, which releases 1.1 to 1.6 meet.
+     - ``make compact-check-floorplan`` (die 159.948 by 99.900 um, 62.1% at the floorplan with the spare cells) in CI and ``make compact-check-routed`` in ``make signoff``, with the derivation in the design plan, section Release 1.7, runs r53 and r55.
+   * - C2
+     - The RRB and WDB groups fill the macro rows flush to the core's sides, so the payload pair, which stands in the northern band in release 1.6, needs 28 um of height in a band of 25.58 um. Turned by 90 degrees it loses its pin access, and in the gap it lies at least 57.8 um from the ring out edge. The band's free area falls by 29%.
+     - serious
+     - The plan names the candidate places, keeps every macro in release 1.1's orientations, sets the synthesized area of the band's logic against its free area, and gives the chosen place with its distance to R3 and R4 and its read paths' slack. The pair stands back to back with the WDB's first upper macro in the upper macro row, the request half to the east.
+     - The floorplan record of both candidates at global route (overflow, hot spots, worst setup at SS, pictures) and the floorplan check's macro regions and orientations, runs r53 and r55.
+   * - C3
+     - A die of 2,964 sites by 370 rows is 160.056 by 99.90 um, 15,990 um\ :sup:`2` at 1.602:1. It passes the locked goal of 16,000 um\ :sup:`2` and overhangs the 160 um slot.
+     - serious
+     - The floorplan check holds the die inside 160.000 by 100.000 um and the aspect to 1.6:1 within 1%, the grid's rounding. The sign-off command has no figure for a side, so the locked goal stays on the area.
+     - ``make compact-test-check-slot`` in CI, which fails on a copy of the placed block with the die two sites wider (160.056 um), and the check on the placed and routed blocks, runs r53 and r55.
+   * - C4
+     - The M8 and M9 straps are the block's supply pins, and a grid built for a die 11.1 um narrower and 7.0 um lower moves them, so the chip's bumps land on other strap positions, which the plan's list of LEF changes left out.
+     - medium
+     - The plan lists the straps among the LEF changes, and the integration notes give their positions against the 50 um bump grid in release 1.1's phase (the bump array centred on the WDB group).
+     - The integration notes' strap table, taken from the derivative's LEF among its views, and the sign-off drop with the feed points that ``make compact-power-sources`` writes, run r55.
+   * - C5
+     - The macros keep their 4,447.5 um\ :sup:`2`, so the standard-cell area falls from 12,661 to 10,428 um\ :sup:`2` (17.6%), and the row current density rises by about 21%, and by about 37% in the northern band if its logic stays there, not by the 13% that the area ratio suggests.
+     - medium
+     - The plan gives those figures and sizes the stripe pitch from them, against release 1.6's drop.
+     - Both drop figures on the derivative, the project's check at 0.4 mW a macro and the sign-off basis, run r55.

@@ -1209,6 +1209,145 @@ The pins carry no data path, so the section changes no other timing.
 Keep it when you merge the block's constraints into the chip's, or read the cell's Liberty with that falling arc's condition removed.
 ``make timer-case`` shows the effect on two registers behind one gate.
 
+Release 1.7: the compact derivative
+-----------------------------------
+
+Release 1.7 is the block for the chip's cost-reduced derivative, which gives each I/O stop a slot of 160 by 100 um.
+It has release 1.6's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out anew inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
+The design plan (section Release 1.7: a compact derivative of the 1.0625 GHz part) derives the outline and the floorplan.
+Its views are built by ``make compact-views`` into ``build/compact/flow/handoff``.
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's placement gives chains of its own, in shift order from ``scan_in`` (position 0) to ``scan_out`` as ``buller_ioc_scan_chains.txt`` among its views lists them.
+The columns are those of the grade's table (section Scan chains of the grade), and ``make check-compact-chain-notes`` compares the table with the derivative's chain list.
+The 132 spare flip-flops are on no chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flip-flops
+     - Output
+     - First (``scan_in``)
+     - Last (``scan_out``)
+     - Order (SHA-256 of the list, first 12 digits)
+   * - 0
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.request_r1[84]``
+     - ``u_tracker.live_count[3]``
+     - ``5cde2c648190``
+   * - 1
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.reads[14]``
+     - ``u_ring_stop.request_wait[6]``
+     - ``a2c2e88daaed``
+   * - 2
+     - ring
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r3[90]``
+     - ``u_tracker.line[11][39]``
+     - ``c13057c18941``
+   * - 3
+     - ring
+     - 466
+     - direct
+     - ``u_tracker.line[23][44]``
+     - ``u_tracker.line[40][34]``
+     - ``c50754dbd567``
+   * - 4
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.line[43][35]``
+     - ``u_tracker.line[43][33]``
+     - ``2eb345f756dd``
+   * - 5
+     - ring
+     - 466
+     - direct
+     - ``u_tracker.line[3][35]``
+     - ``u_tracker.line[35][35]``
+     - ``51685625bd56``
+   * - 6
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.line[35][38]``
+     - ``u_tracker.line[0][36]``
+     - ``220313f6f10d``
+   * - 7
+     - ring
+     - 466
+     - direct
+     - ``u_tracker.line[41][36]``
+     - ``u_tracker.line[29][34]``
+     - ``b99ea6358c4b``
+   * - 8
+     - ring
+     - 465
+     - inverted
+     - ``u_ring_stop.request_r3[27]``
+     - ``u_tracker.line[47][35]``
+     - ``f3ccadd75073``
+   * - 9
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.line[24][31]``
+     - ``u_ring_stop.request_r1[30]``
+     - ``3f2d48d81cdc``
+   * - 10
+     - ring
+     - 465
+     - inverted
+     - ``u_tracker.line[25][35]``
+     - ``u_ring_stop.request_r2[53]``
+     - ``c844bf8b5ae6``
+   * - 11
+     - ring
+     - 466
+     - direct
+     - ``u_ring_stop.request_r4[87]``
+     - ``u_ring_stop.request_r4[11]``
+     - ``39e0d7f2d166``
+   * - 12
+     - io
+     - 408
+     - direct
+     - ``u_read_return.io_rsp_data[99]``
+     - ``u_read_return.io_rsp_data[391]``
+     - ``3e790a4d0820``
+   * - 13
+     - io
+     - 409
+     - inverted
+     - ``u_ingress.command_line[39]``
+     - ``u_ingress.command_line[31]``
+     - ``1974a96bbfa2``
+   * - 14
+     - io
+     - 409
+     - inverted
+     - ``u_ingress.line_data[413]``
+     - ``u_ingress.line_data[119]``
+     - ``a056d2a00893``
+   * - 15
+     - cfg
+     - 51
+     - inverted
+     - ``u_reg_port.cfg_rdata[7]``
+     - ``u_reg_port.retry_delay[1]``
+     - ``ae57d7bd2358``
+
+
 Open items
 ----------
 
