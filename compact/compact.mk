@@ -25,6 +25,11 @@ COMPACT_SIGNOFF_THREADS ?= 4
 # 1.1's BUFx2. The clock trees are landed again until each is on its target,
 # with the pad that drives each tree sized too, and the ring inputs are padded
 # for the lateness allowed between two derivative stops, as on the grade.
+# The scan inputs are padded 4 ps beyond the hold margin, since the hand-off
+# models leave out the neighbour's port buffer, whose delay the flow counts,
+# and scan_in's first io_clk flip-flop otherwise missed its budget in them by
+# 0.3 ps. A reserve of the buffer's whole 10 ps crowded the scan pins' corner
+# of the northern band into an overflow at global route.
 # Spare cell groups of release 1.4, with the chains' scan flip-flop in place
 # of the plain one
 COMPACT_SPARE_CELLS := SDFHx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \
@@ -38,7 +43,8 @@ COMPACT_FLOW_SETTINGS := DIE_SLOT_WIDTH=160.0 DIE_SLOT_HEIGHT=100.0 SLOT_UTILIZA
   RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB1xp67_ASAP7_75t_R \
   CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
   CLOCK_TREE_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
-  SPARE_GROUP_CELLS="$(COMPACT_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 GLOBAL_ROUTE_HOLD_OPTIONS=1
+  SPARE_GROUP_CELLS="$(COMPACT_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 SCAN_INPUT_HOLD_RESERVE=4 \
+  GLOBAL_ROUTE_HOLD_OPTIONS=1
 
 # Clock lateness allowed between two derivative stops, by corner, at least the
 # grade's published figures

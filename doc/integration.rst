@@ -1347,7 +1347,6 @@ The 132 spare flip-flops are on no chain.
      - ``u_reg_port.retry_delay[1]``
      - ``ae57d7bd2358``
 
-
 Open items
 ----------
 

@@ -354,6 +354,16 @@ if {$reserve > 0} {
     [get_ports -filter "direction == input" $::env(RING_INPUT_PORTS)]
 }
 
+# Pad the scan inputs by a reserve beyond the hold margin, where a level
+# sets one. The hand-off timing models leave out the neighbour's port buffer
+# (the views' constraints set no driving cell), so a scan input repaired to
+# the margin with that buffer's delay counted can miss its budget in them.
+set scan_reserve [expr {[info exists ::env(SCAN_INPUT_HOLD_RESERVE)] ? $::env(SCAN_INPUT_HOLD_RESERVE) : 0}]
+if {$scan_reserve > 0} {
+  set_input_delay -min [expr {-$scan_reserve}] {*}[at_mean_arrival ring_clk] -add_delay \
+    [get_ports -filter "direction == input" $::env(SCAN_IN_PORT)*]
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement
