@@ -199,7 +199,9 @@ bench:
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
 # The six levels' bench runs and the derivative's flow through placement go
-# side by side, each on its own threads, and the other steps one after another
+# side by side, each on its own threads, and the other steps one after another.
+# The derivative's patched sources are made first, since two of the runs
+# side by side read them.
 CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench eco2-bench compact-bench compact-place
 CI_STEPS := prove-hub-stalls test-prove-hub-stalls prove-cfg-reset test-prove-cfg-reset test-bench-cfg-reset-sweep \
   test-bench-cfg-reset-sweep-eco2 \
@@ -212,6 +214,8 @@ ci:
 	@passed=0; failed=0; jobs=""; \
 	mkdir -p $(CI_DIR); \
 	start=$$(date +%s); \
+	$(MAKE) --no-print-directory compact-sources > $(CI_DIR)/compact-sources.log 2>&1 || \
+	  { cat $(CI_DIR)/compact-sources.log; echo "ci: compact-sources failed"; exit 1; }; \
 	for step in $(CI_BENCHES); do \
 	  echo "ci: $$step, log $(CI_DIR)/$$step.log"; \
 	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
