@@ -582,14 +582,20 @@ ring-promise:
 	done; \
 	exit $$status
 
-# The same check on a copy of the routed block whose R4 flip-flops are SLVT
+# The same check on a copy of the routed block whose R4 flip-flops are SLVT.
+# A level whose outputs meet the promise by more than SLVT flip-flops take
+# names a fast cell for their port buffers too.
+RING_PROMISE_FAULT_BUFFER ?=
+RING_PROMISE_FAULT_CELLS = $(if $(RING_PROMISE_FAULT_BUFFER),800,400)
+
 test-ring-promise:
 	@test -f $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef || { echo "Missing $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef: run make ring-promise"; exit 1; }
-	@echo "Ring hold promise with the R4 flip-flops in SLVT (must fail)"
-	@sed -E '/^ *- u_ring_stop\.(data|request)_r4\\\[/s/_ASAP7_75t_R /_ASAP7_75t_SL /' $(RESULTS)/6_final.def \
-	  > $(RING_PROMISE_DIR)/fast_r4.def
-	@test $$(diff $(RESULTS)/6_final.def $(RING_PROMISE_DIR)/fast_r4.def | grep -c '^>') -eq 400 || \
-	  { echo "FAIL: the copy does not hold 400 faster R4 flip-flops"; exit 1; }
+	@echo "Ring hold promise with the R4 flip-flops in SLVT$(if $(RING_PROMISE_FAULT_BUFFER), and the port buffers $(RING_PROMISE_FAULT_BUFFER)) (must fail)"
+	@sed -E -e '/^ *- u_ring_stop\.(data|request)_r4\\\[/s/_ASAP7_75t_R /_ASAP7_75t_SL /' \
+	  $(if $(RING_PROMISE_FAULT_BUFFER),-e '/^ *- ring_output_buffer[0-9]+ /s/ [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / $(RING_PROMISE_FAULT_BUFFER) /') \
+	  $(RESULTS)/6_final.def > $(RING_PROMISE_DIR)/fast_r4.def
+	@test $$(diff $(RESULTS)/6_final.def $(RING_PROMISE_DIR)/fast_r4.def | grep -c '^>') -eq $(RING_PROMISE_FAULT_CELLS) || \
+	  { echo "FAIL: the copy does not hold $(RING_PROMISE_FAULT_CELLS) faster cells"; exit 1; }
 	@if $(RING_PROMISE_STEP) TIMING_CORNER=tt TIMING_DEF=$(CURDIR)/$(RING_PROMISE_DIR)/fast_r4.def \
 	    TIMING_SPEF=$(CURDIR)/$(RING_PROMISE_DIR)/$(DESIGN)_ss.spef RING_PROMISE_TAG=_fast_r4 \
 	    > $(RING_PROMISE_DIR)/fast_r4.log 2>&1; then \

@@ -50,12 +50,17 @@ COMPACT_FLOW_SETTINGS := DIE_SLOT_WIDTH=160.0 DIE_SLOT_HEIGHT=100.0 SLOT_UTILIZA
 # grade's published figures
 COMPACT_RING_ALLOWANCE := SS:110.3 TT:67.3 FF:41.8
 
+# The ring outputs meet the promise by over 30 ps, so the ring promise check's
+# bad copy takes fast port buffers as well as SLVT R4 flip-flops
+COMPACT_RING_PROMISE_FAULT_BUFFER := BUFx2_ASAP7_75t_SL
+
 COMPACT_LEVEL = BUILD=$(COMPACT_BUILD) SIGNOFF_CONFIG=$(COMPACT_CONFIG) RTL_FILES="$(COMPACT_RTL_FILES)" \
   LIMITS_FILE=signoff/$(DESIGN)_compact.limits.toml \
   OWN_CHECKS_DIR=$(COMPACT_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(COMPACT_THREADS) \
   IMAGE=doc/layout_compact.png FLOORPLAN_IMAGE=doc/floorplan_compact.png SLOT_ROUTED_UTILIZATION=67.6 \
   FLOW_SETTINGS='$(COMPACT_FLOW_SETTINGS)' \
-  FLOW_SETTING_FILES="flow/ring_output_cells.tcl flow/spare_cells.tcl" RING_ALLOWANCE_FLOORS="$(COMPACT_RING_ALLOWANCE)"
+  FLOW_SETTING_FILES="flow/ring_output_cells.tcl flow/spare_cells.tcl" RING_ALLOWANCE_FLOORS="$(COMPACT_RING_ALLOWANCE)" \
+  RING_PROMISE_FAULT_BUFFER=$(COMPACT_RING_PROMISE_FAULT_BUFFER)
 
 .PHONY: compact-sources compact-bench compact-synth compact-place compact-early compact signoff-compact \
   compact-test-check-slot
@@ -108,7 +113,7 @@ compact: compact-sources
 # The derivative's hand-off views and their reports, as for the other levels
 COMPACT_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
   floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance setup-reach open-views grt route \
-  floorplan cts power-sources
+  floorplan cts power-sources test-ring-promise
 .PHONY: $(addprefix compact-,$(COMPACT_REPORTS))
 $(addprefix compact-,$(COMPACT_REPORTS)): compact-%: compact-sources
 	$(MAKE) --no-print-directory $* $(COMPACT_LEVEL) OWN_CHECK_STAGE=6_final
