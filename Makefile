@@ -605,13 +605,17 @@ test-ring-promise:
 	@echo "PASS: the check failed on the faster R4, as it must"
 
 # The published lateness between two stops, on a copy of the routed block
-# whose hold buffers are the fast corner's quickest buffer
+# whose hold buffers are the fast corner's quickest buffer, and its ring
+# outputs made fast as in test-ring-promise where a level names a fast port
+# buffer for that test
 .PHONY: test-ring-allowance
 test-ring-allowance:
 	@test -n "$(RING_ALLOWANCE_FLOORS)" || { echo "FAIL: this level publishes no lateness between two stops"; exit 1; }
 	@test -f $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef || { echo "Missing $(RING_PROMISE_DIR)/$(DESIGN)_ss.spef: run make ring-promise"; exit 1; }
-	@echo "Lateness allowed between two stops with fast hold buffers (must fail)"
-	@sed -E '/^ *- hold[0-9]+ HB[0-9]xp67_ASAP7_75t_R /s/ HB[0-9]xp67_ASAP7_75t_R / BUFx2_ASAP7_75t_SL /' \
+	@echo "Lateness allowed between two stops with fast hold buffers$(if $(RING_PROMISE_FAULT_BUFFER), and the ring outputs as in test-ring-promise) (must fail)"
+	@sed -E -e '/^ *- hold[0-9]+ HB[0-9]xp67_ASAP7_75t_R /s/ HB[0-9]xp67_ASAP7_75t_R / BUFx2_ASAP7_75t_SL /' \
+	  $(if $(RING_PROMISE_FAULT_BUFFER),-e '/^ *- ring_output_buffer[0-9]+ /s/ [A-Za-z0-9]+_ASAP7_75t_[A-Z]+ / $(RING_PROMISE_FAULT_BUFFER) /' \
+	    -e '/^ *- u_ring_stop\.(data|request)_r4\\\[/s/_ASAP7_75t_R /_ASAP7_75t_SL /') \
 	  $(RESULTS)/6_final.def > $(RING_PROMISE_DIR)/fast_hold.def
 	@test $$(diff $(RESULTS)/6_final.def $(RING_PROMISE_DIR)/fast_hold.def | grep -c '^>') -gt 0 || \
 	  { echo "FAIL: the copy holds no faster hold buffer"; exit 1; }
