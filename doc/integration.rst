@@ -8,6 +8,7 @@ Release 1.2 is a functional ECO on release 1.1's routed block, and the figures o
 Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
 Release 1.4 lays the grade out again with spare cells for fixes in metal alone (section Spare cells and metal-only fixes), and its figures come from run r46; it replaces release 1.3 as the grade that the chip takes.
 Release 1.5 fixes the short register reset pulse of the erratum in the grade alone, in metal and vias, and replaces release 1.4 (section Release 1.5: the register reset fix).
+Release 1.7 is the block for the chip's cost-reduced derivative, laid out anew in an outline of 159.948 by 99.900 um with its own pins and LEF, whose figures come from run r55 (section Release 1.7: the compact derivative).
 The README's table says which run signed each of them off.
 
 Changes in release 1.2
@@ -1215,7 +1216,85 @@ Release 1.7: the compact derivative
 Release 1.7 is the block for the chip's cost-reduced derivative, which gives each I/O stop a slot of 160 by 100 um.
 It has release 1.6's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out anew inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
 The design plan (section Release 1.7: a compact derivative of the 1.0625 GHz part) derives the outline and the floorplan.
-Its views are built by ``make compact-views`` into ``build/compact/flow/handoff``.
+Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of release 1.6 with the derivative's own LEF, chain list and spare list.
+The figures in this section come from run r55.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The abstract ``buller_ioc.lef`` among the derivative's views is 159.948 um wide and 99.900 um tall.
+The pins keep release 1.6's sides, interfaces, order and layers, and only their places along each edge change, so the chip's routing to the stop must be taken from the derivative's LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Pins
+     - Stretch along the edge
+     - Layers
+   * - Ring in
+     - west
+     - 400
+     - 72.20 to 97.74 um from the south-west corner
+     - M4 and M6, alternating
+   * - Ring out
+     - east
+     - 400
+     - 72.20 to 97.74 um
+     - M4 and M6
+   * - Hub responses and ``phase_io``
+     - south, west half
+     - 535
+     - 2.16 to 79.97 um
+     - M5 and M7
+   * - Hub requests
+     - south, east half
+     - 674
+     - 79.97 to 157.79 um
+     - M5 and M7
+   * - Register port, resets, strap, scan and ``phase_cfg``
+     - north
+     - 126
+     - 2.16 to 102.98 um
+     - M5 and M7
+   * - ``ring_clk``
+     - north-east corner
+     - 1
+     - 155.79 to 157.79 um
+     - M7
+
+Supply straps and bumps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are the M8 and M9 straps, 2 um wide on a 6 um pitch of each layer, with the nets alternating every 3 um, and they change with the outline (review finding C4).
+Each net has 16 horizontal M8 straps from x = 2.160 to 157.788 um and 26 vertical M9 straps from y = 2.151 to 97.749 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - M8 strap centres (y)
+     - M9 strap centres (x)
+   * - VDD
+     - 7.16 um and every 6 um to 97.16 um
+     - 7.16 um and every 6 um to 157.16 um
+   * - VSS
+     - 4.16 um and every 6 um to 94.16 um
+     - 4.16 um and every 6 um to 154.16 um
+
+The drop analysis feeds the straps only under the chip's bumps, each net's bumps 50 um apart on a checkerboard of 25 um, in release 1.1's phase: the array is centred on the WDB group, at (128.81, 44.22) um in the derivative.
+Bumps then stand at x = 3.81, 28.81, 53.81, 78.81, 103.81, 128.81 and 153.81 um and y = 19.22, 44.22, 69.22 and 94.22 um, VDD where the column and row numbers from the centre add up to an even number and VSS elsewhere.
+A 16 um pad reaches the one to three M9 straps of its net that run under it, and the other straps take their current through the M8 straps.
+If the derivative chip's bump grid has another phase, tell the block owner, since the drop was computed for this one.
+
+Clocks
+~~~~~~
+
+``ring_clk`` enters at the north-east corner as before.
+At SS the mean insertion delay is 336.4 ps on ring_clk, 414.8 ps on io_clk and 405.5 ps on cfg_clk, and the skew 48.1, 51.7 and 31.0 ps.
+The largest arrival difference at a crossing is 79.6 ps, from ring_clk's ``u_tracker.offer_valid`` to the read clock of RRB macro 0 on io_clk, against the 80 ps limit, and 73.2 ps from ring_clk to cfg_clk.
+The inter-clock arrival report is ``buller_ioc_clock_report.txt`` among the views.
 
 Scan chains of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1346,6 +1425,165 @@ The 132 spare flip-flops are on no chain.
      - ``u_reg_port.cfg_rdata[7]``
      - ``u_reg_port.retry_delay[1]``
      - ``ae57d7bd2358``
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries 66 spare groups of release 1.4's mix (section Spare cells and metal-only fixes), except that the two flip-flops of each group are SDFHx1, the scan flip-flop of the chains, with D, SI, SE and CLK on the group's tie-low net.
+Every standard-cell site has four groups within 24.84 um and every site within 10 um of a core corner two within 24.52 um.
+``buller_ioc_spare_cells.txt`` among the views lists every spare cell with its group, cell, threshold, place and orientation, and ``doc/floorplan_compact.png`` draws the groups in red.
+
+A fix that uses a spare flip-flop joins its clock pin to a leaf of its clock and should stitch it into a chain between two chain flip-flops of that same leaf: cut the chain between them, take the first one's output to the spare's SI, the spare's QN to the second one's SI, and the spare's SE to the scan enable net of that leaf's flip-flops.
+Its shift hold then sees only that leaf's skew, whereas next to a flip-flop of another leaf, such as one of ring_clk's crossing branch, which lands about 25 ps later than a plain leaf, it can miss hold in shift mode.
+The chain then grows by one, its output polarity flips, and the chip's scan patterns must follow the new chain list.
+
+A spare gate and up to 25 um of wire take about 35 to 70 ps at SS.
+The table gives, from the derivative's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make compact-setup-reach``), where such a fix fits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capture clock
+     - Path class
+     - Launch clock
+     - Setup endpoints
+     - With 100 ps or more
+   * - cfg_clk
+     - crossings
+     - ring_clk
+     - 51
+     - 30
+   * - cfg_clk
+     - other logic
+     - cfg_clk
+     - 50
+     - 50
+   * - cfg_clk
+     - other logic
+     - none (static input)
+     - 6
+     - 6
+   * - cfg_clk
+     - register port
+     - cfg_clk
+     - 33
+     - 33
+   * - cfg_clk
+     - scan
+     - ring_clk
+     - 52
+     - 43
+   * - io_clk
+     - crossings
+     - ring_clk
+     - 19
+     - 15
+   * - io_clk
+     - hub ports
+     - io_clk
+     - 1,728
+     - 1,728
+   * - io_clk
+     - macro writes
+     - io_clk
+     - 733
+     - 733
+   * - io_clk
+     - macro writes
+     - ring_clk
+     - 63
+     - 63
+   * - io_clk
+     - other logic
+     - io_clk
+     - 1,236
+     - 1,236
+   * - io_clk
+     - scan
+     - ring_clk
+     - 1,229
+     - 1,086
+   * - ring_clk
+     - crossings
+     - cfg_clk
+     - 13
+     - 13
+   * - ring_clk
+     - crossings
+     - io_clk
+     - 2,616
+     - 2,546
+   * - ring_clk
+     - macro writes
+     - cfg_clk
+     - 1
+     - 1
+   * - ring_clk
+     - macro writes
+     - ring_clk
+     - 637
+     - 637
+   * - ring_clk
+     - other logic
+     - none (static input)
+     - 3
+     - 3
+   * - ring_clk
+     - other logic
+     - ring_clk
+     - 3,711
+     - 3,670
+   * - ring_clk
+     - ring pipeline
+     - cfg_clk
+     - 16
+     - 16
+   * - ring_clk
+     - ring pipeline
+     - none (static input)
+     - 30
+     - 30
+   * - ring_clk
+     - ring pipeline
+     - ring_clk
+     - 4,437
+     - 4,388
+   * - ring_clk
+     - scan
+     - cfg_clk
+     - 1
+     - 1
+   * - ring_clk
+     - scan
+     - io_clk
+     - 3
+     - 3
+   * - ring_clk
+     - scan
+     - ring_clk
+     - 5,613
+     - 4,947
+   * - ring_clk
+     - tracker match
+     - io_clk
+     - 336
+     - 0
+   * - ring_clk
+     - tracker match
+     - ring_clk
+     - 432
+     - 406
+
+Every hub port, register port and macro write path keeps 100 ps or more, and so do nearly all paths inside each clock and from io_clk into ring_clk.
+No tracker match path launched on io_clk keeps 100 ps, and about four in ten crossings from ring_clk into cfg_clk and one in eight scan paths keep less, so a fix on those needs a new layout.
+
+Ring hold promise and lateness between two derivative stops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the promise of 85, 55 and 35 ps at SS, TT and FF, with its worst ring output at +44.5, +38.2 and +33.4 ps (``make compact-ring-promise``).
+Its ring outputs have release 1.1's flip-flop and inverter, and a hold buffer (HB1xp67) as their port buffer.
+Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 179.6, 119.6 and 82.4 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
+The ring inputs are padded on purpose to keep that allowance, as on the grade.
 
 Open items
 ----------

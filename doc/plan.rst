@@ -1564,3 +1564,190 @@ The worst hold of the read data, 9.2 ps at SS and 9.9 ps at FF, is ``cfg_rdata[4
 The new flip-flop's own inputs keep wide margins: its D input 450.3 ps of setup at SS from ``cfg_reset`` (cfg_clk to ring_clk) and 48.4 ps of hold at FF from the synchronizer, and its scan input 752.0 ps of setup at SS and 32.7 ps of hold at FF from the chain's previous flip-flop.
 Every new path keeps at least 32.7 ps of hold at FF, so no hold buffer is needed.
 The part's worst paths are not on the fix's paths: setup +31.4 ps at SS, and the ring outputs' hold against the promise +1.2 ps at TT, whose cells and wires the fix leaves as they are, and the sign-off run of the ECO gives both as release 1.2's (run r52).
+
+Release 1.7: a compact derivative of the 1.0625 GHz part
+--------------------------------------------------------
+
+The chip's cost-reduced derivative gives each I/O stop a slot of 160 by 100 um, 16,000 um\ :sup:`2`, against release 1.6's outline of 171.072 by 106.920 um.
+Release 1.7 is that derivative: release 1.6's function at the part's clocks, laid out anew from the RTL inside the slot, with its own floorplan, pins, power grid, clock trees, scan chains and spare cells.
+Release 1.6 stays the part of the present chip.
+
+The RTL is release 1.6's (the locked RTL with ``eco/rtl.patch`` and ``eco/cfg_reset.patch``), and the bench is release 1.6's (with ``eco/bench.patch`` and ``eco/cfg_reset_bench.patch``) at 941.176, 1882.353 and 3764.706 ps, so ``ID`` reads 0x00B1_0C03.
+``make compact-sources`` applies the patches to a copy in ``build/compact/src``.
+The constraints of both modes are the part's (``constraints/func.sdc`` and ``constraints/shift.sdc``), and so are the port budgets, the ring hold promise, the insertion windows, the skew limits, the SLVT share, the drop limit, the signal layers and the throughput goals.
+The level is ``buller_ioc_compact``, signed off by ``signoff/buller_ioc_compact.toml``, which includes the locked ``signoff/buller_ioc_compact.limits.toml`` (the part's limits with the outline goal at 16,000 um\ :sup:`2` and a goal on the mixed stream).
+The settings are in ``compact/compact.mk`` and enter the flow by variables whose defaults stay release 1.1's, so releases 1.1 to 1.6 rebuild as before, and the build folder is ``build/compact``.
+
+Outline from the slot
+~~~~~~~~~~~~~~~~~~~~~
+
+At the requirements' 53% starting utilization the netlist below needs a core of about 17,000 um\ :sup:`2` and a die of about 170 by 106.5 um, 13% over the slot, so the slot and the 53% cannot both hold (review finding C1).
+The 53% stays the part's figure, which releases 1.1 to 1.6 meet, and the derivative takes its outline from the slot instead.
+With ``DIE_SLOT_WIDTH`` and ``DIE_SLOT_HEIGHT`` set, ``flow/floorplan.tcl`` takes the largest die on the row and site grid that fits inside the slot with the 2.16 um pin margin on every side.
+The core height is a whole number of row pairs (0.54 um), so that every row pair shares its rails, and the core width a whole number of sites (0.054 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Release 1.6
+     - Release 1.7
+   * - Core inside the margin
+     - sized from 53%
+     - at most 155.68 x 95.68 um
+   * - Core
+     - 166.752 x 102.600 um, 17,109 um\ :sup:`2`
+     - 2,882 sites x 354 rows, 155.628 x 95.580 um, 14,875 um\ :sup:`2`
+   * - Die
+     - 171.072 x 106.920 um, 18,291 um\ :sup:`2`, 1.600:1
+     - 159.948 x 99.900 um, 15,979 um\ :sup:`2`, 1.601:1
+   * - Synthesized cells (scan flip-flops counted), macros
+     - 4,535 and 4,448 um\ :sup:`2`
+     - 4,588 and 4,448 um\ :sup:`2`
+   * - Starting utilization, macros included
+     - 52.5%
+     - 60.7%, and 62.1% with the spare cells and ring output buffers
+   * - Utilization after routing, macros included
+     - 57.6%
+     - 67.6%, which the floorplan check holds within 1.5 points
+   * - Standard-cell area outside the macros
+     - 12,661 um\ :sup:`2`
+     - 10,428 um\ :sup:`2`
+
+Synthesis with the part's settings gives 29,494 cells, 6,863 of them registers, and 8,445 um\ :sup:`2` with the macros (4,588 um\ :sup:`2` of cells once every flip-flop is counted as its scan twin).
+The locked goal bounds only the area, so the floorplan check also holds the die to at most 160.000 um wide and 100.000 um tall and the aspect to 1.6:1 within 1%, the grid's rounding (review finding C3), and it holds the starting utilization to the 62.0% of the level's settings within 1.5 points.
+
+Pins
+~~~~
+
+The pins keep their sides, interfaces, order and layers, and ``ring_clk`` its north-east corner, so only their positions along each edge change, and the derivative has a LEF of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge and interface
+     - Pins
+     - Stretch
+     - Layers
+     - Pins per um, release 1.6
+     - Pins per um, release 1.7
+   * - West, ring in
+     - 400
+     - 72.2 to 97.7 um, above the macro rows
+     - M4, M6
+     - 12.3
+     - 15.7
+   * - East, ring out
+     - 400
+     - 72.2 to 97.7 um
+     - M4, M6
+     - 12.3
+     - 15.7
+   * - South, hub responses and ``phase_io``
+     - 535
+     - west half
+     - M5, M7
+     - 6.4
+     - 6.9
+   * - South, hub requests
+     - 674
+     - east half
+     - M5, M7
+     - 8.1
+     - 8.7
+   * - North, register port, resets, strap, scan and ``phase_cfg``
+     - 126
+     - 2.2 to 103.0 um
+     - M5, M7
+     - 1.1
+     - 1.3
+
+The ring pins take 200 tracks of each layer in 25.5 um, 38% of the M4 tracks (48 nm pitch) and 50% of the M6 tracks (64 nm pitch).
+
+Floorplan
+~~~~~~~~~
+
+Release 1.6's arrangement (two abutting macro rows of 56 um over a southern register band of 14 um) leaves a northern band of 25.48 um once the macros stand on their pin tracks, against 32.6 um in release 1.6, and the gap between the RRB and WDB groups falls from about 59 to 48.4 um.
+The payload macros are 28 um tall, so they no longer fit the northern band, and no macro is turned, because its M4 pin edge, its channel and the grid assume release 1.1's orientations (review finding C2).
+The northern band holds 3,887 um\ :sup:`2` of free sites, after taps and spare groups.
+The logic that release 1.6 places there is set against that area in the table, each unit's synthesized area with its scan flip-flops and with every gate counted to the unit of the registers that it feeds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Synthesized area (um\ :sup:`2`)
+     - Placed in release 1.7
+   * - Tracker entries, match and control (``u_tracker``)
+     - 3,139
+     - northern band and the gap between the macro groups
+   * - Ring pipelines (``u_ring_stop``)
+     - 744
+     - northern band, at the west and east edges
+   * - Register port (``u_reg_port``)
+     - 61
+     - northern band, under its pins
+   * - Responder (``u_responder``)
+     - 27
+     - northern band
+   * - Read return and ingress logic (``u_read_return``, ``u_ingress``)
+     - 310 and 270
+     - southern band and macro channels
+   * - Clock and reset block, port logic
+     - 38
+     - gap, at the die centre
+
+The band's logic comes to 3,971 um\ :sup:`2`, 102% of the band's free sites, so it cannot stay in the band at a routable density.
+The gap between the macro groups (about 2,200 um\ :sup:`2` of rows) takes the rest, and the tracker's entries, which the match reaches from R2 in the band above, spread into it.
+Two places for the payload pair were judged at global placement and global route (record r53):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arrangement
+     - Overflow at global route
+     - Hot spot
+     - Worst setup at SS after global route
+     - Wire length
+   * - A: pair in the upper macro row, back to back with the WDB's first upper macro, southern band 14 um
+     - 0
+     - 110% of capacity at (87.8, 78.7) um, 0.7% of the die over 100%
+     - +14.3 ps
+     - 461,255 um
+   * - B: pair in the northern band as in release 1.6, southern band lowered to 11.34 um so that the band is 28 um tall
+     - 23 edges
+     - 122% at (124.3, 76.4) um, 3.5% of the die over 100%
+     - +81.2 ps
+     - 471,819 um
+
+Arrangement B crowds the ring-out pipeline and the responder between the pair and the east edge, and overflows there, while A leaves the band whole for the tracker and the ring pipelines, so the derivative takes A.
+In A the pair stands over the WDB's mask macro and the gap's east end, with its R0 macro back to back with WDB data macro 4, and the request half, which is read when a request flit is built for R4, takes the east place, the completion half, which feeds the hub's response, the west one.
+The request macro's pin edge, in the pair's channel at x = 99.85 um, lies about 50 um west and 25 um south of the mean place of the 400 R4 registers, and about 11 um west and 10 um north of that of the 416 R3 registers, which gather beside the WDB's read pins. Its read paths reach 64 endpoints, R4's request registers among them, with at least 368.6 ps of setup slack at SS (``u_ring_stop.request_r4[93]``), and the completion macro's reach 17 hub response registers with at least 1,501.6 ps (run r55).
+``PAYLOAD_PLACE`` selects the place, ``north`` by default.
+
+Clocks, power and hold
+~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk from the north-east corner to the clock generator at the die centre is shorter than in release 1.6, so the trees reach their insertion windows by the landing step's pads, as in every release.
+A chain of pads adds about 25 ps a pad, and the root and the pad after it, which drive one input each, move a tree's mean by a few ps only, so the first layout landed ``io_clk``'s local tree at 428.6 ps against its aim of 421.3 ps.
+The derivative also sizes the pad that drives each tree (``CLOCK_TREE_PAD_BUFFERS``), which lands the local trees within 1 ps of their aims (record r54). The crossing trees of io_clk, cfg_clk and ring_clk, whose roots share the cells above them with the local trees, land 8.8, 5.4 and 3.1 ps under theirs, and every clock's routed mean lies inside its window: 336.4, 414.8 and 405.5 ps at SS (run r55).
+
+The grid is release 1.1's: rails on M1 and M2, stripes on M5 and M6 at a 5.4 um pitch, M7 straps at 21.6 um, and M8 and M9 straps at 6 um, which are the supply pins, rebuilt for the outline.
+The macros keep their 4,447.5 um\ :sup:`2`, so the same power in 10,428 um\ :sup:`2` of standard-cell area, against 12,661 um\ :sup:`2`, raises the row current density by 21% (review finding C5), and by 28% in the northern band if its logic stayed there.
+Release 1.6 dropped 1.70% and 1.60% on VDD and VSS on the sign-off basis, so a rise of 21 to 28% gives about 2.1 to 2.2%, inside the 3% limit, and the stripe pitch stays 5.4 um.
+The drop is computed on the routed block, not assumed: 1.76% and 1.82% on VDD and VSS on the sign-off basis, against release 1.6's 1.70% and 1.60%, and 1.14% and 0.98% at 0.4 mW a macro (run r55).
+The M9 straps are fed only at the chip's bumps, each net's bumps 50 um apart on a checkerboard centred on the WDB group, the phase of release 1.1, and ``make power-sources`` writes the feed points.
+
+The ring inputs are padded on purpose, as on the grade, so that the clock of a downstream derivative stop may be at least 110.3, 67.3 and 41.8 ps later at SS, TT and FF.
+The ring outputs keep release 1.1's flip-flop and inverter, but their port buffer is a hold buffer (HB1xp67) instead of BUFx2: with release 1.1's cells the shorter wires to the east edge left 55 outputs up to 4.8 ps short of the promise at TT, 3 at SS and 2 at FF (record r54).
+The scan inputs are padded 4 ps beyond the margin as well (``SCAN_INPUT_HOLD_RESERVE``), because the hand-off timing models leave out the neighbour's port buffer, whose delay the flow and the sign-off command count, and the first io_clk flip-flop of a chain otherwise missed its budget in them by 0.3 ps (record r54).
+Hold is repaired as the part's flow does, after the clock trees and after global route, with a 10 ps margin.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cell groups from its first layout, with release 1.4's mix, tie-offs, holds and placement goal, except that the two flip-flops of a group are SDFHx1, the scan flip-flop of the chains, with data, scan input, scan enable and clock tied low.
+A metal-only fix that uses one can then stitch it into a chain.
+The places are derived from the standard-cell regions by ``flow/spare_cells.tcl`` as on the grade, which places 66 groups (172 um\ :sup:`2`): every site has four groups within 24.84 um, and every site within 10 um of a core corner two within 24.52 um.
+The scan stitch, the chain check and the chain list leave the spare flip-flops out.

@@ -806,6 +806,40 @@ The proof runs on release 1.5's copy of the RTL, which ``cmp`` finds identical t
 
 The sign-off command's ``equiv`` check compares the ECO's netlist with the synthesis of the patched RTL, and ``rtl`` with the patched RTL, so the gates that the stage builds from release 1.2's netlist are proved to be release 1.5's function.
 
+Release 1.7: the compact derivative
+-----------------------------------
+
+Release 1.7's RTL and bench are release 1.6's, patched by ``make compact-sources`` into a copy of their own, and the level's bench, sweep and proof run on that copy.
+Its layout is new, so its scan chains, spare cells and outline get checks of their own on the placed block in CI and on the routed block in ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - Target
+     - What it checks
+     - Bad input seen failing
+   * - ``make compact-bench`` (CI)
+     - The lock, design and bench checks of ``signoff/buller_ioc_compact.toml``: the bench's runs on release 1.7's RTL, the write, read and mixed streams among them.
+     - As for release 1.6, whose RTL and bench it shares.
+   * - ``make prove-cfg-reset-compact`` (CI)
+     - The register reset proof on release 1.7's copy of the RTL.
+     - ``make test-prove-cfg-reset`` (CI), on release 1.4's RTL.
+   * - ``make bench-cfg-reset-sweep-compact``
+     - The sweep with the probe on release 1.7's RTL at the part's periods: all 48 cases caught. ``make signoff`` runs it.
+     - ``make test-bench-cfg-reset-sweep-eco2`` (CI), on release 1.2's RTL.
+   * - ``make compact-check-floorplan`` (CI), ``make compact-check-routed``
+     - The floorplan, scan and spare check on the placed and routed blocks: the die inside the slot of 160.000 by 100.000 um at 1.6:1 within 1%, the starting utilization within 1.5 points of the level's 62.0% and the routed one of its 67.6%, macro regions and orientations, pins, straps, taps, 16 chains, and the spare groups with their reach.
+     - ``make compact-test-check-slot`` (CI) widens the die by two sites to 160.056 um, and ``make compact-test-check-spares`` (CI) removes a group and unties a spare input.
+   * - ``make check-compact-chain-notes``
+     - The derivative's chains against the integration notes' table: tree, length, output, ends and the order's digest.
+     - ``make test-compact-chain-notes`` changes the digest of chain 7 in a copy of the notes.
+   * - ``make compact-ring-promise``
+     - The ring hold promise at SS, TT and FF and the lateness allowed between two derivative stops against the grade's published figures.
+     - ``make test-ring-promise`` and ``make test-ring-allowance`` on the derivative, in ``make signoff``.
+
+The own checks below run on the derivative's routed block in ``make signoff`` as on the other levels, and the sign-off command's ``equiv`` check compares its final netlist with the synthesis of the patched RTL.
+
 Own checks
 ----------
 
