@@ -17,6 +17,24 @@ buller_ioc,setup_slack_ns,0.034986
 buller_ioc,synth_cells,29386
 buller_ioc,timed_endpoints,38990
 buller_ioc,wire_length_um,375373
+buller_ioc_compact,bench_cycles,9812
+buller_ioc_compact,bench_mixed_gbps,34
+buller_ioc_compact,bench_read_gbps,34
+buller_ioc_compact,bench_retried_gbps,34
+buller_ioc_compact,bench_write_gbps,34
+buller_ioc_compact,cell_area_um2,5664.99
+buller_ioc_compact,core_area_um2,14874.9
+buller_ioc_compact,die_area_um2,15978.8
+buller_ioc_compact,excepted_endpoints,156
+buller_ioc_compact,exceptions,5
+buller_ioc_compact,hold_slack_ns,0.003587
+buller_ioc_compact,max_delays_ns,0.941176
+buller_ioc_compact,period_ns,0.941176
+buller_ioc_compact,power_mw,109.706
+buller_ioc_compact,setup_slack_ns,0.026555
+buller_ioc_compact,synth_cells,29475
+buller_ioc_compact,timed_endpoints,39160
+buller_ioc_compact,wire_length_um,379505
 buller_ioc_eco1,bench_cycles,9812
 buller_ioc_eco1,bench_mixed_gbps,34
 buller_ioc_eco1,bench_read_gbps,34
