@@ -1585,6 +1585,64 @@ Its ring outputs have release 1.1's flip-flop and inverter, and a hold buffer (H
 Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 179.6, 119.6 and 82.4 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
 The ring inputs are padded on purpose to keep that allowance, as on the grade.
 
+Figures against release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from the sign-off command unless a make target is named, release 1.6's from run r52 and release 1.7's from run r55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.6 (r52)
+     - Release 1.7 (r55)
+   * - Die, core
+     - 171.072 x 106.920 um (18,291 um2), 17,109 um2
+     - 159.948 x 99.900 um (15,979 um2), 14,875 um2
+   * - Utilization, macros included, at the floorplan and routed (``make check-routed``)
+     - 52.5%, about 57.6%
+     - 62.1% (with the spare cells), 67.6%
+   * - Cells, standard-cell area
+     - 39,484, 5,406.29 um2
+     - 41,002 (1,254 of them spare cells), 5,664.99 um2
+   * - Hold buffers (``make hold-classes``)
+     - 2,502 (174.6 um2)
+     - 2,342 (177.8 um2), 1,113 on the hub inputs and 425 on the ring inputs
+   * - Wire length
+     - 379,623 um
+     - 379,505 um
+   * - Setup at SS, func / shift
+     - +31.4 / +313.8 ps
+     - +26.6 / +292.8 ps
+   * - Hold, worst endpoint, SS / TT / FF
+     - +3.6 / +1.2 / +3.4 ps (ring outputs)
+     - +19.4 / +13.2 / +3.6 ps, both modes
+   * - Ring hold promise, SS / TT / FF (``make ring-promise``)
+     - +3.6 / +1.2 / +3.4 ps
+     - +44.5 / +38.2 / +33.4 ps
+   * - Lateness allowed between two stops of the same release, SS / TT / FF
+     - not published for the part
+     - 179.6 / 119.6 / 82.4 ps, published as at least 110.3 / 67.3 / 41.8 ps
+   * - Insertion delay ring_clk, io_clk, cfg_clk; skew within each clock, SS (``make clock-report``)
+     - 337.4, 403.4, 407.9 ps; 59.1, 27.4, 24.5 ps
+     - 336.4, 414.8, 405.5 ps; 48.1, 51.7, 31.0 ps
+   * - Largest crossing pair difference at SS
+     - 70.5 ps (ring_clk to cfg_clk)
+     - 79.6 ps (ring_clk to io_clk), 73.2 ps (ring_clk to cfg_clk)
+   * - Sign-off power (typical corner, workload), static drop VDD / VSS
+     - 109.24 mW, 1.70% / 1.60%
+     - 109.71 mW, 1.76% / 1.82%
+   * - SLVT share, drop at 0.4 mW a macro (``make own-checks``)
+     - 1.23%, 1.06% / 0.91%
+     - 0.24%, 1.14% / 0.98%
+   * - Throughput, write / read / mixed
+     - 34.0 GB/s each
+     - 34.0 GB/s each
+   * - Spare cell groups
+     - none
+     - 66, four within 24.84 um of every site
+
 Open items
 ----------
 
@@ -1599,3 +1657,5 @@ Open items
 * Release 1.5's spare flip-flop is on no scan chain, so scan cannot load it and does not observe the gates that feed it (section Scan).
 * The workaround of the erratum, four ring_clk cycles of ``rst_cfg_n``, has no margin for a pin that is not timed to ring_clk (section Erratum: short register reset pulses).
 * The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, and release 1.5's by ``make fast-eco1-views`` into ``build/fast_eco1/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.
+* Release 1.7's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from release 1.6's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
+* Release 1.7's thinnest crossing, from ring_clk's ``u_tracker.offer_valid`` to RRB macro 0's io_clk read clock, differs by 79.6 ps at SS against the 80 ps limit, so a change to its io_clk tree needs the clock report run again.
