@@ -91,4 +91,6 @@ Release 1.7
    * - Chain table (``make check-compact-chain-notes``) and its bad notes
      - 16 chains as the notes give them; the changed digest fails
 
+``make compact-views`` on run r55's build wrote the derivative's views (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC of both modes at each corner, clock report, chain list and spare list), and their open check passed; the LEF (SHA-256 27dd954f4cf1...) and the spare list are byte for byte those of the development build.
+
 ``drc`` reported no violation, ``equiv`` proved the routed netlist equal to the synthesis of the patched RTL, and ``mutants`` passed with release 1.1's three survivors.
