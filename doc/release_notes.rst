@@ -13,7 +13,7 @@ Its floorplan stands the payload macros in the upper macro row beside the WDB, s
 Its LEF is its own, since the outline, the pins' places and the M8 and M9 supply straps change.
 Release 1.6 stays the part of the present chip.
 
-Its design, constraint, layout and sign-off files are those of commit b4b5f6e, which run r55 signed off on all six levels from a clean checkout (section Sign-off of release 1.7 below).
+Its design, constraint, layout and sign-off files are those of commit b4b5f6e, which run r55 signed off on all six levels from a clean checkout, and the release bars passed on each (section Sign-off of release 1.7 below).
 The settings are ``compact/compact.mk`` and the design description ``compact/design.json``, and the floorplans tried are in records r53 and r54.
 
 Release 1.7 against release 1.6
@@ -41,6 +41,7 @@ Each level gave ``SIGNOFF PASS``: ``buller_ioc`` with 29 checks passed, ``buller
 The run itself ended with an error, because the test of the ring promise check on the derivative passed its bad copy: with 38.2 ps of margin at TT, SLVT R4 flip-flops alone left the outputs inside the promise, and the steps after it (the lateness test and the routed floorplan check) did not run.
 Commits fc59bfc and 3648123 give that test and the lateness test a stronger bad copy on the derivative (fast port buffers, and for the lateness the fast ring outputs too), and on run r55's build they fail their bad copies as they must, and the routed floorplan, scan and spare check passes (35 checks).
 No file of the six levels' designs, constraints, layouts or sign-off configurations changed.
+``make signoff-release`` then passed the release bars on the six configurations of the same build in 101 min 44 s, each ``SIGNOFF PASS`` (29, 30, 29, 30, 30 and 29 checks passed) with its figures equal to the record, and ``make compact-views`` wrote the derivative's views from it, whose open check passed.
 
 Release 1.6
 -----------

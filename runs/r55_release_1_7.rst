@@ -63,6 +63,23 @@ On run r55's build, at commit 3648123, both tests fail their bad copies as they 
 The design, constraint, layout and sign-off files of the six levels are the same at both commits.
 No clean ``make signoff`` has run at commit 3648123.
 
+Release bars
+------------
+
+``make signoff-release`` then ran the release bars on the six configurations of the same build, four at a time, release 1.6's from the end of release 1.1's run and release 1.7's from the end of release 1.5's, in 101 min 44 s.
+Each compared its figures with the record and gave ``SIGNOFF PASS``:
+
+::
+
+    SIGNOFF PASS buller_ioc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_fast_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS buller_ioc_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A CI run on a clean clone of commit 4c98ef8, with ``HOME`` empty, passed its 32 steps in 24 min 3 s while the release runs of releases 1.6 and 1.7 shared the machine.
+
 Release 1.7
 -----------
 

@@ -60,4 +60,4 @@ r51_functional_eco,2026-12-21,c8871e0,route,,,,0,0,39484,,"release 1.6's functio
 r52_release_1_6,2026-12-21,d647ae2,signoff,31.4,0.0,1.2,0,0,39484,5406,"make signoff THREADS=6 from a clean checkout in 126 min 31 s: releases 1.1, 1.2, 1.4 and 1.5 rebuilt with the r37 and r49 sums and SIGNOFF PASS (29, 30, 29, 30); release 1.6 functional ECO, 8 cells added, 20 nets rerouted, masks M1 to M4 and V1 to V3, SIGNOFF PASS (29, 18 figures recorded); own checks, chain, wire and frozen checks with their bad inputs; signoff-release PASS on all five in 99 min 38 s (record r52)"
 r53_compact_floorplan,2026-12-21,,grt,14.3,0.0,10.1,0,,,10095,"two places of the payload macros in the compact derivative's slot (die 159.948 x 99.900 um), each to global route: A in the upper macro row beside the WDB, 0 overflow and +14.3 ps (+22.1 ps with the halves swapped); B in the northern band over a southern band of 11.34 um, 23 tracks of overflow beside the ring out edge and +81.2 ps; A taken (record r53)"
 r54_compact_layout,2026-12-21,,signoff,8.9,0.0,-4.8,0,0,,5575,"first routed layouts and sign-off of the compact derivative: io_clk's local tree landed 7 ps over its aim until the pad that drives each tree was sized; 55 ring outputs missed the hold promise by up to 4.8 ps at TT with release 1.1's BUFx2 port buffer, fixed with HB1xp67; scan_in[14] missed its budget by 0.3 ps in the timing models, fixed with a 4 ps scan input reserve, after a 12 ps reserve overflowed one track at global route (record r54)"
-r55_release_1_7,2026-12-22,b4b5f6e,signoff,26.6,0.0,3.6,0,0,41002,5665,"make signoff THREADS=6 from a clean checkout in 119 min 39 s: releases 1.1, 1.2, 1.4, 1.5 and 1.6 rebuilt with the r37, r49 and r52 sums and SIGNOFF PASS (29, 30, 29, 30, 29); release 1.7 compact derivative in 159.948 x 99.900 um, SIGNOFF PASS (28, 18 figures recorded) with its own checks; the run ended with an error because the ring promise test's bad copy was too mild for the derivative, fixed in fc59bfc and 3648123 and passed on the r55 build (record r55)"
+r55_release_1_7,2026-12-22,b4b5f6e,signoff,26.6,0.0,3.6,0,0,41002,5665,"make signoff THREADS=6 from a clean checkout in 119 min 39 s: releases 1.1, 1.2, 1.4, 1.5 and 1.6 rebuilt with the r37, r49 and r52 sums and SIGNOFF PASS (29, 30, 29, 30, 29); release 1.7 compact derivative in 159.948 x 99.900 um, SIGNOFF PASS (28, 18 figures recorded) with its own checks; the run ended with an error because the ring promise test's bad copy was too mild for the derivative, fixed in fc59bfc and 3648123 and passed on the r55 build; signoff-release PASS on all six in 101 min 44 s (record r55)"
