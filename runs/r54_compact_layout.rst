@@ -58,42 +58,47 @@ The derivative now pads its scan inputs 12 ps beyond the hold margin (``SCAN_INP
 Layout after the three fixes
 ----------------------------
 
-The layout with the three fixes, on six threads, is the layout that run r55 rebuilt from a clean checkout:
+The layout with the first two fixes had setup +11.3 ps at SS and hold +1.8 ps at FF in the flow's timing, and its outputs met the promise by +44.5, +37.7 and +32.7 ps.
+The layout with all three, on six threads, is the one that run r55 rebuilt from a clean checkout, byte for byte:
 
 ::
 
     Clock tree io_clk_local        1178 sinks, mean  421.5 ps, from  407.0 to  428.2 ps
-    setup slow: worst 11.3 ps, total 0.0 ps, 0 endpoints
-    hold fast: worst 1.8 ps, total 0.0 ps, 0 endpoints
-    PASS  ring hold promise at TT: 400 outputs, 0 failing, worst +37.7 ps at ring_out_data[5]
-    PASS  clock lateness allowed between two stops at FF: 82.8 ps, published 41.8 ps
+    overflow: 0 tracks on 0 gcell edges
+    setup slow: worst 21.6 ps, total 0.0 ps, 0 endpoints
+    hold fast: worst 6.1 ps, total 0.0 ps, 0 endpoints
+    PASS  ring hold promise at TT: 400 outputs, 0 failing, worst +38.2 ps at ring_out_data[5]
+    PASS  clock lateness allowed between two stops at FF: 82.4 ps, published 41.8 ps
       pass  die 159.948 x 99.900 um inside the slot of 160.000 x 100.000 um
       pass  utilization after routing 67.6%, the level states 67.6%
 
-The outputs now meet the promise by +44.5, +37.7 and +32.7 ps at SS, TT and FF, more than the trial on the first block, because the layout placed the new port buffers and landed the ring_clk local tree 5 ps later.
-The crossing trees of ``io_clk`` and ``cfg_clk`` landed 8.8 and 5.4 ps under their aims, since their roots share the cells above them with the local trees, whose tree pads the last pass sized; the windows and the crossing skew are judged on the routed block in record r55.
+The outputs meet the promise by +44.5, +38.2 and +33.4 ps at SS, TT and FF, more than the trial on the first block, because the layout placed the new port buffers and landed the ring_clk local tree 5 ps later.
+The crossing trees of ``io_clk``, ``cfg_clk`` and ``ring_clk`` landed 8.8, 5.4 and 3.1 ps under their aims, since their roots share the cells above them with the local trees, whose tree pads the last pass sized; the windows and the crossing skew are judged on the routed block in record r55.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - First sign-off
-     - After both fixes
+     - After the three fixes
    * - Worst ring output hold at SS / TT / FF (promise 85 / 55 / 35 ps)
      - -3.9 / -4.8 / -1.1 ps
-     - +44.5 / +37.7 / +32.7 ps
+     - +44.5 / +38.2 / +33.4 ps
    * - Lateness allowed between two derivative stops at SS / TT / FF
      - 127.8 / 83.3 / 51.4 ps
-     - 172.9 / 116.8 / 82.8 ps
+     - 179.6 / 119.6 / 82.4 ps
    * - ``io_clk`` local tree after placement (aim 421.3 ps)
      - 422.6 ps (428.6 ps before the tree pad)
      - 421.5 ps
    * - Setup at SS, hold at FF, flow's timing
      - +17.4 ps, +7.9 ps
-     - +11.3 ps, +1.8 ps
+     - +21.6 ps, +6.1 ps
+   * - Worst scan input hold in the SS timing model
+     - -0.3 ps (``scan_in[14]``)
+     - the scan inputs are no longer the worst inputs; every port meets its budget in the three models
    * - Drop on the sign-off basis, VDD / VSS, and at 0.4 mW a macro
      - 1.74 / 1.82%, and 0.99 / 1.28%
-     - record r55
+     - 1.76 / 1.82%, and 1.14 / 0.98% (record r55)
 
 The first sign-off ran every check of the command and ended with two failures, the output hold above and ``record``, which fails on a level without recorded figures, since a development run does not record them:
 
