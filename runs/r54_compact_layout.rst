@@ -94,7 +94,7 @@ The crossing trees of ``io_clk``, ``cfg_clk`` and ``ring_clk`` landed 8.8, 5.4 a
      - +17.4 ps, +7.9 ps
      - +21.6 ps, +6.1 ps
    * - Worst scan input hold in the SS timing model
-     - -0.3 ps (``scan_in[14]``)
+     - not written for this layout; -0.3 ps (``scan_in[14]``) with the first two fixes
      - the scan inputs are no longer the worst inputs; every port meets its budget in the three models
    * - Drop on the sign-off basis, VDD / VSS, and at 0.4 mW a macro
      - 1.74 / 1.82%, and 0.99 / 1.28%
