@@ -323,7 +323,8 @@ A slot that arrives marked with this stop's number while this stop holds no rese
 
 On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a stop that has a flit ready on a channel injects on that channel at least once in every ``STARVE_LIMIT`` + *N* + 2 *C* cycles.
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
-Entries that wait on one channel are served in turn by entry number, starting after the last one served, so that no entry waits behind more than 47 turns of others.
+Each channel picks one waiting entry at a time, in turn by entry number after the last one picked, as soon as its previous flit is injected or, with none picked, as soon as an entry waits (also while ``INJECT_EN`` is 0).
+The picked entry keeps its turn until its flit is injected, so that no entry waits behind more than 47 turns of others.
 On the data channel the two halves of one write are sent back to back and count as one turn.
 
 Generation and stop reset notice
@@ -567,7 +568,7 @@ The sequence is as follows.
    All three domains leave reset together at the end of the eighth ring_clk cycle after the restart, on an edge where all three clocks rise.
 #. The generation bit has flipped, and the stop injects its reset notice.
 #. For 512 ring_clk cycles (the quiet period) ``io_req_ready`` and ``cfg_ack`` stay low, no request but the notice is injected, and flits addressed to this stop are dropped.
-   In the first cycle after the quiet period ends, a command and a register request can be accepted.
+   In the first cycle after the quiet period ends, a command can be accepted, and a register request held through it is acknowledged in the second cfg_clk cycle after it ends.
 
 A shorter pulse still runs the whole sequence, and a new assertion at any point starts it again.
 A domain whose own reset input is still low when the sequence ends leaves reset later, at its first clock edge after that input is released.
@@ -578,7 +579,8 @@ Cold reset
 ~~~~~~~~~~
 
 When ``rst_ring_n``, ``rst_io_n`` and ``rst_cfg_n`` are all low together, the reset is a cold reset.
-It does all that a ring reset does, and in addition the stop empties every slot that leaves it: ``valid``, ``kind`` and both marks are cleared at R4 on both channels for as long as the three are low (each sampled on ring_clk through its own synchronizer).
+It does all that a ring reset does, except that it sets the generation to 0.
+In addition, the stop empties every slot that leaves it, clearing ``valid``, ``kind`` and both marks at R4 on both channels for as long as the three are low (each sampled on ring_clk through its own synchronizer).
 While it lasts, the ring reset sequence is held at the start of its drain, so the dividers keep running and the I/O and register domains are reset with their clocks running, whatever state the block powered up in.
 When it ends, the drain runs on as after any ring reset assertion, and the dividers stop at least 16 cycles later if ``rst_ring_n`` is still low.
 At power-up every stop on the ring must get a cold reset at the same time, held for at least 16 ring_clk cycles with the clock running, so that no flit or mark survives from the power-up state of the pass-through registers.
