@@ -422,7 +422,8 @@ Registers
 ---------
 
 A request is held by the master, with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` stable, until it sees ``cfg_ack``.
-The block raises ``cfg_ack`` for exactly one cfg_clk cycle, no earlier than the second cycle of the request, and the transfer completes in that cycle.
+The block raises ``cfg_ack`` for exactly one cfg_clk cycle, and the transfer completes in that cycle.
+``cfg_ack`` rises in the second cycle of the request, or in the second cfg_clk cycle after the end of a reset or quiet period that the request waited through.
 It never acknowledges in the cycle after an acknowledge, so the master may drop ``cfg_req`` or present its next request in that cycle.
 Every address is acknowledged.
 
@@ -445,7 +446,7 @@ Every address is acknowledged.
    * - 0x0008
      - ``CTRL``
      - RW
-     - Bit 0 ``INJECT_EN`` (reset 1): when 0, no request is injected, and commands are still accepted. Bits 15:8 ``STARVE_LIMIT`` (reset 16, 0 acts as 1). Bits 23:16 ``RETRY_DELAY`` (reset 8). Other bits read 0.
+     - Bit 0 ``INJECT_EN`` (reset 1): when 0, no request is injected, and commands are still accepted. Bits 15:8 ``STARVE_LIMIT`` (reset 16, 0 acts as 1). Bits 23:16 ``RETRY_DELAY`` (reset 8). A write takes effect at the cfg_clk edge that begins its acknowledge cycle.
    * - 0x000C
      - ``STATUS``
      - RO
@@ -461,7 +462,7 @@ Every address is acknowledged.
    * - 0x0018
      - ``RETRIES``
      - RO
-     - Own requests that returned with ``retry``.
+     - Own requests of the current generation that returned with ``retry`` outside the quiet period.
    * - 0x001C
      - ``SNOOPS``
      - RO
@@ -471,9 +472,10 @@ Every address is acknowledged.
      - RO
      - Stalled hub cycles (below), wrapping at 2\ :sup:`32`. From release 1.2.
 
-Other addresses read 0 and ignore writes.
+Bits that the table does not name read 0, and other addresses read 0 and ignore writes.
 The five counters count in the ring domain and are cleared by a ring reset only.
 A completion counts when the hub takes it.
+``READS``, ``WRITES`` and ``STATUS`` lag the hub port by 2 ring_clk cycles, as ``HUB_STALLS`` does (below), and ``RETRIES`` and ``SNOOPS`` lag ``ring_in_req`` by at most 5 ring_clk cycles.
 
 Stalled hub cycles
 ~~~~~~~~~~~~~~~~~~
