@@ -330,7 +330,8 @@ On the data channel the two halves of one write are sent back to back and count 
 Generation and stop reset notice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The generation bit flips at each ring reset and is carried in every flit that this stop sends.
+The generation bit is carried in every flit that this stop sends.
+It flips each time the domains enter a ring reset, so an assertion before they leave it does not flip it again.
 After a ring reset, this stop first injects one stop reset notice (opcode 6, its ``stop_id`` as origin, the new generation, entry, line and attributes zero) and then stays quiet for 512 cycles.
 During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
 The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected (288 cycles).
@@ -367,6 +368,7 @@ The hub holds the command until it is accepted.
 
 ``io_req_ready`` is low while the I/O domain or the whole block is in reset, while the stop is quiet, and while no tracker entry is free.
 Otherwise it is high, so that the hub can issue one command in every io_clk cycle.
+A command accepted at the io_clk edge at which the I/O domain enters a reset gets no completion (see `Ring reset`_ and `I/O reset`_).
 The tracker has 48 entries.
 
 Commands to one line
@@ -561,20 +563,24 @@ Ring reset
 ``rst_ring_n`` resets the whole block except the pass-through path.
 The four stages from ring in to ring out keep running, so that other stops' flits pass unchanged, with no ``hit`` or ``retry`` from this stop.
 Flits addressed to this stop are sunk and dropped, and slots marked with its number are unmarked.
+Flits and marks that this stop decided before its ring domain entered reset, or in its first cycle in reset, can still leave on ``ring_out_*`` up to the second ring_clk edge after it entered reset.
 The sequence is as follows.
 
 #. When the synchronized reset asserts, the ring, I/O and register domains are all held in reset.
+   The I/O domain enters the ring reset, and ``io_req_ready`` falls, at the first io_clk edge from the third ring_clk edge after ``rst_ring_n`` falls.
+   Every command accepted up to that edge is dropped, and a completion can still be taken at it.
    The divided clocks run for at least 16 more ring_clk cycles (four cfg_clk cycles), so that the outputs of the I/O and register domains are quiet.
-   They stop at the end of the first phase 3 cycle after that, so that the last cfg_clk period is whole, and the phase is then 0.
+   They stop at the end of the first phase 3 cycle from the 16th cycle on, so that the last cfg_clk period is whole, and the phase is then 0.
 #. When ``rst_ring_n`` is released, the dividers restart at phase 0.
    All three domains leave reset together at the end of the eighth ring_clk cycle after the restart, on an edge where all three clocks rise.
 #. The generation bit has flipped, and the stop injects its reset notice.
 #. For 512 ring_clk cycles (the quiet period) ``io_req_ready`` and ``cfg_ack`` stay low, no request but the notice is injected, and flits addressed to this stop are dropped.
    In the first cycle after the quiet period ends, a command can be accepted, and a register request held through it is acknowledged in the second cfg_clk cycle after it ends.
 
-A shorter pulse still runs the whole sequence, and a new assertion at any point starts it again.
-A domain whose own reset input is still low when the sequence ends leaves reset later, at its first clock edge after that input is released.
-All entries are freed, and no completion is given for a command accepted before the reset.
+A shorter pulse still runs the whole sequence, and a new assertion after the dividers restart starts it again.
+A new assertion before the dividers stop restarts the drain's 16 cycles, and once they have stopped, they stay stopped until ``rst_ring_n`` is released.
+A domain whose own reset input is still low when the sequence ends leaves reset later, at the edge at which a reset of that domain alone would end (3 to 4 ring_clk edges after ``rst_io_n`` rises, 3 to 6 after ``rst_cfg_n``).
+All entries are freed.
 The registers of ``CTRL`` and the five counters, ``HUB_STALLS`` included, return to their reset values.
 
 Cold reset
@@ -584,16 +590,20 @@ When ``rst_ring_n``, ``rst_io_n`` and ``rst_cfg_n`` are all low together, the re
 It does all that a ring reset does, except that it sets the generation to 0.
 In addition, the stop empties every slot that leaves it, clearing ``valid``, ``kind`` and both marks at R4 on both channels for as long as the three are low (each sampled on ring_clk through its own synchronizer).
 While it lasts, the ring reset sequence is held at the start of its drain, so the dividers keep running and the I/O and register domains are reset with their clocks running, whatever state the block powered up in.
-When it ends, the drain runs on as after any ring reset assertion, and the dividers stop at least 16 cycles later if ``rst_ring_n`` is still low.
-At power-up every stop on the ring must get a cold reset at the same time, held for at least 16 ring_clk cycles with the clock running, so that no flit or mark survives from the power-up state of the pass-through registers.
-A ring reset with ``rst_io_n`` or ``rst_cfg_n`` high keeps the pass-through, as described above.
+When it ends, the drain runs on as after any ring reset assertion, and the dividers then stop for at least one cycle and restart once ``rst_ring_n`` is released.
+
+Give a cold reset only to every stop of the ring together, because it empties other stops' flits too, with any data in flight.
+At power-up it must be held for at least 16 ring_clk cycles with the clock running, so that no flit or mark survives from the power-up state of the pass-through registers.
+To reset one stop while the ring runs, keep ``rst_io_n`` or ``rst_cfg_n`` high, so that its ring reset keeps the pass-through as described above.
 
 I/O reset
 ~~~~~~~~~
 
 ``rst_io_n`` alone resets the I/O domain and keeps the clocks running.
 While it is asserted, ``io_req_ready`` and ``io_rsp_valid`` are low.
-Every entry that was live when it asserted finishes on the ring as if nothing had happened, so a write still writes its line and a read still fetches its line, but its completion is dropped and the entry is freed.
+Every entry that was live when it asserted finishes on the ring as if nothing had happened, so a write still writes its line and a read still fetches its line, but its completion is dropped.
+A command accepted at the io_clk edge at which the reset is applied is live when the reset asserts, so it finishes on the ring and its completion is dropped.
+These entries are freed one per io_clk cycle, lowest entry number first, once each has finished on the ring.
 A command can be accepted in the first io_clk cycle after the reset ends, if an entry is free.
 ``HUB_STALLS`` keeps its value and counts no cycle that ends while the I/O domain is in reset, nor the cycle that ends at the edge at which the reset ends.
 
