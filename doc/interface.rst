@@ -214,7 +214,7 @@ Data slot
      - Meaning
    * - 303:302
      - ``kind``
-     - 0 empty, 1 read data to its requester, 2 write data from its requester, 3 reserved.
+     - 0 empty, 1 read data to its requester, 2 write data from its requester, 3 reserved (the slot is occupied and passes unchanged).
    * - 301:296
      - ``stop``
      - The requester's stop number (the destination of read data, the origin of write data).
@@ -317,6 +317,7 @@ A slot reserved by this stop is filled by it, and its mark is cleared.
 If this stop has nothing to inject when its own reserved slot arrives empty, it clears the mark.
 
 When a flit has waited more than ``STARVE_LIMIT`` cycles to be injected on a channel, and this stop holds no reservation on that channel, this stop marks the next passing slot that is occupied and not yet marked, with its ``stop_id``.
+The wait counts the cycles in a row in which the channel has a flit that it may inject and injects none.
 Once that slot has been emptied by its sink, only this stop may fill it.
 A stop holds at most one reservation on each channel.
 A slot that arrives marked with this stop's number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
@@ -325,7 +326,8 @@ On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
 Each channel picks one waiting entry at a time, in turn by entry number after the last one picked, as soon as its previous flit is injected or, with none picked, as soon as an entry waits (also while ``INJECT_EN`` is 0).
 The picked entry keeps its turn until its flit is injected, so that no entry waits behind more than 47 turns of others.
-On the data channel the two halves of one write are sent back to back and count as one turn.
+On the data channel the two halves of one write count as one turn.
+Half 1 goes in the first slot after half 0 that this stop may fill, with no other write data of this stop between them.
 
 Generation and stop reset notice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -386,6 +388,7 @@ Completions
 Every accepted command gives exactly one completion, except where a reset drops it (see `Resets`_).
 A completion is offered with ``io_rsp_valid`` and held until the io_clk edge at which ``io_rsp_ready`` is high.
 A read completes when both halves of its line have arrived, and a write completes once both halves of its data have been injected.
+Completions that are due are offered one per io_clk cycle while the hub takes them, in turn by entry number after the last one offered.
 The entry is freed when the completion is taken.
 
 .. list-table::
