@@ -952,16 +952,17 @@ In releases 1.0 to 1.4, hold ``rst_cfg_n`` low for at least four ring_clk cycles
 
 At power-up, give every stop on the ring a cold reset at the same time: all three resets low together for at least 16 ring_clk cycles with the clock running.
 A cold reset empties every slot that leaves the stop, so that no flit or reservation survives from the power-up state of the pass-through registers, and resets the I/O and register domains with their clocks running.
+It empties other stops' flits too, with any data in flight, so give a cold reset only to every stop of the ring together.
 Release the resets in any order once ``stop_id`` is set.
 
-``rst_ring_n`` alone resets the whole stop while its pass-through path keeps the ring running, so you can reset one stop while the others carry traffic.
+``rst_ring_n`` with ``rst_io_n`` or ``rst_cfg_n`` high resets the whole stop while its pass-through path keeps the ring running, so you can reset one stop while the others carry traffic.
 When it is released, the dividers restart at phase 0, and all three domains leave reset together eight ring_clk cycles later.
 The stop then injects one stop reset notice and stays quiet for 512 ring_clk cycles, with ``io_req_ready`` and ``cfg_ack`` low.
-The first command and the first register request can be accepted in the first cycle after the quiet period.
-No completion is given for a command accepted before a ring reset.
+The first command can be accepted in the first cycle after the quiet period, and a register request held through it is acknowledged in the second cfg_clk cycle after it ends.
+No completion is given for a command accepted up to the io_clk edge at which the I/O domain enters the reset, the first from the third ring_clk edge after ``rst_ring_n`` falls.
 
 ``rst_io_n`` alone resets the I/O domain, and its clocks keep running.
-Entries live at that moment finish on the ring, and their completions are dropped.
+Entries live when the reset applies, one accepted at that io_clk edge included, finish on the ring, and their completions are dropped.
 A command can be accepted in the first io_clk cycle after the reset ends, if an entry is free.
 
 ``rst_cfg_n`` alone resets the register domain and returns ``CTRL`` to its reset value.

@@ -156,7 +156,7 @@ Ring logic acts on io registers only in E and io registers read ring registers o
    * - 4
      - The request flit leaves on ``ring_out_req``.
 
-The request builder, the data sender and the completion offer each pick the next entry in turn by entry number.
+The request builder, the data sender and the completion offer each hold one picked entry and pick the next in turn by entry number after the last one picked (*Buller-IOC interface specification*, sections *Injection and slot reservation* and *Completions*).
 A blocked entry is released by the free of its predecessor, and every free broadcasts its entry number, at most one per ring_clk cycle.
 With a 32-cycle circuit and a memory latency of 40 cycles a read lives about 86 ring_clk cycles from acceptance to its free, and a write about 48, so 48 entries sustain full rate.
 A completion is taken into the io stage at an io_clk edge, reads the completion payload row and the eight RRB macros there, and reaches the response registers at the next io_clk edge.

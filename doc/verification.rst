@@ -297,13 +297,13 @@ Later in the run the injection bound on a free ring fails the copy as well, for 
 Readings of the specification
 -----------------------------
 
-Where the Buller-IOC interface specification leaves room, the bench takes the following readings.
+Where the Buller-IOC interface specification leaves room, the bench takes the following readings, and in three places it accepts more than the specification allows.
 
 * An entry is live from the io_clk edge that accepts its command, owned from the cycle in which its ordered request is on ``ring_in_req`` (not the later cycle in which it is sunk), and free from the edge at which its completion is taken. The snoop window of two cycles applies on top of that.
 * ``io_req_ready`` must be high in the io_clk cycle that follows the taking of a completion, if fewer than 48 entries are then live and no reset or quiet period is in progress. A design that lags by one io_clk cycle fails.
-* ``io_req_ready`` must be high exactly in cycle R0 + 520, where R0 is the phase-0 cycle of the restart seen on ``phase_io``. A register request that was already pending must be acknowledged in the first or the second cfg_clk cycle after the quiet period (by R0 + 527). The RTL acknowledges in the second.
-* When ``rst_ring_n`` is asserted again before the dividers have restarted, either value of the notice's generation is accepted. After a reset sequence that reached the quiet period, the next notice must carry the other generation.
-* The specification gives no bound on when an entry dropped by an I/O reset is freed. The bench keeps such an entry live, for hits, retries and the entry count, until 160 cycles after the later of the end of its ring work and the release of ``rst_io_n``.
+* ``io_req_ready`` must be high exactly in cycle R0 + 520, where R0 is the phase-0 cycle of the restart seen on ``phase_io``. A register request that was already pending may be acknowledged in the first or the second cfg_clk cycle after the quiet period (by R0 + 527), although the specification gives the second, in which the RTL acknowledges.
+* When ``rst_ring_n`` is asserted again before the dividers have restarted, either value of the notice's generation is accepted, although the specification flips the generation only once for the whole sequence. After a reset sequence that reached the quiet period, the next notice must carry the other generation.
+* The bench keeps an entry dropped by an I/O reset live, for hits, retries and the entry count, until 160 cycles after the later of the end of its ring work and the release of ``rst_io_n``, although the specification frees such entries one per io_clk cycle, lowest entry number first, once each has finished on the ring.
 * An I/O reset drops every command live at the first io_clk edge at which the reset shows at the port, or 8 cycles after the pin assertion if it is not seen. Commands accepted later must complete.
 * ``READS`` and ``WRITES`` may be lower than the bench's count after a ring reset by the number of completions taken in the 8 cycles after the pin assertion.
 * If ``CTRL`` is written while a retried request waits, either ``RETRY_DELAY`` is accepted for 24 cycles after the acknowledge, and the larger ``STARVE_LIMIT`` bound is kept for 400 cycles.
@@ -933,7 +933,7 @@ Known weak spots
 * The ring has one home. Write data comes back to the block only after a ring reset or as stray flits from the upstream stop.
 * Stray read data of the current generation never goes to a free entry. A block that took such data for a free entry and cleared it later would not be caught.
 * Item DR-6 of the Buller-IOC design review names an assertion that no payload read is deferred. That is not a port property, and the bench does not have it. The retried stream of the workload run covers its throughput part.
-* The windows after a reset pin edge (5 to 8 cycles until the ports must be closed, 7 until the block may no longer inject or reserve) are derived from the stated synchronizer latencies plus one register, not given by the specification.
+* The windows after a reset pin edge (5 to 8 cycles until the ports must be closed, 7 until the block may no longer inject or reserve) are derived from the stated synchronizer latencies plus one register. For a ring reset they are wider than the edges that the specification gives (section Ring reset).
 * Coverage shows that no run asserts the ring reset while the sequencer is still in its start cycles, although ring_reset aims at the eight cycles after the restart.
 * A block that does not empty its slots during the cold reset is caught only by the check made during the reset, because the bench's other stops empty every slot as well.
 * ``+test=starve_reserve`` starves the block with one command in flight at a time. With several, a stop reuses the slots of its own returning flits and waits no more, so the wait past ``STARVE_LIMIT`` is not combined with a full tracker.
