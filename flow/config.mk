@@ -39,7 +39,9 @@ override export DONT_USE_CELLS = A*xp*_ASAP7* FILLER*xp*_ASAP7* HA*xp*_ASAP7* IN
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.6
 export CORE_MARGIN = 2.16
-# A slot of the chip, in um, sets the outline in place of the utilization
+# A core of WIDTH HEIGHT um, or a slot of the chip, sets the outline in place
+# of the utilization
+export CORE_OUTLINE ?=
 export DIE_SLOT_WIDTH ?=
 export DIE_SLOT_HEIGHT ?=
 export MACRO_CHANNEL = 8.0

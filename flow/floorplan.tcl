@@ -54,6 +54,14 @@ set core_height [expr {(-$extra + sqrt($extra * $extra + 4.0 * $ratio * $core_ar
 set core_height [snap_up $core_height [expr {2 * $row_height}]]
 set core_width [snap_up [expr {$ratio * ($core_height + 2 * $margin) - 2 * $margin}] $site_width]
 
+# Keep a core of a given size instead, where a level shares another's outline
+# and pins
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) outline_width outline_height
+  set core_height [snap_down $outline_height [expr {2 * $row_height}]]
+  set core_width [snap_down $outline_width $site_width]
+}
+
 # Take the largest die on the row and site grid inside a fixed slot instead,
 # where the chip gives the block one
 if {[info exists ::env(DIE_SLOT_WIDTH)] && $::env(DIE_SLOT_WIDTH) ne ""} {

@@ -1,0 +1,66 @@
+# Release 1.8: the 1.0625 GHz part laid out anew
+
+# Release 1.6's function with the stop number kept through a ring reset, laid
+# out from the RTL with release 1.1's settings, outline and pins, in a build
+# folder of its own. Its RTL and bench are the patched copies.
+PART_DIR := build/part
+PART_SOURCES := $(PART_DIR)/src
+PART_BUILD := $(PART_DIR)/flow
+PART_PATCHES = $(ECO2_PATCHES) $(STOP_ID_PATCHES)
+PART_CONFIG := signoff/$(DESIGN).toml
+PART_RTL_FILES := $(addprefix $(PART_SOURCES)/,$(RTL_FILES))
+PART_RESULTS := $(PART_BUILD)/orfs/results/asap7/$(DESIGN)/base
+PART_THREADS ?= 4
+PART_SIGNOFF_THREADS ?= 4
+
+PART_BENCH_FILES := $(addprefix $(PART_SOURCES)/,$(BENCH_FILES))
+
+PART_LEVEL = BUILD=$(PART_BUILD) SIGNOFF_CONFIG=$(PART_CONFIG) RTL_FILES="$(PART_RTL_FILES)" \
+  BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS)
+
+.PHONY: part-sources part signoff-part
+
+# Patched copy of the RTL and the bench
+$(PART_DIR)/stamps/sources: FORCE
+	$(call stamp,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*) $(PART_PATCHES),)
+
+$(PART_SOURCES)/patched: $(PART_DIR)/stamps/sources
+	@rm -rf $(PART_SOURCES) && mkdir -p $(PART_SOURCES)
+	@cp -r rtl tb $(PART_SOURCES)/
+	@for patch in $(PART_PATCHES); do \
+	  echo "Applying $$patch"; \
+	  patch --quiet --no-backup-if-mismatch -p1 -d $(PART_SOURCES) < $$patch || exit 1; \
+	done
+	@touch $@
+
+part-sources: $(PART_SOURCES)/patched
+
+# The part's routed block and its GDS
+part: part-sources
+	$(MAKE) --no-print-directory gds power-sources $(PART_LEVEL)
+
+# Any other target of the flow, its checks and reports on the part, for
+# example part-place, part-views or part-own-checks
+PART_TARGETS := synth place early equivalence check-floorplan test-check-floorplan scan-sim xprop xprop-gates check-vt \
+  test-own-checks own-checks test-bench-cold-reset test-bench-retry-deadline grt route cts floorplan views open-views \
+  clock-report ring-promise test-ring-promise hold-promise hold-classes path-classes setup-reach power-groups image \
+  floorplan-image check-routed power-sources fix-slack
+.PHONY: $(addprefix part-,$(PART_TARGETS))
+$(addprefix part-,$(PART_TARGETS)): part-%: part-sources
+	$(MAKE) --no-print-directory $* $(PART_LEVEL)
+
+# Sign-off of the part with its own checks
+signoff-part:
+	$(MAKE) --no-print-directory bench-cfg-reset-sweep-part
+	$(MAKE) --no-print-directory signoff-level $(PART_LEVEL) SIGNOFF_FLAGS="$(PART_SIGNOFF_FLAGS)" \
+	  SIGNOFF_THREADS=$(PART_SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory check-routed $(PART_LEVEL)
+
+# Register reset sweep on the part's own copy of the RTL
+SWEEP_PART_DESIGN := part/design.json
+SWEEP_PART_ENV = $(call sweep_env,$(call sweep_bench_files,$(SWEEP_PART_DESIGN),$(PART_SOURCES)),$(call \
+  sweep_period_ns,$(SWEEP_PART_DESIGN)))
+
+.PHONY: bench-cfg-reset-sweep-part
+bench-cfg-reset-sweep-part: part-sources $(CELL_MODELS)
+	$(call sweep_must_pass,$(PART_DIR)/sweep,$(SWEEP_PART_ENV),1.8,$(PART_RTL_FILES))
