@@ -24,6 +24,12 @@ ifeq ($(origin RTL_FILES),undefined)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("tb/")))' 2>/dev/null || ls rtl/*.sv 2>/dev/null)
 endif
 CONSTRAINTS_DIR ?= constraints
+
+# The function that every level of this release lays out: the locked RTL and
+# bench with release 1.2's hub stall counter, release 1.6's register reset fix
+# and the stop number kept through a ring reset, each as a patch applied to a
+# copy
+STOP_ID_PATCHES := eco/stop_id.patch
 FLOW_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
@@ -194,19 +200,19 @@ check-routed:
 
 # Continuous integration: sources and bench, the flow through placement and its checks
 
-bench:
+bench: part-sources
 	@test -f $(SIGNOFF_CONFIG) || { echo "Missing $(SIGNOFF_CONFIG)"; exit 1; }
 	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/bench -j $(THREADS)
 
-# The six levels' bench runs and the derivative's flow through placement go
+# The three levels' bench runs and the derivative's flow through placement go
 # side by side, each on its own threads, and the other steps one after another.
-# The derivative's patched sources are made first, since two of the runs
-# side by side read them.
-CI_BENCHES := bench eco-bench fast-bench fast-eco1-bench eco2-bench compact-bench compact-place
+# The patched sources are made first, since runs side by side read them.
+CI_BENCHES := bench fast-bench compact-bench compact-place
 CI_STEPS := prove-hub-stalls test-prove-hub-stalls prove-cfg-reset test-prove-cfg-reset test-bench-cfg-reset-sweep \
   test-bench-cfg-reset-sweep-eco2 \
-  test-bench-cold-reset test-bench-retry-deadline place equivalence early check-floorplan test-check-floorplan scan-sim \
-  xprop check-vt test-own-checks fast-early fast-check-floorplan fast-test-check-spares \
+  part-test-bench-cold-reset part-test-bench-retry-deadline part-place part-equivalence part-early part-check-floorplan \
+  part-test-check-floorplan part-scan-sim part-xprop part-check-vt part-test-own-checks \
+  fast-early fast-check-floorplan fast-test-check-spares \
   prove-cfg-reset-compact compact-early compact-check-floorplan compact-test-check-slot compact-test-check-spares
 CI_DIR := build/ci
 
@@ -214,8 +220,8 @@ ci:
 	@passed=0; failed=0; jobs=""; \
 	mkdir -p $(CI_DIR); \
 	start=$$(date +%s); \
-	$(MAKE) --no-print-directory compact-sources > $(CI_DIR)/compact-sources.log 2>&1 || \
-	  { cat $(CI_DIR)/compact-sources.log; echo "ci: compact-sources failed"; exit 1; }; \
+	$(MAKE) --no-print-directory part-sources fast-sources compact-sources > $(CI_DIR)/sources.log 2>&1 || \
+	  { cat $(CI_DIR)/sources.log; echo "ci: the patched sources failed"; exit 1; }; \
 	for step in $(CI_BENCHES); do \
 	  echo "ci: $$step, log $(CI_DIR)/$$step.log"; \
 	  $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1 & jobs="$$jobs $$step:$$!"; \
@@ -933,88 +939,51 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # check 'record' compares with. Each level takes its own flags, so that only
 # the levels whose figures move record them, and no two runs write the file at
 # once.
-# Release 1.6's flags are ECO2_SIGNOFF_FLAGS in eco/eco2.mk.
-SIGNOFF_FLAGS ?=
-ECO_SIGNOFF_FLAGS ?=
+PART_SIGNOFF_FLAGS ?=
 FAST_SIGNOFF_FLAGS ?=
-FAST_ECO_SIGNOFF_FLAGS ?=
-COMPACT_SIGNOFF_FLAGS ?= --record
+COMPACT_SIGNOFF_FLAGS ?=
 
-# The six levels of the release: release 1.1's rebuilt block, the ECO made on
-# it (release 1.2), the 1.2 GHz grade (release 1.4), the metal-only ECO made
-# on the grade (release 1.5), the functional ECO made on release 1.2 (release
-# 1.6) and the compact derivative (release 1.7). The grade's flow and its ECO
-# and the derivative's flow run beside the rebuild and its two ECOs. Four
-# sign-off runs go side by side, each with its own checks, since five at once
-# outgrow the machine's memory: release 1.6's starts when the first of them
-# ends and release 1.7's when the next one does. Run it with THREADS=6: the
-# grade and the derivative build on their own thread counts.
-ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
-  OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
-LEVEL_SIGNOFF_THREADS ?= 4
-# Releases 1.6 and 1.7 end alone, so they take more threads
-ECO2_SIGNOFF_THREADS ?= 6
-SIGNOFF_LOGS = $(BUILD)/signoff.log $(ECO_DIR)/signoff.log $(FAST_DIR)/signoff.log $(FAST_ECO_DIR)/signoff.log \
-  $(ECO2_DIR)/signoff.log $(COMPACT_DIR)/signoff.log
+# The three levels of the release: the 1.0625 GHz part, the 1.2 GHz grade and
+# the compact derivative, each laid out from the patched RTL. Their flows run
+# side by side, each on its own thread count, and then their three sign-off
+# runs, each with its own checks. Release 1.7's ECO stages (eco/eco.mk,
+# eco/eco2.mk and eco/fast_eco1.mk) edit databases that this release no longer
+# builds, and run from the commit that the README names.
+SIGNOFF_LOGS = $(PART_DIR)/signoff.log $(FAST_DIR)/signoff.log $(COMPACT_DIR)/signoff.log
 
 signoff:
-	@mkdir -p $(ECO_DIR) $(FAST_DIR) $(FAST_ECO_DIR) $(ECO2_DIR) $(COMPACT_DIR)
+	@mkdir -p $(PART_DIR) $(FAST_DIR) $(COMPACT_DIR)
+	@$(MAKE) --no-print-directory part-sources fast-sources compact-sources
 	@status=0; \
-	$(MAKE) --no-print-directory fast-eco1 > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory part > $(PART_DIR)/flow.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory fast > $(FAST_DIR)/flow.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory compact > $(COMPACT_DIR)/flow.log 2>&1 & compact=$$!; \
-	{ $(MAKE) --no-print-directory gds power-sources && $(MAKE) --no-print-directory eco && \
-	  $(MAKE) --no-print-directory eco2; } || status=1; \
-	wait $$fast || { status=1; echo "The grade's flow or its ECO failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
+	wait $$part || { status=1; echo "The part's flow failed:"; tail -20 $(PART_DIR)/flow.log; }; \
+	wait $$fast || { status=1; echo "The grade's flow failed:"; tail -20 $(FAST_DIR)/flow.log; }; \
 	wait $$compact || { status=1; echo "The derivative's flow failed:"; tail -20 $(COMPACT_DIR)/flow.log; }; \
 	test $$status -eq 0 || exit 1; \
-	declare -A runs; \
-	$(MAKE) --no-print-directory signoff-level SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
-	  > $(BUILD)/signoff.log 2>&1 & runs[$$!]="release 1.1"; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_THREADS=$(LEVEL_SIGNOFF_THREADS) \
-	  > $(ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.2"; \
-	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.4"; \
-	$(MAKE) --no-print-directory signoff-fast-eco1 > $(FAST_ECO_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.5"; \
-	wait -n -p done $${!runs[@]} || status=1; \
-	echo "The sign-off of $${runs[$$done]} ended, and release 1.6's starts"; unset "runs[$$done]"; \
-	$(MAKE) --no-print-directory signoff-eco2 SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) \
-	  > $(ECO2_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.6"; \
-	wait -n -p done $${!runs[@]} || status=1; \
-	echo "The sign-off of $${runs[$$done]} ended, and release 1.7's starts"; unset "runs[$$done]"; \
-	$(MAKE) --no-print-directory signoff-compact COMPACT_SIGNOFF_THREADS=$(ECO2_SIGNOFF_THREADS) \
-	  > $(COMPACT_DIR)/signoff.log 2>&1 & runs[$$!]="release 1.7"; \
-	for run in $${!runs[@]}; do wait $$run || status=1; done; \
+	$(MAKE) --no-print-directory signoff-part > $(PART_DIR)/signoff.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory signoff-fast > $(FAST_DIR)/signoff.log 2>&1 & fast=$$!; \
+	$(MAKE) --no-print-directory signoff-compact > $(COMPACT_DIR)/signoff.log 2>&1 & compact=$$!; \
+	for run in $$part $$fast $$compact; do wait $$run || status=1; done; \
 	for log in $(SIGNOFF_LOGS); do \
-	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR|eco-wires|eco-frozen)|must' $$log; \
+	  echo "== $$log"; grep -E '^(PASS|FAIL|OPEN|SIGNOFF|power sources|own-checks|ERROR)|must' $$log; \
 	done; \
 	test $$status -eq 0
 
-# The release bars on the six levels, after make signoff has recorded the
-# figures: a release run compares them with the record and cannot write it.
-# Release 1.6's run starts when the first of the other four ends, and release
-# 1.7's when the next one does.
+# The release bars on the three levels, after make signoff has recorded the
+# figures: a release run compares them with the record and cannot write it
 signoff-release:
 	@status=0; \
-	declare -A runs; \
-	$(SIGNOFF_EXE) run $(SIGNOFF_CONFIG) -D build=$(BUILD) --out $(BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
-	  --release > $(BUILD)/signoff_release.log 2>&1 & runs[$$!]="release 1.1"; \
-	$(SIGNOFF_EXE) run $(ECO_CONFIG) -D build=$(ECO_BUILD) --out $(ECO_BUILD)/signoff_release -j $(LEVEL_SIGNOFF_THREADS) \
-	  --release > $(ECO_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.2"; \
-	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) \
-	  --release > $(FAST_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.4"; \
-	$(SIGNOFF_EXE) run $(FAST_ECO_CONFIG) -D build=$(FAST_ECO_BUILD) -D base=$(FAST_BUILD) \
-	  --out $(FAST_ECO_BUILD)/signoff_release -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_ECO_DIR)/signoff_release.log 2>&1 & \
-	runs[$$!]="release 1.5"; \
-	wait -n -p done $${!runs[@]} || status=1; \
-	echo "The release run of $${runs[$$done]} ended, and release 1.6's starts"; unset "runs[$$done]"; \
-	$(SIGNOFF_EXE) run $(ECO2_CONFIG) -D build=$(ECO2_BUILD) -D base=$(ECO_BUILD) --out $(ECO2_BUILD)/signoff_release \
-	  -j $(ECO2_SIGNOFF_THREADS) --release > $(ECO2_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.6"; \
-	wait -n -p done $${!runs[@]} || status=1; \
-	echo "The release run of $${runs[$$done]} ended, and release 1.7's starts"; unset "runs[$$done]"; \
+	$(SIGNOFF_EXE) run $(PART_CONFIG) -D build=$(PART_BUILD) --out $(PART_BUILD)/signoff_release \
+	  -j $(PART_SIGNOFF_THREADS) --release > $(PART_DIR)/signoff_release.log 2>&1 & part=$$!; \
+	$(SIGNOFF_EXE) run $(FAST_CONFIG) -D build=$(FAST_BUILD) --out $(FAST_BUILD)/signoff_release \
+	  -j $(FAST_SIGNOFF_THREADS) --release > $(FAST_DIR)/signoff_release.log 2>&1 & fast=$$!; \
 	$(SIGNOFF_EXE) run $(COMPACT_CONFIG) -D build=$(COMPACT_BUILD) --out $(COMPACT_BUILD)/signoff_release \
-	  -j $(ECO2_SIGNOFF_THREADS) --release > $(COMPACT_DIR)/signoff_release.log 2>&1 & runs[$$!]="release 1.7"; \
-	for run in $${!runs[@]}; do wait $$run || status=1; done; \
-	grep -h -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_release.log $(ECO_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log \
-	  $(FAST_ECO_DIR)/signoff_release.log $(ECO2_DIR)/signoff_release.log $(COMPACT_DIR)/signoff_release.log; \
+	  -j $(COMPACT_SIGNOFF_THREADS) --release > $(COMPACT_DIR)/signoff_release.log 2>&1 & compact=$$!; \
+	for run in $$part $$fast $$compact; do wait $$run || status=1; done; \
+	grep -h -E '^(FAIL|SIGNOFF)' $(PART_DIR)/signoff_release.log $(FAST_DIR)/signoff_release.log \
+	  $(COMPACT_DIR)/signoff_release.log; \
 	test $$status -eq 0
 
 SIGNOFF_THREADS ?= $(THREADS)
@@ -1073,5 +1042,6 @@ include tests/formal/formal.mk
 include eco/fast_eco1.mk
 include eco/eco2.mk
 include compact/compact.mk
+include part/part.mk
 include tests/formal/cfg_reset.mk
 include tests/bench/cfg_reset.mk

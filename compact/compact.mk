@@ -1,12 +1,12 @@
 # Release 1.7: the compact derivative of the 1.0625 GHz part
 
-# Release 1.6's function, laid out anew inside the derivative chip's slot of
-# 160 by 100 um, with its own settings and build folder. Its RTL and bench are
-# release 1.6's patched copies, and its constraints are the part's.
+# The part's function, laid out anew inside the derivative chip's slot of 160
+# by 100 um, with its own settings and build folder. Its RTL and bench are the
+# part's patched copies, and its constraints are the part's.
 COMPACT_DIR := build/compact
 COMPACT_SOURCES := $(COMPACT_DIR)/src
 COMPACT_BUILD := $(COMPACT_DIR)/flow
-COMPACT_PATCHES := $(ECO2_PATCHES)
+COMPACT_PATCHES := $(ECO2_PATCHES) $(STOP_ID_PATCHES)
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 COMPACT_RTL_FILES := $(addprefix $(COMPACT_SOURCES)/,$(RTL_FILES))
 COMPACT_RESULTS := $(COMPACT_BUILD)/orfs/results/asap7/$(DESIGN)/base

@@ -15,6 +15,8 @@ ECO_RESULTS := $(ECO_ORFS_DIR)/results/asap7/$(DESIGN)/base
 ECO_REPORTS := $(ECO_ORFS_DIR)/reports/asap7/$(DESIGN)/base
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_LEVEL = BUILD=$(ECO_BUILD) SIGNOFF_CONFIG=$(ECO_CONFIG) RTL_FILES="$(ECO_RTL_FILES)" \
+  OWN_CHECKS_DIR=$(ECO_DIR)/own_checks XPROP_ID=00B10C02
 
 # The start database: release 1.1's routed block as make rebuilds it, which
 # must be the database of its sign-off run

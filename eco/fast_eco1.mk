@@ -7,7 +7,7 @@ FAST_ECO_NAME := fast_eco1
 FAST_ECO_DIR := build/$(FAST_ECO_NAME)
 FAST_ECO_SOURCES := $(FAST_ECO_DIR)/src
 FAST_ECO_BUILD := $(FAST_ECO_DIR)/flow
-FAST_ECO_PATCHES := $(FAST_PATCHES) eco/cfg_reset.patch eco/cfg_reset_bench.patch
+FAST_ECO_PATCHES := $(ECO_PATCHES) fast/bench.patch eco/cfg_reset.patch eco/cfg_reset_bench.patch
 FAST_ECO_CONFIG := signoff/$(DESIGN)_$(FAST_ECO_NAME).toml
 FAST_ECO_RTL_FILES := $(addprefix $(FAST_ECO_SOURCES)/,$(RTL_FILES))
 

@@ -1,12 +1,12 @@
-# Release 1.3: the 1.2 GHz speed grade
+# The 1.2 GHz speed grade
 
-# Release 1.2's function, built anew inside the same outline and pins, with
-# its own constraints, settings and build folder. Its RTL is the ECO's patched
+# The part's function, built anew inside the same outline and pins, with its
+# own constraints, settings and build folder. Its RTL is the part's patched
 # copy, and its bench that copy with the grade's own run argument.
 FAST_DIR := build/fast
 FAST_SOURCES := $(FAST_DIR)/src
 FAST_BUILD := $(FAST_DIR)/flow
-FAST_PATCHES := $(ECO_PATCHES) fast/bench.patch
+FAST_PATCHES := $(ECO_PATCHES) fast/bench.patch eco/cfg_reset.patch eco/cfg_reset_bench.patch $(STOP_ID_PATCHES)
 FAST_CONFIG := signoff/$(DESIGN)_fast.toml
 FAST_RTL_FILES := $(addprefix $(FAST_SOURCES)/,$(RTL_FILES))
 FAST_THREADS ?= 8
@@ -21,12 +21,15 @@ FAST_SIGNOFF_THREADS ?= 4
 # top net is driven by a pad weaker than BUFx3, whose slew reached the limit.
 FAST_SYNTH_VTS := RVT LVT
 FAST_LEAK_PRICE := 0.01
+# The core is the part's, 3,088 sites by 190 rows, so that the grade keeps the
+# part's outline, pins and grid, although its low-threshold netlist would round
+# up to two more rows at 53%.
 # Spare cell groups of release 1.4: low-threshold gates, regular-threshold
 # flip-flops and a tie pair
 FAST_SPARE_CELLS := DFFHQNx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \
   NOR3x1_ASAP7_75t_L:1 AOI22x1_ASAP7_75t_L:1 OAI22x1_ASAP7_75t_L:1 XOR2x1_ASAP7_75t_L:2 XNOR2x1_ASAP7_75t_L:2 \
   INVx2_ASAP7_75t_L:2 BUFx4_ASAP7_75t_L:1 TIEHIx1_ASAP7_75t_R:1 TIELOx1_ASAP7_75t_R:1
-FAST_FLOW_SETTINGS := POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
+FAST_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600" POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
   RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R \
   RING_OUTPUT_CELL_EXCEPTIONS=ring_out_data.283:SDFHx1_ASAP7_75t_R,INVx5_ASAP7_75t_R,BUFx3_ASAP7_75t_R:ring_out_req.87:SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx3_ASAP7_75t_R \
   CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
@@ -38,7 +41,7 @@ FAST_RING_ALLOWANCE := SS:110.3 TT:67.3 FF:41.8
 
 FAST_LEVEL = BUILD=$(FAST_BUILD) SIGNOFF_CONFIG=$(FAST_CONFIG) RTL_FILES="$(FAST_RTL_FILES)" \
   CONSTRAINTS_DIR=constraints/fast LIMITS_FILE=signoff/$(DESIGN)_fast.limits.toml \
-  OWN_CHECKS_DIR=$(FAST_DIR)/own_checks XPROP_ID=00B10C02 THREADS=$(FAST_THREADS) \
+  OWN_CHECKS_DIR=$(FAST_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(FAST_THREADS) \
   SYNTH_VTS="$(FAST_SYNTH_VTS)" SYNTH_LEAK_PRICE=$(FAST_LEAK_PRICE) FLOW_SETTINGS='$(FAST_FLOW_SETTINGS)' \
   FLOW_SETTING_FILES="flow/ring_output_cells.tcl flow/spare_cells.tcl" RING_ALLOWANCE_FLOORS="$(FAST_RING_ALLOWANCE)"
 

@@ -70,8 +70,9 @@ endef
 bench-cfg-reset-sweep: fast-eco1-sources $(CELL_MODELS)
 	$(call sweep_must_pass,$(SWEEP_DIR),$(SWEEP_ENV),1.5,$(FAST_ECO_RTL_FILES))
 
-test-bench-cfg-reset-sweep: fast-sources fast-eco1-sources $(CELL_MODELS)
-	$(call sweep_must_fail,$(SWEEP_DIR),$(SWEEP_ENV),1.5,1.4,$(FAST_RTL_FILES))
+# Release 1.4's RTL is release 1.2's
+test-bench-cfg-reset-sweep: eco-sources fast-eco1-sources $(CELL_MODELS)
+	$(call sweep_must_fail,$(SWEEP_DIR),$(SWEEP_ENV),1.5,1.4,$(ECO_RTL_FILES))
 
 # Part: release 1.6 against release 1.2
 bench-cfg-reset-sweep-eco2: eco2-sources $(CELL_MODELS)

@@ -12,11 +12,12 @@ CFG_RESET_FAILURES := reset ack
 prove-cfg-reset: fast-eco1-sources
 	$(PROVE_CFG_RESET) $(FAST_ECO_SOURCES)/rtl $(FAST_ECO_SOURCES)/$(CFG_RESET_MACRO_MODEL) $(CFG_RESET_DIR)/fast_eco1
 
-# The same proof on release 1.4 must find a counterexample to each property above
-test-prove-cfg-reset: fast-sources
+# The same proof on release 1.4, whose RTL is release 1.2's, must find a
+# counterexample to each property above
+test-prove-cfg-reset: eco-sources
 	@mkdir -p $(CFG_RESET_DIR)
 	@echo "Proof on release 1.4 (must fail on $(CFG_RESET_FAILURES))"
-	@$(PROVE_CFG_RESET) $(FAST_SOURCES)/rtl $(FAST_SOURCES)/$(CFG_RESET_MACRO_MODEL) $(CFG_RESET_DIR)/fast \
+	@$(PROVE_CFG_RESET) $(ECO_SOURCES)/rtl $(ECO_SOURCES)/$(CFG_RESET_MACRO_MODEL) $(CFG_RESET_DIR)/fast \
 	  | tee $(CFG_RESET_DIR)/fast.log; \
 	code=$${PIPESTATUS[0]}; \
 	case $$code in \
