@@ -29,7 +29,7 @@ CONSTRAINTS_DIR ?= constraints
 # bench with release 1.2's hub stall counter, release 1.6's register reset fix
 # and the stop number kept through a ring reset, each as a patch applied to a
 # copy
-STOP_ID_PATCHES := eco/stop_id.patch
+STOP_ID_PATCHES := eco/stop_id.patch eco/stop_id_bench.patch
 FLOW_SDC ?= $(CONSTRAINTS_DIR)/func.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 

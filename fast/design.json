@@ -58,6 +58,7 @@
       "+test=starve_reserve +period_ns=0.833333",
       "+test=ring_reset +period_ns=0.833333",
       "+test=io_reset +period_ns=0.833333",
+      "+test=stop_id_change +period_ns=0.833333",
       "+test=cfg_reset +cfg_reset_sweep +period_ns=0.833333",
       "+test=workload +home_latency=46 +period_ns=0.833333",
       "+test=random +seed=1 +period_ns=0.833333"

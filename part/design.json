@@ -58,6 +58,7 @@
       "+test=starve_reserve",
       "+test=ring_reset",
       "+test=io_reset",
+      "+test=stop_id_change",
       "+test=cfg_reset +cfg_reset_sweep",
       "+test=workload",
       "+test=random +seed=1"
