@@ -21,6 +21,9 @@ FAST_SIGNOFF_THREADS ?= 4
 # top net is driven by a pad weaker than BUFx3, whose slew reached the limit.
 FAST_SYNTH_VTS := RVT LVT
 FAST_LEAK_PRICE := 0.01
+# io_req_valid is padded 4 ps beyond the hold margin, because the hand-off
+# timing models leave out the neighbour's port buffer and it otherwise missed
+# its budget in them by 3.3 ps.
 # The core is the part's, 3,088 sites by 190 rows, so that the grade keeps the
 # part's outline, pins and grid, although its low-threshold netlist would round
 # up to two more rows at 53%.
@@ -33,7 +36,8 @@ FAST_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600" POST_PDN_TCL=$(CURDIR)/flow
   RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx2_ASAP7_75t_R \
   RING_OUTPUT_CELL_EXCEPTIONS=ring_out_data.283:SDFHx1_ASAP7_75t_R,INVx5_ASAP7_75t_R,BUFx3_ASAP7_75t_R:ring_out_req.87:SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,BUFx3_ASAP7_75t_R \
   CLOCK_REFINE_PASSES=3 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
-  SPARE_GROUP_CELLS="$(FAST_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 GLOBAL_ROUTE_HOLD_OPTIONS=1
+  SPARE_GROUP_CELLS="$(FAST_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 HUB_INPUT_HOLD_RESERVE=4 \
+  HUB_INPUT_HOLD_RESERVE_PORTS=io_req_valid GLOBAL_ROUTE_HOLD_OPTIONS=1
 
 # Clock lateness allowed between two grade stops, by corner, as the
 # integration notes publish it since release 1.3

@@ -364,6 +364,14 @@ if {$scan_reserve > 0} {
     [get_ports -filter "direction == input" $::env(SCAN_IN_PORT)*]
 }
 
+# Pad the hub inputs that a level names by a reserve beyond the hold margin,
+# for the same reason
+set hub_reserve [expr {[info exists ::env(HUB_INPUT_HOLD_RESERVE)] ? $::env(HUB_INPUT_HOLD_RESERVE) : 0}]
+if {$hub_reserve > 0} {
+  set_input_delay -min [expr {-$hub_reserve}] {*}[at_mean_arrival io_clk] -add_delay \
+    [get_ports -filter "direction == input" $::env(HUB_INPUT_HOLD_RESERVE_PORTS)]
+}
+
 # Repair setup and hold at both corners
 repair_timing_helper {*}$::env(HOLD_REPAIR_TOOL_ARGS)
 detailed_placement
