@@ -437,7 +437,20 @@
    task automatic run_test();
      case (test_name)
        // The sign-off command takes twelve runs at most, so the no-home cases share the basic run
-@@ -2747,6 +2994,7 @@
+@@ -2734,7 +2981,11 @@
+         test_basic();
+         test_no_home();
+       end
+-      "snoop": test_snoop();
++      // The stop number test needs a run of its own, so the same-line cases share the snoop run
++      "snoop": begin
++        test_snoop();
++        test_same_line();
++      end
+       "same_line": test_same_line();
+       "retry": test_retry();
+       "full": test_full();
+@@ -2747,6 +2998,7 @@
        "no_home": test_no_home();
        "workload": test_workload();
        "random": test_random();
@@ -445,7 +458,7 @@
        default: error($sformatf("unknown test %s", test_name));
      endcase
  
-@@ -2766,15 +3014,21 @@
+@@ -2766,15 +3018,21 @@
      choose_stop();
      stop_id = stop_number;
      model = new();

@@ -51,7 +51,6 @@
     "plusargs": [
       "+test=basic +period_ns=0.833333",
       "+test=snoop +period_ns=0.833333",
-      "+test=same_line +period_ns=0.833333",
       "+test=retry +period_ns=0.833333",
       "+test=full +hub_stalls +period_ns=0.833333",
       "+test=fairness +period_ns=0.833333",

@@ -51,7 +51,6 @@
     "plusargs": [
       "+test=basic",
       "+test=snoop",
-      "+test=same_line",
       "+test=retry",
       "+test=full +hub_stalls",
       "+test=fairness",
