@@ -458,6 +458,12 @@ test-open-views:
 	@grep -E '^FAIL  [0-9]+ of [0-9]+ endpoints timed' $(LOGS)/6_5_open_no_gate_section.log
 	@echo "PASS: the open check failed on every bad input, as it must"
 
+# Rows of the integration notes' table of whole chains for the level's chain
+# list, which a level's chain check then compares
+.PHONY: chain-rows
+chain-rows:
+	@python3 flow/chain_notes.py --rows $(RESULTS)/scan_chains.txt
+
 # Hold buffers that a minimum input delay promised by the I/O hub or the
 # register master would spare, from the hand-off views at SS and FF in both
 # modes, one session for each and THREADS at a time. Set HOLD_PROMISE_VIEWS to

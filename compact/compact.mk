@@ -111,7 +111,7 @@ compact: compact-sources
 	$(MAKE) --no-print-directory gds power-sources $(COMPACT_LEVEL)
 
 # The derivative's hand-off views and their reports, as for the other levels
-COMPACT_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
+COMPACT_REPORTS := chain-rows views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
   floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance setup-reach open-views grt route \
   floorplan cts power-sources test-ring-promise
 .PHONY: $(addprefix compact-,$(COMPACT_REPORTS))

@@ -85,7 +85,7 @@ fast: fast-sources
 	$(MAKE) --no-print-directory gds power-sources $(FAST_LEVEL)
 
 # The grade's hand-off views and their reports, as for the other levels
-FAST_REPORTS := views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
+FAST_REPORTS := chain-rows views hold-promise hold-classes power-groups path-classes clock-report ring-promise own-checks image \
   floorplan-image check-floorplan test-check-spares check-routed test-ring-allowance setup-reach open-views
 .PHONY: $(addprefix fast-,$(FAST_REPORTS))
 $(addprefix fast-,$(FAST_REPORTS)): fast-%:

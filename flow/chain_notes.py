@@ -68,6 +68,38 @@ def order_digest(names):
     return hashlib.sha256("\n".join(names).encode()).hexdigest()[:12]
 
 
+def whole_chain_rows(listing):
+    """Cells of each chain's row in a table of whole chains: tree, length,
+    output, ends and order"""
+    chains = read_chains(listing)
+    domains = {}
+    with open(listing) as stream:
+        next(stream)
+        for line in stream:
+            domains[int(line.split("\t")[0])] = line.split("\t")[1]
+    rows = {}
+    for chain, found in chains.items():
+        names = [name.split("$")[0] for name in found]
+        rows[chain] = [str(chain), domains[chain], str(len(names)), polarity(len(names)), names[0], names[-1],
+                       order_digest(names)]
+    return rows
+
+
+def print_rows(listing):
+    """The table's rows for a chain list, as the notes write them"""
+    try:
+        rows = whole_chain_rows(listing)
+    except (OSError, ValueError) as error:
+        print(f"chain-notes: FAIL: {error}")
+        return 1
+    for chain in sorted(rows):
+        cells = rows[chain]
+        print(f"   * - {cells[0]}")
+        for index, cell in enumerate(cells[1:], start=1):
+            print(f"     - ``{cell}``" if index >= 4 else f"     - {cell}")
+    return 0
+
+
 def check_grade(listing, notes, section=""):
     """Each chain of the grade against its row: domain, length, output, ends and order"""
     try:
@@ -158,13 +190,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", nargs="?", help="release 1.1's chain list")
     parser.add_argument("eco", help="the ECO's chain list, or the grade's with --grade")
-    parser.add_argument("notes", help="the integration notes")
+    parser.add_argument("notes", nargs="?", help="the integration notes")
     parser.add_argument("--grade", action="store_true", help="check the grade's table of whole chains")
     parser.add_argument("--held", action="store_true", help="check release 1.6's table of the chain that takes "
                         "the held register reset request, against release 1.2's chain list")
+    parser.add_argument("--rows", action="store_true", help="print the rows of a table of whole chains for the "
+                        "chain list, as the notes write them")
     parser.add_argument("--section", default="", help="with --grade, the title of the notes' section whose table "
                         "to check")
-    args = parser.parse_args()
+    args = parser.parse_intermixed_args()
+    if args.rows:
+        return print_rows(args.eco)
+    if args.notes is None and args.base is not None:
+        args.base, args.eco, args.notes = None, args.base, args.eco
+    if args.notes is None:
+        parser.error("the integration notes are needed")
     if args.grade:
         return check_grade(args.eco, args.notes, args.section)
     if args.held:

@@ -44,13 +44,15 @@ part: part-sources
 PART_TARGETS := synth place early equivalence check-floorplan test-check-floorplan scan-sim xprop xprop-gates check-vt \
   test-own-checks own-checks test-bench-cold-reset test-bench-retry-deadline grt route cts floorplan views open-views \
   clock-report ring-promise test-ring-promise hold-promise hold-classes path-classes setup-reach power-groups image \
-  floorplan-image check-routed power-sources fix-slack
+  floorplan-image check-routed power-sources fix-slack chain-rows
 .PHONY: $(addprefix part-,$(PART_TARGETS))
 $(addprefix part-,$(PART_TARGETS)): part-%: part-sources
 	$(MAKE) --no-print-directory $* $(PART_LEVEL)
 
 # Sign-off of the part with its own checks
 signoff-part:
+	$(MAKE) --no-print-directory check-part-chain-notes
+	$(MAKE) --no-print-directory test-part-chain-notes
 	$(MAKE) --no-print-directory bench-cfg-reset-sweep-part
 	$(MAKE) --no-print-directory signoff-level $(PART_LEVEL) SIGNOFF_FLAGS="$(PART_SIGNOFF_FLAGS)" \
 	  SIGNOFF_THREADS=$(PART_SIGNOFF_THREADS)
@@ -64,3 +66,26 @@ SWEEP_PART_ENV = $(call sweep_env,$(call sweep_bench_files,$(SWEEP_PART_DESIGN),
 .PHONY: bench-cfg-reset-sweep-part
 bench-cfg-reset-sweep-part: part-sources $(CELL_MODELS)
 	$(call sweep_must_pass,$(PART_DIR)/sweep,$(SWEEP_PART_ENV),1.8,$(PART_RTL_FILES))
+
+# The part's scan chains against the integration notes' table of its chains
+PART_CHAIN_SECTION := Scan chains of the part
+PART_CHAIN_NOTES = python3 flow/chain_notes.py --grade $(PART_RESULTS)/scan_chains.txt --section "$(PART_CHAIN_SECTION)"
+
+.PHONY: check-part-chain-notes test-part-chain-notes
+check-part-chain-notes:
+	$(PART_CHAIN_NOTES) doc/integration.rst
+
+test-part-chain-notes:
+	@mkdir -p $(PART_DIR)
+	@echo "Chain check with the notes' length of the part's chain 4 changed (must fail)"
+	@python3 -c 'import sys; text = open(sys.argv[1]).read(); \
+	  start = text.index("Order (SHA-256 of the list", text.index(sys.argv[3])); row = text.index("\n   * - 4\n", start); \
+	  cell = text.index("     - ", text.index("     - ", row) + 1); end = text.index("\n", cell); \
+	  open(sys.argv[2], "w").write(text[:cell + 7] + "1" + text[end:])' \
+	  doc/integration.rst $(PART_DIR)/bad_notes.rst "$(PART_CHAIN_SECTION)"
+	@! cmp -s doc/integration.rst $(PART_DIR)/bad_notes.rst
+	@if $(PART_CHAIN_NOTES) $(PART_DIR)/bad_notes.rst > $(PART_DIR)/bad_notes.log 2>&1; then \
+	  echo "FAIL: the check passed notes with a wrong length of chain 4"; exit 1; \
+	fi
+	@grep -E '^chain-notes: FAIL: chain 4 is ' $(PART_DIR)/bad_notes.log
+	@echo "PASS: the check failed on the bad notes, as it must"
