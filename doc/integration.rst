@@ -109,116 +109,116 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
      - Order (SHA-256 of the list, first 12 digits)
    * - 0
      - ring
-     - 465
-     - inverted
-     - ``u_ring_stop.data_r1[254]``
-     - ``u_ring_stop.request_r1[14]``
-     - ``9e32e946a7f1``
+     - 466
+     - direct
+     - ``u_ring_stop.request_r1[91]``
+     - ``u_ring_stop.request_r1[70]``
+     - ``44eed89d7f64``
    * - 1
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_responder.snoops[9]``
-     - ``u_ring_stop.request_r1[93]``
-     - ``32203e787d3b``
+     - ``u_tracker.writes[2]``
+     - ``u_ring_stop.stop_cut[0]``
+     - ``cb12787a63d9``
    * - 2
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_ring_stop.request_wait[7]``
-     - ``u_tracker.delay[36][6]``
-     - ``f620f3d7b965``
+     - ``u_ring_stop.request_r3[89]``
+     - ``u_ring_stop.request_r3[12]``
+     - ``ae64fb979ade``
    * - 3
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_ring_stop.request_r2[11]``
-     - ``u_tracker.delay[35][5]``
-     - ``f427a1c61f11``
+     - ``u_ring_stop.request_r3[2]``
+     - ``u_tracker.line[42][33]``
+     - ``f9b6d0e6ca03``
    * - 4
      - ring
-     - 466
+     - 470
      - direct
-     - ``u_tracker.delay[47][0]``
-     - ``u_tracker.delay[29][1]``
-     - ``c5349eb2127d``
+     - ``u_tracker.line[40][19]``
+     - ``u_tracker.line[6][34]``
+     - ``3f5521b7f158``
    * - 5
      - ring
-     - 468
-     - direct
-     - ``u_tracker.delay[28][1]``
-     - ``u_tracker.delay[3][2]``
-     - ``6da4c0c6f979``
+     - 467
+     - inverted
+     - ``u_tracker.line[39][20]``
+     - ``u_tracker.line[39][15]``
+     - ``1d941e842773``
    * - 6
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_ring_stop.request_r2[89]``
-     - ``u_ring_stop.data_r1[267]``
-     - ``0a8eb94f20d3``
+     - ``u_tracker.line[42][20]``
+     - ``u_ring_stop.request_r1[25]``
+     - ``e5d4b30abd0a``
    * - 7
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[37][37]``
-     - ``u_tracker.line[43][32]``
-     - ``13fa0a2c3af0``
+     - ``u_tracker.line[23][20]``
+     - ``u_tracker.line[23][15]``
+     - ``d1972b7e4e76``
    * - 8
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[29][31]``
-     - ``u_ring_stop.request_r2[19]``
-     - ``110133b388bf``
+     - ``u_tracker.line[9][20]``
+     - ``u_tracker.line[29][15]``
+     - ``1f56d74503e1``
    * - 9
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[7][31]``
-     - ``u_ring_stop.request_r3[68]``
-     - ``675c958147bd``
+     - ``u_tracker.line[29][19]``
+     - ``u_ring_stop.request_r2[22]``
+     - ``e2b5ef4e70ab``
    * - 10
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_ring_stop.request_r3[18]``
-     - ``u_ring_stop.data_r4[300]``
-     - ``b07ae6e48036``
+     - ``u_ring_stop.request_r2[21]``
+     - ``u_ring_stop.data_r4[303]``
+     - ``f663753be448``
    * - 11
      - ring
-     - 466
-     - direct
-     - ``u_ring_stop.request_r4[6]``
-     - ``u_ring_stop.request_r4[65]``
-     - ``126f3a35ba6f``
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r4[91]``
+     - ``u_ring_stop.request_r4[73]``
+     - ``00be0f30a30d``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[257]``
-     - ``u_read_return.io_rsp_data[407]``
-     - ``bbed4157b615``
+     - ``u_read_return.io_rsp_data[46]``
+     - ``u_read_return.io_rsp_data[449]``
+     - ``f7671e95dac6``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[44]``
-     - ``u_ingress.command_line[28]``
-     - ``254551817404``
+     - ``u_ingress.command_line[39]``
+     - ``u_ingress.command_line[18]``
+     - ``2b8671b12afe``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[260]``
      - ``u_ingress.line_data[108]``
-     - ``42129ed32e32``
+     - ``u_ingress.line_data[117]``
+     - ``4871bd009f1f``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[15]``
-     - ``u_reg_port.cfg_rdata[3]``
-     - ``91a4e6e37d39``
+     - ``u_reg_port.cfg_rdata[1]``
+     - ``u_reg_port.starve_limit[7]``
+     - ``60df8b2dd16f``
 
 
 Abstract and timing models of the grade
@@ -1316,116 +1316,116 @@ The 132 spare flip-flops are on no chain.
      - Order (SHA-256 of the list, first 12 digits)
    * - 0
      - ring
-     - 465
-     - inverted
-     - ``u_ring_stop.request_r1[84]``
-     - ``u_tracker.live_count[3]``
-     - ``5cde2c648190``
+     - 466
+     - direct
+     - ``u_ring_stop.request_r1[91]``
+     - ``u_ring_stop.data_r2[281]``
+     - ``fbb64c3eec5f``
    * - 1
-     - ring
-     - 465
-     - inverted
-     - ``u_tracker.reads[14]``
-     - ``u_ring_stop.request_wait[6]``
-     - ``a2c2e88daaed``
-   * - 2
      - ring
      - 467
      - inverted
-     - ``u_ring_stop.request_r3[90]``
-     - ``u_tracker.line[11][39]``
-     - ``c13057c18941``
+     - ``u_tracker.writes[29]``
+     - ``u_ring_stop.request_r2[88]``
+     - ``a58acef96a81``
+   * - 2
+     - ring
+     - 468
+     - direct
+     - ``u_clock_reset.count[5]``
+     - ``u_clock_reset.ring_reset``
+     - ``ce3977f8c310``
    * - 3
      - ring
-     - 466
-     - direct
-     - ``u_tracker.line[23][44]``
-     - ``u_tracker.line[40][34]``
-     - ``c50754dbd567``
+     - 469
+     - inverted
+     - ``u_tracker.line[39][31]``
+     - ``u_tracker.line[14][36]``
+     - ``910f08cf37d6``
    * - 4
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[43][35]``
-     - ``u_tracker.line[43][33]``
-     - ``2eb345f756dd``
+     - ``u_tracker.line[14][32]``
+     - ``u_tracker.line[14][22]``
+     - ``5f784d884d98``
    * - 5
      - ring
-     - 466
-     - direct
-     - ``u_tracker.line[3][35]``
-     - ``u_tracker.line[35][35]``
-     - ``51685625bd56``
+     - 467
+     - inverted
+     - ``u_tracker.line[37][15]``
+     - ``u_tracker.line[44][38]``
+     - ``a37adfd44bdc``
    * - 6
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[35][38]``
-     - ``u_tracker.line[0][36]``
-     - ``220313f6f10d``
+     - ``u_ring_stop.request_r2[27]``
+     - ``u_tracker.line[8][19]``
+     - ``93776154b796``
    * - 7
      - ring
-     - 466
-     - direct
-     - ``u_tracker.line[41][36]``
-     - ``u_tracker.line[29][34]``
-     - ``b99ea6358c4b``
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r1[58]``
+     - ``u_tracker.line[28][30]``
+     - ``ab793b4053eb``
    * - 8
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_ring_stop.request_r3[27]``
-     - ``u_tracker.line[47][35]``
-     - ``f3ccadd75073``
+     - ``u_tracker.line[19][30]``
+     - ``u_tracker.line[21][33]``
+     - ``fb03581d6f7f``
    * - 9
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[24][31]``
-     - ``u_ring_stop.request_r1[30]``
-     - ``3f2d48d81cdc``
+     - ``u_ring_stop.request_r2[25]``
+     - ``u_tracker.line[45][26]``
+     - ``c2621f84c4bb``
    * - 10
      - ring
-     - 465
+     - 467
      - inverted
-     - ``u_tracker.line[25][35]``
-     - ``u_ring_stop.request_r2[53]``
-     - ``c844bf8b5ae6``
+     - ``u_tracker.line[20][28]``
+     - ``u_tracker.line[4][15]``
+     - ``6d66fd708af5``
    * - 11
      - ring
-     - 466
-     - direct
-     - ``u_ring_stop.request_r4[87]``
-     - ``u_ring_stop.request_r4[11]``
-     - ``39e0d7f2d166``
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r3[63]``
+     - ``u_ring_stop.request_r4[78]``
+     - ``8da6214fd6da``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[99]``
-     - ``u_read_return.io_rsp_data[391]``
-     - ``3e790a4d0820``
+     - ``u_read_return.io_rsp_data[79]``
+     - ``u_read_return.io_rsp_data[183]``
+     - ``b6bfb663af46``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[39]``
-     - ``u_ingress.command_line[31]``
-     - ``1974a96bbfa2``
+     - ``u_ingress.command_line[22]``
+     - ``u_ingress.command_line[16]``
+     - ``1c26b0b42939``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[413]``
-     - ``u_ingress.line_data[119]``
-     - ``a056d2a00893``
+     - ``u_ingress.line_data[305]``
+     - ``u_ingress.line_data[105]``
+     - ``f3845b74b3bc``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[7]``
-     - ``u_reg_port.retry_delay[1]``
-     - ``ae57d7bd2358``
+     - ``u_reg_port.cfg_rdata[2]``
+     - ``u_reg_port.inject_enable``
+     - ``40a4bc6c8b2b``
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1643,6 +1643,141 @@ The figures come from the sign-off command unless a make target is named, releas
    * - Spare cell groups
      - none
      - 66, four within 24.84 um of every site
+
+Release 1.8: the stop number kept through a ring reset
+-------------------------------------------------------
+
+Release 1.8 keeps the stop's earlier numbers through a ring reset, so that a change of ``stop_id`` under a ring reset leaves no home record, flit or mark of the old number on the ring (interface specification, section A new stop number).
+When the number changed, the stop sends two stop reset notices after the reset, one with its new number and one with the number of its last ready period, and the ring's homes must drop their records on each.
+The part, the grade and the derivative are laid out anew from this RTL, so the scan chains, hold buffers and timing models of each are new, and a chip test or timing model built from an earlier release's views does not fit.
+
+Scan chains of the part
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The part's chains are given as the grade's are (section Scan chains of the grade), in shift order from ``scan_in`` (position 0) to ``scan_out``, and ``make check-part-chain-notes`` compares the table with the part's chain list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flip-flops
+     - Output
+     - First (``scan_in``)
+     - Last (``scan_out``)
+     - Order (SHA-256 of the list, first 12 digits)
+   * - 0
+     - ring
+     - 466
+     - direct
+     - ``u_ring_stop.request_r1[90]``
+     - ``u_ring_stop.request_r1[52]``
+     - ``3794a239696f``
+   * - 1
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.writes[4]``
+     - ``u_tracker.retries[4]``
+     - ``a9224a13ddc7``
+   * - 2
+     - ring
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r3[90]``
+     - ``u_ring_stop.request_r2[9]``
+     - ``845866d906e9``
+   * - 3
+     - ring
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r3[9]``
+     - ``u_ring_stop.request_r1[26]``
+     - ``4691c90f19ca``
+   * - 4
+     - ring
+     - 470
+     - direct
+     - ``u_tracker.line[46][23]``
+     - ``u_ring_stop.request_r4[88]``
+     - ``07d3713ff3c2``
+   * - 5
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.line[46][21]``
+     - ``u_tracker.line[38][22]``
+     - ``914a46a00dcd``
+   * - 6
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.line[5][15]``
+     - ``u_tracker.line[3][22]``
+     - ``df7fdbb5e09d``
+   * - 7
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.line[41][19]``
+     - ``u_ring_stop.request_r4[95]``
+     - ``3a1d151aa896``
+   * - 8
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.line[27][28]``
+     - ``u_ring_stop.request_r4[79]``
+     - ``356715124522``
+   * - 9
+     - ring
+     - 467
+     - inverted
+     - ``u_tracker.line[12][29]``
+     - ``u_ring_stop.request_r4[9]``
+     - ``f57ea62067f7``
+   * - 10
+     - ring
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r2[27]``
+     - ``u_ring_stop.request_r3[25]``
+     - ``3013780006c1``
+   * - 11
+     - ring
+     - 467
+     - inverted
+     - ``u_ring_stop.request_r4[62]``
+     - ``u_ring_stop.data_r4[249]``
+     - ``4358c643ec8a``
+   * - 12
+     - io
+     - 408
+     - direct
+     - ``u_read_return.io_rsp_data[23]``
+     - ``u_read_return.io_rsp_data[402]``
+     - ``787d0c837b73``
+   * - 13
+     - io
+     - 409
+     - inverted
+     - ``u_read_return.taken_write``
+     - ``u_ingress.command_line[30]``
+     - ``cb4e5dd9621d``
+   * - 14
+     - io
+     - 409
+     - inverted
+     - ``u_ingress.line_data[122]``
+     - ``u_ingress.line_data[222]``
+     - ``57905462313f``
+   * - 15
+     - cfg
+     - 51
+     - inverted
+     - ``u_reg_port.cfg_rdata[31]``
+     - ``u_reg_port.cfg_rdata[12]``
+     - ``6b4e514cb993``
 
 Open items
 ----------

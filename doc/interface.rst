@@ -112,7 +112,7 @@ Ports
    * - ``stop_id[5:0]``
      - in
      - static
-     - This stop's number on the ring. It must be stable from before ``rst_ring_n`` is released, and changes only under a ring reset.
+     - This stop's number on the ring. It must be stable from before ``rst_ring_n`` is released, and changes only under a ring reset, which the stop handles as `A new stop number`_ describes.
    * - ``scan_en``, ``scan_in[15:0]``
      - in
      - ring_clk
@@ -304,7 +304,8 @@ A stop reset notice and the reserved opcodes pass unchanged.
 Flits of this stop
 ~~~~~~~~~~~~~~~~~~
 
-This stop sinks, at its R3 stage, every request flit whose ``origin`` is its ``stop_id``, every data flit of kind 1 whose ``stop`` is its ``stop_id``, and every data flit of kind 2 whose ``stop`` is its ``stop_id`` (write data that went round the ring with no home to take it).
+This stop sinks, at its R3 stage, every request flit whose ``origin`` is its own number, every data flit of kind 1 whose ``stop`` is its own number, and every data flit of kind 2 whose ``stop`` is its own number (write data that went round the ring with no home to take it).
+Its own number is its ``stop_id``, and around a ring reset under which ``stop_id`` changes also the earlier numbers that `A new stop number`_ gives.
 It uses a sunk flit only when its generation is the current one, the stop is not quiet (see `Resets`_), and the entry is waiting for it.
 Otherwise the flit is dropped.
 A slot that is sunk leaves empty unless this stop fills it in the same pass.
@@ -316,11 +317,11 @@ This stop injects into a slot at R4, on each channel independently, when the slo
 A slot reserved by this stop is filled by it, and its mark is cleared.
 If this stop has nothing to inject when its own reserved slot arrives empty, it clears the mark.
 
-When a flit has waited more than ``STARVE_LIMIT`` cycles to be injected on a channel, and this stop holds no reservation on that channel, this stop marks the next passing slot that is occupied and not yet marked, with its ``stop_id``.
+When a flit has waited more than ``STARVE_LIMIT`` cycles to be injected on a channel, and this stop holds no reservation on that channel, this stop marks the next passing slot that is occupied and not yet marked, with its number.
 The wait counts the cycles in a row in which the channel has a flit that it may inject and injects none.
 Once that slot has been emptied by its sink, only this stop may fill it.
 A stop holds at most one reservation on each channel.
-A slot that arrives marked with this stop's number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
+A slot that arrives marked with this stop's own number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
 
 On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a stop that has a flit ready on a channel injects on that channel at least once in every ``STARVE_LIMIT`` + *N* + 2 *C* cycles.
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).
@@ -338,6 +339,22 @@ After a ring reset, this stop first injects one stop reset notice (opcode 6, its
 During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
 The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected (288 cycles).
 That wait rests on ``STARVE_LIMIT`` holding its reset value of 16, which it does through the quiet period, because the ring reset resets ``CTRL`` and no register request is acknowledged until the quiet period ends.
+
+A new stop number
+~~~~~~~~~~~~~~~~~
+
+The stop takes the value of ``stop_id`` in a cold reset and in every cycle of the quiet period, and names itself by the value taken, in its notice, flits and marks.
+A change of ``stop_id`` while ``rst_ring_n`` is low therefore takes effect in the quiet period, and flits of the old number that return during the ring reset are sunk under the old number.
+When the number changed, the stop injects a second stop reset notice after the first, with the number of its last ready period as origin, so that every home drops its records of that number.
+The ready period is the time from the end of a quiet period to the next ring reset.
+
+Through the ring reset and the quiet period, the stop sinks and drops the flits, and clears the marks, of each of the following numbers:
+
+* its new number;
+* the number of its last ready period;
+* the number of a quiet period that the latest ring reset cut short, if there was one.
+
+A ring reset under which the number changes therefore leaves no home record, flit or mark of the old number on the ring when the quiet period ends, as one under which it stays the same.
 
 Hub commands
 ------------

@@ -1751,3 +1751,69 @@ The derivative carries spare cell groups from its first layout, with release 1.4
 A metal-only fix that uses one can then stitch it into a chain.
 The places are derived from the standard-cell regions by ``flow/spare_cells.tcl`` as on the grade, which places 66 groups (172 um\ :sup:`2`): every site has four groups within 24.84 um, and every site within 10 um of a core corner two within 24.52 um.
 The scan stitch, the chain check and the chain list leave the spare flip-flops out.
+
+Release 1.8: the stop number kept through a ring reset
+------------------------------------------------------
+
+``stop_id`` may change while ``rst_ring_n`` is low.
+Up to release 1.7 the ring stop named itself by the live pin, in its notice, in the sink decode at R1, in the decode of its own marks and in the flits and marks that it made.
+A change under a ring reset therefore left the home records, flits and marks of the old number on the ring, and a line whose write was ordered before the reset stayed busy at its home for good.
+Release 1.8 keeps the numbers that the stop has used, as the specification's section A new stop number states, and lays out the part, the grade and the derivative anew from that RTL.
+
+Logic
+~~~~~
+
+``eco/stop_id.patch`` changes ``ring_stop`` and ``txn_tracker`` and their connection in ``buller_ioc``.
+Three 6-bit registers on ring_clk hold the numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Register
+     - Loaded with
+     - When
+   * - ``stop_number``
+     - ``stop_id``
+     - In a cold reset and in every cycle of the quiet period
+   * - ``stop_old``
+     - ``stop_number``
+     - In the ready period, and ``stop_id`` in a cold reset
+   * - ``stop_cut``
+     - ``stop_number``
+     - Outside the quiet period, and ``stop_id`` in a cold reset
+
+Every flit and mark that the stop makes carries ``stop_number``, and the R1 decode of own request flits, own data flits and own marks compares each number with all three registers.
+Outside a ring reset and its quiet period the three are equal.
+Through the ring reset ``stop_number`` keeps the old number whatever the pin does, so flits that return then are sunk under it, and the pin's value is taken only in the quiet period, when it must be stable.
+``stop_old`` keeps the number of the last ready period through any run of ring resets, and ``stop_cut`` keeps the number of a quiet period that a second ring reset cut short.
+Read data is used only when it is addressed to ``stop_number``.
+The tracker's second notice flag is set by the ring reset like the first, and while ``stop_old`` differs from ``stop_number`` it requests a notice once the first one is taken, whose origin the ring stop takes from ``stop_old``.
+Both notices are injected in the quiet period, where no other request competes, so the notice wait that the quiet period covers grows by one slot.
+
+The change adds 20 flip-flops (the three registers, the second notice flag and its R3 copy) and 14 six-bit comparisons.
+The decode stays in the R1 to R2 cycle, whose paths start at the input registers and end at single flip-flops, and the origin multiplexer adds one gate to the R3 to R4 path of six bits of the request channel.
+
+Layouts
+~~~~~~~
+
+The part, the grade and the derivative share this RTL, so each is laid out anew from it with its own settings, and no ECO stage is run.
+The bench is release 1.6's with ``eco/stop_id_bench.patch``, which adds the test ``stop_id_change``.
+``ID`` stays 0x00B1_0C03, so software cannot tell release 1.8 from releases 1.5 to 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Level
+     - Build folder
+     - Settings
+   * - ``buller_ioc``
+     - ``build/part``
+     - Release 1.1's, with the outline sized at 53% from the synthesized netlist
+   * - ``buller_ioc_fast``
+     - ``build/fast``
+     - Release 1.4's, with the part's core of 3,088 sites by 190 rows (``CORE_OUTLINE``)
+   * - ``buller_ioc_compact``
+     - ``build/compact``
+     - Release 1.7's
