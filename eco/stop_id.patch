@@ -38,18 +38,23 @@
    input  logic [5:0]   request_entry,
    output logic         request_take,
    input  logic         request_write,
-@@ -116,6 +118,10 @@
+@@ -116,6 +118,15 @@
    logic       request_ours_r2;
    logic       data_ours_r2;
  
-+  logic [5:0] stop_number;
-+  logic [5:0] stop_old;
-+  logic [5:0] stop_cut;
++  logic        quiet_last;
++  logic        quiet_start;
++  logic        quiet_cut;
++  logic        ready;
++  logic        named;
++  logic [5:0]  stop_number;
++  logic [5:0]  stop_old;
++  logic [17:0] stop_cut;
 +
    logic [7:0] limit;
  
    logic       request_empty;
-@@ -134,11 +140,47 @@
+@@ -134,11 +145,71 @@
  
    logic       inject_request_r3;
    logic       notice_r3;
@@ -60,44 +65,68 @@
    logic       send_half_r3;
  
 +  // Keep the stop numbers in use
-+  // The strap may change at any time while rst_ring_n is low, so the stop takes it only in the quiet period.
-+  // Through a ring reset and the quiet period after it, the stop still treats as its own the number of its
-+  // last ready period, whose flits and home records may still be out, and the number of a quiet period that
-+  // the latest ring reset cut short.
++  // The strap may change at any time while rst_ring_n is low, and a fall reaches the sequencer only a few cycles
++  // later, so the stop takes the strap once, in the first cycle of the quiet period, when it has been stable
++  // since the release. Through a ring reset and the quiet period after it, the stop still treats as its own the
++  // number of its last ready period, whose flits and home records may still be out, and the numbers of the last
++  // three quiet periods that a ring reset cut short. A flit or mark of a cut period's number comes back within a
++  // circuit of 64 cycles, and three further cuts take at least 78 cycles. After a cold reset, which empties the
++  // ring, the stop claims no number until it takes one.
++  assign quiet_start = quiet & ~quiet_last;
++  assign quiet_cut = ring_reset & quiet_last;
++  assign ready = ~ring_reset & ~quiet;
++
 +  always_ff @(posedge clk_ring) begin
-+    if (cold | quiet) begin
++    quiet_last <= quiet;
++  end
++
++  always_ff @(posedge clk_ring) begin
++    if (cold) begin
++      named <= 1'b0;
++    end
++    else if (quiet_start) begin
++      named <= 1'b1;
++    end
++  end
++
++  always_ff @(posedge clk_ring) begin
++    if (cold | quiet_start) begin
 +      stop_number <= stop_id;
 +    end
 +  end
 +
 +  always_ff @(posedge clk_ring) begin
-+    if (cold) begin
++    if (cold | (quiet_start & ~named)) begin
 +      stop_old <= stop_id;
 +    end
-+    else if (~ring_reset & ~quiet) begin
++    else if (ready) begin
 +      stop_old <= stop_number;
 +    end
 +  end
 +
 +  always_ff @(posedge clk_ring) begin
-+    if (cold) begin
-+      stop_cut <= stop_id;
++    if (cold | (quiet_start & ~named)) begin
++      stop_cut <= {3{stop_id}};
 +    end
-+    else if (~quiet) begin
-+      stop_cut <= stop_number;
++    else if (quiet_cut) begin
++      stop_cut <= {stop_cut[11:0], stop_number};
++    end
++    else if (ready) begin
++      stop_cut <= {3{stop_number}};
 +    end
 +  end
 +
 +  assign number_changed = (stop_old != stop_number);
 +
 +  function automatic logic ours(input logic [5:0] number);
-+    ours = (number == stop_number) | (number == stop_old) | (number == stop_cut);
++    ours = named & ((number == stop_number) | (number == stop_old) | (number == stop_cut[5:0]) |
++                    (number == stop_cut[11:6]) | (number == stop_cut[17:12]));
 +  endfunction
 +
    // Stage R1, input registers at the west edge
    always_ff @(posedge clk_ring) begin
      request_r1 <= ring_in_req;
-@@ -146,13 +188,13 @@
+@@ -146,13 +217,13 @@
    end
  
    // Decode destinations and own marks at R1
@@ -116,7 +145,7 @@
  
    assign snoop_line = request_r1.line;
    assign arrive_entry = data_r1.entry;
-@@ -255,10 +297,10 @@
+@@ -255,10 +326,10 @@
      request_next.req_mark = request_reserve | (request_r2.req_mark & ~request_release);
      request_next.data_mark = data_reserve | (request_r2.data_mark & ~data_release);
      if (request_reserve) begin
@@ -129,7 +158,7 @@
      end
    end
  
-@@ -277,6 +319,7 @@
+@@ -277,6 +348,7 @@
      data_r3 <= data_next;
      inject_request_r3 <= request_take & ~ring_reset;
      notice_r3 <= request_notice;
@@ -137,7 +166,7 @@
      request_entry_r3 <= request_entry;
      inject_data_r3 <= send_take & ~ring_reset;
      send_entry_r3 <= send_entry;
-@@ -289,7 +332,7 @@
+@@ -289,7 +361,7 @@
      if (inject_request_r3) begin
        request_out.valid = 1'b1;
        request_out.opcode = notice_r3 ? OPCODE_NOTICE : (request_write ? OPCODE_IO_WRITE : OPCODE_IO_READ);
@@ -146,7 +175,7 @@
        request_out.entry = notice_r3 ? 6'd0 : request_entry_r3;
        request_out.gen = generation;
        request_out.line = notice_r3 ? 46'd0 : request_line;
-@@ -309,7 +352,7 @@
+@@ -309,7 +381,7 @@
      data_out = data_r3;
      if (inject_data_r3) begin
        data_out.kind = KIND_WRITE;

@@ -38,9 +38,13 @@ proc tree_arrivals {buffer clock corner {stride 1}} {
 # Size a tree's root and the pad after it, if any, to come nearest the target.
 # Judge the sizes on every so many of the sinks: they share the root and the
 # buffers after it, so the sample's mean moves with the tree's.
-proc size_root_and_pad {root pad buffer clock corner target mean stride} {
+proc size_root_and_pad {root pad buffer clock corner target mean stride {keep_root 0}} {
   set sample_mean [lindex [tree_arrivals $buffer $clock $corner $stride] 1]
   set best_error ""
+  set root_cells $::env(CLOCK_ROOT_BUFFERS)
+  if {$keep_root} {
+    set root_cells [[$root getMaster] getName]
+  }
 
   # Where a level sets CLOCK_TREE_PAD_BUFFERS, size the pad that drives the
   # tree as well. A chain's pads add about 25 ps each, and the root and the
@@ -54,7 +58,7 @@ proc size_root_and_pad {root pad buffer clock corner target mean stride} {
     if {$tree_cell ne ""} {
       $tree_pad swapMaster [[ord::get_db] findMaster $tree_cell]
     }
-    foreach root_cell $::env(CLOCK_ROOT_BUFFERS) {
+    foreach root_cell $root_cells {
       $root swapMaster [[ord::get_db] findMaster $root_cell]
       foreach cell [expr {$pad eq "" ? [list ""] : $::env(CLOCK_PAD_BUFFERS)}] {
         if {$cell ne ""} {
@@ -267,7 +271,7 @@ foreach root $::clock_tree_roots {
 # Size each tree's root and the pad after it once more on the legal
 # placement, which moved the new cells off the places where they went in, and
 # judge the sizes on a larger share of the sinks
-proc refine_tree {group clock buffer target corner} {
+proc refine_tree {group clock buffer target corner {keep_root 0}} {
   set block [ord::get_db_block]
   set root [$block findInst $buffer]
   set pad ""
@@ -277,8 +281,8 @@ proc refine_tree {group clock buffer target corner} {
     }
   }
   lassign [tree_arrivals $buffer $clock $corner] count mean
-  lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $mean [expr {max(1, $count / 256)}]] \
-    root_cell cell
+  lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $mean [expr {max(1, $count / 256)}] \
+    $keep_root] root_cell cell
   lassign [tree_arrivals $buffer $clock $corner] count landed
   puts [format "Clock tree %-18s legal at %6.1f ps, root %s, pad %s, at %6.1f ps, target %6.1f ps" \
     $group $mean $root_cell $cell $landed $target]
@@ -288,7 +292,10 @@ proc refine_tree {group clock buffer target corner} {
 # the cells that land the trees as they are, and report where the trees land.
 # The trees of one clock share the cells above their roots, so a root that is
 # sized anew moves its sibling. Further passes land again the trees that are
-# off their targets by more than the tolerance.
+# off their targets by more than the tolerance. Where a level keeps the roots
+# in those passes, they size only the pads after each root, which load no net
+# that another tree shares, so that landing one tree cannot move its sibling
+# off again.
 detailed_placement
 estimate_parasitics -placement
 set passes [expr {[info exists ::env(CLOCK_REFINE_PASSES)] ? $::env(CLOCK_REFINE_PASSES) : 1}]
@@ -299,7 +306,8 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     if {$pass > 1 && abs([lindex [tree_arrivals $buffer $clock $corner] 1] - $target) <= $tolerance} {
       continue
     }
-    refine_tree $group $clock $buffer $target $corner
+    set keep_root [expr {$pass > 1 && [info exists ::env(CLOCK_REFINE_KEEP_ROOTS)] && $::env(CLOCK_REFINE_KEEP_ROOTS)}]
+    refine_tree $group $clock $buffer $target $corner $keep_root
   }
 }
 detailed_placement
