@@ -109,116 +109,116 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
      - Order (SHA-256 of the list, first 12 digits)
    * - 0
      - ring
-     - 466
+     - 468
      - direct
-     - ``u_ring_stop.request_r1[91]``
-     - ``u_ring_stop.request_r1[70]``
-     - ``44eed89d7f64``
+     - ``u_ring_stop.request_r1[86]``
+     - ``u_ring_stop.request_r1[88]``
+     - ``cf0c29210a60``
    * - 1
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.writes[2]``
-     - ``u_ring_stop.stop_cut[0]``
-     - ``cb12787a63d9``
+     - 468
+     - direct
+     - ``u_ring_stop.request_r1[65]``
+     - ``u_ring_stop.stop_number[4]``
+     - ``89e89cd88dfe``
    * - 2
      - ring
-     - 467
+     - 471
      - inverted
-     - ``u_ring_stop.request_r3[89]``
-     - ``u_ring_stop.request_r3[12]``
-     - ``ae64fb979ade``
+     - ``u_ring_stop.data_r2[297]``
+     - ``u_tracker.line[35][38]``
+     - ``2580464923e8``
    * - 3
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r3[2]``
-     - ``u_tracker.line[42][33]``
-     - ``f9b6d0e6ca03``
+     - 468
+     - direct
+     - ``u_tracker.line[13][35]``
+     - ``u_tracker.line[34][35]``
+     - ``263873c4a0db``
    * - 4
      - ring
-     - 470
+     - 468
      - direct
-     - ``u_tracker.line[40][19]``
-     - ``u_tracker.line[6][34]``
-     - ``3f5521b7f158``
+     - ``u_tracker.line[33][31]``
+     - ``u_tracker.line[20][38]``
+     - ``b6cfef9d4762``
    * - 5
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[39][20]``
-     - ``u_tracker.line[39][15]``
-     - ``1d941e842773``
+     - 468
+     - direct
+     - ``u_tracker.line[32][38]``
+     - ``u_tracker.line[6][32]``
+     - ``bd7a7f2beeb4``
    * - 6
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[42][20]``
-     - ``u_ring_stop.request_r1[25]``
-     - ``e5d4b30abd0a``
+     - 468
+     - direct
+     - ``u_tracker.line[6][27]``
+     - ``u_tracker.line[34][30]``
+     - ``fa6362a57711``
    * - 7
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[23][20]``
-     - ``u_tracker.line[23][15]``
-     - ``d1972b7e4e76``
+     - 468
+     - direct
+     - ``u_tracker.line[18][29]``
+     - ``u_tracker.line[19][23]``
+     - ``975026df41ff``
    * - 8
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[9][20]``
-     - ``u_tracker.line[29][15]``
-     - ``1f56d74503e1``
+     - 468
+     - direct
+     - ``u_tracker.line[44][31]``
+     - ``u_tracker.line[36][30]``
+     - ``48ee9aa09432``
    * - 9
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[29][19]``
-     - ``u_ring_stop.request_r2[22]``
-     - ``e2b5ef4e70ab``
+     - 468
+     - direct
+     - ``u_tracker.line[44][23]``
+     - ``u_tracker.line[44][28]``
+     - ``7e295b970833``
    * - 10
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r2[21]``
-     - ``u_ring_stop.data_r4[303]``
-     - ``f663753be448``
+     - 468
+     - direct
+     - ``u_ring_stop.request_r3[26]``
+     - ``u_ring_stop.request_r3[63]``
+     - ``1602e3cbb1ec``
    * - 11
      - ring
-     - 467
+     - 469
      - inverted
-     - ``u_ring_stop.request_r4[91]``
-     - ``u_ring_stop.request_r4[73]``
-     - ``00be0f30a30d``
+     - ``u_ring_stop.request_r4[80]``
+     - ``u_ring_stop.data_r4[144]``
+     - ``722fdbbc48a8``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[46]``
-     - ``u_read_return.io_rsp_data[449]``
-     - ``f7671e95dac6``
+     - ``u_read_return.io_rsp_data[67]``
+     - ``u_read_return.io_rsp_data[420]``
+     - ``37ea7c124157``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[39]``
-     - ``u_ingress.command_line[18]``
-     - ``2b8671b12afe``
+     - ``u_ingress.command_line[32]``
+     - ``u_ingress.command_line[0]``
+     - ``9e69796fde71``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[108]``
-     - ``u_ingress.line_data[117]``
-     - ``4871bd009f1f``
+     - ``u_ingress.line_data[270]``
+     - ``u_ingress.line_data[113]``
+     - ``30ebdca0ee8a``
    * - 15
      - cfg
      - 51
      - inverted
+     - ``u_reg_port.cfg_rdata[5]``
      - ``u_reg_port.cfg_rdata[1]``
-     - ``u_reg_port.starve_limit[7]``
-     - ``60df8b2dd16f``
+     - ``727f1d6f7e60``
 
 
 Abstract and timing models of the grade
@@ -954,10 +954,11 @@ At power-up, give every stop on the ring a cold reset at the same time: all thre
 A cold reset empties every slot that leaves the stop, so that no flit or reservation survives from the power-up state of the pass-through registers, and resets the I/O and register domains with their clocks running.
 It empties other stops' flits too, with any data in flight, so give a cold reset only to every stop of the ring together.
 Release the resets in any order once ``stop_id`` is set.
+A stop's number may change under a ring reset, but the number that it gives up must not go to another stop before the first stop's quiet period has ended.
 
 ``rst_ring_n`` with ``rst_io_n`` or ``rst_cfg_n`` high resets the whole stop while its pass-through path keeps the ring running, so you can reset one stop while the others carry traffic.
 When it is released, the dividers restart at phase 0, and all three domains leave reset together eight ring_clk cycles later.
-The stop then injects one stop reset notice and stays quiet for 512 ring_clk cycles, with ``io_req_ready`` and ``cfg_ack`` low.
+The stop then stays quiet for 512 ring_clk cycles, with ``io_req_ready`` and ``cfg_ack`` low, and injects a stop reset notice, or two when ``stop_id`` changed under the reset (interface specification, section A new stop number).
 The first command can be accepted in the first cycle after the quiet period, and a register request held through it is acknowledged in the second cfg_clk cycle after it ends.
 No completion is given for a command accepted up to the io_clk edge at which the I/O domain enters the reset, the first from the third ring_clk edge after ``rst_ring_n`` falls.
 
@@ -1316,116 +1317,116 @@ The 132 spare flip-flops are on no chain.
      - Order (SHA-256 of the list, first 12 digits)
    * - 0
      - ring
-     - 466
+     - 468
      - direct
-     - ``u_ring_stop.request_r1[91]``
-     - ``u_ring_stop.data_r2[281]``
-     - ``fbb64c3eec5f``
+     - ``u_ring_stop.data_r1[244]``
+     - ``u_tracker.reads[27]``
+     - ``8b0fecadb0b2``
    * - 1
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.writes[29]``
-     - ``u_ring_stop.request_r2[88]``
-     - ``a58acef96a81``
+     - 468
+     - direct
+     - ``u_tracker.reads[1]``
+     - ``u_tracker.delay[20][0]``
+     - ``79039b6cca3f``
    * - 2
      - ring
      - 468
      - direct
-     - ``u_clock_reset.count[5]``
-     - ``u_clock_reset.ring_reset``
-     - ``ce3977f8c310``
+     - ``u_tracker.delay[18][1]``
+     - ``u_tracker.halves[45][0]``
+     - ``6fcd11b4a48e``
    * - 3
+     - ring
+     - 468
+     - direct
+     - ``u_tracker.delay[6][5]``
+     - ``u_tracker.owned[5]``
+     - ``17878faa38c1``
+   * - 4
+     - ring
+     - 468
+     - direct
+     - ``u_tracker.halves[27][0]``
+     - ``u_tracker.halves[19][0]``
+     - ``67973872f9ae``
+   * - 5
+     - ring
+     - 470
+     - direct
+     - ``u_tracker.send_last[1]``
+     - ``u_clock_reset.u_sync_io.stage2``
+     - ``3a0ae8835b77``
+   * - 6
+     - ring
+     - 468
+     - direct
+     - ``u_tracker.halves[32][1]``
+     - ``u_tracker.request_entry[1]``
+     - ``faa51ec619fa``
+   * - 7
      - ring
      - 469
      - inverted
-     - ``u_tracker.line[39][31]``
-     - ``u_tracker.line[14][36]``
-     - ``910f08cf37d6``
-   * - 4
-     - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[14][32]``
-     - ``u_tracker.line[14][22]``
-     - ``5f784d884d98``
-   * - 5
-     - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[37][15]``
-     - ``u_tracker.line[44][38]``
-     - ``a37adfd44bdc``
-   * - 6
-     - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r2[27]``
-     - ``u_tracker.line[8][19]``
-     - ``93776154b796``
-   * - 7
-     - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r1[58]``
-     - ``u_tracker.line[28][30]``
-     - ``ab793b4053eb``
+     - ``u_clock_reset.u_sync_ring.stage1``
+     - ``u_tracker.delay[7][4]``
+     - ``89e8f33a6c2e``
    * - 8
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[19][30]``
-     - ``u_tracker.line[21][33]``
-     - ``fb03581d6f7f``
+     - 468
+     - direct
+     - ``u_tracker.pred[21][2]``
+     - ``u_ring_stop.data_r2[282]``
+     - ``b52de416689b``
    * - 9
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r2[25]``
-     - ``u_tracker.line[45][26]``
-     - ``c2621f84c4bb``
+     - 468
+     - direct
+     - ``u_tracker.delay[10][6]``
+     - ``u_tracker.delay[34][2]``
+     - ``e38e0d06c692``
    * - 10
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[20][28]``
-     - ``u_tracker.line[4][15]``
-     - ``6d66fd708af5``
+     - 468
+     - direct
+     - ``u_tracker.delay[25][2]``
+     - ``u_ring_stop.data_wait[4]``
+     - ``709e88c14790``
    * - 11
      - ring
-     - 467
+     - 469
      - inverted
-     - ``u_ring_stop.request_r3[63]``
-     - ``u_ring_stop.request_r4[78]``
-     - ``8da6214fd6da``
+     - ``u_ring_stop.request_r2[91]``
+     - ``u_ring_stop.request_r4[24]``
+     - ``0fa4c5cfec1e``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[79]``
-     - ``u_read_return.io_rsp_data[183]``
-     - ``b6bfb663af46``
+     - ``u_read_return.io_rsp_data[357]``
+     - ``u_read_return.io_rsp_data[211]``
+     - ``4fb02fe9974f``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[22]``
-     - ``u_ingress.command_line[16]``
-     - ``1c26b0b42939``
+     - ``u_ingress.command_entry[3]``
+     - ``u_ingress.command_line[6]``
+     - ``155cd8da13a4``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[305]``
-     - ``u_ingress.line_data[105]``
-     - ``f3845b74b3bc``
+     - ``u_ingress.line_data[511]``
+     - ``u_ingress.line_data[100]``
+     - ``180e90819c07``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[2]``
-     - ``u_reg_port.inject_enable``
-     - ``40a4bc6c8b2b``
+     - ``u_reg_port.cfg_rdata[6]``
+     - ``u_reg_port.starve_limit[4]``
+     - ``ccbde9d70fac``
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1668,116 +1669,116 @@ The part's chains are given as the grade's are (section Scan chains of the grade
      - Order (SHA-256 of the list, first 12 digits)
    * - 0
      - ring
-     - 466
+     - 468
      - direct
-     - ``u_ring_stop.request_r1[90]``
-     - ``u_ring_stop.request_r1[52]``
-     - ``3794a239696f``
+     - ``u_ring_stop.request_r1[91]``
+     - ``u_ring_stop.request_r1[67]``
+     - ``356692d8533e``
    * - 1
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.writes[4]``
-     - ``u_tracker.retries[4]``
-     - ``a9224a13ddc7``
+     - 468
+     - direct
+     - ``u_tracker.reads[30]``
+     - ``u_ring_stop.request_r1[93]``
+     - ``52e8fdc36519``
    * - 2
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r3[90]``
-     - ``u_ring_stop.request_r2[9]``
-     - ``845866d906e9``
+     - 468
+     - direct
+     - ``u_ring_stop.data_r2[301]``
+     - ``u_ring_stop.request_r3[9]``
+     - ``8b0e63a7b37e``
    * - 3
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r3[9]``
-     - ``u_ring_stop.request_r1[26]``
-     - ``4691c90f19ca``
+     - 468
+     - direct
+     - ``u_ring_stop.request_r4[89]``
+     - ``u_ring_stop.request_r3[2]``
+     - ``11c3a890e90f``
    * - 4
      - ring
-     - 470
+     - 468
      - direct
-     - ``u_tracker.line[46][23]``
-     - ``u_ring_stop.request_r4[88]``
-     - ``07d3713ff3c2``
+     - ``u_ring_stop.request_r4[0]``
+     - ``u_tracker.line[36][41]``
+     - ``76797a638f57``
    * - 5
      - ring
-     - 467
+     - 471
      - inverted
-     - ``u_tracker.line[46][21]``
-     - ``u_tracker.line[38][22]``
-     - ``914a46a00dcd``
+     - ``u_clock_reset.u_sync_ring.stage1``
+     - ``u_tracker.line[28][19]``
+     - ``455e750a68d8``
    * - 6
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[5][15]``
-     - ``u_tracker.line[3][22]``
-     - ``df7fdbb5e09d``
+     - 468
+     - direct
+     - ``u_tracker.line[47][22]``
+     - ``u_ring_stop.request_r1[30]``
+     - ``e2fe18856524``
    * - 7
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[41][19]``
-     - ``u_ring_stop.request_r4[95]``
-     - ``3a1d151aa896``
+     - 468
+     - direct
+     - ``u_tracker.line[1][20]``
+     - ``u_tracker.line[35][16]``
+     - ``ff31c7a57e86``
    * - 8
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[27][28]``
-     - ``u_ring_stop.request_r4[79]``
-     - ``356715124522``
+     - 468
+     - direct
+     - ``u_tracker.line[10][19]``
+     - ``u_tracker.line[10][15]``
+     - ``c8476dd5a346``
    * - 9
      - ring
-     - 467
-     - inverted
-     - ``u_tracker.line[12][29]``
-     - ``u_ring_stop.request_r4[9]``
-     - ``f57ea62067f7``
+     - 468
+     - direct
+     - ``u_tracker.line[11][15]``
+     - ``u_tracker.line[41][19]``
+     - ``e6170551ce11``
    * - 10
      - ring
-     - 467
-     - inverted
-     - ``u_ring_stop.request_r2[27]``
-     - ``u_ring_stop.request_r3[25]``
-     - ``3013780006c1``
+     - 468
+     - direct
+     - ``u_tracker.line[41][35]``
+     - ``u_ring_stop.request_r3[30]``
+     - ``25d6374089d1``
    * - 11
      - ring
-     - 467
+     - 469
      - inverted
-     - ``u_ring_stop.request_r4[62]``
-     - ``u_ring_stop.data_r4[249]``
-     - ``4358c643ec8a``
+     - ``u_ring_stop.request_r4[82]``
+     - ``u_ring_stop.data_r4[282]``
+     - ``fababcb52e09``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[23]``
-     - ``u_read_return.io_rsp_data[402]``
-     - ``787d0c837b73``
+     - ``u_read_return.io_rsp_data[81]``
+     - ``u_read_return.io_rsp_data[223]``
+     - ``fed9715251b0``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_read_return.taken_write``
-     - ``u_ingress.command_line[30]``
-     - ``cb4e5dd9621d``
+     - ``u_ingress.command_line[38]``
+     - ``u_ingress.command_line[25]``
+     - ``8e16cad0b09a``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[122]``
-     - ``u_ingress.line_data[222]``
-     - ``57905462313f``
+     - ``u_ingress.line_data[123]``
+     - ``u_ingress.line_data[316]``
+     - ``2f1851a1c7b8``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[31]``
-     - ``u_reg_port.cfg_rdata[12]``
-     - ``6b4e514cb993``
+     - ``u_reg_port.cfg_rdata[8]``
+     - ``u_reg_port.starve_limit[0]``
+     - ``fb805d9454e3``
 
 Open items
 ----------

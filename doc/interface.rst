@@ -335,26 +335,28 @@ Generation and stop reset notice
 
 The generation bit is carried in every flit that this stop sends.
 It flips each time the domains enter a ring reset, so an assertion before they leave it does not flip it again.
-After a ring reset, this stop first injects one stop reset notice (opcode 6, its ``stop_id`` as origin, the new generation, entry, line and attributes zero) and then stays quiet for 512 cycles.
+After a ring reset, this stop stays quiet for 512 cycles, and first in that period injects a stop reset notice (opcode 6, its number as origin, the new generation, entry, line and attributes zero), followed by a second one when its number changed (see `A new stop number`_).
 During the ring reset and the quiet period it sinks and drops every flit addressed to it, so that no flit of the earlier generation is taken, however many resets came close together.
-The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including one wait for the notice to be injected (288 cycles).
+The quiet period covers the longest life of a flit on a ring of at most 16 stops and a circuit of at most 64 cycles, including the waits for the two notices that a new number takes to be injected (448 cycles).
 That wait rests on ``STARVE_LIMIT`` holding its reset value of 16, which it does through the quiet period, because the ring reset resets ``CTRL`` and no register request is acknowledged until the quiet period ends.
 
 A new stop number
 ~~~~~~~~~~~~~~~~~
 
-The stop takes the value of ``stop_id`` in a cold reset and in every cycle of the quiet period, and names itself by the value taken, in its notice, flits and marks.
+The stop takes the value of ``stop_id`` in a cold reset and in the first cycle of each quiet period, and names itself by the value taken, in its notices, flits and marks.
 A change of ``stop_id`` while ``rst_ring_n`` is low therefore takes effect in the quiet period, and flits of the old number that return during the ring reset are sunk under the old number.
-When the number changed, the stop injects a second stop reset notice after the first, with the number of its last ready period as origin, so that every home drops its records of that number.
+When the number changed, the stop injects a second stop reset notice after the first, with the number of its last ready period as origin and the new generation, so that every home drops its records of that number.
 The ready period is the time from the end of a quiet period to the next ring reset.
+After a cold reset, which empties the ring, the stop claims no number until its first quiet period and sends one notice only.
 
 Through the ring reset and the quiet period, the stop sinks and drops the flits, and clears the marks, of each of the following numbers:
 
 * its new number;
 * the number of its last ready period;
-* the number of a quiet period that the latest ring reset cut short, if there was one.
+* the numbers of the last three quiet periods that a ring reset cut short, if there were any.
 
-A ring reset under which the number changes therefore leaves no home record, flit or mark of the old number on the ring when the quiet period ends, as one under which it stays the same.
+A ring reset under which the number changes therefore leaves no home record, flit or mark of an old number on the ring when the quiet period ends, as one under which it stays the same.
+A number that a stop gives up must not be given to another stop before the first stop's quiet period has ended, because until then the first stop sinks that number's flits.
 
 Hub commands
 ------------
@@ -593,8 +595,8 @@ The sequence is as follows.
    They stop at the end of the first phase 3 cycle from the 16th cycle on, so that the last cfg_clk period is whole, and the phase is then 0.
 #. When ``rst_ring_n`` is released, the dividers restart at phase 0.
    All three domains leave reset together at the end of the eighth ring_clk cycle after the restart, on an edge where all three clocks rise.
-#. The generation bit has flipped, and the stop injects its reset notice.
-#. For 512 ring_clk cycles (the quiet period) ``io_req_ready`` and ``cfg_ack`` stay low, no request but the notice is injected, and flits addressed to this stop are dropped.
+#. The generation bit has flipped, and the stop injects its reset notice, or two when ``stop_id`` changed.
+#. For 512 ring_clk cycles (the quiet period) ``io_req_ready`` and ``cfg_ack`` stay low, no request but the notices are injected, and flits addressed to this stop are dropped.
    In the first cycle after the quiet period ends, a command can be accepted, and a register request held through it is acknowledged in the second cfg_clk cycle after it ends.
 
 A shorter pulse still runs the whole sequence, and a new assertion after the dividers restart starts it again.

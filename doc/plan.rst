@@ -1764,7 +1764,7 @@ Logic
 ~~~~~
 
 ``eco/stop_id.patch`` changes ``ring_stop`` and ``txn_tracker`` and their connection in ``buller_ioc``.
-Three 6-bit registers on ring_clk hold the numbers.
+Registers on ring_clk hold the numbers.
 
 .. list-table::
    :header-rows: 1
@@ -1775,23 +1775,29 @@ Three 6-bit registers on ring_clk hold the numbers.
      - When
    * - ``stop_number``
      - ``stop_id``
-     - In a cold reset and in every cycle of the quiet period
+     - In a cold reset and in the first cycle of a quiet period
    * - ``stop_old``
      - ``stop_number``
-     - In the ready period, and ``stop_id`` in a cold reset
-   * - ``stop_cut``
-     - ``stop_number``
-     - Outside the quiet period, and ``stop_id`` in a cold reset
+     - In the ready period, and ``stop_id`` in a cold reset and in the first quiet period after it
+   * - ``stop_cut``, three numbers
+     - ``stop_number``, shifted in
+     - In the first cycle of a ring reset that cuts a quiet period short, and ``stop_number`` into all three in the ready period
+   * - ``named``
+     - 1
+     - In the first cycle of a quiet period, and 0 in a cold reset
 
-Every flit and mark that the stop makes carries ``stop_number``, and the R1 decode of own request flits, own data flits and own marks compares each number with all three registers.
-Outside a ring reset and its quiet period the three are equal.
-Through the ring reset ``stop_number`` keeps the old number whatever the pin does, so flits that return then are sunk under it, and the pin's value is taken only in the quiet period, when it must be stable.
-``stop_old`` keeps the number of the last ready period through any run of ring resets, and ``stop_cut`` keeps the number of a quiet period that a second ring reset cut short.
+Every flit and mark that the stop makes carries ``stop_number``, and the R1 decode of own request flits, own data flits and own marks compares each number with all five, once ``named`` is set.
+Outside a ring reset and its quiet period the five are equal.
+The strap may change at any time while ``rst_ring_n`` is low, and the fall reaches the sequencer only three cycles later, so ``stop_number`` takes the pin once, in the first quiet cycle, when it has been stable since the release, and keeps the old number through the ring reset, so that flits that return then are sunk under it.
+``stop_old`` keeps the number of the last ready period through any run of ring resets.
+A quiet period's number makes only its notices and a mark on the request channel, which come back within a circuit of at most 64 cycles.
+A ring reset lasts at least 25 cycles and the quiet period after it at least one, so three further cuts take at least 78 cycles, and the three ``stop_cut`` numbers keep a cut number for that long.
+After a cold reset, which empties the ring, the stop claims no number until its first quiet period, where ``stop_old`` takes the pin as well, so one notice is sent.
 Read data is used only when it is addressed to ``stop_number``.
 The tracker's second notice flag is set by the ring reset like the first, and while ``stop_old`` differs from ``stop_number`` it requests a notice once the first one is taken, whose origin the ring stop takes from ``stop_old``.
-Both notices are injected in the quiet period, where no other request competes, so the notice wait that the quiet period covers grows by one slot.
+Both notices go in the quiet period, and the second can wait as long as the first, one ``STARVE_LIMIT`` + *N* + 2 *C* wait each (160 cycles on a ring of 16 stops and a 64-cycle circuit), so the longest flit life grows from 288 to 448 cycles, inside the 512-cycle quiet period.
 
-The change adds 20 flip-flops (the three registers, the second notice flag and its R3 copy) and 14 six-bit comparisons.
+The change adds 34 flip-flops (the numbers, ``named``, a copy of ``quiet``, the second notice flag and its R3 copy) and 22 six-bit comparisons.
 The decode stays in the R1 to R2 cycle, whose paths start at the input registers and end at single flip-flops, and the origin multiplexer adds one gate to the R3 to R4 path of six bits of the request channel.
 
 Layouts
@@ -1810,10 +1816,12 @@ The bench is release 1.6's with ``eco/stop_id_bench.patch``, which adds the test
      - Settings
    * - ``buller_ioc``
      - ``build/part``
-     - Release 1.1's, with the outline sized at 53% from the synthesized netlist
+     - Release 1.1's, with release 1.1's core of 3,088 sites by 190 rows (``CORE_OUTLINE``), 53.0% at the floorplan
    * - ``buller_ioc_fast``
      - ``build/fast``
-     - Release 1.4's, with the part's core of 3,088 sites by 190 rows (``CORE_OUTLINE``)
+     - Release 1.4's, with the part's core (``CORE_OUTLINE``), 53.1% at the floorplan, and ``io_req_valid`` padded beyond the hold margin
    * - ``buller_ioc_compact``
      - ``build/compact``
-     - Release 1.7's
+     - Release 1.7's, with the roots of the clock trees kept after their first landing
+
+Synthesis of the new RTL maps 4,627 um\ :sup:`2` of cells with their scan twins (4,638 um\ :sup:`2` on the grade's thresholds), which at 53% rounds the part's and the grade's core up by one row pair. Both keep release 1.1's core, so their outline, pins, supply straps and abstract stay those of releases 1.1 to 1.6, at 53.0% and 53.1% starting utilization.

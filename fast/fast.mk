@@ -25,8 +25,8 @@ FAST_LEAK_PRICE := 0.01
 # timing models leave out the neighbour's port buffer and it otherwise missed
 # its budget in them by 3.3 ps.
 # The core is the part's, 3,088 sites by 190 rows, so that the grade keeps the
-# part's outline, pins and grid, although its low-threshold netlist would round
-# up to two more rows at 53%.
+# part's outline, pins and grid, although its low-threshold netlist rounds up
+# to one more row pair at 53%.
 # Spare cell groups of release 1.4: low-threshold gates, regular-threshold
 # flip-flops and a tie pair
 FAST_SPARE_CELLS := DFFHQNx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_L:2 NOR2x1_ASAP7_75t_L:2 NAND3x1_ASAP7_75t_L:1 \

@@ -15,8 +15,14 @@ PART_SIGNOFF_THREADS ?= 4
 
 PART_BENCH_FILES := $(addprefix $(PART_SOURCES)/,$(BENCH_FILES))
 
+# The core is release 1.1's, 3,088 sites by 190 rows, so that the part keeps
+# its outline, pins and grid, and with them its abstract, although the new
+# netlist rounds up to one more row pair at 53%.
+PART_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600"
+
 PART_LEVEL = BUILD=$(PART_BUILD) SIGNOFF_CONFIG=$(PART_CONFIG) RTL_FILES="$(PART_RTL_FILES)" \
-  BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS)
+  BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS) \
+  FLOW_SETTINGS='$(PART_FLOW_SETTINGS)'
 
 .PHONY: part-sources part signoff-part
 
