@@ -38,10 +38,15 @@
    input  logic [5:0]   request_entry,
    output logic         request_take,
    input  logic         request_write,
-@@ -116,6 +118,15 @@
+@@ -115,6 +117,19 @@
+   logic       read_use_r2;
    logic       request_ours_r2;
    logic       data_ours_r2;
- 
++  logic       request_stale_r1;
++  logic       data_stale_r1;
++  logic       request_stale_r2;
++  logic       data_stale_r2;
++
 +  logic        quiet_last;
 +  logic        quiet_start;
 +  logic        quiet_cut;
@@ -50,11 +55,10 @@
 +  logic [5:0]  stop_number;
 +  logic [5:0]  stop_old;
 +  logic [17:0] stop_cut;
-+
+ 
    logic [7:0] limit;
  
-   logic       request_empty;
-@@ -134,11 +145,71 @@
+@@ -134,11 +149,71 @@
  
    logic       inject_request_r3;
    logic       notice_r3;
@@ -126,7 +130,7 @@
    // Stage R1, input registers at the west edge
    always_ff @(posedge clk_ring) begin
      request_r1 <= ring_in_req;
-@@ -146,13 +217,13 @@
+@@ -146,13 +221,17 @@
    end
  
    // Decode destinations and own marks at R1
@@ -137,15 +141,64 @@
 -  assign read_use_r1 = (data_r1.kind == KIND_READ) & (data_r1.stop == stop_id) & (data_r1.gen == generation) & ~quiet & ~ring_reset & arrive_wanted;
 +  assign own_data_r1 = ((data_r1.kind == KIND_READ) | (data_r1.kind == KIND_WRITE)) & ours(data_r1.stop);
 +  assign read_use_r1 = (data_r1.kind == KIND_READ) & (data_r1.stop == stop_number) & (data_r1.gen == generation) & ~quiet & ~ring_reset & arrive_wanted;
- 
--  assign request_ours_r1 = request_r1.req_mark & (request_r1.req_marker == stop_id);
--  assign data_ours_r1 = request_r1.data_mark & (request_r1.data_marker == stop_id);
++
 +  assign request_ours_r1 = request_r1.req_mark & ours(request_r1.req_marker);
 +  assign data_ours_r1 = request_r1.data_mark & ours(request_r1.data_marker);
  
+-  assign request_ours_r1 = request_r1.req_mark & (request_r1.req_marker == stop_id);
+-  assign data_ours_r1 = request_r1.data_mark & (request_r1.data_marker == stop_id);
++  // A mark of an earlier number is never the reservation that the stop holds now, so it is always cleared
++  assign request_stale_r1 = request_r1.req_marker != stop_number;
++  assign data_stale_r1 = request_r1.data_marker != stop_number;
+ 
    assign snoop_line = request_r1.line;
    assign arrive_entry = data_r1.entry;
-@@ -255,10 +326,10 @@
+@@ -168,6 +247,8 @@
+     read_use_r2 <= read_use_r1;
+     request_ours_r2 <= request_ours_r1;
+     data_ours_r2 <= data_ours_r1;
++    request_stale_r2 <= request_stale_r1;
++    data_stale_r2 <= data_stale_r1;
+   end
+ 
+   assign passing_valid = request_r2.valid;
+@@ -195,7 +276,7 @@
+   assign request_take = request_valid & request_empty & (~request_r2.req_mark | request_ours_r2);
+   assign request_starving = request_wait > {1'b0, limit};
+   assign request_reserve = request_starving & ~request_held & ~request_r2.req_mark & ~request_empty;
+-  assign request_release = request_ours_r2 & (~request_held | request_empty);
++  assign request_release = request_ours_r2 & (~request_held | request_empty | request_stale_r2);
+ 
+   always_ff @(posedge clk_ring) begin
+     if (ring_reset | ~request_valid | request_take) begin
+@@ -213,7 +294,7 @@
+     else if (request_reserve) begin
+       request_held <= 1'b1;
+     end
+-    else if (request_ours_r2 & request_empty) begin
++    else if (request_ours_r2 & ~request_stale_r2 & request_empty) begin
+       request_held <= 1'b0;
+     end
+   end
+@@ -223,7 +304,7 @@
+   assign send_take = send_valid & data_empty & (~request_r2.data_mark | data_ours_r2);
+   assign data_starving = data_wait > {1'b0, limit};
+   assign data_reserve = data_starving & ~data_held & ~request_r2.data_mark & ~data_empty;
+-  assign data_release = data_ours_r2 & (~data_held | data_empty);
++  assign data_release = data_ours_r2 & (~data_held | data_empty | data_stale_r2);
+ 
+   always_ff @(posedge clk_ring) begin
+     if (ring_reset | ~send_valid | send_take) begin
+@@ -241,7 +322,7 @@
+     else if (data_reserve) begin
+       data_held <= 1'b1;
+     end
+-    else if (data_ours_r2 & data_empty) begin
++    else if (data_ours_r2 & ~data_stale_r2 & data_empty) begin
+       data_held <= 1'b0;
+     end
+   end
+@@ -255,10 +336,10 @@
      request_next.req_mark = request_reserve | (request_r2.req_mark & ~request_release);
      request_next.data_mark = data_reserve | (request_r2.data_mark & ~data_release);
      if (request_reserve) begin
@@ -158,7 +211,7 @@
      end
    end
  
-@@ -277,6 +348,7 @@
+@@ -277,6 +358,7 @@
      data_r3 <= data_next;
      inject_request_r3 <= request_take & ~ring_reset;
      notice_r3 <= request_notice;
@@ -166,7 +219,7 @@
      request_entry_r3 <= request_entry;
      inject_data_r3 <= send_take & ~ring_reset;
      send_entry_r3 <= send_entry;
-@@ -289,7 +361,7 @@
+@@ -289,7 +371,7 @@
      if (inject_request_r3) begin
        request_out.valid = 1'b1;
        request_out.opcode = notice_r3 ? OPCODE_NOTICE : (request_write ? OPCODE_IO_WRITE : OPCODE_IO_READ);
@@ -175,7 +228,7 @@
        request_out.entry = notice_r3 ? 6'd0 : request_entry_r3;
        request_out.gen = generation;
        request_out.line = notice_r3 ? 46'd0 : request_line;
-@@ -309,7 +381,7 @@
+@@ -309,7 +391,7 @@
      data_out = data_r3;
      if (inject_data_r3) begin
        data_out.kind = KIND_WRITE;
