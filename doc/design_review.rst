@@ -12,6 +12,7 @@ Items P1 to P5 come from a review of the spare cell plan of release 1.4 against 
 Items M1 to M5 come from a review of the release 1.5 plan for the register reset fix against the requirements, with the RTL of the reset logic and the register port, the interface specification, the integration notes, release 1.2's sign-off configuration and the sign-off command's notes for facts. The fix's logic held through every pulse length and phase, each reset alone and together, and scan shift, and each item was fixed before the ECO stage was written. The same review noted, without a failing case, that the spare flip-flop is an uncontrolled source into the register port's captured scan cells, and the integration notes say so (section Scan).
 Items F1 to F7 come from two readings of the release 1.6 plan for the functional fix on the 1.0625 GHz part against the requirements, with the reset logic's RTL and patches, the two earlier ECO stages and their sign-off configurations, the records of releases 1.2 and 1.5 and the sign-off command's notes on the frozen table for facts. The function held, and each item was fixed before the ECO stage was written.
 Items C1 to C5 come from a review of the release 1.7 plan for the compact derivative against the requirements, with release 1.6's signed-off figures and the flow's floorplan scripts for facts. The reviewer recomputed the derivative's core, die, utilization, pin densities, northern band and gap, which held, and each item was fixed before the first layout. The same review raised without a failing case that the northern band may not hold its logic at a routable density, that a 99.9 um strap may be fed only near one end by a 50 um bump grid, and that a spare flip-flop stitched later on a crossing-branch leaf lands about 25 ps late against a plain-leaf neighbour. The first is settled by the band's area against the synthesized area in the design plan and by the floorplan record, the second by the strap table in the integration notes, and the third by the stitching rule there.
+Items N1 to N8 come from a review of the release 1.8 plan for the stop number kept through a ring reset against the requirements, the interface specification and the RTL patch, worked by hand through resets close together, cold resets, renumbering and timing. N1 to N5 were fixed in the RTL and the specification before the three layouts of release 1.8, and N6 to N8 in the documents. The same review raised without a failing case that a ring reset after scan leaves the numbers as the shift left them (the chip's test must end with a cold reset, as power-up does) and that the second notice's generation was not stated (it is now).
 Bench runs are named by their plusargs (``+test=NAME``), the protocol models run under ``make model``, and sign-off items are named as the sign-off report names them.
 
 .. list-table::
@@ -288,3 +289,43 @@ Bench runs are named by their plusargs (``+test=NAME``), the protocol models run
      - medium
      - The plan gives those figures and sizes the stripe pitch from them, against release 1.6's drop.
      - Both drop figures on the derivative, the project's check at 0.4 mW a macro and the sign-off basis, run r55.
+   * - N1
+     - The stop is ready as 5 and a ring reset moves ``stop_id`` to 7. In the quiet period the notices of 7 and 5 leave, then a two-cycle pulse of ``rst_ring_n`` moves the pin to 9. ``quiet`` stays high for the three cycles that the synchronizer takes, so a number taken in every quiet cycle becomes 9 before the reset starts, 7 leaves the claimed set, and the notice of 7 circulates for good.
+     - high
+     - The stop takes ``stop_id`` once, in the first cycle of the quiet period, when the pin has been stable since the release, and keeps that number through the ring reset that cuts the period short.
+     - ``+test=stop_id_change``, whose later phases cut a quiet period short with the pin changed at the fall, run r56.
+   * - N2
+     - Three ring resets close together, each changing the pin (5 to 7 to 9), the third cutting the second quiet period short. A single register for the cut period's number then holds 9, and the notice or mark of 7 from the first quiet period stays on the ring for good.
+     - high
+     - The stop keeps the numbers of the last three quiet periods that a ring reset cut short. A ring reset lasts at least 25 cycles and the quiet period after it at least one, so three further cuts take at least 78 cycles, more than the 64-cycle circuit in which a cut period's notice or mark comes back.
+     - The design plan, section Release 1.8, Logic. No bench run cuts three quiet periods short in a row (listed in the verification document).
+   * - N3
+     - Stop P gives up 5 under a ring reset and stop Q takes 5 under its own, shorter reset. Q is ready while P is still quiet and claims 5, so P sinks Q's request and Q's entry never completes, and P's second notice drops Q's records at every home.
+     - high
+     - The specification and the integration notes state that a number given up must not be given to another stop before the first stop's quiet period ends.
+     - The interface specification, section A new stop number, and the integration notes, section Resets. The rule binds the chip, so no bench run covers it.
+   * - N4
+     - In a chip-wide cold reset the straps read 0, and stop Y's pin becomes 2 only after the cold reset ends but before ``rst_ring_n`` is released. The cold reset's value 0 becomes Y's old number, so Y sinks the flits of stop 0, which is ready first, and sends a notice for 0.
+     - medium
+     - After a cold reset, which empties the ring, the stop claims no number until its first quiet period, where the number of the last ready period is taken from the pin as well, so one notice is sent.
+     - The design plan's register table. No bench run changes the pin between a cold reset and the first quiet period (listed in the verification document).
+   * - N5
+     - The registers sampled ``stop_id`` in every cold cycle and in the three quiet cycles before a fall shows, while the pin may legally change, so a torn number could be claimed.
+     - low
+     - The pin is taken only in the first quiet cycle. Values taken in a cold reset are never claimed, since the stop claims no number until its first quiet period.
+     - The design plan, section Release 1.8, Logic, and the sign-off crossings check of ``stop_id`` (static).
+   * - N6
+     - Two notices may each wait one ``STARVE_LIMIT`` + *N* + 2 *C* wait (160 cycles on a ring of 16 stops and a 64-cycle circuit), so the longest flit life in the quiet period is 448 cycles, not 288, and the plan's "one more slot" was wrong.
+     - low
+     - The specification states 448 cycles, inside the 512-cycle quiet period.
+     - The interface specification, section Generation and stop reset notice.
+   * - N7
+     - ``STOP`` reads the pin, so a read just after ``rst_ring_n`` falls returns the new number while the stop still uses the old one.
+     - low
+     - None needed: the register reads the strap, which is what software configures, and the specification's ``STOP`` row says so.
+     - ``+test=cfg_reset`` reads ``STOP``, and ``+test=stop_id_change`` reads it after the change.
+   * - N8
+     - Without a cold reset after power-up, the new number registers are unknown through the first ring reset and quiet period, and so are the ring outputs.
+     - low
+     - None needed: the specification requires a cold reset at power-up, as for every other register of the block.
+     - The four-state check (``make xprop``), which starts from a cold reset.

@@ -322,6 +322,7 @@ The wait counts the cycles in a row in which the channel has a flit that it may 
 Once that slot has been emptied by its sink, only this stop may fill it.
 A stop holds at most one reservation on each channel.
 A slot that arrives marked with this stop's own number while this stop holds no reservation (after a ring reset, for example) is unmarked, and is filled or left empty.
+A slot marked with one of its earlier numbers (see `A new stop number`_) is unmarked in the same way, whether or not this stop holds a reservation, and never counts as the reservation that it holds.
 
 On a ring of *N* stops with a circuit of *C* cycles, in which every stop follows these rules, a stop that has a flit ready on a channel injects on that channel at least once in every ``STARVE_LIMIT`` + *N* + 2 *C* cycles.
 Within one channel, flits of one entry are injected in order (the request before its data, and half 0 before half 1).

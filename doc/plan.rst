@@ -1794,10 +1794,11 @@ A quiet period's number makes only its notices and a mark on the request channel
 A ring reset lasts at least 25 cycles and the quiet period after it at least one, so three further cuts take at least 78 cycles, and the three ``stop_cut`` numbers keep a cut number for that long.
 After a cold reset, which empties the ring, the stop claims no number until its first quiet period, where ``stop_old`` takes the pin as well, so one notice is sent.
 Read data is used only when it is addressed to ``stop_number``.
+A mark of any number other than ``stop_number`` is cleared when it passes and never taken for the reservation that the stop holds, so a stale mark that comes back while the stop holds a reservation under its new number cannot make it reserve a second slot.
 The tracker's second notice flag is set by the ring reset like the first, and while ``stop_old`` differs from ``stop_number`` it requests a notice once the first one is taken, whose origin the ring stop takes from ``stop_old``.
 Both notices go in the quiet period, and the second can wait as long as the first, one ``STARVE_LIMIT`` + *N* + 2 *C* wait each (160 cycles on a ring of 16 stops and a 64-cycle circuit), so the longest flit life grows from 288 to 448 cycles, inside the 512-cycle quiet period.
 
-The change adds 34 flip-flops (the numbers, ``named``, a copy of ``quiet``, the second notice flag and its R3 copy) and 22 six-bit comparisons.
+The change adds 36 flip-flops (the numbers, ``named``, a copy of ``quiet``, the second notice flag and its R3 copy, and the two stale-mark flags at R2) and 24 six-bit comparisons.
 The decode stays in the R1 to R2 cycle, whose paths start at the input registers and end at single flip-flops, and the origin multiplexer adds one gate to the R3 to R4 path of six bits of the request channel.
 
 Layouts
