@@ -78,7 +78,7 @@ Running the bench
 -----------------
 
 The sign-off command runs the twelve runs listed in the design description and judges them.
-It takes twelve runs at most, so the basic run also covers the cases of ``+test=no_home``, which you can still run alone by hand.
+It takes twelve runs at most, so the basic run also covers the cases of ``+test=no_home`` and the snoop run those of ``+test=same_line``, which you can still run alone by hand.
 Its bench, coverage and mutant checks are run with ``signoff run signoff/buller_ioc.toml --only design,bench,coverage,mutants``.
 
 For a run by hand you build the bench with Verilator, adding the model of the clock-gate cell ``ICGx1_ASAP7_75t_R`` in ``tb/models/icg_model.v``:
@@ -103,8 +103,7 @@ A sweep takes about two minutes, most of it the Verilator build.
 Runs
 ----
 
-The cycle counts are those of the last sign-off run, in Verilator 5.046.
-The twelve runs took 7.5 s of simulation together in that run (``make bench THREADS=4``).
+The cycle counts are those of the last sign-off run of the part, in Verilator 5.046, with the bench of release 1.8, which the level's twelve runs take as ``part/design.json`` lists them.
 Every run begins with the power-up described above.
 
 .. list-table::
@@ -116,40 +115,40 @@ Every run begins with the power-up described above.
      - Cycles
    * - ``+test=basic``
      - Register values after reset, single reads and writes, read after write, 16 reads with a memory latency of 1 (read data ahead of the ordered request), 60 mixed commands with ``io_rsp_ready`` high 60% of the time, read-back and counters. Then the cases of ``+test=no_home``: reads and writes to lines with no home (status bit 2, no write data injected), mixed with homed lines, and three commands to one such line.
-     - 1,983
+     - 1,995
    * - ``+test=snoop``
-     - 600 commands on 48 lines while both agents send core reads, reads for ownership and writebacks to lines in flight, before and after ``home_ack``. At least 3 certain retries and 3 certain hits after ``home_ack`` are required.
-     - 4,811
-   * - ``+test=same_line``
-     - Write then read, three commands to one line, 20 commands to one line, and 22 completions taken on the io_clk edge that accepts the next command to the same line, with and without completion backpressure.
-     - 4,635
+     - 600 commands on 48 lines while both agents send core reads, reads for ownership and writebacks to lines in flight, before and after ``home_ack``. At least 3 certain retries and 3 certain hits after ``home_ack`` are required. Then the cases of ``+test=same_line``: write then read, three commands to one line, 20 commands to one line, and 22 completions taken on the io_clk edge that accepts the next command to the same line, with and without completion backpressure.
+     - 8,655
    * - ``+test=retry``
      - Lines held busy at the home with ``RETRY_DELAY`` 8, 40, 0, 200 and 255. 48 commands on lines held busy for 400 cycles at ``RETRY_DELAY`` 40, so that every entry is retried. Lines owned by the near agent (retry before the home) and by the far agent (home busy). Status bit 1 and ``RETRIES``.
-     - 3,399
-   * - ``+test=full``
+     - 3,423
+   * - ``+test=full +hub_stalls``
      - ``INJECT_EN`` 0 with 60 commands offered. Exactly 48 are accepted, ``io_req_ready`` goes low, ``STATUS`` reads 48 and no request reaches the ring. The upstream stop then sends both halves of current-generation read data to all 48 entries before any request is injected. The full tracker is drained one completion at a time, and read data is sent again to the 48 finished entries while their completions are held.
-     - 2,691
+     - 21,796
    * - ``+test=fairness``
      - The upstream stop fills every free slot, with ``STARVE_LIMIT`` 16, 0 (acts as 1), 60 and 255. Then the far agent floods the request channel while the upstream stop runs at ``STARVE_LIMIT`` 1, and after that the upstream stop injects into 30% of the slots. Slots reserved by other stops then reach the block empty on both channels.
-     - 15,255
+     - 15,267
    * - ``+test=starve_reserve``
      - ``STARVE_LIMIT`` 255, with the upstream stop filling every request slot with reads to lines with no home and every data slot with write data that no home takes. Two writes and two reads are sent one at a time, because a stop refills the slots of its own returning flits and would not wait again. Every request and every half of write data waits past the limit, reserves a slot and fills it (longest waits 291 and 293 cycles against the bound of 337). The run requires a wait of at least 256 cycles and a filled reservation on each channel.
-     - 3,567
+     - 3,579
    * - ``+test=ring_reset``
      - Reads in flight at a memory latency of 60, a ring reset in mid-traffic, and a read to a new line accepted in the first cycle the port opens. A register read pending through the reset and the quiet period. A second reset during the quiet period, a new assertion before the restart and one in the eight cycles after it. A ring reset between the halves of a write while the upstream stop fills every data slot. Two ring resets 10 and 40 cycles into a read, at memory latencies of 90 and 40. Read-back, ``CTRL`` and counters after the resets.
-     - 8,147
+     - 8,206
    * - ``+test=io_reset``
      - An I/O reset in mid-traffic, one with completions held back, and four short pulses (3 to 5 cycles) with completions waiting. An I/O reset while all 48 entries wait to retry (``RETRY_DELAY`` 200). A command is accepted right after each reset. Dropped writes must still reach memory and dropped reads must still fetch their line, which the read-back confirms.
-     - 5,543
-   * - ``+test=cfg_reset``
+     - 5,551
+   * - ``+test=cfg_reset +cfg_reset_sweep``
      - The register map (every register, the ``CTRL`` masks, writes to read-only registers, six unmapped addresses, ignored address bits). A register reset during traffic with a request pending, an access right after it, ``CTRL`` back at its reset value and the counters kept.
-     - 1,619
+     - 4,399
+   * - ``+test=stop_id_change``
+     - A ring of 64 cycles with the home one stop downstream. Phase 1: the block is stop 21, a write is ordered, ``rst_ring_n`` falls 10 cycles after its injection (so the request returns in the reset) and stays low 76 to 84 cycles, and ``stop_id`` changes to 22 in cycle 74 of it, with a request, read data and marks of 21 placed on the ring. Phase 2: a change from 22 to 25 with every request slot full at the restart, so that the first notice is taken late. Phase 3: 25 to 26, a slot marked with 26 in the quiet period, then a second ring reset that cuts that period short with the strap changed to 27 in the cycle after the fall, the ring still full. Each phase requires one notice with each of the new and the old number (none with a cut period's), no home record and no flit or mark of an old number at the end of the quiet period and of the test, ``STOP`` and the line unchanged, and in phase 1 a read of the line completing within 748 cycles.
+     - 3,076
    * - ``+test=workload``
      - Write, read and mixed streams of 1,600 lines each, with a command offered in every io_clk cycle, then a mixed stream in which the home retries one line in 16 once. It prints ``FIGURE write_gbps``, ``read_gbps``, ``mixed_gbps``, ``cycles`` and ``retried_gbps``, and each rate must be at least 34.0 GB/s.
-     - 13,831
+     - 13,855
    * - ``+test=random +seed=1``
      - Four phases of 100 to 300 commands on pools of 4 to 256 lines, with random memory latency, agent and upstream rates, lines that the upstream stop also uses, backpressure and ``CTRL`` values. Stray flits (stale read data, current-generation read data for entries holding writes, write data addressed to the block, reserved opcodes). An I/O reset, a register reset and, in some seeds, a ring reset.
-     - 7,848
+     - 7,860
 
 In the last sign-off run all twelve runs pass, and the write, read, mixed and retried rates of the workload run are each 34.0 GB/s.
 
@@ -165,7 +164,7 @@ The bench checks the following at the ports and on the ring.
 * Own flits: the request and data formats, entry below 48, current generation, the command's line, attributes and byte enables, half 0 before half 1, no write data for a command with no home, and every flit for the block sunk. An entry is never reused while it holds a command.
 * Retries: a retried request is injected no sooner than ``RETRY_DELAY`` after the retry, and no later than the retry deadline below.
 * Reservations: marks of other stops pass unchanged, a slot reserved by another stop is never filled, only occupied slots are marked, own marks are cleared when used, and at most one reservation per channel is on the ring. With a flit ready the block injects on that channel at least once in every ``STARVE_LIMIT`` + 8 + 2 x 32 cycles (plus 10 for its pipeline), and no entry waits behind more than 47 injections of others.
-* Resets: the divider stop and restart, the quiet period, exactly one notice with the flipped generation, empty slots during and after a cold reset, and the ports closing and opening within the stated synchronizer latencies.
+* Resets: the divider stop and restart, the quiet period, exactly one notice with the flipped generation (one with each of the new and the old number when ``stop_id`` changed), empty slots during and after a cold reset, and the ports closing and opening within the stated synchronizer latencies.
 * Ports: ``io_req_ready`` high whenever an entry is free and low with 48 live, hub and register outputs moving only on their own clock edges, ``cfg_ack`` for one cycle and never in the first cycle of a request, ``cfg_rdata`` zero for writes, the phase outputs in sequence, and no X on control outputs after reset.
 * Registers and counters: ``ID``, ``STOP``, ``CTRL``, ``STATUS``, and ``READS``, ``WRITES`` and ``RETRIES`` exactly, with ``SNOOPS`` within the range that the snoop window allows.
 * Outside stops: the home checks that a busy line never changes, and every outside stop's own injection wait stays within the bound, which catches a block that breaks another stop's reservation.
@@ -339,7 +338,7 @@ They are faults of that cell model, not of the RTL.
 Coverage and mutants
 --------------------
 
-These are the figures of the last sign-off run, with the bench as it stands.
+These are the figures of the part's level with release 1.8's RTL and bench (``make bench``, which makes the sign-off command's coverage and mutant checks on ``signoff/buller_ioc.toml``, run r56).
 
 .. list-table::
    :header-rows: 1
@@ -349,22 +348,21 @@ These are the figures of the last sign-off run, with the bench as it stands.
      - Result
      - Bar
    * - Lines
-     - 98.7% (457 of 463)
+     - 99.4% (505 of 508)
      - 90%
    * - Branches
-     - 99.0% (204 of 206)
+     - 99.6% (228 of 229)
      - 90%
    * - Mutants, all logic
-     - 29 of 30 caught (96.7%)
+     - 28 of 30 caught (93.3%)
      - 85%
    * - Mutants, control logic
      - 18 of 20 caught (90%)
      - 70%
 
-The six lines never reached are in the clock and reset unit: a ring reset asserted while the sequencer is in its start cycles, and the default arm of the sequencer's state case, which no legal state reaches.
-The two branches never taken are the same two places.
+The three lines never reached and the one branch never taken are the default arm of the clock and reset unit's state case, which no legal state reaches.
 The branches that hold the request and data wait counters at 256 are taken in ``+test=starve_reserve``, which raised branch coverage from 98.1% (202 of 206) and exercises the reservation at a limit of 255 that the third fault above concerns.
-One more mutant of the all-logic draw (number 10) was proved equivalent by the sign-off command and is not counted.
+One more mutant of the all-logic draw (number 11) was proved equivalent by the sign-off command and is not counted. The draw follows the RTL, so release 1.8's mutants are numbered differently from release 1.1's, whose figures and numbers the text below keeps where it tells how the runs were extended.
 
 Each tracker mutant changes one entry only.
 The runs were extended so that every entry passes through the state that such a mutant changes, which caught three more mutants of the all-logic draw.
@@ -384,10 +382,10 @@ The runs were extended so that every entry passes through the state that such a 
      - 18 caught, 2 survived
 
 Mutant 13 (a bit of entry 44's retry delay decrement) is caught by retry and io_reset, mutant 17 (entry 30's state after a retry) by io_reset, and mutant 24 (entry 17 taking half 0 of read data it does not wait for) by full.
-Three mutants survive, the same three in the last sign-off run with ``+test=starve_reserve`` among the runs.
+Four mutants of release 1.8's draw survive: 17, 97 and 106 make the changes of release 1.1's survivors 16, 94 and 102, and mutant 1 is new, since the draw now falls on the ring stop's read decode.
 Each changes the design only in states that no run from a cold reset reaches, or in values that no output reads, as the table reasons.
 An assertion on the signals involved would see them, but the bench reads no signal inside the design, which the sign-off command does not allow either, and the specification states nothing about these signals.
-On seeds 2 to 21 of random in the four-state simulator each of the three gave the same verdicts as the original RTL. Five of those seeds then failed on both, at a cap of 900 cycles on the retry wait that the bench had before the `Retry deadline`_ above.
+On seeds 2 to 21 of random in the four-state simulator each of release 1.1's three gave the same verdicts as the original RTL. Five of those seeds then failed on both, at a cap of 900 cycles on the retry wait that the bench had before the `Retry deadline`_ above.
 
 .. list-table::
    :header-rows: 1
@@ -396,13 +394,16 @@ On seeds 2 to 21 of random in the four-state simulator each of the three gave th
    * - Mutant
      - Change
      - Why no port test catches it
-   * - 16
-     - ``~send_half`` stuck at 1 in ``u_tracker.half_set`` (entry 14)
+   * - 1
+     - ``~ring_reset`` stuck at 1 in ``u_ring_stop.read_use_r1``
+     - Read data is then used in the first cycle of a ring reset as well. ``arrive_wanted`` needs a live entry, and the ring reset frees every entry at the end of that cycle, so the data reaches a freed entry only. It can set that entry's half bits and state and write its RRB row. An entry offers a completion only while it is live, allocation clears its half bits and state, and no entry is allocated before the quiet period ends, after which a read writes both halves of its row before its completion reads them. A write never reads the RRB.
+   * - 17 (release 1.1's 16)
+     - ``~send_half`` stuck at 1 in ``u_tracker.half_set``
      - The sender takes half 0 and then half 1 of the same entry, and the take of half 0 sets bit 0 of the entry's half bits. The bits clear only at allocation, and an entry with data to send is live, so it cannot be allocated in between. A ring reset clears ``send_valid``, and the sender reloads ``send_half`` as 0 before it can take again. Bit 0 is therefore already set whenever half 1 goes, and setting it again changes neither the half bits nor the state.
-   * - 94
-     - ``offer_mark`` stuck at 1 in ``u_tracker.offer_hit`` (entry 38)
-     - ``offer_entry`` is loaded with 38 only when entry 38 is done, and the original marks it one cycle later, when it becomes completing until it is freed. While it is completing the extra marks change nothing. ``offer_entry`` is reloaded in the first ring cycle after the completion stage takes the offer, before the hub can take the completion and free the entry. An I/O or ring reset that holds the reload also closes the hub port, and the reload comes in the first ring cycle after the reset, before a new command can be allocated to entry 38.
-   * - 102
+   * - 97 (release 1.1's 94)
+     - ``offer_mark`` stuck at 1 in ``u_tracker.offer_hit``
+     - ``offer_entry`` is loaded with the mutated entry's number only when that entry is done, and the original marks it one cycle later, when it becomes completing until it is freed. While it is completing the extra marks change nothing. ``offer_entry`` is reloaded in the first ring cycle after the completion stage takes the offer, before the hub can take the completion and free the entry. An I/O or ring reset that holds the reload also closes the hub port, and the reload comes in the first ring cycle after the reset, before a new command can be allocated to that entry.
+   * - 106 (release 1.1's 102)
      - ``u_ingress.g_wdb_data[0].u_ram.read_enable`` stuck at 1
      - The first WDB data macro is read in every ring cycle. Its data is used only in the cycle after the sender takes half 0, when the data flit is formed, and in that cycle both designs hold the row read at the same address on the same edge. The extra reads cost power only.
 
@@ -442,6 +443,7 @@ The checker gave no answer within its budget in every attempt (exit code 2), and
 
 A proof of mutant 16 needs an invariant such as "while the sender holds half 1 of an entry, bit 0 of that entry's half bits is set", and the other two need similar ones over the offer and the sender, which the checker's search did not find.
 The three mutants therefore rest on the reasoning above.
+These attempts were made on release 1.1's RTL and draw, which ``make prove-mutants`` still takes (``EQUIVALENT_MUTANTS`` in the Makefile). Release 1.8's survivors were not put through it, so mutant 1 and release 1.8's copies of the other three rest on the reasoning above alone.
 
 Release 1.2: stalled hub cycles
 -------------------------------
@@ -840,6 +842,32 @@ Its layout is new, so its scan chains, spare cells and outline get checks of the
 
 The own checks below run on the derivative's routed block in ``make signoff`` as on the other levels, and the sign-off command's ``equiv`` check compares its final netlist with the synthesis of the patched RTL.
 
+Release 1.8: the stop number kept through a ring reset
+------------------------------------------------------
+
+Release 1.8's RTL is release 1.6's with ``eco/stop_id.patch``, and its bench release 1.6's with ``eco/stop_id_bench.patch``, which adds ``+test=stop_id_change`` (see `Runs`_) and lets the snoop run take the same-line cases, because the sign-off command takes twelve runs at most.
+The part, the grade and the derivative each run the twelve runs on their own patched copy, the grade at its own periods.
+The test gives the ring model a circuit of 64 cycles for this run alone, lets the upstream stop fill every free request slot on request, and checks the ring's slots for flits and marks of the old numbers, which every other run leaves as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Design under the test
+     - Result (seed 1)
+   * - Release 1.7's function, the stop named by the live pin
+     - Fails. The notice carries origin 22 only, the home keeps its record of stop 21, the read of the line is retried 11 times in its 748 cycles without completing, and a request, read data and marks of 21 stay on the ring.
+   * - A first fix that took the pin in every quiet cycle and kept one cut number
+     - Fails in phase 3: the pin changed in the cycle after the fall reaches the number before the synchronizer shows the reset, so the mark of 26 is not cleared and stays on the ring.
+   * - A second fix that took a mark of an earlier number for the reservation held
+     - Fails in phase 3: two request-slot reservations of the stop are on the ring from cycle 2,350.
+   * - Release 1.8
+     - Passes, in both simulators, on seeds 1 to 10 on the part's and the grade's stacks, with the other eleven runs unchanged.
+   * - Release 1.8 with the two mutants that survived the test's first phase alone (a cut number left out of the request mark decode, or the second notice taken first)
+     - Fails in phase 3 (the mark of 26 stays) or in phase 2 (no notice with the new number), on seeds 1 to 3 in the four-state simulator.
+
+Test ``stop_id_change`` is part of the bench that ``make bench``, ``make fast-bench`` and ``make compact-bench`` run in CI, and of each level's sign-off run.
+
 Own checks
 ----------
 
@@ -942,3 +970,6 @@ Known weak spots
 * The 48-injection term of the retry deadline has not been seen failing on its own. A request held that long is caught first by the free-slot term whenever a slot passes free, and with no other flit of the block in flight under a full flood the watchdog's 4,000 cycles come first unless ``STARVE_LIMIT`` is 10 or less. The longest wait in run r22 is 1,546 cycles, under a third of its bound of 5,203.
 * A slot marked with the block's own number that leaves empty is never taken as a free slot left empty, because the bench cannot see whether the block still holds that reservation. A block that leaves its own reserved slot empty while a retried request waits is therefore caught only by the injection bound and the 48-injection term.
 * The four-state check resets each domain alone once, after the cold reset, with one pulse length each. It does not reset two domains at once apart from the cold reset.
+* No run cuts three quiet periods short in a row, changes the pin between a cold reset and the first quiet period, or gives a number that one stop gave up to another stop, so the three cut numbers, the number taken after a cold reset and the rule on given-up numbers rest on the design plan's reasoning.
+* With an unchanged number, a mark that the stop made before a ring reset and that comes back while it holds a new reservation in the quiet period is still taken for that reservation, so the stop may have two marks on the ring for up to a circuit, as in every release since 1.0. No run makes that case.
+* ``+test=stop_id_change`` runs at one seed in the sign-off run, which fixes the reset's length (76 to 84 cycles) at one value.

@@ -18,11 +18,18 @@ PART_BENCH_FILES := $(addprefix $(PART_SOURCES)/,$(BENCH_FILES))
 # The core is release 1.1's, 3,088 sites by 190 rows, so that the part keeps
 # its outline, pins and grid, and with them its abstract, although the new
 # netlist rounds up to one more row pair at 53%.
-PART_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600"
+# The ring outputs get release 1.1's flip-flop and inverter with a hold buffer
+# as their port buffer, as on the derivative, because with the cells that the
+# flow chose 220 outputs missed the ring hold promise at SS by up to 12.2 ps.
+# Their margin is then wider than SLVT R4 flip-flops take, so the promise
+# check's bad copy takes fast port buffers too.
+PART_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600" POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
+  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB1xp67_ASAP7_75t_R
 
 PART_LEVEL = BUILD=$(PART_BUILD) SIGNOFF_CONFIG=$(PART_CONFIG) RTL_FILES="$(PART_RTL_FILES)" \
   BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS) \
-  FLOW_SETTINGS='$(PART_FLOW_SETTINGS)'
+  FLOW_SETTINGS='$(PART_FLOW_SETTINGS)' FLOW_SETTING_FILES=flow/ring_output_cells.tcl \
+  RING_PROMISE_FAULT_BUFFER=BUFx2_ASAP7_75t_SL
 
 .PHONY: part-sources part signoff-part
 
@@ -50,7 +57,7 @@ part: part-sources
 PART_TARGETS := synth place early equivalence check-floorplan test-check-floorplan scan-sim xprop xprop-gates check-vt \
   test-own-checks own-checks test-bench-cold-reset test-bench-retry-deadline grt route cts floorplan views open-views \
   clock-report ring-promise test-ring-promise hold-promise hold-classes path-classes setup-reach power-groups image \
-  floorplan-image check-routed power-sources fix-slack chain-rows
+  floorplan-image check-routed power-sources fix-slack chain-rows bench-seeds
 .PHONY: $(addprefix part-,$(PART_TARGETS))
 $(addprefix part-,$(PART_TARGETS)): part-%: part-sources
 	$(MAKE) --no-print-directory $* $(PART_LEVEL)
