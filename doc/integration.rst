@@ -111,114 +111,114 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r1[86]``
-     - ``u_ring_stop.request_r1[88]``
-     - ``cf0c29210a60``
+     - ``u_ring_stop.request_r1[91]``
+     - ``u_ring_stop.request_r1[68]``
+     - ``f1b19a5549c2``
    * - 1
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r1[65]``
-     - ``u_ring_stop.stop_number[4]``
-     - ``89e89cd88dfe``
+     - ``u_ring_stop.request_r1[63]``
+     - ``u_ring_stop.stop_cut[15]``
+     - ``a5cf7a89b364``
    * - 2
      - ring
      - 471
      - inverted
-     - ``u_ring_stop.data_r2[297]``
-     - ``u_tracker.line[35][38]``
-     - ``2580464923e8``
+     - ``u_ring_stop.data_r3[296]``
+     - ``u_ring_stop.data_r3[303]``
+     - ``e0f2d624129b``
    * - 3
      - ring
-     - 468
-     - direct
-     - ``u_tracker.line[13][35]``
-     - ``u_tracker.line[34][35]``
-     - ``263873c4a0db``
+     - 469
+     - inverted
+     - ``u_tracker.line[9][36]``
+     - ``u_tracker.line[15][34]``
+     - ``b7f4792a35e8``
    * - 4
      - ring
      - 468
      - direct
-     - ``u_tracker.line[33][31]``
-     - ``u_tracker.line[20][38]``
-     - ``b6cfef9d4762``
+     - ``u_tracker.line[36][36]``
+     - ``u_tracker.line[32][44]``
+     - ``82980729cfcd``
    * - 5
      - ring
      - 468
      - direct
-     - ``u_tracker.line[32][38]``
-     - ``u_tracker.line[6][32]``
-     - ``bd7a7f2beeb4``
+     - ``u_tracker.line[41][34]``
+     - ``u_tracker.line[25][31]``
+     - ``69a3b197fa15``
    * - 6
      - ring
      - 468
      - direct
-     - ``u_tracker.line[6][27]``
-     - ``u_tracker.line[34][30]``
-     - ``fa6362a57711``
+     - ``u_tracker.line[10][34]``
+     - ``u_tracker.line[26][28]``
+     - ``50fb7535ee67``
    * - 7
      - ring
-     - 468
-     - direct
-     - ``u_tracker.line[18][29]``
-     - ``u_tracker.line[19][23]``
-     - ``975026df41ff``
+     - 469
+     - inverted
+     - ``u_tracker.line[12][27]``
+     - ``u_tracker.line[4][26]``
+     - ``129f19e3b3b2``
    * - 8
      - ring
      - 468
      - direct
-     - ``u_tracker.line[44][31]``
-     - ``u_tracker.line[36][30]``
-     - ``48ee9aa09432``
+     - ``u_tracker.line[16][30]``
+     - ``u_tracker.line[36][23]``
+     - ``3e1c46f84596``
    * - 9
      - ring
      - 468
      - direct
-     - ``u_tracker.line[44][23]``
-     - ``u_tracker.line[44][28]``
-     - ``7e295b970833``
+     - ``u_tracker.line[8][26]``
+     - ``u_tracker.line[10][29]``
+     - ``8dec887f2ec0``
    * - 10
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r3[26]``
-     - ``u_ring_stop.request_r3[63]``
-     - ``1602e3cbb1ec``
+     - ``u_ring_stop.request_r2[31]``
+     - ``u_ring_stop.request_r3[19]``
+     - ``365150a77bc3``
    * - 11
      - ring
      - 469
      - inverted
-     - ``u_ring_stop.request_r4[80]``
-     - ``u_ring_stop.data_r4[144]``
-     - ``722fdbbc48a8``
+     - ``u_ring_stop.request_r4[32]``
+     - ``u_ring_stop.request_r4[70]``
+     - ``5e4086c1976f``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[67]``
-     - ``u_read_return.io_rsp_data[420]``
-     - ``37ea7c124157``
+     - ``u_read_return.io_rsp_data[93]``
+     - ``u_read_return.io_rsp_data[229]``
+     - ``123801d44c30``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[32]``
-     - ``u_ingress.command_line[0]``
-     - ``9e69796fde71``
+     - ``u_ingress.command_line[35]``
+     - ``u_ingress.command_line[20]``
+     - ``9c1707c4e6f0``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[270]``
-     - ``u_ingress.line_data[113]``
-     - ``30ebdca0ee8a``
+     - ``u_ingress.line_data[75]``
+     - ``u_ingress.line_data[372]``
+     - ``6648cbc11c8e``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[5]``
-     - ``u_reg_port.cfg_rdata[1]``
-     - ``727f1d6f7e60``
+     - ``u_reg_port.cfg_rdata[8]``
+     - ``u_reg_port.retry_delay[0]``
+     - ``1ad749201d83``
 
 
 Abstract and timing models of the grade
@@ -1319,114 +1319,114 @@ The 132 spare flip-flops are on no chain.
      - ring
      - 468
      - direct
-     - ``u_ring_stop.data_r1[244]``
-     - ``u_tracker.reads[27]``
-     - ``8b0fecadb0b2``
+     - ``u_ring_stop.request_r1[88]``
+     - ``u_ring_stop.request_r1[86]``
+     - ``9bd1f026289c``
    * - 1
      - ring
      - 468
      - direct
-     - ``u_tracker.reads[1]``
-     - ``u_tracker.delay[20][0]``
-     - ``79039b6cca3f``
+     - ``u_tracker.reads[21]``
+     - ``u_ring_stop.stop_cut[3]``
+     - ``ed5cb0664160``
    * - 2
      - ring
      - 468
      - direct
-     - ``u_tracker.delay[18][1]``
-     - ``u_tracker.halves[45][0]``
-     - ``6fcd11b4a48e``
+     - ``u_ring_stop.request_r3[91]``
+     - ``u_tracker.line[24][35]``
+     - ``4ced3d29197b``
    * - 3
      - ring
-     - 468
-     - direct
-     - ``u_tracker.delay[6][5]``
-     - ``u_tracker.owned[5]``
-     - ``17878faa38c1``
+     - 469
+     - inverted
+     - ``u_tracker.line[41][34]``
+     - ``u_tracker.line[6][31]``
+     - ``1b69e5a8ef74``
    * - 4
      - ring
-     - 468
-     - direct
-     - ``u_tracker.halves[27][0]``
-     - ``u_tracker.halves[19][0]``
-     - ``67973872f9ae``
+     - 469
+     - inverted
+     - ``u_tracker.line[20][33]``
+     - ``u_tracker.line[40][41]``
+     - ``ab75aa9e48bc``
    * - 5
      - ring
      - 470
      - direct
-     - ``u_tracker.send_last[1]``
-     - ``u_clock_reset.u_sync_io.stage2``
-     - ``3a0ae8835b77``
+     - ``u_tracker.line[38][22]``
+     - ``u_tracker.line[46][20]``
+     - ``ac4b719c389c``
    * - 6
      - ring
      - 468
      - direct
-     - ``u_tracker.halves[32][1]``
-     - ``u_tracker.request_entry[1]``
-     - ``faa51ec619fa``
+     - ``u_tracker.line[23][25]``
+     - ``u_tracker.line[23][26]``
+     - ``388beeef97a7``
    * - 7
      - ring
      - 469
      - inverted
-     - ``u_clock_reset.u_sync_ring.stage1``
-     - ``u_tracker.delay[7][4]``
-     - ``89e8f33a6c2e``
+     - ``u_tracker.line[15][33]``
+     - ``u_ring_stop.request_r2[26]``
+     - ``d760c669e636``
    * - 8
      - ring
      - 468
      - direct
-     - ``u_tracker.pred[21][2]``
-     - ``u_ring_stop.data_r2[282]``
-     - ``b52de416689b``
+     - ``u_ring_stop.request_r2[22]``
+     - ``u_tracker.line[4][29]``
+     - ``447aed01cbfb``
    * - 9
      - ring
      - 468
      - direct
-     - ``u_tracker.delay[10][6]``
-     - ``u_tracker.delay[34][2]``
-     - ``e38e0d06c692``
+     - ``u_tracker.line[28][29]``
+     - ``u_tracker.line[26][25]``
+     - ``c3ff858e59c5``
    * - 10
      - ring
      - 468
      - direct
-     - ``u_tracker.delay[25][2]``
-     - ``u_ring_stop.data_wait[4]``
-     - ``709e88c14790``
+     - ``u_tracker.line[8][30]``
+     - ``u_tracker.line[19][29]``
+     - ``f443d73d031a``
    * - 11
      - ring
      - 469
      - inverted
-     - ``u_ring_stop.request_r2[91]``
-     - ``u_ring_stop.request_r4[24]``
-     - ``0fa4c5cfec1e``
+     - ``u_ring_stop.request_r3[20]``
+     - ``u_ring_stop.request_r4[87]``
+     - ``e5366a388def``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[357]``
-     - ``u_read_return.io_rsp_data[211]``
-     - ``4fb02fe9974f``
+     - ``u_read_return.io_rsp_data[119]``
+     - ``u_read_return.io_rsp_data[408]``
+     - ``2ab415c0a041``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_entry[3]``
-     - ``u_ingress.command_line[6]``
-     - ``155cd8da13a4``
+     - ``u_read_return.taken_write``
+     - ``u_ingress.command_line[40]``
+     - ``7000827611ff``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[511]``
-     - ``u_ingress.line_data[100]``
-     - ``180e90819c07``
+     - ``u_ingress.line_data[165]``
+     - ``u_ingress.line_data[116]``
+     - ``9860c4f05a9b``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[6]``
-     - ``u_reg_port.starve_limit[4]``
-     - ``ccbde9d70fac``
+     - ``u_reg_port.cfg_rdata[28]``
+     - ``u_reg_port.retry_delay[7]``
+     - ``62aa9cf83d3e``
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1671,114 +1671,114 @@ The part's chains are given as the grade's are (section Scan chains of the grade
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r1[91]``
-     - ``u_ring_stop.request_r1[67]``
-     - ``356692d8533e``
+     - ``u_ring_stop.request_r1[89]``
+     - ``u_ring_stop.data_r1[280]``
+     - ``e1b36d5432a0``
    * - 1
      - ring
      - 468
      - direct
-     - ``u_tracker.reads[30]``
-     - ``u_ring_stop.request_r1[93]``
-     - ``52e8fdc36519``
+     - ``u_ring_stop.data_r2[243]``
+     - ``u_tracker.reads[6]``
+     - ``564dc5c308cc``
    * - 2
      - ring
      - 468
      - direct
-     - ``u_ring_stop.data_r2[301]``
-     - ``u_ring_stop.request_r3[9]``
-     - ``8b0e63a7b37e``
+     - ``u_ring_stop.stop_cut[2]``
+     - ``u_ring_stop.request_r3[88]``
+     - ``808b6fbecb9b``
    * - 3
      - ring
-     - 468
-     - direct
-     - ``u_ring_stop.request_r4[89]``
-     - ``u_ring_stop.request_r3[2]``
-     - ``11c3a890e90f``
+     - 469
+     - inverted
+     - ``u_ring_stop.data_r3[299]``
+     - ``u_tracker.generation``
+     - ``a98b4b06123b``
    * - 4
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r4[0]``
-     - ``u_tracker.line[36][41]``
-     - ``76797a638f57``
+     - ``u_ring_stop.request_r1[28]``
+     - ``u_tracker.line[11][37]``
+     - ``10cbacfb4b86``
    * - 5
      - ring
      - 471
      - inverted
-     - ``u_clock_reset.u_sync_ring.stage1``
-     - ``u_tracker.line[28][19]``
-     - ``455e750a68d8``
+     - ``u_tracker.line[24][33]``
+     - ``u_tracker.line[4][35]``
+     - ``37fb4f4cfeeb``
    * - 6
      - ring
      - 468
      - direct
-     - ``u_tracker.line[47][22]``
-     - ``u_ring_stop.request_r1[30]``
-     - ``e2fe18856524``
+     - ``u_tracker.line[4][37]``
+     - ``u_tracker.line[10][35]``
+     - ``c168433b2595``
    * - 7
      - ring
-     - 468
-     - direct
-     - ``u_tracker.line[1][20]``
-     - ``u_tracker.line[35][16]``
-     - ``ff31c7a57e86``
+     - 469
+     - inverted
+     - ``u_tracker.line[28][42]``
+     - ``u_tracker.line[28][36]``
+     - ``fbc2954bcc90``
    * - 8
      - ring
      - 468
      - direct
-     - ``u_tracker.line[10][19]``
-     - ``u_tracker.line[10][15]``
-     - ``c8476dd5a346``
+     - ``u_ring_stop.request_r2[28]``
+     - ``u_tracker.line[1][39]``
+     - ``9aa4227b7ee4``
    * - 9
      - ring
      - 468
      - direct
-     - ``u_tracker.line[11][15]``
-     - ``u_tracker.line[41][19]``
-     - ``e6170551ce11``
+     - ``u_ring_stop.request_r2[29]``
+     - ``u_tracker.line[1][41]``
+     - ``2fa4dffb7b79``
    * - 10
      - ring
      - 468
      - direct
-     - ``u_tracker.line[41][35]``
-     - ``u_ring_stop.request_r3[30]``
-     - ``25d6374089d1``
+     - ``u_ring_stop.request_r2[30]``
+     - ``u_ring_stop.request_r3[20]``
+     - ``7fcd73095060``
    * - 11
      - ring
      - 469
      - inverted
-     - ``u_ring_stop.request_r4[82]``
-     - ``u_ring_stop.data_r4[282]``
-     - ``fababcb52e09``
+     - ``u_ring_stop.data_r4[300]``
+     - ``u_ring_stop.request_r4[69]``
+     - ``54937c12dbee``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[81]``
-     - ``u_read_return.io_rsp_data[223]``
-     - ``fed9715251b0``
+     - ``u_read_return.io_rsp_data[99]``
+     - ``u_read_return.io_rsp_data[228]``
+     - ``8288ec2df923``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_ingress.command_line[38]``
-     - ``u_ingress.command_line[25]``
-     - ``8e16cad0b09a``
+     - ``u_read_return.taken_write``
+     - ``u_ingress.command_line[33]``
+     - ``4d048410d319``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[123]``
-     - ``u_ingress.line_data[316]``
-     - ``2f1851a1c7b8``
+     - ``u_ingress.line_data[320]``
+     - ``u_ingress.line_data[142]``
+     - ``c10cecb9610a``
    * - 15
      - cfg
      - 51
      - inverted
-     - ``u_reg_port.cfg_rdata[8]``
-     - ``u_reg_port.starve_limit[0]``
-     - ``fb805d9454e3``
+     - ``u_reg_port.cfg_rdata[5]``
+     - ``u_clock_reset.cfg_reset``
+     - ``f776caf21952``
 
 Open items
 ----------
