@@ -25,9 +25,11 @@ COMPACT_SIGNOFF_THREADS ?= 4
 # 1.1's BUFx2. The clock trees are landed again until each is on its target,
 # with the pad that drives each tree sized too, and the ring inputs are padded
 # for the lateness allowed between two derivative stops, as on the grade.
-# The passes that land the trees again after the first keep the roots, since
-# sizing the local ring_clk tree's root moved the crossing tree 13 ps off its
-# target through their shared net, and the crossing skew then missed 80 ps.
+# The passes that land the trees again after the first keep the roots where
+# the pads can land the tree, since sizing the local ring_clk tree's root moved
+# the crossing tree 13 ps off its target through their shared net, and the
+# crossing skew then missed 80 ps, while with the roots always kept io_clk's
+# local tree stayed 4.7 ps over its aim and the crossing skew missed again.
 # The scan inputs are padded 4 ps beyond the hold margin, since the hand-off
 # models leave out the neighbour's port buffer, whose delay the flow counts,
 # and scan_in's first io_clk flip-flop otherwise missed its budget in them by

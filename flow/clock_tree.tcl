@@ -284,6 +284,13 @@ proc refine_tree {group clock buffer target corner {keep_root 0}} {
   lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $mean [expr {max(1, $count / 256)}] \
     $keep_root] root_cell cell
   lassign [tree_arrivals $buffer $clock $corner] count landed
+
+  # Size the root as well where the pads alone cannot land the tree
+  if {$keep_root && abs($landed - $target) > $::env(CLOCK_TARGET_TOLERANCE)} {
+    lassign [size_root_and_pad $root $pad $buffer $clock $corner $target $landed [expr {max(1, $count / 256)}]] \
+      root_cell cell
+    lassign [tree_arrivals $buffer $clock $corner] count landed
+  }
   puts [format "Clock tree %-18s legal at %6.1f ps, root %s, pad %s, at %6.1f ps, target %6.1f ps" \
     $group $mean $root_cell $cell $landed $target]
 }
@@ -294,8 +301,8 @@ proc refine_tree {group clock buffer target corner {keep_root 0}} {
 # sized anew moves its sibling. Further passes land again the trees that are
 # off their targets by more than the tolerance. Where a level keeps the roots
 # in those passes, they size only the pads after each root, which load no net
-# that another tree shares, so that landing one tree cannot move its sibling
-# off again.
+# that another tree shares, so that landing one tree does not move its sibling
+# off again, and size a root only where its pads cannot land its tree.
 detailed_placement
 estimate_parasitics -placement
 set passes [expr {[info exists ::env(CLOCK_REFINE_PASSES)] ? $::env(CLOCK_REFINE_PASSES) : 1}]
