@@ -30,6 +30,9 @@ COMPACT_SIGNOFF_THREADS ?= 4
 # the crossing tree 13 ps off its target through their shared net, and the
 # crossing skew then missed 80 ps, while with the roots always kept io_clk's
 # local tree stayed 4.7 ps over its aim and the crossing skew missed again.
+# io_clk aims at 415 ps, 5 ps under the part's aim: its registers that capture
+# from ring_clk stay on the local tree, whose late end set the crossing from
+# the ring_clk sequencer to io_rsp_valid at 82.3 ps against the 80 ps limit.
 # The scan inputs are padded 4 ps beyond the hold margin, since the hand-off
 # models leave out the neighbour's port buffer, whose delay the flow counts,
 # and scan_in's first io_clk flip-flop otherwise missed its budget in them by
@@ -46,7 +49,7 @@ COMPACT_FLOW_SETTINGS := DIE_SLOT_WIDTH=160.0 DIE_SLOT_HEIGHT=100.0 SLOT_UTILIZA
   PAYLOAD_PLACE=$(COMPACT_PAYLOAD_PLACE) MACRO_SOUTH_BAND=$(COMPACT_SOUTH_BAND) \
   POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
   RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB1xp67_ASAP7_75t_R \
-  CLOCK_REFINE_PASSES=3 CLOCK_REFINE_KEEP_ROOTS=1 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
+  CLOCK_AIMS="ring_clk:344 io_clk:415 cfg_clk:415" CLOCK_REFINE_PASSES=3 CLOCK_REFINE_KEEP_ROOTS=1 CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R" \
   CLOCK_TREE_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   SPARE_GROUP_CELLS="$(COMPACT_SPARE_CELLS)" RING_INPUT_HOLD_RESERVE=27 SCAN_INPUT_HOLD_RESERVE=4 \
   GLOBAL_ROUTE_HOLD_OPTIONS=1

@@ -1672,113 +1672,113 @@ The part's chains are given as the grade's are (section Scan chains of the grade
      - 468
      - direct
      - ``u_ring_stop.request_r1[89]``
-     - ``u_ring_stop.data_r1[280]``
-     - ``e1b36d5432a0``
+     - ``u_ring_stop.data_r2[230]``
+     - ``e2c085fea6a2``
    * - 1
      - ring
      - 468
      - direct
-     - ``u_ring_stop.data_r2[243]``
-     - ``u_tracker.reads[6]``
-     - ``564dc5c308cc``
+     - ``u_ring_stop.request_r1[26]``
+     - ``u_ring_stop.stop_cut[9]``
+     - ``ddb954274f02``
    * - 2
      - ring
      - 468
      - direct
      - ``u_ring_stop.stop_cut[2]``
-     - ``u_ring_stop.request_r3[88]``
-     - ``808b6fbecb9b``
+     - ``u_ring_stop.request_r1[31]``
+     - ``ea1c6af75b61``
    * - 3
      - ring
      - 469
      - inverted
      - ``u_ring_stop.data_r3[299]``
-     - ``u_tracker.generation``
-     - ``a98b4b06123b``
+     - ``u_tracker.line[7][37]``
+     - ``2f8da4810e95``
    * - 4
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r1[28]``
-     - ``u_tracker.line[11][37]``
-     - ``10cbacfb4b86``
+     - ``u_tracker.line[15][38]``
+     - ``u_tracker.line[3][42]``
+     - ``6527e941bf5e``
    * - 5
      - ring
-     - 471
-     - inverted
-     - ``u_tracker.line[24][33]``
-     - ``u_tracker.line[4][35]``
-     - ``37fb4f4cfeeb``
+     - 470
+     - direct
+     - ``u_tracker.line[23][31]``
+     - ``u_tracker.line[46][35]``
+     - ``d4959a2b4b06``
    * - 6
      - ring
-     - 468
-     - direct
+     - 469
+     - inverted
+     - ``u_tracker.line[46][30]``
      - ``u_tracker.line[4][37]``
-     - ``u_tracker.line[10][35]``
-     - ``c168433b2595``
+     - ``efc161936dcd``
    * - 7
      - ring
      - 469
      - inverted
-     - ``u_tracker.line[28][42]``
-     - ``u_tracker.line[28][36]``
-     - ``fbc2954bcc90``
+     - ``u_tracker.line[0][34]``
+     - ``u_tracker.line[32][30]``
+     - ``8f9fa48de108``
    * - 8
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r2[28]``
-     - ``u_tracker.line[1][39]``
-     - ``9aa4227b7ee4``
+     - ``u_tracker.line[28][31]``
+     - ``u_tracker.line[17][38]``
+     - ``577de08010a5``
    * - 9
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r2[29]``
-     - ``u_tracker.line[1][41]``
-     - ``2fa4dffb7b79``
+     - ``u_tracker.line[8][38]``
+     - ``u_tracker.line[1][29]``
+     - ``4e81af03c2bc``
    * - 10
      - ring
      - 468
      - direct
-     - ``u_ring_stop.request_r2[30]``
-     - ``u_ring_stop.request_r3[20]``
-     - ``7fcd73095060``
+     - ``u_ring_stop.request_r2[32]``
+     - ``u_ring_stop.request_r3[27]``
+     - ``e8cc86370e86``
    * - 11
      - ring
      - 469
      - inverted
-     - ``u_ring_stop.data_r4[300]``
-     - ``u_ring_stop.request_r4[69]``
-     - ``54937c12dbee``
+     - ``u_ring_stop.data_r4[299]``
+     - ``u_ring_stop.request_r4[84]``
+     - ``55560564a4ed``
    * - 12
      - io
      - 408
      - direct
-     - ``u_read_return.io_rsp_data[99]``
-     - ``u_read_return.io_rsp_data[228]``
-     - ``8288ec2df923``
+     - ``u_read_return.io_rsp_data[282]``
+     - ``u_read_return.io_rsp_data[246]``
+     - ``b839e6392578``
    * - 13
      - io
      - 409
      - inverted
-     - ``u_read_return.taken_write``
-     - ``u_ingress.command_line[33]``
-     - ``4d048410d319``
+     - ``u_ingress.command_line[31]``
+     - ``u_ingress.command_line[32]``
+     - ``7dbbb59701da``
    * - 14
      - io
      - 409
      - inverted
-     - ``u_ingress.line_data[320]``
-     - ``u_ingress.line_data[142]``
-     - ``c10cecb9610a``
+     - ``u_ingress.line_data[111]``
+     - ``u_ingress.line_data[154]``
+     - ``7e6f3e13f739``
    * - 15
      - cfg
      - 51
      - inverted
      - ``u_reg_port.cfg_rdata[5]``
-     - ``u_clock_reset.cfg_reset``
-     - ``f776caf21952``
+     - ``u_reg_port.starve_limit[2]``
+     - ``a1e0622d4804``
 
 Open items
 ----------

@@ -615,7 +615,7 @@ Releases 1.5 and 1.6 add ``eco/cfg_reset.patch``, whose reason is the sweep and 
 Make targets of releases 1.1 to 1.6
 -----------------------------------
 
-Every release above is rebuilt and checked from this tree with the make targets below.
+Releases 1.1 to 1.7 are rebuilt and checked with the make targets below from commit 17e2325 (tag ``v1.7``), since release 1.8 builds only its three levels and not the databases that the ECO stages edit. The README gives release 1.8's targets.
 The layout steps run OpenROAD-flow-scripts from ``$FLOW_HOME`` with the project's own scripts in ``flow/``.
 ``build/`` holds every result and is never committed.
 The block is one flat level, so flat timing across a hierarchy does not apply.

@@ -19,12 +19,13 @@ PART_BENCH_FILES := $(addprefix $(PART_SOURCES)/,$(BENCH_FILES))
 # its outline, pins and grid, and with them its abstract, although the new
 # netlist rounds up to one more row pair at 53%.
 # The ring outputs get release 1.1's flip-flop and inverter with a hold buffer
-# as their port buffer, as on the derivative, because with the cells that the
-# flow chose 220 outputs missed the ring hold promise at SS by up to 12.2 ps.
-# Their margin is then wider than SLVT R4 flip-flops take, so the promise
-# check's bad copy takes fast port buffers too.
+# as their port buffer, because with the cells that the flow chose 220 outputs
+# missed the ring hold promise at SS by up to 12.2 ps. The buffer is HB2xp67,
+# since the derivative's HB1xp67 left the longest output wire at 200.6 ps of
+# slew against the 200 ps limit. The margin is then wider than SLVT R4
+# flip-flops take, so the promise check's bad copy takes fast port buffers too.
 PART_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600" POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
-  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB1xp67_ASAP7_75t_R
+  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB2xp67_ASAP7_75t_R
 
 PART_LEVEL = BUILD=$(PART_BUILD) SIGNOFF_CONFIG=$(PART_CONFIG) RTL_FILES="$(PART_RTL_FILES)" \
   BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS) \
