@@ -24,8 +24,12 @@ PART_BENCH_FILES := $(addprefix $(PART_SOURCES)/,$(BENCH_FILES))
 # since the derivative's HB1xp67 left the longest output wire at 200.6 ps of
 # slew against the 200 ps limit. The margin is then wider than SLVT R4
 # flip-flops take, so the promise check's bad copy takes fast port buffers too.
+# No tree's top net is driven by a pad weaker than BUFx3, as on the grade,
+# since a BUFx2 pad on io_clk's crossing tree left its first buffers at 229.7 ps
+# of slew against the 200 ps limit.
 PART_FLOW_SETTINGS := CORE_OUTLINE="166.752 102.600" POST_PDN_TCL=$(CURDIR)/flow/ring_output_cells.tcl \
-  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB2xp67_ASAP7_75t_R
+  RING_OUTPUT_CELLS=SDFHx1_ASAP7_75t_R,INVx1_ASAP7_75t_R,HB2xp67_ASAP7_75t_R \
+  CLOCK_PAD_BUFFERS="BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R"
 
 PART_LEVEL = BUILD=$(PART_BUILD) SIGNOFF_CONFIG=$(PART_CONFIG) RTL_FILES="$(PART_RTL_FILES)" \
   BENCH_FILES="$(PART_BENCH_FILES)" OWN_CHECKS_DIR=$(PART_DIR)/own_checks XPROP_ID=00B10C03 THREADS=$(PART_THREADS) \
