@@ -1715,7 +1715,7 @@ The part's chains are given as the grade's are (section Scan chains of the grade
      - inverted
      - ``u_tracker.line[46][30]``
      - ``u_tracker.line[4][37]``
-     - ``efc161936dcd``
+     - ``d5c9eb7d99bd``
    * - 7
      - ring
      - 469
