@@ -103,38 +103,31 @@ def print_rows(listing):
 def check_grade(listing, notes, section=""):
     """Each chain of the grade against its row: domain, length, output, ends and order"""
     try:
-        chains = read_chains(listing)
-        domains = {}
-        with open(listing) as stream:
-            next(stream)
-            for line in stream:
-                domains[int(line.split("\t")[0])] = line.split("\t")[1]
+        found_rows = whole_chain_rows(listing)
         rows = read_grade_table(notes, section)
     except (OSError, ValueError) as error:
         print(f"chain-notes: FAIL: {error}")
         return 1
     failures = 0
-    if len(rows) != len(chains):
-        print(f"chain-notes: FAIL: the notes give {len(rows)} chains, the list holds {len(chains)}")
+    if len(rows) != len(found_rows):
+        print(f"chain-notes: FAIL: the notes give {len(rows)} chains, the list holds {len(found_rows)}")
         failures += 1
     for cells in rows:
         chain = int(cells[0])
-        names = [name.split("$")[0] for name in chains.get(chain, [])]
-        if not names:
+        if chain not in found_rows:
             print(f"chain-notes: FAIL: chain {chain} is not in the list")
             failures += 1
             continue
-        found = [str(chain), domains[chain], str(len(names)), polarity(len(names)), names[0], names[-1],
-                 order_digest(names)]
+        found = found_rows[chain]
         if cells != found:
             print(f"chain-notes: FAIL: chain {chain} is {found}, the notes say {cells}")
             failures += 1
         else:
-            print(f"chain-notes: chain {chain}: {len(names)} flip-flops, {polarity(len(names))}, as the notes say")
+            print(f"chain-notes: chain {chain}: {found[2]} flip-flops, {found[3]}, as the notes say")
     if failures:
         print(f"chain-notes: FAIL: {failures} differences")
         return 1
-    print(f"chain-notes: PASS: {len(chains)} chains of the {'grade' if not section else 'level'} as the notes give them")
+    print(f"chain-notes: PASS: {len(found_rows)} chains of the {'grade' if not section else 'level'} as the notes give them")
     return 0
 
 
