@@ -4,12 +4,10 @@ Buller-IOC integration notes
 Buller-IOC is a hard block, ``buller_ioc``, placed four times on the chip, once beside each I/O hub.
 Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell the copies apart by the ``stop_id`` strap.
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
-Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
-Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
-Release 1.4 lays the grade out again with spare cells for fixes in metal alone (section Spare cells and metal-only fixes), and its figures come from run r46; it replaces release 1.3 as the grade that the chip takes.
-Release 1.5 fixes the short register reset pulse of the erratum in the grade alone, in metal and vias, and replaces release 1.4 (section Release 1.5: the register reset fix).
-Release 1.7 is the block for the chip's cost-reduced derivative, laid out anew in an outline of 159.948 by 99.900 um with its own pins and LEF, whose figures come from run r55 (section Release 1.7: the compact derivative).
-The README's table says which run signed each of them off.
+Release 1.3 added the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin (section The 1.2 GHz grade), and release 1.7 the block of the chip's cost-reduced derivative, in an outline of 159.948 by 99.900 um with its own pins and LEF (section Release 1.7: the compact derivative).
+Releases 1.2, 1.5 and 1.6 were ECOs on routed databases and are no longer built, and their sections keep what they changed.
+Release 1.8 lays out the part, the grade and the derivative anew from the RTL of the stop number fix (section Release 1.8: the stop number kept through a ring reset), and the figures of those layouts in these notes come from run r57 unless a sentence names another run.
+The README's table says which run signed each release off.
 
 Changes in release 1.2
 ----------------------
@@ -18,13 +16,8 @@ Release 1.2 adds one read-only register, ``HUB_STALLS`` at 0x0020, which counts 
 The interface specification (section *Registers*) gives the count's definition across resets and its lag of 2 ring_clk cycles.
 No other register, port or behaviour changes.
 
-The pins, the LEF and the port budgets stay as they were.
-The abstract that ``make views`` writes from the release 1.2 database (run r41) is byte for byte the LEF of release 1.1 (run r37), and the constraints of both modes are unchanged.
-
-The scan chains change.
-The 32 counter flip-flops join chains 1 and 2, the only chains that hold flip-flops of the counter's clock leaves, and the stall flag joins chain 13.
-Each new flip-flop adds one inversion, so the output polarity of each of the three chains flips.
-The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a chip scan test built from release 1.1's list fails on these three chains.
+The pins, the LEF and the port budgets stay release 1.1's.
+In release 1.2 the 32 counter flip-flops and the stall flag joined chains 1, 2 and 13 of release 1.1's layout, as the table gives, and release 1.8's chains are those of its own layout (section Scan).
 
 .. list-table::
    :header-rows: 1
@@ -54,8 +47,6 @@ The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a
      - unchanged
      - unchanged
      -
-
-The hub input ``io_req_valid`` gains a hold path, to the stall flag, so the hold-buffer and minimum input delay figures below are those of the release 1.2 database.
 
 The 1.2 GHz grade
 -----------------
@@ -664,7 +655,7 @@ Clock
 
 Only the phase-locked ring_clk reaches each stop, on the ``ring_clk`` pin at the northeast corner, driven by the chip spine's last buffer (BUFx8 or weaker).
 The block makes io_clk and cfg_clk itself with two clock gates at the centre of the die, so the chip has no divided clock to route.
-Each clock's insertion delay lands inside the window that matches the neighbouring stops.
+Each clock's insertion delay lands inside the window that matches the neighbouring stops, as the table gives for the part (``make part-clock-report``, run r57).
 
 .. list-table::
    :header-rows: 1
@@ -675,16 +666,16 @@ Each clock's insertion delay lands inside the window that matches the neighbouri
      - Skew within the clock, SS / FF
    * - ring_clk
      - 350 ps (332.5 to 350)
-     - 337.1 ps
-     - 48.9 / 29.1 ps
+     - 346.6 ps
+     - 59.3 / 31.2 ps
    * - io_clk
      - 420 ps (399 to 420)
-     - 403.4 ps
-     - 27.4 / 23.6 ps
+     - 413.7 ps
+     - 35.8 / 35.3 ps
    * - cfg_clk
      - 420 ps (399 to 420)
-     - 407.6 ps
-     - 24.1 / 12.9 ps
+     - 412.1 ps
+     - 16.4 / 9.6 ps
 
 Every port budget counts from the mean arrival of its clock at the block's registers, which stands for the neighbouring stop's equal insertion delay.
 The chip tree must therefore deliver ring_clk to the four ``ring_clk`` pins with equal phase, and any difference between neighbours comes out of the hop between them.
@@ -770,14 +761,14 @@ Every other minimum delay is 0, so the block takes no hold margin from the hub o
 The ring channels have no backpressure.
 Connect ``ring_out_*`` of each stop to ``ring_in_*`` of the next stop downstream, bit for bit.
 When both stops use their whole budget (411 ps each after the 30 ps uncertainty), the hop keeps 941.2 - 30 - 2 x 411 = 89 ps at SS.
-The ring registers sit close to their pins, so each stop uses far less (the SS timing model gives 515.5 ps of clock to output at ``ring_out_req[0]`` and a setup of -207.4 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included), and the rest goes to the hop.
+The ring registers sit close to their pins, so each stop uses far less (the part's SS timing model gives 543.6 ps of clock to output at ``ring_out_req[0]`` and a setup of -183.7 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included, run r57), and the rest goes to the hop.
 Time the hop at the chip with the blocks' timing models and both stops' clock arrivals.
 
 Ring hold promise
 ~~~~~~~~~~~~~~~~~
 
 The block promises that ``ring_out_*`` changes no earlier than D after the early ring_clk arrival at its reference register, and it relies on the same promise at ``ring_in_*``.
-The reference register is the ring_clk register nearest the mean arrival at that corner, which the constraints name with ``-reference_pin`` (``u_tracker.line[22][44]`` at SS and TT, ``u_tracker.line[26][16]`` at FF in run r37).
+The reference register is the ring_clk register nearest the mean arrival at that corner, which the constraints name with ``-reference_pin`` (in the part, ``u_tracker.line[37][31]`` at SS and ``u_tracker.pred[46][0]`` at TT and FF, run r57).
 D depends on the corner and is the same in both modes.
 
 .. list-table::
@@ -811,41 +802,26 @@ The hold slacks are the same in both modes.
 .. list-table::
    :header-rows: 1
 
-   * - Run r37, worst of the 400 bits
+   * - The part, run r57, worst of the 400 bits
      - SS
      - TT
      - FF
-   * - Reference register, early arrival
-     - 313.7 ps
-     - 224.2 ps
-     - 173.7 ps
-   * - R4, early arrival
-     - 281.6 ps
-     - 203.0 ps
-     - 159.9 ps
-   * - Earliest ``ring_out`` change
-     - 412.3 ps
-     - 290.4 ps
-     - 222.1 ps
    * - X = D + 10 ps + output hold slack
-     - 85 + 10 + 3.6 = 98.6 ps
-     - 55 + 10 + 1.2 = 66.2 ps
-     - 35 + 10 + 3.4 = 48.4 ps
-   * - R1, late arrival
-     - 345.4 ps
-     - 248.1 ps
-     - 196.3 ps
+     - 85 + 10 + 41.1 = 136.1 ps
+     - 55 + 10 + 27.2 = 92.2 ps
+     - 35 + 10 + 23.1 = 68.1 ps
    * - Y = D - input hold slack
-     - 85 - 65.3 = 19.7 ps
-     - 55 - 34.6 = 20.4 ps
-     - 35 - 11.1 = 23.9 ps
+     - 85 - 83.0 = 2.0 ps
+     - 55 - 43.2 = 11.8 ps
+     - 35 - 15.4 = 19.6 ps
    * - Allowance X - Y
-     - 78.9 ps
-     - 45.8 ps
-     - 24.5 ps
+     - 134.1 ps
+     - 80.4 ps
+     - 48.5 ps
 
-The worst ring output and the worst ring input are different bits, and paired bit for bit the allowance is 1.4 to 2.2 ps larger.
-Note that at FF the allowance is 24.5 ps, not the 40 ps (about 20 ps a side) that earlier versions of these notes gave, because the output hold check takes both arrivals early and charges only the hold uncertainty on the upstream side.
+``make part-ring-promise`` gives both slacks and the allowance.
+The output hold check takes both arrivals early and charges only the hold uncertainty on the upstream side, so the allowance is not a margin on each side of the hop added up.
+No allowance is published for the part, whose release 1.1 kept 24.5 ps at FF (run r37).
 A larger skew, with the downstream stop's clock later, must be closed at the chip.
 
 Strap ``stop_id[5:0]`` of each copy to its own stop number.
@@ -856,8 +832,7 @@ Minimum input delay
 
 The block's hold repair assumes that every hub and register port input can change right at the mean arrival of its clock, so it pads those input paths with hold buffers (``hold<N>``).
 If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps after the mean io_clk arrival, or the register master promises the same for the ``cfg_*`` inputs against cfg_clk, every hold path from those inputs gains X ps of slack, and some of the buffers are no longer needed.
-``make hold-promise`` estimates how many from the hand-off views of release 1.2 (run r41).
-The new hold path from ``io_req_valid`` to the stall flag is not the worst path of that input, so the table is the same as for release 1.1 (run r37).
+``make part-hold-promise`` estimates how many from the part's hand-off views (run r57).
 
 .. list-table::
    :header-rows: 1
@@ -871,66 +846,65 @@ The new hold path from ``io_req_valid`` to the stall flag is not the worst path 
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 1,601
-     - 680
-     - 983
-     - 1,073
-     - 1,601
+     - 1,603
+     - 652
+     - 845
+     - 1,002
+     - 1,313
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 20
-     - 20
-     - 20
-     - 20
-     - 20
+     - 50
+     - 50
+     - 50
+     - 50
+     - 50
    * - Both
      - 690
-     - 1,621
-     - 700
-     - 1,003
-     - 1,093
-     - 1,621
+     - 1,653
+     - 702
+     - 895
+     - 1,052
+     - 1,363
 
-The release 1.2 block holds 2,502 hold buffers, 59 fewer than release 1.1, because those of the old read data logic were removed with it.
-``make hold-classes`` counts them by the worst hold path through each at FF.
+The part holds 2,886 hold buffers (197.6 um2).
+``make part-hold-classes`` counts them by the worst hold path through each at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Path class
-     - Hold buffers, r37
-     - Hold buffers, r41
+     - Hold buffers, r57
+     - Area, r57
    * - Hub inputs
-     - 1,601
-     - 1,601
+     - 1,603
+     - 120.5 um2
    * - Ring inputs
-     - 67
-     - 67
+     - 356
+     - 20.8 um2
    * - Register port inputs
-     - 20
-     - 20
-   * - Scan ports
-     - 79
-     - 79
-   * - Shift paths between flip-flops
-     - 134
-     - 136
-   * - Register file inputs
-     - 553
-     - 553
-   * - Between registers
-     - 107
      - 46
+     - 2.7 um2
+   * - Scan ports
+     - 77
+     - 5.5 um2
+   * - Shift paths between flip-flops
+     - 122
+     - 7.8 um2
+   * - Register file inputs
+     - 539
+     - 31.9 um2
+   * - Between registers
+     - 143
+     - 8.5 um2
    * - All
-     - 2,561 (178.4 um2)
-     - 2,502 (174.6 um2)
+     - 2,886
+     - 197.6 um2
 
-The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.8 ps and +59.5 ps (+22.6 ps and +59.1 ps in release 1.1), the same in both modes.
-Even with no promise the estimate takes out 680 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
-The gain of a promise is therefore its column less the column with no promise: 303 hub buffers at 10 ps, 393 at 20 ps and 921 at 30 ps, which is all of them.
-A promise from the register master gains nothing, because the estimate already takes out all 20 with no promise.
+The worst hold slack of the hub inputs is +22.1 ps at FF and +43.1 ps at SS, and of the register inputs +44.4 ps and +107.7 ps, the same in both modes.
+Even with no promise the estimate takes out 652 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
+The gain of a promise is therefore its column less the column with no promise: 193 hub buffers at 10 ps, 350 at 20 ps and 661 at 30 ps, which keeps 290 of the 1,603.
+A promise from the register master gains nothing, because the estimate already takes out all 50 with no promise.
 Seventeen hub inputs (``io_req_cmd[95:79]``) and seventeen register inputs (``cfg_addr[1:0]``, ``cfg_wdata[31:24]`` and ``cfg_wdata[7:1]``) have no hold path in either mode and are left out.
-In release 1.0.1, whose hub inputs held 2,891 buffers, the same estimate gave 960, 1,428, 1,931 and 2,384.
 
 For every hub and register input bit, OpenROAD gives the worst hold path at SS and FF in both modes, the hold buffers on it and the delay of each.
 A promise of X ps adds X to the slack of each of these paths.
@@ -955,6 +929,7 @@ A cold reset empties every slot that leaves the stop, so that no flit or reserva
 It empties other stops' flits too, with any data in flight, so give a cold reset only to every stop of the ring together.
 Release the resets in any order once ``stop_id`` is set.
 A stop's number may change under a ring reset, but the number that it gives up must not go to another stop before the first stop's quiet period has ended.
+In releases 1.0 to 1.7, do not change ``stop_id`` under a ring reset (section Erratum: a stop number changed under a ring reset).
 
 ``rst_ring_n`` with ``rst_io_n`` or ``rst_cfg_n`` high resets the whole stop while its pass-through path keeps the ring running, so you can reset one stop while the others carry traffic.
 When it is released, the dividers restart at phase 0, and all three domains leave reset together eight ring_clk cycles later.
@@ -972,45 +947,9 @@ A request can be acknowledged from the second cfg_clk cycle after the reset ends
 Release 1.6: the register reset fix on the 1.0625 GHz part
 ----------------------------------------------------------
 
-Release 1.6 is release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaces release 1.2 as the part that the chip takes.
-Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
-The function is release 1.5's, and the pins, the LEF, the port budgets and the timing constraints are release 1.2's.
-
-The part has no spare cells, so the fix adds eight cells in free sites beside the cells that they join, where fill stood.
-No existing cell is moved, resized or removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - Cell
-     - Kind
-     - Function
-   * - ``u_clock_reset.cfg_pending``
-     - SDFHx1 (scan flip-flop)
-     - the held request, on the ring_clk leaf of the reset synchronizer's second stage
-   * - ``cfg_fix_pending_inverter``, ``cfg_fix_pending_gate``
-     - INVx2, AO21x1
-     - the request to the gates, and its next state
-   * - ``cfg_fix_reset_gate``
-     - AO21x1
-     - the D input of ``cfg_reset``
-   * - ``cfg_fix_accept_gate_1``, ``cfg_fix_accept_gate_2``
-     - NOR2xp33, OR2x2
-     - the register port's two ``accept`` terms
-   * - ``cfg_fix_id_read_gate``, ``cfg_fix_id_leg_gate``
-     - NOR3xp33, OR2x2
-     - bit 0 of the ID revision
-
-The fix changes 20 nets, and only those are routed again, on M1 to M4.
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.2's.
-The start of the ECO is release 1.2's database as ``make eco`` rebuilds it, whose DEF, netlist and GDS have the sums that run r49 recorded, and which gives release 1.2's sign-off figures.
-The files of run r41, which signed off release 1.2, were not kept, so the start is not shown identical to them byte for byte.
-
-The held request is a scan flip-flop, so chain 2 grows by one and its output polarity flips.
-The other 15 chains are release 1.2's.
-``buller_ioc_scan_chains.txt`` among the views gives the new order, and ``make check-eco2-chain-notes`` checks the table below against it.
-A chip scan test built from release 1.2's list fails on chain 2.
+Release 1.6 was release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaced release 1.2 as the part that the chip took.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*), in release 1.6 and in release 1.8, which takes the fix from the RTL.
+The ECO added eight cells in free sites and routed 20 nets again on M1 to M4 (run r52), and its held request, a scan flip-flop, lengthened chain 2 of release 1.2 as the table gives (``make check-eco2-chain-notes``).
 
 .. list-table::
    :header-rows: 1
@@ -1033,10 +972,6 @@ A chip scan test built from release 1.2's list fails on chain 2.
      - unchanged
      -
      -
-
-The fix leaves the timing that the chip sees as release 1.2 left it: setup +31.4 ps at SS, and the ring outputs' hold against the promise +3.6, +1.2 and +3.4 ps at SS, TT and FF (run r52).
-The held request's crossing pairs are within the limit: -68.4 ps from ``cfg_reset`` to it and 69.7 ps from it to the read data registers at SS, against 70.5 ps for the part's largest pair, which is unchanged.
-The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make eco2-views``, and the abstract is byte for byte release 1.2's.
 
 Erratum: short register reset pulses
 ------------------------------------
@@ -1076,7 +1011,8 @@ Scan
 ----
 
 Sixteen scan chains are stitched by location after placement, each within one clock domain, and each chain is ordered by clock tree leaf once the trees are built.
-The order of every chain is in ``scan_chains.txt`` beside the routed database.
+The order of every chain is in ``scan_chains.txt`` beside the routed database, and the table gives the part's lengths in release 1.8 (run r57).
+Section Release 1.8: the stop number kept through a ring reset gives every chain of the part, and the grade and the derivative have chains of their own.
 Raise ``scan_en`` to shift at 200 MHz on the ``ring_clk`` pin.
 It bypasses the dividers, so every register takes every ring_clk edge, and io_clk and cfg_clk run at the shift rate on their own trees.
 Hold ``scan_en`` low in functional mode.
@@ -1090,7 +1026,7 @@ The scan flip-flop of ASAP7 has an inverting output, so the data inverts at ever
      - Flip-flops in each
    * - 0 to 11
      - ring_clk
-     - 462 to 465
+     - 468 to 470
    * - 12 to 14
      - io_clk
      - 408 to 409
@@ -1098,14 +1034,10 @@ The scan flip-flop of ASAP7 has an inverting output, so the data inverts at ever
      - cfg_clk
      - 51
 
-``make scan-sim`` shifts a pattern through every chain of the routed netlist, and the exact order of each chain is in ``scan_chains.txt`` beside the routed database.
+``make scan-sim`` shifts a pattern through every chain of the routed netlist.
 
-Release 1.5 adds a flip-flop that is on no scan chain, a spare flip-flop on ring_clk that holds a register reset request until a cfg_clk edge takes it.
-Scan does not load it, and it feeds the register port's captured scan cells on chain 15 (``cfg_ack``, ``cfg_rdata``, ``CTRL`` and ``cfg_reset``), so it is an uncontrolled source in capture.
-Model it as an unknown value (X) in capture when you build the chip's test patterns for release 1.5, or those cells can miscompare.
-Shift is not affected, and faults in the gates that feed the flip-flop are not observed by scan.
-
-Release 1.6 holds the same request in a scan flip-flop that is stitched into chain 2, so scan loads and observes it, and chain 2 grows by one (section Release 1.6).
+Release 1.5's held register reset request was a spare flip-flop on no scan chain.
+In release 1.8 it is a chain flip-flop (``u_clock_reset.cfg_pending``) on all three levels, so scan loads and observes it.
 
 Supply
 ------
@@ -1162,8 +1094,7 @@ The check fails when a view does not load, when a clock of a mode captures no pa
    * - Inter-clock arrival report
      - Insertion delay and skew of each clock, and for every register pair between ring_clk and io_clk or cfg_clk, in both directions, modes and at SS and FF, the launch and capture arrivals and their difference.
 
-The largest launch to capture difference at a crossing is 70.5 ps at SS (ring_clk to cfg_clk) and 29.7 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (run r41, and 70.5 ps and 29.8 ps in run r37).
-Of the new pairs, the stall flag to the counter differs by at most -40.5 ps at SS and the counter to the read data registers by 65.1 ps at SS.
+In the part the largest launch to capture difference at a crossing is 61.5 ps at SS (ring_clk to cfg_clk) and 37.0 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (``make part-clock-report``, run r57).
 
 Timing the block flat
 ~~~~~~~~~~~~~~~~~~~~~
