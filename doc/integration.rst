@@ -51,11 +51,11 @@ In release 1.2 the 32 counter flip-flops and the stall flag joined chains 1, 2 a
 The 1.2 GHz grade
 -----------------
 
-Release 1.3 adds a speed grade of release 1.2 for the chip's faster bin, whose ring runs at 1.2 GHz.
+Release 1.3 added a speed grade of the part for the chip's faster bin, whose ring runs at 1.2 GHz.
 Every I/O stop of that chip is this grade, and the ring's other stops there are of other designs.
-The grade has release 1.2's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
-Its layout inside the outline is new, so its scan chains, hold buffers and timing models are its own.
-Release 1.4 lays it out once more, with spare cells, so its scan chains, hold buffers and timing models change again, and this section gives release 1.4's, from run r46, with release 1.3's (run r44) beside them where they differ.
+The grade has the part's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
+Its layout inside the outline is its own, so its scan chains, hold buffers, spare cells and timing models are its own.
+Release 1.8 lays it out anew, and this section gives that layout's figures (run r57).
 The design plan (sections Release 1.3: the 1.2 GHz grade and Release 1.4: spare cells in the 1.2 GHz grade) gives its budgets, threshold plan and spare cells.
 
 .. list-table::
@@ -82,7 +82,7 @@ The hub moves one line every io_clk cycle, 38.4 GB/s each way, while the memory 
 Scan chains of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's placement gives chains of its own, so chip test patterns built from release 1.2's or release 1.3's chain list fail on release 1.4 of the grade, whose chains the table gives.
+The grade's placement gives chains of its own, so chip test patterns built from an earlier release's chain list fail on release 1.8 of the grade, whose chains the table gives (run r57).
 Its chain list is ``buller_ioc_scan_chains.txt`` among its hand-off views, in shift order from ``scan_in`` (position 0) to ``scan_out``.
 Every chain flip-flop's output is inverted (SDFHx1 gives QN alone), so a chain of odd length delivers its bits inverted.
 The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its flip-flop names in shift order, written as the table writes them (without the part from ``$`` on), one to a line with no trailing newline.
@@ -215,141 +215,119 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
 Abstract and timing models of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract that ``make fast-views`` writes from the grade's database is byte for byte the LEF of release 1.2 (``cmp`` of the two files, runs r41, r44 and r46), so the grade drops into the same place with the same outline, pins and blockages, with or without spare cells.
-The timing models of the grade are written as for release 1.2, one corner a session from that corner's hand-off constraints, and the open check passes on them.
+The abstract that ``make fast-views`` writes from the grade's database is byte for byte the part's (SHA-256 e0a9c926899b, release 1.2's LEF, run r57), so the grade drops into the same place with the same outline, pins and blockages.
+The timing models of the grade are written as the part's are, one corner a session from that corner's hand-off constraints, and the open check passes on them.
 They describe a block clocked at 1.2 GHz, so use them only with the chip's 1.2 GHz constraints.
-Their port timing differs from release 1.2's as the table gives, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface.
-Release 1.4's models replace release 1.3's.
+The table gives their port timing beside the part's, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface (run r57).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface, SS
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Part
+     - Grade
    * - ``ring_out_*`` clock to output, late
-     - 450.0 to 583.7 ps
-     - 459.5 to 493.0 ps
-     - 452.7 to 482.6 ps
+     - 506.6 to 605.2 ps
+     - 455.5 to 511.9 ps
    * - ``ring_in_*`` setup
-     - -222.1 to -99.2 ps
-     - -219.0 to -135.1 ps
-     - -193.5 to -103.3 ps
+     - -219.0 to -90.2 ps
+     - -189.4 to -108.3 ps
    * - ``io_*`` inputs, setup
-     - -183.7 to 360.3 ps
-     - -204.7 to 216.6 ps
-     - -234.4 to 103.6 ps
+     - -228.2 to 423.9 ps
+     - -237.2 to 238.5 ps
    * - ``io_*`` outputs, clock to output, late
-     - 559.6 to 707.2 ps
-     - 558.1 to 684.0 ps
-     - 562.7 to 687.0 ps
+     - 573.0 to 709.7 ps
+     - 573.4 to 740.8 ps
    * - ``cfg_*`` inputs, setup
-     - -207.0 to 336.0 ps
-     - -177.3 to 305.3 ps
-     - -211.6 to 342.7 ps
+     - -160.8 to 459.4 ps
+     - -233.3 to 382.1 ps
    * - ``cfg_*`` outputs, clock to output, late
-     - 574.5 to 637.4 ps
-     - 564.4 to 637.4 ps
-     - 573.2 to 607.9 ps
+     - 581.6 to 617.0 ps
+     - 586.3 to 610.2 ps
    * - ``phase_io``, ``phase_cfg`` clock to output, late
-     - 531.0 to 534.5 ps
-     - 548.7 to 558.0 ps
-     - 513.9 to 543.0 ps
+     - 543.4 to 589.2 ps
+     - 548.3 to 559.6 ps
 
-At FF the earliest ``ring_out_*`` change is 230.2 ps after the ring_clk pin in release 1.4, against 237.6 ps in release 1.3 and 228.0 ps in release 1.2, and the earliest hub output change 286.9 ps, against 280.9 and 277.2 ps.
-The ring outputs' clock to output spreads over 30 ps at SS in release 1.4 and 34 ps in release 1.3, against 134 ps in release 1.2.
+At FF the earliest ``ring_out_*`` change is 233.8 ps after the ring_clk pin in the grade and 255.8 ps in the part, and the earliest hub output change 286.5 and 294.7 ps.
+The ring outputs' clock to output spreads over 56.4 ps at SS in the grade and 98.6 ps in the part.
 
 Ring hold promise between grade stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF, and its ring output cells are release 1.1's, in release 1.4 as in release 1.3.
+The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF.
+Each ring output has release 1.1's cells, an SDFHx1 flip-flop, an INVx1 and a BUFx2 port buffer, except ``ring_out_data[283]`` (INVx5 and BUFx3) and ``ring_out_req[87]`` (BUFx3), as ``RING_OUTPUT_CELLS`` and ``RING_OUTPUT_CELL_EXCEPTIONS`` in ``fast/fast.mk`` give them.
 ``make fast-ring-promise`` times the promise in the sign-off timer's convention, and gives the worst ring input hold slack beside it.
 Derived as in section Ring hold promise, the downstream grade stop's clock pin can be up to 10 ps plus the output and the input hold slack later than the upstream one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst of the 400 bits
+   * - Worst of the 400 bits, run r57
      - SS
      - TT
      - FF
-   * - ``ring_out_*`` hold slack against D, release 1.4 (r46)
-     - +1.2 ps
-     - +0.1 ps
-     - +3.3 ps
-   * - ``ring_in_*`` hold slack with D, release 1.4 (r46)
-     - +111.4 ps
-     - +69.8 ps
-     - +38.8 ps
-   * - Allowance between two grade stops, release 1.4 (r46)
-     - 122.7 ps
-     - 79.9 ps
-     - 52.1 ps
-   * - Allowance between two grade stops, release 1.3 (r44), the published floor
+   * - ``ring_out_*`` hold slack against D
+     - +7.4 ps
+     - +8.5 ps
+     - +7.5 ps
+   * - ``ring_in_*`` hold slack with D
+     - +113.2 ps
+     - +65.5 ps
+     - +37.6 ps
+   * - Allowance between two grade stops
+     - 130.6 ps
+     - 84.0 ps
+     - 55.1 ps
+   * - Published floor, release 1.3's allowance
      - 110.3 ps
      - 67.3 ps
      - 41.8 ps
-   * - Release 1.2, for comparison
-     - 78.9 ps
-     - 45.8 ps
-     - 24.5 ps
 
-The allowance between two grade stops is published as at least 110.3, 67.3 and 41.8 ps at SS, TT and FF, release 1.3's figures, and a chip may rely on it for any grade stop from release 1.3 on.
-Release 1.4 pads its ring inputs on purpose to keep it, and ``make fast-ring-promise`` fails where it falls under those figures.
-Note that release 1.4's outputs meet the promise by only 0.1 ps at TT, so the inputs carry nearly all of the allowance.
+The allowance between two grade stops is published as at least 110.3, 67.3 and 41.8 ps at SS, TT and FF, and a chip may rely on it for any grade stop from release 1.3 on.
+The grade's ring inputs are padded on purpose to keep it (``RING_INPUT_HOLD_RESERVE``), and ``make fast-ring-promise`` fails where it falls under those figures.
+Note that the outputs meet the promise by only 7.4 to 8.5 ps, so the inputs carry most of the allowance.
 
 Between a grade stop and a stop of another design, the ring-wide condition of section Ring hold promise applies unchanged.
 
 Hold buffers and minimum input delay of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 of the grade holds 2,110 hold buffers (160.3 um2), against 2,562 (180.4 um2) in release 1.3 and 2,502 (174.6 um2) in release 1.2.
+The grade holds 2,119 hold buffers (169.2 um2), against 2,110 (160.3 um2) in release 1.4 (run r46).
 ``make fast-hold-classes`` counts them by the worst hold path through each at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Path class
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Hold buffers, r57
+     - Area, r57
    * - Hub inputs
-     - 1,601
-     - 1,091
-     - 940
+     - 1,171
+     - 94.9 um2
    * - Ring inputs
-     - 67
-     - 616
-     - 553
+     - 402
+     - 38.5 um2
    * - Register port inputs
-     - 20
-     - 29
-     - 13
+     - 2
+     - 0.1 um2
    * - Scan ports
-     - 79
-     - 77
-     - 68
+     - 100
+     - 7.8 um2
    * - Shift paths between flip-flops
-     - 136
-     - 114
-     - 46
+     - 41
+     - 2.6 um2
    * - Register file inputs
-     - 553
-     - 516
-     - 455
+     - 359
+     - 22.0 um2
    * - Between registers
-     - 46
-     - 119
-     - 35
+     - 44
+     - 3.2 um2
    * - All
-     - 2,502 (174.6 um2)
-     - 2,562 (180.4 um2)
-     - 2,110 (160.3 um2)
+     - 2,119
+     - 169.2 um2
 
-Release 1.3's repair after global route kept slack in hand at ends that already met the flow's 10 ps hold margin, and release 1.4 gives it the options of the repair after the clock trees, which pad no such end, so every class lost buffers.
-Release 1.4 pads the ring inputs on purpose to keep the allowance between two grade stops (section Ring hold promise between grade stops), and the design plan (section Release 1.4: spare cells in the 1.2 GHz grade) gives the trace of release 1.3's ring-input buffers.
-``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in release 1.4 of the grade.
+The ring inputs are padded on purpose to keep the allowance between two grade stops (section Ring hold promise between grade stops), and ``io_req_valid`` carries a reserve of its own (section Hub input reserve of the grade).
+``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in the grade.
 
 .. list-table::
    :header-rows: 1
@@ -363,95 +341,74 @@ Release 1.4 pads the ring inputs on purpose to keep the allowance between two gr
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 940
-     - 306
-     - 329
-     - 451
-     - 930
+     - 1,171
+     - 481
+     - 521
+     - 588
+     - 934
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 13
-     - 13
-     - 13
-     - 13
-     - 13
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
    * - Both
      - 690
-     - 953
-     - 319
-     - 342
-     - 464
-     - 943
+     - 1,173
+     - 483
+     - 523
+     - 590
+     - 936
 
-The worst hold slack of the hub inputs is +17.4 ps at FF and +39.9 ps at SS, and of the register inputs +21.6 ps and +61.7 ps, the same in both modes (release 1.3: +19.3, +63.2, +38.4 and +86.6 ps).
+The worst hold slack of the hub inputs is +17.6 ps at FF and +42.2 ps at SS, and of the register inputs +16.4 ps and +41.3 ps, the same in both modes (run r57).
 
 Power and thresholds of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs every clock 12.9% faster, so its power at the same activity per cycle is higher.
-The sign-off power of release 1.4 is 122.76 mW against 122.70 mW in release 1.3 and 109.23 mW in release 1.2, each on its own workload at the typical corner with the stated macro power added to each macro's own Liberty power (0.452 mW at 1.2 GHz, 0.4 mW at 1.0625 GHz).
-``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does release 1.2's.
+The grade's sign-off power is 123.06 mW on its workload at the typical corner, with the stated macro power of 0.452 mW added to each macro's own Liberty power (run r57), against 122.76 mW in release 1.4 (run r46).
+The part's was 109.23 mW in release 1.2, at 0.4 mW a macro (run r41).
+``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does the part's.
 
 .. list-table::
    :header-rows: 1
 
    * - Typical corner, workload activity
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Grade, run r57
    * - Clock network
-     - 4.222 mW, 320 cells
-     - 4.756 mW, 362 cells
-     - 4.749 mW, 380 cells
+     - 4.757 mW, 320 cells
    * - Registers
-     - 9.378 mW
-     - 10.514 mW
-     - 10.512 mW
+     - 10.546 mW, 7,033 cells (134 of them spare flip-flops)
    * - Combinational logic
-     - 4.959 mW
-     - 5.349 mW
-     - 5.435 mW
+     - 5.717 mW
    * - Hold buffers
-     - 0.342 mW
-     - 0.383 mW
-     - 0.353 mW
+     - 0.314 mW, 2,119 cells
    * - Leakage of all standard cells
-     - 0.013 mW
-     - 0.014 mW
-     - 0.014 mW, 1.3 uW of it in the spare cells
+     - 0.022 mW
    * - Standard cells in all
-     - 18.914 mW
-     - 21.016 mW
-     - 21.062 mW
+     - 21.357 mW
    * - Macros, from their Liberty
-     - 82.720 mW
-     - 93.100 mW
-     - 93.108 mW
+     - 93.119 mW
    * - Standard cells, placed
-     - 39,476
-     - 39,586
-     - 40,576, 1,273 of them spare cells
-   * - RVT, LVT, SLVT
-     - 93.8%, 5.0%, 1.2%
-     - 91.7%, 6.9%, 1.4%
-     - 90.5%, 8.5%, 1.0%
+     - 40,776, 1,273 of them spare cells
+   * - RVT, LVT, SLVT (``make fast-own-checks``)
+     - 89.4%, 8.4%, 2.2%
 
-In release 1.3 the standard cells' power rose 11.1% against release 1.2, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
-Release 1.4 draws 0.2% more than release 1.3: the spare cells switch nothing and leak 1.3 uW, and the 452 fewer hold buffers save 30 uW.
-Without the spare cells its mix is 92.7%, 6.3% and 1.0%, since the spare gates are low-threshold cells.
-The static drop on the sign-off basis is 1.76% on VDD and 1.80% on VSS in release 1.4, against 1.75% and 1.80% in release 1.3 and 1.70% and 1.60% in release 1.2.
+Without the spare cells the mix is 91.6%, 6.1% and 2.3%, since the spare gates are low-threshold cells.
+The static drop on the sign-off basis is 1.83% on VDD and 1.86% on VSS, and 1.18% and 1.22% at 0.452 mW a macro (``make fast-own-checks``).
 
 Spare cells and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 of the grade carries 67 groups of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone.
-Releases 1.1 to 1.3 have none.
+The grade carries 67 groups of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone.
+Every group is unused in release 1.8, and the part has none.
 Each group holds 19 cells: two DFFHQNx1 in the regular threshold, and in the low threshold two each of NAND2x1, NOR2x1, XOR2x1, XNOR2x1 and INVx2, one each of NAND3x1, NOR3x1, AOI22x1, OAI22x1 and BUFx4, with one TIEHIx1 and one TIELOx1.
 Four groups make a 16-bit equality compare with its reduction, or a small change to a state machine.
 The design plan (section Release 1.4: spare cells in the 1.2 GHz grade) derives the mix and the places.
 
 The groups are drawn red in ``doc/floorplan_fast.png``, and ``buller_ioc_spare_cells.txt`` among the grade's hand-off views lists every spare cell with its group, cell, threshold, place and orientation.
-Every standard-cell site has at least four groups within 25 um of straight-line distance from the site's centre to the group's centre, the fourth-nearest at most 24.71 um away, and every site within 10 um of a core corner has at least two, the second-nearest at most 24.52 um away (run r46).
+Every standard-cell site has at least four groups within 25 um of straight-line distance from the site's centre to the group's centre, the fourth-nearest at most 24.71 um away, and every site within 10 um of a core corner has at least two, the second-nearest at most 24.52 um away (``make fast-check-routed``, run r57).
 
 A spare cell is named ``spare_<group>_<cell>_<index>`` (for example ``spare_07_XOR2x1_1``), and every input of the group's cells, the flip-flops' clock and data pins included, is on the net ``spare_<group>_tie_lo`` from the group's TIELOx1.
 Outputs are open, and the TIEHIx1 is a spare source of a logic one.
@@ -465,7 +422,7 @@ Run the clock report (``make clock-report`` on the ECO's build) to check the new
 A spare flip-flop joins no scan chain, so a fix that uses one adds a register that scan does not reach.
 
 A spare gate and a wire of up to 25 um take about 35 to 70 ps at SS, and the tapped net gains a few femtofarads, so a metal-only fix fits only paths with that room.
-The table gives, from the grade's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make fast-setup-reach``).
+The table gives, from the grade's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make fast-setup-reach``, run r57).
 
 .. list-table::
    :header-rows: 1
@@ -479,7 +436,7 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - crossings
      - ring_clk
      - 51
-     - 20
+     - 25
    * - cfg_clk
      - other logic
      - cfg_clk
@@ -499,17 +456,17 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - scan
      - ring_clk
      - 52
-     - 17
+     - 22
    * - io_clk
      - crossings
      - ring_clk
-     - 14
-     - 7
+     - 11
+     - 4
    * - io_clk
      - hub ports
      - io_clk
-     - 1,733
-     - 1,733
+     - 1,745
+     - 1,745
    * - io_clk
      - macro writes
      - io_clk
@@ -518,8 +475,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - io_clk
      - macro writes
      - ring_clk
-     - 63
-     - 63
+     - 54
+     - 54
    * - io_clk
      - other logic
      - io_clk
@@ -529,27 +486,22 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - scan
      - ring_clk
      - 1,229
-     - 619
+     - 803
    * - ring_clk
      - crossings
      - cfg_clk
-     - 76
-     - 8
+     - 28
+     - 20
    * - ring_clk
      - crossings
      - io_clk
-     - 2,716
-     - 2,282
-   * - ring_clk
-     - macro writes
-     - cfg_clk
-     - 1
-     - 1
+     - 2,770
+     - 2,394
    * - ring_clk
      - macro writes
      - ring_clk
-     - 637
-     - 637
+     - 638
+     - 638
    * - ring_clk
      - other logic
      - none (static input)
@@ -558,13 +510,13 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - other logic
      - ring_clk
-     - 3,705
-     - 3,623
+     - 3,983
+     - 3,767
    * - ring_clk
      - ring pipeline
      - cfg_clk
      - 16
-     - 0
+     - 6
    * - ring_clk
      - ring pipeline
      - none (static input)
@@ -573,8 +525,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - ring pipeline
      - ring_clk
-     - 4,278
-     - 3,580
+     - 4,068
+     - 3,519
    * - ring_clk
      - scan
      - cfg_clk
@@ -588,8 +540,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - scan
      - ring_clk
-     - 5,612
-     - 2,905
+     - 5,649
+     - 2,894
    * - ring_clk
      - tracker match
      - io_clk
@@ -603,52 +555,22 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - All
      -
      -
-     - 23,046
-     - 17,974
+     - 23,157
+     - 18,370
 
 The path classes are those of ``make path-classes``: scan paths start at ``scan_en`` or ``scan_in``, crossings launch and capture on different clocks, and a path of the ring stop's registers is in the ring pipeline.
-Every tracker match path launched on io_clk and every ring pipeline path launched on cfg_clk keeps less than 100 ps, and so do about half of the scan paths and nine in ten crossings into ring_clk from cfg_clk, so a fix on them needs a new layout. Every hub port, register port and macro write path keeps more, and so do most paths inside each clock.
+No tracker match path launched on io_clk keeps 100 ps, and neither do ten of the 16 ring pipeline paths launched on cfg_clk, about half of the scan paths and of the crossings into cfg_clk, and seven of the 11 crossings into io_clk, so a fix on them needs a new layout.
+Every hub port, register port and macro write path keeps more, and so do most paths inside each clock.
 
 A fix on a path class whose endpoints keep less than 100 ps, or that needs a cell that no group holds, changes base layers.
 
 Release 1.5: the register reset fix
 -----------------------------------
 
-Release 1.5 is release 1.4 of the 1.2 GHz grade with the register reset fix made in metal and vias alone, and it replaces release 1.4 as the grade that the chip takes.
-Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
-Nothing else that the chip sees changes: the function, the pins, the LEF, the port budgets, the timing constraints, the ring hold promise and the lateness allowed between two grade stops are release 1.4's.
+Release 1.5 was release 1.4 of the 1.2 GHz grade with the register reset fix made in metal and vias alone, and it replaced release 1.4 as the grade that the chip took.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*), in release 1.5 and in release 1.8, which takes the fix from the RTL.
 Releases 1.0 to 1.4 keep the fault, and the erratum below gives its workaround.
-
-The fix uses eight spare cells of two groups, which ``buller_ioc_spare_cells.txt`` among the views marks as used, with the nets that they now connect.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Group
-     - Cells used
-     - Function
-   * - ``spare_65``
-     - ``DFFHQNx1_0``, ``AOI22x1_0``, ``INVx2_0``, ``INVx2_1``, ``NAND2x1_0``, ``OAI22x1_0``
-     - the held request, the D input of ``cfg_reset``, the register port's hold term
-   * - ``spare_63``
-     - ``AOI22x1_0``, ``INVx2_1``
-     - bit 0 of the ID revision
-
-No cell is added, removed, moved or resized, and the fill is unchanged.
-The fix changes 20 nets, and only those are routed again, on M1 to M4.
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.4's.
-The spare flip-flop is clocked from a leaf of ring_clk's crossing branch, the leaf of the reset synchronizer's second stage, and is on no scan chain (section Scan).
-The scan chains, their order and their output polarity are release 1.4's.
-
-With two groups partly used, fewer whole groups are left near the register port.
-Counting only groups with no used cell, every site outside the corner zones has four groups within 30.40 um and every site in the corner zones two within 24.52 um, so the goal of four within 25 um no longer holds everywhere.
-Counted by cell kind, four groups that still hold an unused cell of the kind lie within 24.71 um of every site for every kind but three: AOI22x1 (30.40 um), OAI22x1 and INVx2 (26.53 um).
-The floorplan check prints these figures on the routed ECO database (``make fast-eco1-check-routed``).
-
-The fix leaves the timing that the chip sees as release 1.4 left it: setup +2.3 ps at SS, the ring outputs' hold against the promise +1.2, +0.1 and +3.3 ps at SS, TT and FF, and the lateness allowed between two grade stops 122.7, 79.9 and 52.1 ps, against the published 110.3, 67.3 and 41.8 ps (run r49).
-The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make fast-eco1-views``, and the abstract is byte for byte release 1.4's, and so release 1.2's.
-
+The ECO used eight spare cells of groups 65 and 63 and changed the masks M1 to M4 and V1 to V3 (run r49).
 
 Clock
 -----
