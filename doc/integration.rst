@@ -1069,10 +1069,11 @@ Release 1.7: the compact derivative
 -----------------------------------
 
 Release 1.7 is the block for the chip's cost-reduced derivative, which gives each I/O stop a slot of 160 by 100 um.
-It has release 1.6's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out anew inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
+It has the part's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
 The design plan (section Release 1.7: a compact derivative of the 1.0625 GHz part) derives the outline and the floorplan.
-Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of release 1.6 with the derivative's own LEF, chain list and spare list.
-The figures in this section come from run r55.
+Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of the part with the derivative's own LEF, chain list and spare list.
+Release 1.8 lays it out anew in the same outline, and its LEF is byte for byte release 1.7's (SHA-256 27dd954f4cf1).
+The figures of its layout in this section come from run r57, and the sign-off figures from run r55 (section Figures against release 1.6).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1146,9 +1147,8 @@ If the derivative chip's bump grid has another phase, tell the block owner, sinc
 Clocks
 ~~~~~~
 
-``ring_clk`` enters at the north-east corner as before.
-At SS the mean insertion delay is 336.4 ps on ring_clk, 414.8 ps on io_clk and 405.5 ps on cfg_clk, and the skew 48.1, 51.7 and 31.0 ps.
-The largest arrival difference at a crossing is 79.6 ps, from ring_clk's ``u_tracker.offer_valid`` to the read clock of RRB macro 0 on io_clk, against the 80 ps limit, and 73.2 ps from ring_clk to cfg_clk.
+``ring_clk`` enters at the north-east corner as before, and section Clocks of the derivative gives release 1.8's insertion delay, skew and crossings.
+Release 1.7's thinnest crossing differed by 79.6 ps at SS against the 80 ps limit (run r55).
 The inter-clock arrival report is ``buller_ioc_clock_report.txt`` among the views.
 
 Scan chains of the derivative
@@ -1293,7 +1293,7 @@ Its shift hold then sees only that leaf's skew, whereas next to a flip-flop of a
 The chain then grows by one, its output polarity flips, and the chip's scan patterns must follow the new chain list.
 
 A spare gate and up to 25 um of wire take about 35 to 70 ps at SS.
-The table gives, from the derivative's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make compact-setup-reach``), where such a fix fits.
+The table gives, from the derivative's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make compact-setup-reach``, run r57), where such a fix fits.
 
 .. list-table::
    :header-rows: 1
@@ -1307,7 +1307,7 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - crossings
      - ring_clk
      - 51
-     - 30
+     - 47
    * - cfg_clk
      - other logic
      - cfg_clk
@@ -1327,12 +1327,12 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - scan
      - ring_clk
      - 52
-     - 43
+     - 41
    * - io_clk
      - crossings
      - ring_clk
      - 19
-     - 15
+     - 12
    * - io_clk
      - hub ports
      - io_clk
@@ -1357,27 +1357,22 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - scan
      - ring_clk
      - 1,229
-     - 1,086
+     - 1,180
    * - ring_clk
      - crossings
      - cfg_clk
-     - 13
-     - 13
+     - 11
+     - 11
    * - ring_clk
      - crossings
      - io_clk
-     - 2,616
-     - 2,546
-   * - ring_clk
-     - macro writes
-     - cfg_clk
-     - 1
-     - 1
+     - 2,641
+     - 2,594
    * - ring_clk
      - macro writes
      - ring_clk
-     - 637
-     - 637
+     - 638
+     - 638
    * - ring_clk
      - other logic
      - none (static input)
@@ -1386,13 +1381,13 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - other logic
      - ring_clk
-     - 3,711
-     - 3,670
+     - 3,915
+     - 3,766
    * - ring_clk
      - ring pipeline
      - cfg_clk
      - 16
-     - 16
+     - 6
    * - ring_clk
      - ring pipeline
      - none (static input)
@@ -1401,8 +1396,8 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - ring pipeline
      - ring_clk
-     - 4,437
-     - 4,388
+     - 4,282
+     - 4,217
    * - ring_clk
      - scan
      - cfg_clk
@@ -1416,34 +1411,40 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - scan
      - ring_clk
-     - 5,613
-     - 4,947
+     - 5,649
+     - 4,940
    * - ring_clk
      - tracker match
      - io_clk
      - 336
-     - 0
+     - 1
    * - ring_clk
      - tracker match
      - ring_clk
      - 432
-     - 406
+     - 385
+   * - All
+     -
+     -
+     - 23,157
+     - 21,724
 
 Every hub port, register port and macro write path keeps 100 ps or more, and so do nearly all paths inside each clock and from io_clk into ring_clk.
-No tracker match path launched on io_clk keeps 100 ps, and about four in ten crossings from ring_clk into cfg_clk and one in eight scan paths keep less, so a fix on those needs a new layout.
+Only one of the 336 tracker match paths launched on io_clk keeps 100 ps, and ten of the 16 ring pipeline paths launched on cfg_clk, seven of the 19 crossings into io_clk, four of the 51 crossings into cfg_clk and about one in nine scan paths keep less, so a fix on those needs a new layout.
 
 Ring hold promise and lateness between two derivative stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative keeps the promise of 85, 55 and 35 ps at SS, TT and FF, with its worst ring output at +44.5, +38.2 and +33.4 ps (``make compact-ring-promise``).
+The derivative keeps the promise of 85, 55 and 35 ps at SS, TT and FF, with its worst ring output at +29.8, +19.6 and +16.9 ps and its worst ring input at +114.5, +70.3 and +41.0 ps (``make compact-ring-promise``, run r57).
 Its ring outputs have release 1.1's flip-flop and inverter, and a hold buffer (HB1xp67) as their port buffer.
-Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 179.6, 119.6 and 82.4 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
+Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 154.4, 99.9 and 68.0 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
 The ring inputs are padded on purpose to keep that allowance, as on the grade.
 
 Figures against release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off command unless a make target is named, release 1.6's from run r52 and release 1.7's from run r55.
+Release 1.8's layout of the derivative is not signed off yet, so its sign-off figures are not given here, and section Figures of release 1.8 gives its timing, clock and hold buffer figures (run r57).
 
 .. list-table::
    :header-rows: 1
@@ -1461,9 +1462,6 @@ The figures come from the sign-off command unless a make target is named, releas
    * - Cells, standard-cell area
      - 39,484, 5,406.29 um2
      - 41,002 (1,254 of them spare cells), 5,664.99 um2
-   * - Hold buffers (``make hold-classes``)
-     - 2,502 (174.6 um2)
-     - 2,342 (177.8 um2), 1,113 on the hub inputs and 425 on the ring inputs
    * - Wire length
      - 379,623 um
      - 379,505 um
@@ -1473,18 +1471,6 @@ The figures come from the sign-off command unless a make target is named, releas
    * - Hold, worst endpoint, SS / TT / FF
      - +3.6 / +1.2 / +3.4 ps (ring outputs)
      - +19.4 / +13.2 / +3.6 ps, both modes
-   * - Ring hold promise, SS / TT / FF (``make ring-promise``)
-     - +3.6 / +1.2 / +3.4 ps
-     - +44.5 / +38.2 / +33.4 ps
-   * - Lateness allowed between two stops of the same release, SS / TT / FF
-     - not published for the part
-     - 179.6 / 119.6 / 82.4 ps, published as at least 110.3 / 67.3 / 41.8 ps
-   * - Insertion delay ring_clk, io_clk, cfg_clk; skew within each clock, SS (``make clock-report``)
-     - 337.4, 403.4, 407.9 ps; 59.1, 27.4, 24.5 ps
-     - 336.4, 414.8, 405.5 ps; 48.1, 51.7, 31.0 ps
-   * - Largest crossing pair difference at SS
-     - 70.5 ps (ring_clk to cfg_clk)
-     - 79.6 ps (ring_clk to io_clk), 73.2 ps (ring_clk to cfg_clk)
    * - Sign-off power (typical corner, workload), static drop VDD / VSS
      - 109.24 mW, 1.70% / 1.60%
      - 109.71 mW, 1.76% / 1.82%
@@ -1504,6 +1490,114 @@ Release 1.8: the stop number kept through a ring reset
 Release 1.8 keeps the stop's earlier numbers through a ring reset, so that a change of ``stop_id`` under a ring reset leaves no home record, flit or mark of the old number on the ring (interface specification, section A new stop number).
 When the number changed, the stop sends two stop reset notices after the reset, one with its new number and one with the number of its last ready period, and the ring's homes must drop their records on each.
 The part, the grade and the derivative are laid out anew from this RTL, so the scan chains, hold buffers and timing models of each are new, and a chip test or timing model built from an earlier release's views does not fit.
+Their outlines, pins and abstracts stay: the LEF of the part and of the grade is byte for byte release 1.2's (SHA-256 e0a9c926899b), and the derivative's is release 1.7's (27dd954f4cf1).
+The figures of the three layouts come from run r57.
+The grade's layout passed its whole sign-off run (``SIGNOFF PASS``, 28 checks), and the part's and the derivative's are not signed off yet, so where these notes give their sign-off figures, those are of earlier releases with the run named.
+
+Ring outputs of the part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring output of the part is driven by release 1.1's SDFHx1 flip-flop and INVx1, with an HB2xp67 hold buffer as its port buffer (``RING_OUTPUT_CELLS`` in ``part/part.mk``).
+With the cells that the flow chose, 220 outputs missed the promise at SS by up to 12.2 ps, and the derivative's HB1xp67 left the longest output wire at 200.6 ps of slew against the 200 ps limit (record of run r57).
+The outputs now meet the promise as the table gives (``make part-ring-promise``), against 3.6, 1.2 and 3.4 ps in release 1.6 (run r52), and section Ring hold promise derives the lateness allowed between two part stops from these slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Promise D
+     - Worst ring output against D, run r57
+   * - SS
+     - 85 ps
+     - +41.1 ps (``ring_out_data[72]``)
+   * - TT
+     - 55 ps
+     - +27.2 ps (``ring_out_data[72]``)
+   * - FF
+     - 35 ps
+     - +23.1 ps (``ring_out_data[72]``)
+
+Hub input reserve of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's hold repair pads ``io_req_valid`` 20 ps beyond the flow's hold margin of 10 ps (``HUB_INPUT_HOLD_RESERVE`` and ``HUB_INPUT_HOLD_RESERVE_PORTS`` in ``fast/fast.mk``).
+The flow counts the neighbour's port buffer in its hold repair, which the hand-off views leave out, and the input buffer of ``io_req_valid`` had become a hold buffer, whose delay depends on the input slew.
+With a reserve of 4 ps the SS timing model still missed the input's hold budget by 3.3 ps (record of run r57).
+With 20 ps the timing models give ``io_req_valid`` +77.3, +59.6 and +38.5 ps of hold slack at SS, TT and FF (``buller_ioc_ss_ports.txt`` to ``buller_ioc_ff_ports.txt`` among the views, run r57).
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative aims io_clk at 415 ps, 5 ps under the part's aim, and keeps the roots of its clock trees in the landing passes after the first (``CLOCK_AIMS`` and ``CLOCK_REFINE_KEEP_ROOTS`` in ``compact/compact.mk``).
+Its io_clk registers that capture from ring_clk stay on the local tree, whose late end had set the crossing from the ring_clk sequencer to ``io_rsp_valid`` at 82.3 ps against the 80 ps limit (record of run r57).
+The table gives the figures of ``make compact-clock-report``, the same in both modes (run r57).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion delay at SS
+     - Window
+     - Skew within the clock, SS / FF
+   * - ring_clk
+     - 337.7 ps
+     - 332.5 to 350 ps
+     - 52.6 / 33.2 ps
+   * - io_clk
+     - 410.2 ps
+     - 399 to 420 ps
+     - 42.1 / 43.7 ps
+   * - cfg_clk
+     - 406.8 ps
+     - 399 to 420 ps
+     - 26.0 / 18.1 ps
+
+The largest arrival difference at a crossing is 71.9 ps at SS, from ring_clk's ``u_clock_reset.state[1]`` to ``u_reg_port.cfg_rdata[0]`` on cfg_clk, against the 80 ps limit.
+From the same register to ``u_read_return.io_rsp_valid`` on io_clk it is 71.6 ps, and at FF the largest is 44.7 ps (ring_clk to io_clk).
+
+Figures of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each level's figures from run r57: the slacks of the flow's final timing, the ring promise check, the clock report, the hold classes and the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Part (``buller_ioc``)
+     - Grade (``buller_ioc_fast``)
+     - Derivative (``buller_ioc_compact``)
+   * - Setup, slow / fast corner (flow's final timing)
+     - +24.2 / +257.2 ps
+     - +6.6 / +170.5 ps
+     - +25.0 / +274.5 ps
+   * - Hold, slow / fast corner (flow's final timing)
+     - +25.7 / +11.9 ps
+     - +18.4 / +5.9 ps
+     - +14.6 / +6.2 ps
+   * - Ring outputs against the hold promise, SS / TT / FF
+     - +41.1 / +27.2 / +23.1 ps
+     - +7.4 / +8.5 / +7.5 ps
+     - +29.8 / +19.6 / +16.9 ps
+   * - Insertion delay at SS, ring_clk / io_clk / cfg_clk
+     - 346.6 / 413.7 / 412.1 ps
+     - 334.9 / 412.1 / 407.6 ps
+     - 337.7 / 410.2 / 406.8 ps
+   * - Largest crossing difference at SS
+     - 61.5 ps (ring_clk to cfg_clk)
+     - 74.1 ps (ring_clk to cfg_clk)
+     - 71.9 ps (ring_clk to cfg_clk)
+   * - Hold buffers, on the hub inputs and on the ring inputs
+     - 2,886 (197.6 um2), 1,603 and 356
+     - 2,119 (169.2 um2), 1,171 and 402
+     - 2,004 (158.1 um2), 1,121 and 400
+   * - LEF, SHA-256
+     - e0a9c926899b, release 1.2's
+     - e0a9c926899b, release 1.2's
+     - 27dd954f4cf1, release 1.7's
+
+The grade's sign-off timing gives +7.4 ps of setup at SS and +4.4 ps of hold at FF (run r57).
 
 Scan chains of the part
 ~~~~~~~~~~~~~~~~~~~~~~~
