@@ -255,7 +255,7 @@ Ring hold promise between grade stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF.
-Each ring output has release 1.1's cells, an SDFHx1 flip-flop, an INVx1 and a BUFx2 port buffer, except ``ring_out_data[283]`` (INVx5 and BUFx3) and ``ring_out_req[87]`` (BUFx3), as ``RING_OUTPUT_CELLS`` and ``RING_OUTPUT_CELL_EXCEPTIONS`` in ``fast/fast.mk`` give them.
+Its ring outputs take release 1.1's cells, an SDFHx1 flip-flop, an INVx1 and a BUFx2 port buffer each, except that ``ring_out_data[283]`` has an INVx5 and a BUFx3 and ``ring_out_req[87]`` a BUFx3 (``RING_OUTPUT_CELLS`` and ``RING_OUTPUT_CELL_EXCEPTIONS`` in ``fast/fast.mk``).
 ``make fast-ring-promise`` times the promise in the sign-off timer's convention, and gives the worst ring input hold slack beside it.
 Derived as in section Ring hold promise, the downstream grade stop's clock pin can be up to 10 ps plus the output and the input hold slack later than the upstream one.
 
@@ -929,6 +929,16 @@ Release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part fix the 
 In both, every pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, section *Register reset*).
 The workaround is not needed with them.
 
+Erratum: a stop number changed under a ring reset
+-------------------------------------------------
+
+Releases 1.0 to 1.7 keep the old number's home records, flits and marks on the ring after ``stop_id`` changes under a ring reset, because the ring stop names itself by the live pin.
+The home then keeps its record of the old number, so a line whose write was ordered before the reset can stay busy for good, and flits and marks of the old number are sunk by no stop.
+Release 1.8 fixes it on the part, the grade and the derivative (interface specification, section A new stop number).
+
+On releases 1.0 to 1.7, do not change ``stop_id`` under a ring reset, or follow a change with a cold reset of every stop of the ring.
+Note that ``ID`` reads 0x00B1_0C03 in releases 1.5 to 1.8 alike, so software cannot tell from it whether a stop has the fix.
+
 Scan
 ----
 
@@ -1490,7 +1500,8 @@ Release 1.8: the stop number kept through a ring reset
 Release 1.8 keeps the stop's earlier numbers through a ring reset, so that a change of ``stop_id`` under a ring reset leaves no home record, flit or mark of the old number on the ring (interface specification, section A new stop number).
 When the number changed, the stop sends two stop reset notices after the reset, one with its new number and one with the number of its last ready period, and the ring's homes must drop their records on each.
 The part, the grade and the derivative are laid out anew from this RTL, so the scan chains, hold buffers and timing models of each are new, and a chip test or timing model built from an earlier release's views does not fit.
-Their outlines, pins and abstracts stay: the LEF of the part and of the grade is byte for byte release 1.2's (SHA-256 e0a9c926899b), and the derivative's is release 1.7's (27dd954f4cf1).
+Their outlines, pins and abstracts stay as they were.
+The LEF of the part and of the grade is byte for byte release 1.2's (SHA-256 e0a9c926899b), and the derivative's is release 1.7's (27dd954f4cf1).
 The figures of the three layouts come from run r57.
 The grade's layout passed its whole sign-off run (``SIGNOFF PASS``, 28 checks), and the part's and the derivative's are not signed off yet, so where these notes give their sign-off figures, those are of earlier releases with the run named.
 
@@ -1731,15 +1742,13 @@ Open items
 ----------
 
 * The timing models relate every port to ring_clk, so the hub and register ports need multicycle paths of 2 and 4 (hold 1 and 3) at the chip, under the divider phase.
-* The FF model gives ``scan_en`` 239.6 ps of setup slack where the block has 307.9 ps. It is pessimistic, so it is safe.
-* Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs miss the hold promise by up to 36.2, 25.3 and 16.0 ps at SS, TT and FF, while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. ``make views`` lists these 400 checks as left to the sign-off timing.
+* The FF models give ``scan_en`` less setup slack than the block has: 240.5 against 314.7 ps in the part, 172.0 against 226.3 ps in the grade (97.8 against 173.4 ps at TT) and 228.6 against 298.7 ps in the derivative (run r57). They are pessimistic, so they are safe.
+* Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs keep +0.1, -0.5 and +3.2 ps against the hold promise at SS, TT and FF in the part, -30.7, -5.5 and -11.4 ps in the grade and -8.5, -6.7 and -2.5 ps in the derivative (run r57), while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. The views list these 400 checks of each level as left to the sign-off timing.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
-* The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
-* Release 1.4 of the grade pads its ring inputs on purpose (553 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 1.2, 0.1 and 3.3 ps at SS, TT and FF (section Ring hold promise between grade stops). Its hub inputs carry 940.
-* Release 1.5 used the spare flip-flop rule for a crossing: its spare flip-flop joins a leaf of ring_clk's crossing branch, and the clock report checks it against every cfg_clk register that it reaches (section Release 1.5: the register reset fix).
-* After release 1.5, the groups with no used cell leave a site whose fourth-nearest whole group is 30.40 um away, and AOI22x1, OAI22x1 and INVx2 cells are scarcer near the register port, so the next metal-only fix there may need longer wires or a new layout.
-* Release 1.5's spare flip-flop is on no scan chain, so scan cannot load it and does not observe the gates that feed it (section Scan).
+* The minimum input delay of 0 on the hub inputs costs the part 1,603 hold buffers and the grade 1,171 (run r57). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
+* The grade pads its ring inputs on purpose (402 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 7.4, 8.5 and 7.5 ps at SS, TT and FF (section Ring hold promise between grade stops).
+* The part's and the derivative's release 1.8 layouts are not signed off yet, so their power, drop, cell counts and the derivative's spare reach in these notes are those of earlier releases.
 * The workaround of the erratum, four ring_clk cycles of ``rst_cfg_n``, has no margin for a pin that is not timed to ring_clk (section Erratum: short register reset pulses).
-* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, and release 1.5's by ``make fast-eco1-views`` into ``build/fast_eco1/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.
-* Release 1.7's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from release 1.6's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
-* Release 1.7's thinnest crossing, from ring_clk's ``u_tracker.offer_valid`` to RRB macro 0's io_clk read clock, differs by 79.6 ps at SS against the 80 ps limit, so a change to its io_clk tree needs the clock report run again.
+* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, the part's by ``make part-views`` into ``build/part/flow/handoff``. Their timing models leave the ring outputs' hold promise to the sign-off timing.
+* The derivative's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from the part's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
+* The thinnest crossings of release 1.8 differ by 74.1 ps in the grade and 71.9 ps in the derivative at SS (ring_clk to cfg_clk) against the 80 ps limit, so a change to a clock tree of either needs the clock report run again.
