@@ -742,7 +742,6 @@ The hold slacks are the same in both modes.
      - 48.5 ps
 
 ``make part-ring-promise`` gives both slacks and the allowance.
-The output hold check takes both arrivals early and charges only the hold uncertainty on the upstream side, so the allowance is not a margin on each side of the hop added up.
 No allowance is published for the part, whose release 1.1 kept 24.5 ps at FF (run r37).
 A larger skew, with the downstream stop's clock later, must be closed at the chip.
 
