@@ -4,12 +4,10 @@ Buller-IOC integration notes
 Buller-IOC is a hard block, ``buller_ioc``, placed four times on the chip, once beside each I/O hub.
 Every copy is the same layout, 171.072 um wide and 106.920 um tall, and you tell the copies apart by the ``stop_id`` strap.
 The ports and their behaviour are given in the *Buller-IOC interface specification*, and the floorplan, clocks and budgets in the *Buller-IOC design plan*.
-Release 1.2 is a functional ECO on release 1.1's routed block, and the figures of its database come from run r41; those of release 1.1 come from run r37.
-Release 1.3 adds the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin, whose figures come from run r44 (section The 1.2 GHz grade).
-Release 1.4 lays the grade out again with spare cells for fixes in metal alone (section Spare cells and metal-only fixes), and its figures come from run r46; it replaces release 1.3 as the grade that the chip takes.
-Release 1.5 fixes the short register reset pulse of the erratum in the grade alone, in metal and vias, and replaces release 1.4 (section Release 1.5: the register reset fix).
-Release 1.7 is the block for the chip's cost-reduced derivative, laid out anew in an outline of 159.948 by 99.900 um with its own pins and LEF, whose figures come from run r55 (section Release 1.7: the compact derivative).
-The README's table says which run signed each of them off.
+Release 1.3 added the 1.2 GHz grade, a block of the same outline and pins for the chip's faster bin (section The 1.2 GHz grade), and release 1.7 the block of the chip's cost-reduced derivative, in an outline of 159.948 by 99.900 um with its own pins and LEF (section Release 1.7: the compact derivative).
+Releases 1.2, 1.5 and 1.6 were ECOs on routed databases and are no longer built, and their sections keep what they changed.
+Release 1.8 lays out the part, the grade and the derivative anew from the RTL of the stop number fix (section Release 1.8: the stop number kept through a ring reset), and the figures of those layouts in these notes come from run r57 unless a sentence names another run.
+The README's table says which run signed each release off.
 
 Changes in release 1.2
 ----------------------
@@ -18,13 +16,8 @@ Release 1.2 adds one read-only register, ``HUB_STALLS`` at 0x0020, which counts 
 The interface specification (section *Registers*) gives the count's definition across resets and its lag of 2 ring_clk cycles.
 No other register, port or behaviour changes.
 
-The pins, the LEF and the port budgets stay as they were.
-The abstract that ``make views`` writes from the release 1.2 database (run r41) is byte for byte the LEF of release 1.1 (run r37), and the constraints of both modes are unchanged.
-
-The scan chains change.
-The 32 counter flip-flops join chains 1 and 2, the only chains that hold flip-flops of the counter's clock leaves, and the stall flag joins chain 13.
-Each new flip-flop adds one inversion, so the output polarity of each of the three chains flips.
-The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a chip scan test built from release 1.1's list fails on these three chains.
+The pins, the LEF and the port budgets stay release 1.1's.
+In release 1.2 the 32 counter flip-flops and the stall flag joined chains 1, 2 and 13 of release 1.1's layout, as the table gives, and release 1.8's chains are those of its own layout (section Scan).
 
 .. list-table::
    :header-rows: 1
@@ -55,16 +48,14 @@ The chain list is ``buller_ioc_scan_chains.txt`` among the hand-off views, and a
      - unchanged
      -
 
-The hub input ``io_req_valid`` gains a hold path, to the stall flag, so the hold-buffer and minimum input delay figures below are those of the release 1.2 database.
-
 The 1.2 GHz grade
 -----------------
 
-Release 1.3 adds a speed grade of release 1.2 for the chip's faster bin, whose ring runs at 1.2 GHz.
+Release 1.3 added a speed grade of the part for the chip's faster bin, whose ring runs at 1.2 GHz.
 Every I/O stop of that chip is this grade, and the ring's other stops there are of other designs.
-The grade has release 1.2's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
-Its layout inside the outline is new, so its scan chains, hold buffers and timing models are its own.
-Release 1.4 lays it out once more, with spare cells, so its scan chains, hold buffers and timing models change again, and this section gives release 1.4's, from run r46, with release 1.3's (run r44) beside them where they differ.
+The grade has the part's function, registers and ID, and it takes the same place on the chip: the same outline, the same pins on the same tracks and layers, the same port budgets in picoseconds, insertion delay targets and ring hold promise.
+Its layout inside the outline is its own, so its scan chains, hold buffers, spare cells and timing models are its own.
+Release 1.8 lays it out anew, and this section gives that layout's figures (run r57).
 The design plan (sections Release 1.3: the 1.2 GHz grade and Release 1.4: spare cells in the 1.2 GHz grade) gives its budgets, threshold plan and spare cells.
 
 .. list-table::
@@ -91,7 +82,7 @@ The hub moves one line every io_clk cycle, 38.4 GB/s each way, while the memory 
 Scan chains of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade's placement gives chains of its own, so chip test patterns built from release 1.2's or release 1.3's chain list fail on release 1.4 of the grade, whose chains the table gives.
+The grade's placement gives chains of its own, so chip test patterns built from an earlier release's chain list fail on release 1.8 of the grade, whose chains the table gives (run r57).
 Its chain list is ``buller_ioc_scan_chains.txt`` among its hand-off views, in shift order from ``scan_in`` (position 0) to ``scan_out``.
 Every chain flip-flop's output is inverted (SDFHx1 gives QN alone), so a chain of odd length delivers its bits inverted.
 The table gives each chain's clock tree, length, output polarity, the flip-flops at its two ends and the first 12 hex digits of the SHA-256 of its flip-flop names in shift order, written as the table writes them (without the part from ``$`` on), one to a line with no trailing newline.
@@ -224,141 +215,119 @@ The table gives each chain's clock tree, length, output polarity, the flip-flops
 Abstract and timing models of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The abstract that ``make fast-views`` writes from the grade's database is byte for byte the LEF of release 1.2 (``cmp`` of the two files, runs r41, r44 and r46), so the grade drops into the same place with the same outline, pins and blockages, with or without spare cells.
-The timing models of the grade are written as for release 1.2, one corner a session from that corner's hand-off constraints, and the open check passes on them.
+The abstract that ``make fast-views`` writes from the grade's database is byte for byte the part's (SHA-256 e0a9c926899b, release 1.2's LEF, run r57), so the grade drops into the same place with the same outline, pins and blockages.
+The timing models of the grade are written as the part's are, one corner a session from that corner's hand-off constraints, and the open check passes on them.
 They describe a block clocked at 1.2 GHz, so use them only with the chip's 1.2 GHz constraints.
-Their port timing differs from release 1.2's as the table gives, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface.
-Release 1.4's models replace release 1.3's.
+The table gives their port timing beside the part's, counted from the ring_clk pin with the insertion delay included, the range over the ports of each interface (run r57).
 
 .. list-table::
    :header-rows: 1
 
    * - Interface, SS
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Part
+     - Grade
    * - ``ring_out_*`` clock to output, late
-     - 450.0 to 583.7 ps
-     - 459.5 to 493.0 ps
-     - 452.7 to 482.6 ps
+     - 506.6 to 605.2 ps
+     - 455.5 to 511.9 ps
    * - ``ring_in_*`` setup
-     - -222.1 to -99.2 ps
-     - -219.0 to -135.1 ps
-     - -193.5 to -103.3 ps
+     - -219.0 to -90.2 ps
+     - -189.4 to -108.3 ps
    * - ``io_*`` inputs, setup
-     - -183.7 to 360.3 ps
-     - -204.7 to 216.6 ps
-     - -234.4 to 103.6 ps
+     - -228.2 to 423.9 ps
+     - -237.2 to 238.5 ps
    * - ``io_*`` outputs, clock to output, late
-     - 559.6 to 707.2 ps
-     - 558.1 to 684.0 ps
-     - 562.7 to 687.0 ps
+     - 573.0 to 709.7 ps
+     - 573.4 to 740.8 ps
    * - ``cfg_*`` inputs, setup
-     - -207.0 to 336.0 ps
-     - -177.3 to 305.3 ps
-     - -211.6 to 342.7 ps
+     - -160.8 to 459.4 ps
+     - -233.3 to 382.1 ps
    * - ``cfg_*`` outputs, clock to output, late
-     - 574.5 to 637.4 ps
-     - 564.4 to 637.4 ps
-     - 573.2 to 607.9 ps
+     - 581.6 to 617.0 ps
+     - 586.3 to 610.2 ps
    * - ``phase_io``, ``phase_cfg`` clock to output, late
-     - 531.0 to 534.5 ps
-     - 548.7 to 558.0 ps
-     - 513.9 to 543.0 ps
+     - 543.4 to 589.2 ps
+     - 548.3 to 559.6 ps
 
-At FF the earliest ``ring_out_*`` change is 230.2 ps after the ring_clk pin in release 1.4, against 237.6 ps in release 1.3 and 228.0 ps in release 1.2, and the earliest hub output change 286.9 ps, against 280.9 and 277.2 ps.
-The ring outputs' clock to output spreads over 30 ps at SS in release 1.4 and 34 ps in release 1.3, against 134 ps in release 1.2.
+At FF the earliest ``ring_out_*`` change is 233.8 ps after the ring_clk pin in the grade and 255.8 ps in the part, and the earliest hub output change 286.5 and 294.7 ps.
+The ring outputs' clock to output spreads over 56.4 ps at SS in the grade and 98.6 ps in the part.
 
 Ring hold promise between grade stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF, and its ring output cells are release 1.1's, in release 1.4 as in release 1.3.
+The grade keeps the promise D of 85, 55 and 35 ps at SS, TT and FF.
+Its ring outputs take release 1.1's cells, an SDFHx1 flip-flop, an INVx1 and a BUFx2 port buffer each, except that ``ring_out_data[283]`` has an INVx5 and a BUFx3 and ``ring_out_req[87]`` a BUFx3 (``RING_OUTPUT_CELLS`` and ``RING_OUTPUT_CELL_EXCEPTIONS`` in ``fast/fast.mk``).
 ``make fast-ring-promise`` times the promise in the sign-off timer's convention, and gives the worst ring input hold slack beside it.
 Derived as in section Ring hold promise, the downstream grade stop's clock pin can be up to 10 ps plus the output and the input hold slack later than the upstream one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Worst of the 400 bits
+   * - Worst of the 400 bits, run r57
      - SS
      - TT
      - FF
-   * - ``ring_out_*`` hold slack against D, release 1.4 (r46)
-     - +1.2 ps
-     - +0.1 ps
-     - +3.3 ps
-   * - ``ring_in_*`` hold slack with D, release 1.4 (r46)
-     - +111.4 ps
-     - +69.8 ps
-     - +38.8 ps
-   * - Allowance between two grade stops, release 1.4 (r46)
-     - 122.7 ps
-     - 79.9 ps
-     - 52.1 ps
-   * - Allowance between two grade stops, release 1.3 (r44), the published floor
+   * - ``ring_out_*`` hold slack against D
+     - +7.4 ps
+     - +8.5 ps
+     - +7.5 ps
+   * - ``ring_in_*`` hold slack with D
+     - +113.2 ps
+     - +65.5 ps
+     - +37.6 ps
+   * - Allowance between two grade stops
+     - 130.6 ps
+     - 84.0 ps
+     - 55.1 ps
+   * - Published floor, release 1.3's allowance
      - 110.3 ps
      - 67.3 ps
      - 41.8 ps
-   * - Release 1.2, for comparison
-     - 78.9 ps
-     - 45.8 ps
-     - 24.5 ps
 
-The allowance between two grade stops is published as at least 110.3, 67.3 and 41.8 ps at SS, TT and FF, release 1.3's figures, and a chip may rely on it for any grade stop from release 1.3 on.
-Release 1.4 pads its ring inputs on purpose to keep it, and ``make fast-ring-promise`` fails where it falls under those figures.
-Note that release 1.4's outputs meet the promise by only 0.1 ps at TT, so the inputs carry nearly all of the allowance.
+The allowance between two grade stops is published as at least 110.3, 67.3 and 41.8 ps at SS, TT and FF, and a chip may rely on it for any grade stop from release 1.3 on.
+The grade's ring inputs are padded on purpose to keep it (``RING_INPUT_HOLD_RESERVE``), and ``make fast-ring-promise`` fails where it falls under those figures.
+Note that the outputs meet the promise by only 7.4 to 8.5 ps, so the inputs carry most of the allowance.
 
 Between a grade stop and a stop of another design, the ring-wide condition of section Ring hold promise applies unchanged.
 
 Hold buffers and minimum input delay of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 of the grade holds 2,110 hold buffers (160.3 um2), against 2,562 (180.4 um2) in release 1.3 and 2,502 (174.6 um2) in release 1.2.
+The grade holds 2,119 hold buffers (169.2 um2), against 2,110 (160.3 um2) in release 1.4 (run r46).
 ``make fast-hold-classes`` counts them by the worst hold path through each at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Path class
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Hold buffers, r57
+     - Area, r57
    * - Hub inputs
-     - 1,601
-     - 1,091
-     - 940
+     - 1,171
+     - 94.9 um2
    * - Ring inputs
-     - 67
-     - 616
-     - 553
+     - 402
+     - 38.5 um2
    * - Register port inputs
-     - 20
-     - 29
-     - 13
+     - 2
+     - 0.1 um2
    * - Scan ports
-     - 79
-     - 77
-     - 68
+     - 100
+     - 7.8 um2
    * - Shift paths between flip-flops
-     - 136
-     - 114
-     - 46
+     - 41
+     - 2.6 um2
    * - Register file inputs
-     - 553
-     - 516
-     - 455
+     - 359
+     - 22.0 um2
    * - Between registers
-     - 46
-     - 119
-     - 35
+     - 44
+     - 3.2 um2
    * - All
-     - 2,502 (174.6 um2)
-     - 2,562 (180.4 um2)
-     - 2,110 (160.3 um2)
+     - 2,119
+     - 169.2 um2
 
-Release 1.3's repair after global route kept slack in hand at ends that already met the flow's 10 ps hold margin, and release 1.4 gives it the options of the repair after the clock trees, which pad no such end, so every class lost buffers.
-Release 1.4 pads the ring inputs on purpose to keep the allowance between two grade stops (section Ring hold promise between grade stops), and the design plan (section Release 1.4: spare cells in the 1.2 GHz grade) gives the trace of release 1.3's ring-input buffers.
-``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in release 1.4 of the grade.
+The ring inputs are padded on purpose to keep the allowance between two grade stops (section Ring hold promise between grade stops), and ``io_req_valid`` carries a reserve of its own (section Hub input reserve of the grade).
+``make fast-hold-promise`` estimates, as in section Minimum input delay, how many hold buffers a promise of the hub or the register master would spare in the grade.
 
 .. list-table::
    :header-rows: 1
@@ -372,95 +341,74 @@ Release 1.4 pads the ring inputs on purpose to keep the allowance between two gr
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 940
-     - 306
-     - 329
-     - 451
-     - 930
+     - 1,171
+     - 481
+     - 521
+     - 588
+     - 934
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 13
-     - 13
-     - 13
-     - 13
-     - 13
+     - 2
+     - 2
+     - 2
+     - 2
+     - 2
    * - Both
      - 690
-     - 953
-     - 319
-     - 342
-     - 464
-     - 943
+     - 1,173
+     - 483
+     - 523
+     - 590
+     - 936
 
-The worst hold slack of the hub inputs is +17.4 ps at FF and +39.9 ps at SS, and of the register inputs +21.6 ps and +61.7 ps, the same in both modes (release 1.3: +19.3, +63.2, +38.4 and +86.6 ps).
+The worst hold slack of the hub inputs is +17.6 ps at FF and +42.2 ps at SS, and of the register inputs +16.4 ps and +41.3 ps, the same in both modes (run r57).
 
 Power and thresholds of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade runs every clock 12.9% faster, so its power at the same activity per cycle is higher.
-The sign-off power of release 1.4 is 122.76 mW against 122.70 mW in release 1.3 and 109.23 mW in release 1.2, each on its own workload at the typical corner with the stated macro power added to each macro's own Liberty power (0.452 mW at 1.2 GHz, 0.4 mW at 1.0625 GHz).
-``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does release 1.2's.
+The grade's sign-off power is 123.06 mW on its workload at the typical corner, with the stated macro power of 0.452 mW added to each macro's own Liberty power (run r57), against 122.76 mW in release 1.4 (run r46).
+The part's was 109.23 mW in release 1.2, at 0.4 mW a macro (run r41).
+``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does the part's.
 
 .. list-table::
    :header-rows: 1
 
    * - Typical corner, workload activity
-     - Release 1.2 (r41)
-     - Release 1.3 (r44)
-     - Release 1.4 (r46)
+     - Grade, run r57
    * - Clock network
-     - 4.222 mW, 320 cells
-     - 4.756 mW, 362 cells
-     - 4.749 mW, 380 cells
+     - 4.757 mW, 320 cells
    * - Registers
-     - 9.378 mW
-     - 10.514 mW
-     - 10.512 mW
+     - 10.546 mW, 7,033 cells (134 of them spare flip-flops)
    * - Combinational logic
-     - 4.959 mW
-     - 5.349 mW
-     - 5.435 mW
+     - 5.717 mW
    * - Hold buffers
-     - 0.342 mW
-     - 0.383 mW
-     - 0.353 mW
+     - 0.314 mW, 2,119 cells
    * - Leakage of all standard cells
-     - 0.013 mW
-     - 0.014 mW
-     - 0.014 mW, 1.3 uW of it in the spare cells
+     - 0.022 mW
    * - Standard cells in all
-     - 18.914 mW
-     - 21.016 mW
-     - 21.062 mW
+     - 21.357 mW
    * - Macros, from their Liberty
-     - 82.720 mW
-     - 93.100 mW
-     - 93.108 mW
+     - 93.119 mW
    * - Standard cells, placed
-     - 39,476
-     - 39,586
-     - 40,576, 1,273 of them spare cells
-   * - RVT, LVT, SLVT
-     - 93.8%, 5.0%, 1.2%
-     - 91.7%, 6.9%, 1.4%
-     - 90.5%, 8.5%, 1.0%
+     - 40,776, 1,273 of them spare cells
+   * - RVT, LVT, SLVT (``make fast-own-checks``)
+     - 89.4%, 8.4%, 2.2%
 
-In release 1.3 the standard cells' power rose 11.1% against release 1.2, a little less than the clock, and their leakage 1.6 uW, from 747 more low-threshold and 71 more SLVT cells.
-Release 1.4 draws 0.2% more than release 1.3: the spare cells switch nothing and leak 1.3 uW, and the 452 fewer hold buffers save 30 uW.
-Without the spare cells its mix is 92.7%, 6.3% and 1.0%, since the spare gates are low-threshold cells.
-The static drop on the sign-off basis is 1.76% on VDD and 1.80% on VSS in release 1.4, against 1.75% and 1.80% in release 1.3 and 1.70% and 1.60% in release 1.2.
+Without the spare cells the mix is 91.6%, 6.1% and 2.3%, since the spare gates are low-threshold cells.
+The static drop on the sign-off basis is 1.83% on VDD and 1.86% on VSS, and 1.18% and 1.22% at 0.452 mW a macro (``make fast-own-checks``).
 
 Spare cells and metal-only fixes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 of the grade carries 67 groups of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone.
-Releases 1.1 to 1.3 have none.
+The grade carries 67 groups of spare cells, so that a logic fix found after the masks are made can be made in metal and vias alone.
+Every group is unused in release 1.8, and the part has none.
 Each group holds 19 cells: two DFFHQNx1 in the regular threshold, and in the low threshold two each of NAND2x1, NOR2x1, XOR2x1, XNOR2x1 and INVx2, one each of NAND3x1, NOR3x1, AOI22x1, OAI22x1 and BUFx4, with one TIEHIx1 and one TIELOx1.
 Four groups make a 16-bit equality compare with its reduction, or a small change to a state machine.
 The design plan (section Release 1.4: spare cells in the 1.2 GHz grade) derives the mix and the places.
 
 The groups are drawn red in ``doc/floorplan_fast.png``, and ``buller_ioc_spare_cells.txt`` among the grade's hand-off views lists every spare cell with its group, cell, threshold, place and orientation.
-Every standard-cell site has at least four groups within 25 um of straight-line distance from the site's centre to the group's centre, the fourth-nearest at most 24.71 um away, and every site within 10 um of a core corner has at least two, the second-nearest at most 24.52 um away (run r46).
+Every standard-cell site has at least four groups within 25 um of straight-line distance from the site's centre to the group's centre, the fourth-nearest at most 24.71 um away, and every site within 10 um of a core corner has at least two, the second-nearest at most 24.52 um away (``make fast-check-routed``, run r57).
 
 A spare cell is named ``spare_<group>_<cell>_<index>`` (for example ``spare_07_XOR2x1_1``), and every input of the group's cells, the flip-flops' clock and data pins included, is on the net ``spare_<group>_tie_lo`` from the group's TIELOx1.
 Outputs are open, and the TIEHIx1 is a spare source of a logic one.
@@ -474,7 +422,7 @@ Run the clock report (``make clock-report`` on the ECO's build) to check the new
 A spare flip-flop joins no scan chain, so a fix that uses one adds a register that scan does not reach.
 
 A spare gate and a wire of up to 25 um take about 35 to 70 ps at SS, and the tapped net gains a few femtofarads, so a metal-only fix fits only paths with that room.
-The table gives, from the grade's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make fast-setup-reach``).
+The table gives, from the grade's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make fast-setup-reach``, run r57).
 
 .. list-table::
    :header-rows: 1
@@ -488,7 +436,7 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - crossings
      - ring_clk
      - 51
-     - 20
+     - 25
    * - cfg_clk
      - other logic
      - cfg_clk
@@ -508,17 +456,17 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - scan
      - ring_clk
      - 52
-     - 17
+     - 22
    * - io_clk
      - crossings
      - ring_clk
-     - 14
-     - 7
+     - 11
+     - 4
    * - io_clk
      - hub ports
      - io_clk
-     - 1,733
-     - 1,733
+     - 1,745
+     - 1,745
    * - io_clk
      - macro writes
      - io_clk
@@ -527,8 +475,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - io_clk
      - macro writes
      - ring_clk
-     - 63
-     - 63
+     - 54
+     - 54
    * - io_clk
      - other logic
      - io_clk
@@ -538,27 +486,22 @@ The table gives, from the grade's final timing at SS in the functional mode, the
      - scan
      - ring_clk
      - 1,229
-     - 619
+     - 803
    * - ring_clk
      - crossings
      - cfg_clk
-     - 76
-     - 8
+     - 28
+     - 20
    * - ring_clk
      - crossings
      - io_clk
-     - 2,716
-     - 2,282
-   * - ring_clk
-     - macro writes
-     - cfg_clk
-     - 1
-     - 1
+     - 2,770
+     - 2,394
    * - ring_clk
      - macro writes
      - ring_clk
-     - 637
-     - 637
+     - 638
+     - 638
    * - ring_clk
      - other logic
      - none (static input)
@@ -567,13 +510,13 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - other logic
      - ring_clk
-     - 3,705
-     - 3,623
+     - 3,983
+     - 3,767
    * - ring_clk
      - ring pipeline
      - cfg_clk
      - 16
-     - 0
+     - 6
    * - ring_clk
      - ring pipeline
      - none (static input)
@@ -582,8 +525,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - ring pipeline
      - ring_clk
-     - 4,278
-     - 3,580
+     - 4,068
+     - 3,519
    * - ring_clk
      - scan
      - cfg_clk
@@ -597,8 +540,8 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - ring_clk
      - scan
      - ring_clk
-     - 5,612
-     - 2,905
+     - 5,649
+     - 2,894
    * - ring_clk
      - tracker match
      - io_clk
@@ -612,59 +555,29 @@ The table gives, from the grade's final timing at SS in the functional mode, the
    * - All
      -
      -
-     - 23,046
-     - 17,974
+     - 23,157
+     - 18,370
 
 The path classes are those of ``make path-classes``: scan paths start at ``scan_en`` or ``scan_in``, crossings launch and capture on different clocks, and a path of the ring stop's registers is in the ring pipeline.
-Every tracker match path launched on io_clk and every ring pipeline path launched on cfg_clk keeps less than 100 ps, and so do about half of the scan paths and nine in ten crossings into ring_clk from cfg_clk, so a fix on them needs a new layout. Every hub port, register port and macro write path keeps more, and so do most paths inside each clock.
+No tracker match path launched on io_clk keeps 100 ps, and neither do ten of the 16 ring pipeline paths launched on cfg_clk, about half of the scan paths and of the crossings into cfg_clk, and seven of the 11 crossings into io_clk, so a fix on them needs a new layout.
+Every hub port, register port and macro write path keeps more, and so do most paths inside each clock.
 
 A fix on a path class whose endpoints keep less than 100 ps, or that needs a cell that no group holds, changes base layers.
 
 Release 1.5: the register reset fix
 -----------------------------------
 
-Release 1.5 is release 1.4 of the 1.2 GHz grade with the register reset fix made in metal and vias alone, and it replaces release 1.4 as the grade that the chip takes.
-Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
-Nothing else that the chip sees changes: the function, the pins, the LEF, the port budgets, the timing constraints, the ring hold promise and the lateness allowed between two grade stops are release 1.4's.
+Release 1.5 was release 1.4 of the 1.2 GHz grade with the register reset fix made in metal and vias alone, and it replaced release 1.4 as the grade that the chip took.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*), in release 1.5 and in release 1.8, which takes the fix from the RTL.
 Releases 1.0 to 1.4 keep the fault, and the erratum below gives its workaround.
-
-The fix uses eight spare cells of two groups, which ``buller_ioc_spare_cells.txt`` among the views marks as used, with the nets that they now connect.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 42 40
-
-   * - Group
-     - Cells used
-     - Function
-   * - ``spare_65``
-     - ``DFFHQNx1_0``, ``AOI22x1_0``, ``INVx2_0``, ``INVx2_1``, ``NAND2x1_0``, ``OAI22x1_0``
-     - the held request, the D input of ``cfg_reset``, the register port's hold term
-   * - ``spare_63``
-     - ``AOI22x1_0``, ``INVx2_1``
-     - bit 0 of the ID revision
-
-No cell is added, removed, moved or resized, and the fill is unchanged.
-The fix changes 20 nets, and only those are routed again, on M1 to M4.
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.4's.
-The spare flip-flop is clocked from a leaf of ring_clk's crossing branch, the leaf of the reset synchronizer's second stage, and is on no scan chain (section Scan).
-The scan chains, their order and their output polarity are release 1.4's.
-
-With two groups partly used, fewer whole groups are left near the register port.
-Counting only groups with no used cell, every site outside the corner zones has four groups within 30.40 um and every site in the corner zones two within 24.52 um, so the goal of four within 25 um no longer holds everywhere.
-Counted by cell kind, four groups that still hold an unused cell of the kind lie within 24.71 um of every site for every kind but three: AOI22x1 (30.40 um), OAI22x1 and INVx2 (26.53 um).
-The floorplan check prints these figures on the routed ECO database (``make fast-eco1-check-routed``).
-
-The fix leaves the timing that the chip sees as release 1.4 left it: setup +2.3 ps at SS, the ring outputs' hold against the promise +1.2, +0.1 and +3.3 ps at SS, TT and FF, and the lateness allowed between two grade stops 122.7, 79.9 and 52.1 ps, against the published 110.3, 67.3 and 41.8 ps (run r49).
-The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make fast-eco1-views``, and the abstract is byte for byte release 1.4's, and so release 1.2's.
-
+The ECO used eight spare cells of groups 65 and 63 and changed the masks M1 to M4 and V1 to V3 (run r49).
 
 Clock
 -----
 
 Only the phase-locked ring_clk reaches each stop, on the ``ring_clk`` pin at the northeast corner, driven by the chip spine's last buffer (BUFx8 or weaker).
 The block makes io_clk and cfg_clk itself with two clock gates at the centre of the die, so the chip has no divided clock to route.
-Each clock's insertion delay lands inside the window that matches the neighbouring stops.
+Each clock's insertion delay lands inside the window that matches the neighbouring stops, as the table gives for the part (``make part-clock-report``, run r57).
 
 .. list-table::
    :header-rows: 1
@@ -675,16 +588,16 @@ Each clock's insertion delay lands inside the window that matches the neighbouri
      - Skew within the clock, SS / FF
    * - ring_clk
      - 350 ps (332.5 to 350)
-     - 337.1 ps
-     - 48.9 / 29.1 ps
+     - 346.6 ps
+     - 59.3 / 31.2 ps
    * - io_clk
      - 420 ps (399 to 420)
-     - 403.4 ps
-     - 27.4 / 23.6 ps
+     - 413.7 ps
+     - 35.8 / 35.3 ps
    * - cfg_clk
      - 420 ps (399 to 420)
-     - 407.6 ps
-     - 24.1 / 12.9 ps
+     - 412.1 ps
+     - 16.4 / 9.6 ps
 
 Every port budget counts from the mean arrival of its clock at the block's registers, which stands for the neighbouring stop's equal insertion delay.
 The chip tree must therefore deliver ring_clk to the four ``ring_clk`` pins with equal phase, and any difference between neighbours comes out of the hop between them.
@@ -770,14 +683,14 @@ Every other minimum delay is 0, so the block takes no hold margin from the hub o
 The ring channels have no backpressure.
 Connect ``ring_out_*`` of each stop to ``ring_in_*`` of the next stop downstream, bit for bit.
 When both stops use their whole budget (411 ps each after the 30 ps uncertainty), the hop keeps 941.2 - 30 - 2 x 411 = 89 ps at SS.
-The ring registers sit close to their pins, so each stop uses far less (the SS timing model gives 515.5 ps of clock to output at ``ring_out_req[0]`` and a setup of -207.4 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included), and the rest goes to the hop.
+The ring registers sit close to their pins, so each stop uses far less (the part's SS timing model gives 543.6 ps of clock to output at ``ring_out_req[0]`` and a setup of -183.7 ps at ``ring_in_req[0]``, both counted at the ring_clk pin with the insertion delay included, run r57), and the rest goes to the hop.
 Time the hop at the chip with the blocks' timing models and both stops' clock arrivals.
 
 Ring hold promise
 ~~~~~~~~~~~~~~~~~
 
 The block promises that ``ring_out_*`` changes no earlier than D after the early ring_clk arrival at its reference register, and it relies on the same promise at ``ring_in_*``.
-The reference register is the ring_clk register nearest the mean arrival at that corner, which the constraints name with ``-reference_pin`` (``u_tracker.line[22][44]`` at SS and TT, ``u_tracker.line[26][16]`` at FF in run r37).
+The reference register is the ring_clk register nearest the mean arrival at that corner, which the constraints name with ``-reference_pin`` (in the part, ``u_tracker.line[37][31]`` at SS and ``u_tracker.pred[46][0]`` at TT and FF, run r57).
 D depends on the corner and is the same in both modes.
 
 .. list-table::
@@ -811,41 +724,25 @@ The hold slacks are the same in both modes.
 .. list-table::
    :header-rows: 1
 
-   * - Run r37, worst of the 400 bits
+   * - The part, run r57, worst of the 400 bits
      - SS
      - TT
      - FF
-   * - Reference register, early arrival
-     - 313.7 ps
-     - 224.2 ps
-     - 173.7 ps
-   * - R4, early arrival
-     - 281.6 ps
-     - 203.0 ps
-     - 159.9 ps
-   * - Earliest ``ring_out`` change
-     - 412.3 ps
-     - 290.4 ps
-     - 222.1 ps
    * - X = D + 10 ps + output hold slack
-     - 85 + 10 + 3.6 = 98.6 ps
-     - 55 + 10 + 1.2 = 66.2 ps
-     - 35 + 10 + 3.4 = 48.4 ps
-   * - R1, late arrival
-     - 345.4 ps
-     - 248.1 ps
-     - 196.3 ps
+     - 85 + 10 + 41.1 = 136.1 ps
+     - 55 + 10 + 27.2 = 92.2 ps
+     - 35 + 10 + 23.1 = 68.1 ps
    * - Y = D - input hold slack
-     - 85 - 65.3 = 19.7 ps
-     - 55 - 34.6 = 20.4 ps
-     - 35 - 11.1 = 23.9 ps
+     - 85 - 83.0 = 2.0 ps
+     - 55 - 43.2 = 11.8 ps
+     - 35 - 15.4 = 19.6 ps
    * - Allowance X - Y
-     - 78.9 ps
-     - 45.8 ps
-     - 24.5 ps
+     - 134.1 ps
+     - 80.4 ps
+     - 48.5 ps
 
-The worst ring output and the worst ring input are different bits, and paired bit for bit the allowance is 1.4 to 2.2 ps larger.
-Note that at FF the allowance is 24.5 ps, not the 40 ps (about 20 ps a side) that earlier versions of these notes gave, because the output hold check takes both arrivals early and charges only the hold uncertainty on the upstream side.
+``make part-ring-promise`` gives both slacks and the allowance.
+No allowance is published for the part, whose release 1.1 kept 24.5 ps at FF (run r37).
 A larger skew, with the downstream stop's clock later, must be closed at the chip.
 
 Strap ``stop_id[5:0]`` of each copy to its own stop number.
@@ -856,8 +753,7 @@ Minimum input delay
 
 The block's hold repair assumes that every hub and register port input can change right at the mean arrival of its clock, so it pads those input paths with hold buffers (``hold<N>``).
 If the I/O hub promises that the ``io_*`` inputs change no earlier than X ps after the mean io_clk arrival, or the register master promises the same for the ``cfg_*`` inputs against cfg_clk, every hold path from those inputs gains X ps of slack, and some of the buffers are no longer needed.
-``make hold-promise`` estimates how many from the hand-off views of release 1.2 (run r41).
-The new hold path from ``io_req_valid`` to the stall flag is not the worst path of that input, so the table is the same as for release 1.1 (run r37).
+``make part-hold-promise`` estimates how many from the part's hand-off views (run r57).
 
 .. list-table::
    :header-rows: 1
@@ -871,66 +767,65 @@ The new hold path from ``io_req_valid`` to the stall flag is not the worst path 
      - at 30 ps
    * - ``io_*`` (I/O hub, io_clk)
      - 657
-     - 1,601
-     - 680
-     - 983
-     - 1,073
-     - 1,601
+     - 1,603
+     - 652
+     - 845
+     - 1,002
+     - 1,313
    * - ``cfg_*`` (register master, cfg_clk)
      - 33
-     - 20
-     - 20
-     - 20
-     - 20
-     - 20
+     - 50
+     - 50
+     - 50
+     - 50
+     - 50
    * - Both
      - 690
-     - 1,621
-     - 700
-     - 1,003
-     - 1,093
-     - 1,621
+     - 1,653
+     - 702
+     - 895
+     - 1,052
+     - 1,363
 
-The release 1.2 block holds 2,502 hold buffers, 59 fewer than release 1.1, because those of the old read data logic were removed with it.
-``make hold-classes`` counts them by the worst hold path through each at FF.
+The part holds 2,886 hold buffers (197.6 um2).
+``make part-hold-classes`` counts them by the worst hold path through each at FF.
 
 .. list-table::
    :header-rows: 1
 
    * - Path class
-     - Hold buffers, r37
-     - Hold buffers, r41
+     - Hold buffers, r57
+     - Area, r57
    * - Hub inputs
-     - 1,601
-     - 1,601
+     - 1,603
+     - 120.5 um2
    * - Ring inputs
-     - 67
-     - 67
+     - 356
+     - 20.8 um2
    * - Register port inputs
-     - 20
-     - 20
-   * - Scan ports
-     - 79
-     - 79
-   * - Shift paths between flip-flops
-     - 134
-     - 136
-   * - Register file inputs
-     - 553
-     - 553
-   * - Between registers
-     - 107
      - 46
+     - 2.7 um2
+   * - Scan ports
+     - 77
+     - 5.5 um2
+   * - Shift paths between flip-flops
+     - 122
+     - 7.8 um2
+   * - Register file inputs
+     - 539
+     - 31.9 um2
+   * - Between registers
+     - 143
+     - 8.5 um2
    * - All
-     - 2,561 (178.4 um2)
-     - 2,502 (174.6 um2)
+     - 2,886
+     - 197.6 um2
 
-The worst hold slack of the hub inputs is +26.0 ps at FF and +80.0 ps at SS, and of the register inputs +22.8 ps and +59.5 ps (+22.6 ps and +59.1 ps in release 1.1), the same in both modes.
-Even with no promise the estimate takes out 680 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
-The gain of a promise is therefore its column less the column with no promise: 303 hub buffers at 10 ps, 393 at 20 ps and 921 at 30 ps, which is all of them.
-A promise from the register master gains nothing, because the estimate already takes out all 20 with no promise.
+The worst hold slack of the hub inputs is +22.1 ps at FF and +43.1 ps at SS, and of the register inputs +44.4 ps and +107.7 ps, the same in both modes.
+Even with no promise the estimate takes out 652 hub buffers, because the flow repairs hold with a margin of 10 ps (``HOLD_SLACK_MARGIN`` in ``flow/cts.mk``) and in whole cells, and its timer gives these paths no clock reconvergence credit, while the estimate keeps the slack at 0 in the sign-off timing's view.
+The gain of a promise is therefore its column less the column with no promise: 193 hub buffers at 10 ps, 350 at 20 ps and 661 at 30 ps, which keeps 290 of the 1,603.
+A promise from the register master gains nothing, because the estimate already takes out all 50 with no promise.
 Seventeen hub inputs (``io_req_cmd[95:79]``) and seventeen register inputs (``cfg_addr[1:0]``, ``cfg_wdata[31:24]`` and ``cfg_wdata[7:1]``) have no hold path in either mode and are left out.
-In release 1.0.1, whose hub inputs held 2,891 buffers, the same estimate gave 960, 1,428, 1,931 and 2,384.
 
 For every hub and register input bit, OpenROAD gives the worst hold path at SS and FF in both modes, the hold buffers on it and the delay of each.
 A promise of X ps adds X to the slack of each of these paths.
@@ -955,6 +850,7 @@ A cold reset empties every slot that leaves the stop, so that no flit or reserva
 It empties other stops' flits too, with any data in flight, so give a cold reset only to every stop of the ring together.
 Release the resets in any order once ``stop_id`` is set.
 A stop's number may change under a ring reset, but the number that it gives up must not go to another stop before the first stop's quiet period has ended.
+In releases 1.0 to 1.7, do not change ``stop_id`` under a ring reset (section Erratum: a stop number changed under a ring reset).
 
 ``rst_ring_n`` with ``rst_io_n`` or ``rst_cfg_n`` high resets the whole stop while its pass-through path keeps the ring running, so you can reset one stop while the others carry traffic.
 When it is released, the dividers restart at phase 0, and all three domains leave reset together eight ring_clk cycles later.
@@ -972,45 +868,9 @@ A request can be acknowledged from the second cfg_clk cycle after the reset ends
 Release 1.6: the register reset fix on the 1.0625 GHz part
 ----------------------------------------------------------
 
-Release 1.6 is release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaces release 1.2 as the part that the chip takes.
-Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more now resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*).
-The function is release 1.5's, and the pins, the LEF, the port budgets and the timing constraints are release 1.2's.
-
-The part has no spare cells, so the fix adds eight cells in free sites beside the cells that they join, where fill stood.
-No existing cell is moved, resized or removed.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 44
-
-   * - Cell
-     - Kind
-     - Function
-   * - ``u_clock_reset.cfg_pending``
-     - SDFHx1 (scan flip-flop)
-     - the held request, on the ring_clk leaf of the reset synchronizer's second stage
-   * - ``cfg_fix_pending_inverter``, ``cfg_fix_pending_gate``
-     - INVx2, AO21x1
-     - the request to the gates, and its next state
-   * - ``cfg_fix_reset_gate``
-     - AO21x1
-     - the D input of ``cfg_reset``
-   * - ``cfg_fix_accept_gate_1``, ``cfg_fix_accept_gate_2``
-     - NOR2xp33, OR2x2
-     - the register port's two ``accept`` terms
-   * - ``cfg_fix_id_read_gate``, ``cfg_fix_id_leg_gate``
-     - NOR3xp33, OR2x2
-     - bit 0 of the ID revision
-
-The fix changes 20 nets, and only those are routed again, on M1 to M4.
-The masks that change are M1, V1, M2, V2, M3, V3 and M4, and V4 to M9 are release 1.2's.
-The start of the ECO is release 1.2's database as ``make eco`` rebuilds it, whose DEF, netlist and GDS have the sums that run r49 recorded, and which gives release 1.2's sign-off figures.
-The files of run r41, which signed off release 1.2, were not kept, so the start is not shown identical to them byte for byte.
-
-The held request is a scan flip-flop, so chain 2 grows by one and its output polarity flips.
-The other 15 chains are release 1.2's.
-``buller_ioc_scan_chains.txt`` among the views gives the new order, and ``make check-eco2-chain-notes`` checks the table below against it.
-A chip scan test built from release 1.2's list fails on chain 2.
+Release 1.6 was release 1.2 of the 1.0625 GHz part with the register reset fix of release 1.5 made as a functional ECO, and it replaced release 1.2 as the part that the chip took.
+Every pulse of ``rst_cfg_n`` of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, sections *Registers* and *Register reset*), in release 1.6 and in release 1.8, which takes the fix from the RTL.
+The ECO added eight cells in free sites and routed 20 nets again on M1 to M4 (run r52), and its held request, a scan flip-flop, lengthened chain 2 of release 1.2 as the table gives (``make check-eco2-chain-notes``).
 
 .. list-table::
    :header-rows: 1
@@ -1033,10 +893,6 @@ A chip scan test built from release 1.2's list fails on chain 2.
      - unchanged
      -
      -
-
-The fix leaves the timing that the chip sees as release 1.2 left it: setup +31.4 ps at SS, and the ring outputs' hold against the promise +3.6, +1.2 and +3.4 ps at SS, TT and FF (run r52).
-The held request's crossing pairs are within the limit: -68.4 ps from ``cfg_reset`` to it and 69.7 ps from it to the read data registers at SS, against 70.5 ps for the part's largest pair, which is unchanged.
-The timing models, the constraints of both modes and the abstract are written from the ECO's database by ``make eco2-views``, and the abstract is byte for byte release 1.2's.
 
 Erratum: short register reset pulses
 ------------------------------------
@@ -1072,11 +928,22 @@ Release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part fix the 
 In both, every pulse of two ring_clk cycles or more resets the register domain for at least one cfg_clk cycle, and ``ID`` reads 0x00B1_0C03 (*Buller-IOC interface specification*, section *Register reset*).
 The workaround is not needed with them.
 
+Erratum: a stop number changed under a ring reset
+-------------------------------------------------
+
+Releases 1.0 to 1.7 keep the old number's home records, flits and marks on the ring after ``stop_id`` changes under a ring reset, because the ring stop names itself by the live pin.
+The home then keeps its record of the old number, so a line whose write was ordered before the reset can stay busy for good, and flits and marks of the old number are sunk by no stop.
+Release 1.8 fixes it on the part, the grade and the derivative (interface specification, section A new stop number).
+
+On releases 1.0 to 1.7, do not change ``stop_id`` under a ring reset, or follow a change with a cold reset of every stop of the ring.
+Note that ``ID`` reads 0x00B1_0C03 in releases 1.5 to 1.8 alike, so software cannot tell from it whether a stop has the fix.
+
 Scan
 ----
 
 Sixteen scan chains are stitched by location after placement, each within one clock domain, and each chain is ordered by clock tree leaf once the trees are built.
-The order of every chain is in ``scan_chains.txt`` beside the routed database.
+The order of every chain is in ``scan_chains.txt`` beside the routed database, and the table gives the part's lengths in release 1.8 (run r57).
+Section Release 1.8: the stop number kept through a ring reset gives every chain of the part, and the grade and the derivative have chains of their own.
 Raise ``scan_en`` to shift at 200 MHz on the ``ring_clk`` pin.
 It bypasses the dividers, so every register takes every ring_clk edge, and io_clk and cfg_clk run at the shift rate on their own trees.
 Hold ``scan_en`` low in functional mode.
@@ -1090,7 +957,7 @@ The scan flip-flop of ASAP7 has an inverting output, so the data inverts at ever
      - Flip-flops in each
    * - 0 to 11
      - ring_clk
-     - 462 to 465
+     - 468 to 470
    * - 12 to 14
      - io_clk
      - 408 to 409
@@ -1098,14 +965,10 @@ The scan flip-flop of ASAP7 has an inverting output, so the data inverts at ever
      - cfg_clk
      - 51
 
-``make scan-sim`` shifts a pattern through every chain of the routed netlist, and the exact order of each chain is in ``scan_chains.txt`` beside the routed database.
+``make scan-sim`` shifts a pattern through every chain of the routed netlist.
 
-Release 1.5 adds a flip-flop that is on no scan chain, a spare flip-flop on ring_clk that holds a register reset request until a cfg_clk edge takes it.
-Scan does not load it, and it feeds the register port's captured scan cells on chain 15 (``cfg_ack``, ``cfg_rdata``, ``CTRL`` and ``cfg_reset``), so it is an uncontrolled source in capture.
-Model it as an unknown value (X) in capture when you build the chip's test patterns for release 1.5, or those cells can miscompare.
-Shift is not affected, and faults in the gates that feed the flip-flop are not observed by scan.
-
-Release 1.6 holds the same request in a scan flip-flop that is stitched into chain 2, so scan loads and observes it, and chain 2 grows by one (section Release 1.6).
+Release 1.5's held register reset request was a spare flip-flop on no scan chain.
+In release 1.8 it is a chain flip-flop (``u_clock_reset.cfg_pending``) on all three levels, so scan loads and observes it.
 
 Supply
 ------
@@ -1162,8 +1025,7 @@ The check fails when a view does not load, when a clock of a mode captures no pa
    * - Inter-clock arrival report
      - Insertion delay and skew of each clock, and for every register pair between ring_clk and io_clk or cfg_clk, in both directions, modes and at SS and FF, the launch and capture arrivals and their difference.
 
-The largest launch to capture difference at a crossing is 70.5 ps at SS (ring_clk to cfg_clk) and 29.7 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (run r41, and 70.5 ps and 29.8 ps in run r37).
-Of the new pairs, the stall flag to the counter differs by at most -40.5 ps at SS and the counter to the read data registers by 65.1 ps at SS.
+In the part the largest launch to capture difference at a crossing is 61.5 ps at SS (ring_clk to cfg_clk) and 37.0 ps at FF (ring_clk to io_clk), in both modes, against 80 ps (``make part-clock-report``, run r57).
 
 Timing the block flat
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1216,10 +1078,11 @@ Release 1.7: the compact derivative
 -----------------------------------
 
 Release 1.7 is the block for the chip's cost-reduced derivative, which gives each I/O stop a slot of 160 by 100 um.
-It has release 1.6's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out anew inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
+It has the part's function, registers, ``ID`` (0x00B1_0C03), port budgets and clocks, laid out inside an outline of 159.948 by 99.900 um, so its LEF, pins, supply straps, scan chains, spare cells, hold buffers and timing models are its own.
 The design plan (section Release 1.7: a compact derivative of the 1.0625 GHz part) derives the outline and the floorplan.
-Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of release 1.6 with the derivative's own LEF, chain list and spare list.
-The figures in this section come from run r55.
+Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of the part with the derivative's own LEF, chain list and spare list.
+Release 1.8 lays it out anew in the same outline, and its LEF is byte for byte release 1.7's (SHA-256 27dd954f4cf1).
+The figures of its layout in this section come from run r57, and the sign-off figures from run r55 (section Figures against release 1.6).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1293,9 +1156,8 @@ If the derivative chip's bump grid has another phase, tell the block owner, sinc
 Clocks
 ~~~~~~
 
-``ring_clk`` enters at the north-east corner as before.
-At SS the mean insertion delay is 336.4 ps on ring_clk, 414.8 ps on io_clk and 405.5 ps on cfg_clk, and the skew 48.1, 51.7 and 31.0 ps.
-The largest arrival difference at a crossing is 79.6 ps, from ring_clk's ``u_tracker.offer_valid`` to the read clock of RRB macro 0 on io_clk, against the 80 ps limit, and 73.2 ps from ring_clk to cfg_clk.
+``ring_clk`` enters at the north-east corner as before, and section Clocks of the derivative gives release 1.8's insertion delay, skew and crossings.
+Release 1.7's thinnest crossing differed by 79.6 ps at SS against the 80 ps limit (run r55).
 The inter-clock arrival report is ``buller_ioc_clock_report.txt`` among the views.
 
 Scan chains of the derivative
@@ -1440,7 +1302,7 @@ Its shift hold then sees only that leaf's skew, whereas next to a flip-flop of a
 The chain then grows by one, its output polarity flips, and the chip's scan patterns must follow the new chain list.
 
 A spare gate and up to 25 um of wire take about 35 to 70 ps at SS.
-The table gives, from the derivative's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make compact-setup-reach``), where such a fix fits.
+The table gives, from the derivative's final timing at SS in the functional mode, the setup endpoints by capture clock and path class and those with at least 100 ps of slack (``make compact-setup-reach``, run r57), where such a fix fits.
 
 .. list-table::
    :header-rows: 1
@@ -1454,7 +1316,7 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - crossings
      - ring_clk
      - 51
-     - 30
+     - 47
    * - cfg_clk
      - other logic
      - cfg_clk
@@ -1474,12 +1336,12 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - scan
      - ring_clk
      - 52
-     - 43
+     - 41
    * - io_clk
      - crossings
      - ring_clk
      - 19
-     - 15
+     - 12
    * - io_clk
      - hub ports
      - io_clk
@@ -1504,27 +1366,22 @@ The table gives, from the derivative's final timing at SS in the functional mode
      - scan
      - ring_clk
      - 1,229
-     - 1,086
+     - 1,180
    * - ring_clk
      - crossings
      - cfg_clk
-     - 13
-     - 13
+     - 11
+     - 11
    * - ring_clk
      - crossings
      - io_clk
-     - 2,616
-     - 2,546
-   * - ring_clk
-     - macro writes
-     - cfg_clk
-     - 1
-     - 1
+     - 2,641
+     - 2,594
    * - ring_clk
      - macro writes
      - ring_clk
-     - 637
-     - 637
+     - 638
+     - 638
    * - ring_clk
      - other logic
      - none (static input)
@@ -1533,13 +1390,13 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - other logic
      - ring_clk
-     - 3,711
-     - 3,670
+     - 3,915
+     - 3,766
    * - ring_clk
      - ring pipeline
      - cfg_clk
      - 16
-     - 16
+     - 6
    * - ring_clk
      - ring pipeline
      - none (static input)
@@ -1548,8 +1405,8 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - ring pipeline
      - ring_clk
-     - 4,437
-     - 4,388
+     - 4,282
+     - 4,217
    * - ring_clk
      - scan
      - cfg_clk
@@ -1563,34 +1420,40 @@ The table gives, from the derivative's final timing at SS in the functional mode
    * - ring_clk
      - scan
      - ring_clk
-     - 5,613
-     - 4,947
+     - 5,649
+     - 4,940
    * - ring_clk
      - tracker match
      - io_clk
      - 336
-     - 0
+     - 1
    * - ring_clk
      - tracker match
      - ring_clk
      - 432
-     - 406
+     - 385
+   * - All
+     -
+     -
+     - 23,157
+     - 21,724
 
 Every hub port, register port and macro write path keeps 100 ps or more, and so do nearly all paths inside each clock and from io_clk into ring_clk.
-No tracker match path launched on io_clk keeps 100 ps, and about four in ten crossings from ring_clk into cfg_clk and one in eight scan paths keep less, so a fix on those needs a new layout.
+Only one of the 336 tracker match paths launched on io_clk keeps 100 ps, and ten of the 16 ring pipeline paths launched on cfg_clk, seven of the 19 crossings into io_clk, four of the 51 crossings into cfg_clk and about one in nine scan paths keep less, so a fix on those needs a new layout.
 
 Ring hold promise and lateness between two derivative stops
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative keeps the promise of 85, 55 and 35 ps at SS, TT and FF, with its worst ring output at +44.5, +38.2 and +33.4 ps (``make compact-ring-promise``).
+The derivative keeps the promise of 85, 55 and 35 ps at SS, TT and FF, with its worst ring output at +29.8, +19.6 and +16.9 ps and its worst ring input at +114.5, +70.3 and +41.0 ps (``make compact-ring-promise``, run r57).
 Its ring outputs have release 1.1's flip-flop and inverter, and a hold buffer (HB1xp67) as their port buffer.
-Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 179.6, 119.6 and 82.4 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
+Derived as in section Ring hold promise, the clock of a downstream derivative stop may be up to 154.4, 99.9 and 68.0 ps later than the upstream stop's at SS, TT and FF, and the derivative publishes the grade's figures, at least 110.3, 67.3 and 41.8 ps, on which a chip of the derivative may rely between any two of its stops.
 The ring inputs are padded on purpose to keep that allowance, as on the grade.
 
 Figures against release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The figures come from the sign-off command unless a make target is named, release 1.6's from run r52 and release 1.7's from run r55.
+Release 1.8's layout of the derivative is not signed off yet, so its sign-off figures are not given here, and section Figures of release 1.8 gives its timing, clock and hold buffer figures (run r57).
 
 .. list-table::
    :header-rows: 1
@@ -1608,9 +1471,6 @@ The figures come from the sign-off command unless a make target is named, releas
    * - Cells, standard-cell area
      - 39,484, 5,406.29 um2
      - 41,002 (1,254 of them spare cells), 5,664.99 um2
-   * - Hold buffers (``make hold-classes``)
-     - 2,502 (174.6 um2)
-     - 2,342 (177.8 um2), 1,113 on the hub inputs and 425 on the ring inputs
    * - Wire length
      - 379,623 um
      - 379,505 um
@@ -1620,18 +1480,6 @@ The figures come from the sign-off command unless a make target is named, releas
    * - Hold, worst endpoint, SS / TT / FF
      - +3.6 / +1.2 / +3.4 ps (ring outputs)
      - +19.4 / +13.2 / +3.6 ps, both modes
-   * - Ring hold promise, SS / TT / FF (``make ring-promise``)
-     - +3.6 / +1.2 / +3.4 ps
-     - +44.5 / +38.2 / +33.4 ps
-   * - Lateness allowed between two stops of the same release, SS / TT / FF
-     - not published for the part
-     - 179.6 / 119.6 / 82.4 ps, published as at least 110.3 / 67.3 / 41.8 ps
-   * - Insertion delay ring_clk, io_clk, cfg_clk; skew within each clock, SS (``make clock-report``)
-     - 337.4, 403.4, 407.9 ps; 59.1, 27.4, 24.5 ps
-     - 336.4, 414.8, 405.5 ps; 48.1, 51.7, 31.0 ps
-   * - Largest crossing pair difference at SS
-     - 70.5 ps (ring_clk to cfg_clk)
-     - 79.6 ps (ring_clk to io_clk), 73.2 ps (ring_clk to cfg_clk)
    * - Sign-off power (typical corner, workload), static drop VDD / VSS
      - 109.24 mW, 1.70% / 1.60%
      - 109.71 mW, 1.76% / 1.82%
@@ -1651,6 +1499,115 @@ Release 1.8: the stop number kept through a ring reset
 Release 1.8 keeps the stop's earlier numbers through a ring reset, so that a change of ``stop_id`` under a ring reset leaves no home record, flit or mark of the old number on the ring (interface specification, section A new stop number).
 When the number changed, the stop sends two stop reset notices after the reset, one with its new number and one with the number of its last ready period, and the ring's homes must drop their records on each.
 The part, the grade and the derivative are laid out anew from this RTL, so the scan chains, hold buffers and timing models of each are new, and a chip test or timing model built from an earlier release's views does not fit.
+Their outlines, pins and abstracts stay as they were.
+The LEF of the part and of the grade is byte for byte release 1.2's (SHA-256 e0a9c926899b), and the derivative's is release 1.7's (27dd954f4cf1).
+The figures of the three layouts come from run r57.
+The grade's layout passed its whole sign-off run (``SIGNOFF PASS``, 28 checks), and the part's and the derivative's are not signed off yet, so where these notes give their sign-off figures, those are of earlier releases with the run named.
+
+Ring outputs of the part
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ring output of the part is driven by release 1.1's SDFHx1 flip-flop and INVx1, with an HB2xp67 hold buffer as its port buffer (``RING_OUTPUT_CELLS`` in ``part/part.mk``).
+With the cells that the flow chose, 220 outputs missed the promise at SS by up to 12.2 ps, and the derivative's HB1xp67 left the longest output wire at 200.6 ps of slew against the 200 ps limit (record of run r57).
+The outputs now meet the promise as the table gives (``make part-ring-promise``), against 3.6, 1.2 and 3.4 ps in release 1.6 (run r52), and section Ring hold promise derives the lateness allowed between two part stops from these slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Promise D
+     - Worst ring output against D, run r57
+   * - SS
+     - 85 ps
+     - +41.1 ps (``ring_out_data[72]``)
+   * - TT
+     - 55 ps
+     - +27.2 ps (``ring_out_data[72]``)
+   * - FF
+     - 35 ps
+     - +23.1 ps (``ring_out_data[72]``)
+
+Hub input reserve of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's hold repair pads ``io_req_valid`` 20 ps beyond the flow's hold margin of 10 ps (``HUB_INPUT_HOLD_RESERVE`` and ``HUB_INPUT_HOLD_RESERVE_PORTS`` in ``fast/fast.mk``).
+The flow counts the neighbour's port buffer in its hold repair, which the hand-off views leave out, and the input buffer of ``io_req_valid`` had become a hold buffer, whose delay depends on the input slew.
+With a reserve of 4 ps the SS timing model still missed the input's hold budget by 3.3 ps (record of run r57).
+With 20 ps the timing models give ``io_req_valid`` +77.3, +59.6 and +38.5 ps of hold slack at SS, TT and FF (``buller_ioc_ss_ports.txt`` to ``buller_ioc_ff_ports.txt`` among the views, run r57).
+
+Clocks of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative aims io_clk at 415 ps, 5 ps under the part's aim, and keeps the roots of its clock trees in the landing passes after the first (``CLOCK_AIMS`` and ``CLOCK_REFINE_KEEP_ROOTS`` in ``compact/compact.mk``).
+Its io_clk registers that capture from ring_clk stay on the local tree, whose late end had set the crossing from the ring_clk sequencer to ``io_rsp_valid`` at 82.3 ps against the 80 ps limit (record of run r57).
+The table gives the figures of ``make compact-clock-report``, the same in both modes (run r57).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean insertion delay at SS
+     - Window
+     - Skew within the clock, SS / FF
+   * - ring_clk
+     - 337.7 ps
+     - 332.5 to 350 ps
+     - 52.6 / 33.2 ps
+   * - io_clk
+     - 410.2 ps
+     - 399 to 420 ps
+     - 42.1 / 43.7 ps
+   * - cfg_clk
+     - 406.8 ps
+     - 399 to 420 ps
+     - 26.0 / 18.1 ps
+
+The largest arrival difference at a crossing is 71.9 ps at SS, from ring_clk's ``u_clock_reset.state[1]`` to ``u_reg_port.cfg_rdata[0]`` on cfg_clk, against the 80 ps limit.
+From the same register to ``u_read_return.io_rsp_valid`` on io_clk it is 71.6 ps, and at FF the largest is 44.7 ps (ring_clk to io_clk).
+
+Figures of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each level's figures from run r57: the slacks of the flow's final timing, the ring promise check, the clock report, the hold classes and the abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Part (``buller_ioc``)
+     - Grade (``buller_ioc_fast``)
+     - Derivative (``buller_ioc_compact``)
+   * - Setup, slow / fast corner (flow's final timing)
+     - +24.2 / +257.2 ps
+     - +6.6 / +170.5 ps
+     - +25.0 / +274.5 ps
+   * - Hold, slow / fast corner (flow's final timing)
+     - +25.7 / +11.9 ps
+     - +18.4 / +5.9 ps
+     - +14.6 / +6.2 ps
+   * - Ring outputs against the hold promise, SS / TT / FF
+     - +41.1 / +27.2 / +23.1 ps
+     - +7.4 / +8.5 / +7.5 ps
+     - +29.8 / +19.6 / +16.9 ps
+   * - Insertion delay at SS, ring_clk / io_clk / cfg_clk
+     - 346.6 / 413.7 / 412.1 ps
+     - 334.9 / 412.1 / 407.6 ps
+     - 337.7 / 410.2 / 406.8 ps
+   * - Largest crossing difference at SS
+     - 61.5 ps (ring_clk to cfg_clk)
+     - 74.1 ps (ring_clk to cfg_clk)
+     - 71.9 ps (ring_clk to cfg_clk)
+   * - Hold buffers, on the hub inputs and on the ring inputs
+     - 2,886 (197.6 um2), 1,603 and 356
+     - 2,119 (169.2 um2), 1,171 and 402
+     - 2,004 (158.1 um2), 1,121 and 400
+   * - LEF, SHA-256
+     - e0a9c926899b, release 1.2's
+     - e0a9c926899b, release 1.2's
+     - 27dd954f4cf1, release 1.7's
+
+The grade's sign-off timing gives +7.4 ps of setup at SS and +4.4 ps of hold at FF (run r57).
 
 Scan chains of the part
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1784,15 +1741,13 @@ Open items
 ----------
 
 * The timing models relate every port to ring_clk, so the hub and register ports need multicycle paths of 2 and 4 (hold 1 and 3) at the chip, under the divider phase.
-* The FF model gives ``scan_en`` 239.6 ps of setup slack where the block has 307.9 ps. It is pessimistic, so it is safe.
-* Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs miss the hold promise by up to 36.2, 25.3 and 16.0 ps at SS, TT and FF, while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. ``make views`` lists these 400 checks as left to the sign-off timing.
+* The FF models give ``scan_en`` less setup slack than the block has: 240.5 against 314.7 ps in the part, 172.0 against 226.3 ps in the grade (97.8 against 173.4 ps at TT) and 228.6 against 298.7 ps in the derivative (run r57). They are pessimistic, so they are safe.
+* Timed with the models in a timer that takes the reference register's late arrival less the reconvergence credit, as the router's does, the ring outputs keep +0.1, -0.5 and +3.2 ps against the hold promise at SS, TT and FF in the part, -30.7, -5.5 and -11.4 ps in the grade and -8.5, -6.7 and -2.5 ps in the derivative (run r57), while the sign-off timing, which takes its early arrival as OpenSTA does, meets it at every corner. The views list these 400 checks of each level as left to the sign-off timing.
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
-* The minimum input delay of 0 on the hub inputs costs the block 1,601 hold buffers (the record of run r26). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
-* Release 1.4 of the grade pads its ring inputs on purpose (553 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 1.2, 0.1 and 3.3 ps at SS, TT and FF (section Ring hold promise between grade stops). Its hub inputs carry 940.
-* Release 1.5 used the spare flip-flop rule for a crossing: its spare flip-flop joins a leaf of ring_clk's crossing branch, and the clock report checks it against every cfg_clk register that it reaches (section Release 1.5: the register reset fix).
-* After release 1.5, the groups with no used cell leave a site whose fourth-nearest whole group is 30.40 um away, and AOI22x1, OAI22x1 and INVx2 cells are scarcer near the register port, so the next metal-only fix there may need longer wires or a new layout.
-* Release 1.5's spare flip-flop is on no scan chain, so scan cannot load it and does not observe the gates that feed it (section Scan).
+* The minimum input delay of 0 on the hub inputs costs the part 1,603 hold buffers and the grade 1,171 (run r57). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
+* The grade pads its ring inputs on purpose (402 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 7.4, 8.5 and 7.5 ps at SS, TT and FF (section Ring hold promise between grade stops).
+* The part's and the derivative's release 1.8 layouts are not signed off yet, so their power, drop, cell counts and the derivative's spare reach in these notes are those of earlier releases.
 * The workaround of the erratum, four ring_clk cycles of ``rst_cfg_n``, has no margin for a pin that is not timed to ring_clk (section Erratum: short register reset pulses).
-* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, and release 1.5's by ``make fast-eco1-views`` into ``build/fast_eco1/flow/handoff``. Their timing models, like release 1.2's, leave the ring outputs' hold promise to the sign-off timing.
-* Release 1.7's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from release 1.6's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
-* Release 1.7's thinnest crossing, from ring_clk's ``u_tracker.offer_valid`` to RRB macro 0's io_clk read clock, differs by 79.6 ps at SS against the 80 ps limit, so a change to its io_clk tree needs the clock report run again.
+* The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, the part's by ``make part-views`` into ``build/part/flow/handoff``. Their timing models leave the ring outputs' hold promise to the sign-off timing.
+* The derivative's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from the part's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
+* The thinnest crossings of release 1.8 differ by 74.1 ps in the grade and 71.9 ps in the derivative at SS (ring_clk to cfg_clk) against the 80 ps limit, so a change to a clock tree of either needs the clock report run again.
