@@ -368,7 +368,7 @@ Power and thresholds of the grade
 
 The grade runs every clock 12.9% faster, so its power at the same activity per cycle is higher.
 The grade's sign-off power is 123.06 mW on its workload at the typical corner, with the stated macro power of 0.452 mW added to each macro's own Liberty power (run r57), against 122.76 mW in release 1.4 (run r46).
-The part's was 109.23 mW in release 1.2, at 0.4 mW a macro (run r41).
+The part's is 109.67 mW (run r58).
 ``make fast-power-groups`` groups the grade's sign-off power table as ``make power-groups`` does the part's.
 
 .. list-table::
@@ -982,14 +982,14 @@ If the chip's bumps land elsewhere, run the analysis again with your own points.
 .. list-table::
    :header-rows: 1
 
-   * - Static drop of the block, run r37
+   * - Static drop of the part, run r58
      - VDD
      - VSS
-   * - Sign-off, each macro at its Liberty power plus 0.4 mW (109.2 mW)
-     - 1.70%
+   * - Sign-off, each macro at its Liberty power plus 0.4 mW (109.67 mW)
+     - 1.83%
      - 1.60%
-   * - ``make ir-drop``, each macro at the specification's 0.4 mW (26.4 mW)
-     - 1.06%
+   * - ``make ir-drop``, each macro at the specification's 0.4 mW (27.0 mW)
+     - 1.25%
      - 0.91%
 
 The limit is 3% a rail for the block, its share of the chip's limit, and the chip grid's drop adds to it.
@@ -1082,7 +1082,7 @@ It has the part's function, registers, ``ID`` (0x00B1_0C03), port budgets and cl
 The design plan (section Release 1.7: a compact derivative of the 1.0625 GHz part) derives the outline and the floorplan.
 Its views are built by ``make compact-views`` into ``build/compact/flow/handoff`` and are those of the part with the derivative's own LEF, chain list and spare list.
 Release 1.8 lays it out anew in the same outline, and its LEF is byte for byte release 1.7's (SHA-256 27dd954f4cf1).
-The figures of its layout in this section come from run r57, and the sign-off figures from run r55 (section Figures against release 1.6).
+The figures of its layout in this section come from run r57, and the sign-off figures from run r58, which rebuilt that layout byte for byte (section Figures against release 1.6).
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1294,7 +1294,7 @@ Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative carries 66 spare groups of release 1.4's mix (section Spare cells and metal-only fixes), except that the two flip-flops of each group are SDFHx1, the scan flip-flop of the chains, with D, SI, SE and CLK on the group's tie-low net.
-Every standard-cell site has four groups within 24.84 um and every site within 10 um of a core corner two within 24.52 um.
+Every standard-cell site has four groups within 24.84 um and every site within 10 um of a core corner two within 24.52 um (``make compact-check-routed``, run r58).
 ``buller_ioc_spare_cells.txt`` among the views lists every spare cell with its group, cell, threshold, place and orientation, and ``doc/floorplan_compact.png`` draws the groups in red.
 
 A fix that uses a spare flip-flop joins its clock pin to a leaf of its clock and should stitch it into a chain between two chain flip-flops of that same leaf: cut the chain between them, take the first one's output to the spare's SI, the spare's QN to the second one's SI, and the spare's SE to the scan enable net of that leaf's flip-flops.
@@ -1452,45 +1452,55 @@ The ring inputs are padded on purpose to keep that allowance, as on the grade.
 Figures against release 1.6
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures come from the sign-off command unless a make target is named, release 1.6's from run r52 and release 1.7's from run r55.
-Release 1.8's layout of the derivative is not signed off yet, so its sign-off figures are not given here, and section Figures of release 1.8 gives its timing, clock and hold buffer figures (run r57).
+The figures come from the sign-off command unless a make target is named, release 1.6's from run r52, release 1.7's from run r55 and release 1.8's from run r58.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 31 23 23 23
 
    * - Figure
      - Release 1.6 (r52)
      - Release 1.7 (r55)
+     - Release 1.8 (r58)
    * - Die, core
      - 171.072 x 106.920 um (18,291 um2), 17,109 um2
+     - 159.948 x 99.900 um (15,979 um2), 14,875 um2
      - 159.948 x 99.900 um (15,979 um2), 14,875 um2
    * - Utilization, macros included, at the floorplan and routed (``make check-routed``)
      - 52.5%, about 57.6%
      - 62.1% (with the spare cells), 67.6%
+     - 61.0% (before the spare cells), 67.3%
    * - Cells, standard-cell area
      - 39,484, 5,406.29 um2
      - 41,002 (1,254 of them spare cells), 5,664.99 um2
+     - 41,337 (1,254 of them spare cells), 5,617.60 um2
    * - Wire length
      - 379,623 um
      - 379,505 um
+     - 372,607 um
    * - Setup at SS, func / shift
      - +31.4 / +313.8 ps
      - +26.6 / +292.8 ps
+     - +23.9 / +486.5 ps
    * - Hold, worst endpoint, SS / TT / FF
      - +3.6 / +1.2 / +3.4 ps (ring outputs)
      - +19.4 / +13.2 / +3.6 ps, both modes
+     - +13.9 / +14.0 / +6.1 ps, both modes
    * - Sign-off power (typical corner, workload), static drop VDD / VSS
      - 109.24 mW, 1.70% / 1.60%
      - 109.71 mW, 1.76% / 1.82%
+     - 109.50 mW, 1.73% / 1.82%
    * - SLVT share, drop at 0.4 mW a macro (``make own-checks``)
      - 1.23%, 1.06% / 0.91%
      - 0.24%, 1.14% / 0.98%
+     - 0.74%, 1.12% / 1.05%
    * - Throughput, write / read / mixed
+     - 34.0 GB/s each
      - 34.0 GB/s each
      - 34.0 GB/s each
    * - Spare cell groups
      - none
+     - 66, four within 24.84 um of every site
      - 66, four within 24.84 um of every site
 
 Release 1.8: the stop number kept through a ring reset
@@ -1502,7 +1512,7 @@ The part, the grade and the derivative are laid out anew from this RTL, so the s
 Their outlines, pins and abstracts stay as they were.
 The LEF of the part and of the grade is byte for byte release 1.2's (SHA-256 e0a9c926899b), and the derivative's is release 1.7's (27dd954f4cf1).
 The figures of the three layouts come from run r57.
-The grade's layout passed its whole sign-off run (``SIGNOFF PASS``, 28 checks), and the part's and the derivative's are not signed off yet, so where these notes give their sign-off figures, those are of earlier releases with the run named.
+Run r58 rebuilt the three layouts byte for byte from a clean checkout, and each passed its whole sign-off run (``SIGNOFF PASS``, 28 checks), so the sign-off figures of these notes for release 1.8 are run r58's.
 
 Ring outputs of the part
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,9 +21,9 @@ FAST_SIGNOFF_THREADS ?= 4
 # top net is driven by a pad weaker than BUFx3, whose slew reached the limit.
 FAST_SYNTH_VTS := RVT LVT
 FAST_LEAK_PRICE := 0.01
-# io_req_valid is padded 4 ps beyond the hold margin, because the hand-off
+# io_req_valid is padded 20 ps beyond the hold margin, because the hand-off
 # timing models leave out the neighbour's port buffer and it otherwise missed
-# its budget in them by 3.3 ps.
+# its budget in them by 3.3 ps, which a 4 ps reserve left as it was.
 # The core is the part's, 3,088 sites by 190 rows, so that the grade keeps the
 # part's outline, pins and grid, although its low-threshold netlist rounds up
 # to one more row pair at 53%.
