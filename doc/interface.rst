@@ -463,7 +463,7 @@ Every address is acknowledged.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x00B1_0C03 in releases 1.5 and 1.6. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 in releases 1.2 to 1.4 (0x00B1_0C02), 0x03 in release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part.
+     - 0x00B1_0C03 in releases 1.5 to 1.8. Bits 7:0 are the revision: 0x01 up to release 1.1, 0x02 in releases 1.2 to 1.4 (0x00B1_0C02), 0x03 from release 1.5 of the 1.2 GHz grade and release 1.6 of the 1.0625 GHz part on, release 1.7's derivative and every level of release 1.8 included.
    * - 0x0004
      - ``STOP``
      - RO

@@ -4,6 +4,73 @@ Release notes
 These notes give the releases of Buller-IOC, the ring-snooped I/O coherence agent ``buller_ioc``, newest first.
 Each release is given with its tag, its figures and the run that signed it off.
 
+Release 1.8
+-----------
+
+Release 1.8 (tag ``v1.8``) keeps a stop's earlier numbers through a ring reset.
+Up to release 1.7 a change of ``stop_id`` under a ring reset left the home records, flits and marks of the old number on the ring, so a line whose write was ordered before the reset could stay busy at its home for good.
+The stop now takes ``stop_id`` once, in the first cycle of the quiet period, sinks and unmarks the flits and marks of its new number, of the number of its last ready period and of the last three quiet periods that a ring reset cut short, and sends a second stop reset notice with the old number (the interface specification, section A new stop number).
+A number that one stop gives up must not go to another stop before the first one's quiet period ends.
+``ID`` stays 0x00B1_0C03, so software cannot tell release 1.8 from releases 1.5 to 1.7.
+
+The fix is the RTL patch ``eco/stop_id.patch``, and the bench's new run ``+test=stop_id_change`` shows the fault on release 1.7's function and its absence on release 1.8's (record r56).
+The part, the grade and the derivative share the RTL, so release 1.8 lays out all three anew from it, each with its own settings (the design plan, section Release 1.8), and no ECO stage is run.
+The part and the grade keep the outline, pins, supply straps and abstract of releases 1.1 to 1.6 (LEF byte for byte release 1.2's), and the derivative those of release 1.7, while the scan chains, hold buffers, spare cells and timing models of each are new (the integration notes, section Release 1.8).
+The ECO stages of releases 1.2, 1.5 and 1.6 edit databases that release 1.8 no longer builds, and they run from commit 17e2325 (tag ``v1.7``).
+
+Its design, constraint, layout and sign-off files are those of commit acf52c7, and the records of runs r56 (the fix and its test), r57 (the layouts) and r58 (the release run) describe the work.
+
+Sign-off of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r58, ``make signoff`` from a clean checkout of commit acf52c7 with an empty build folder and each level recording its figures, built the three levels side by side, byte for byte as run r57's last layouts, and signed them off in 57 min 52 s (record r58).
+Each level gave ``SIGNOFF PASS`` with 28 checks passed and 18 figures recorded in ``runs/signoff.csv``, and the project's own checks, the chain checks, the register reset sweep (48 of 48 cases caught), the ring promise check and its bad copy, the lateness test of the grade and the derivative, and the routed floorplan, scan and spare check passed on each.
+``make signoff-release`` then passed the release bars on the three configurations of the same build in 39 min 10 s, each ``SIGNOFF PASS`` with 29 checks passed and its figures within the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure (run r58)
+     - Part
+     - Grade
+     - Derivative
+   * - Setup at SS, func / shift
+     - +29.4 / +468.4 ps
+     - +7.4 / +476.7 ps
+     - +23.9 / +486.5 ps
+   * - Hold at SS / TT / FF, and ring outputs against the promise
+     - +36.8 / +25.7 / +12.7 ps, and +41.1 / +27.2 / +23.1 ps
+     - +7.4 / +8.5 / +4.4 ps, and +7.4 / +8.5 / +7.5 ps
+     - +13.9 / +14.0 / +6.1 ps, and +29.8 / +19.6 / +16.9 ps
+   * - Largest crossing difference at SS
+     - 61.5 ps
+     - 74.1 ps
+     - 71.9 ps
+   * - Cells, standard-cell area
+     - 40,656, 5,470.58 um2
+     - 40,776, 5,622.35 um2
+     - 41,337, 5,617.60 um2
+   * - Power, drop VDD / VSS on the sign-off basis
+     - 109.67 mW, 1.83% / 1.60%
+     - 123.06 mW, 1.83% / 1.86%
+     - 109.50 mW, 1.73% / 1.82%
+   * - Throughput
+     - 34.0 GB/s each
+     - 38.4 GB/s each
+     - 34.0 GB/s each
+
+Open points of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* No bench run cuts three quiet periods short in a row, changes the pin between a cold reset and the first quiet period, or gives a given-up number to another stop, so those cases rest on the design plan's reasoning.
+* With an unchanged number, a mark made before a ring reset that comes back while the stop holds a new reservation in the quiet period is still taken for that reservation, as in every release since 1.0, so the stop may have two marks on the ring for up to a circuit.
+* Four mutants of release 1.8's draw survive (1, 17, 97 and 106), and rest on reasoning, since ``make prove-mutants`` was not run on them.
+* ``ID`` does not tell release 1.8 from releases 1.5 to 1.7.
+* The grade's setup margin is +7.4 ps at SS, its worst hold at FF +4.4 ps, and its ring outputs meet the hold promise by 7.4, 8.5 and 7.5 ps.
+* The part's largest crossing difference is 61.5 ps, the grade's 74.1 ps and the derivative's 71.9 ps, against the 80 ps limit.
+* The derivative aims io_clk 5 ps lower than the part, at 415 ps, because its io_clk registers that capture from ring_clk stay on the local tree.
+
 Release 1.7
 -----------
 

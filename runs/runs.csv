@@ -63,4 +63,4 @@ r54_compact_layout,2026-12-21,,signoff,8.9,0.0,-4.8,0,0,,5575,"first routed layo
 r55_release_1_7,2026-12-22,b4b5f6e,signoff,26.6,0.0,3.6,0,0,41002,5665,"make signoff THREADS=6 from a clean checkout in 119 min 39 s: releases 1.1, 1.2, 1.4, 1.5 and 1.6 rebuilt with the r37, r49 and r52 sums and SIGNOFF PASS (29, 30, 29, 30, 29); release 1.7 compact derivative in 159.948 x 99.900 um, SIGNOFF PASS (28, 18 figures recorded) with its own checks; the run ended with an error because the ring promise test's bad copy was too mild for the derivative, fixed in fc59bfc and 3648123 and passed on the r55 build; signoff-release PASS on all six in 101 min 44 s (record r55)"
 r56_stop_id_fix,2026-12-23,5c49532,bench,,,,,,,,"stop_id change under a ring reset: +test=stop_id_change fails on release 1.7's function (old number's home record kept, read retried for good, flits and marks of 21 left on the ring); three steps of the fix (number taken in every quiet cycle, then once per quiet period with three cut numbers, then stale marks never taken for the held reservation), each seen failing on the test's later phases until the last; coverage 99.4% lines, 99.6% branches, mutants 28 of 30 and 18 of 20 (record r56)"
 r57_release_1_8_layouts,2026-12-23,acf52c7,signoff,7.4,0.0,4.4,0,0,40776,5622,"first layouts of the part, the grade and the derivative from release 1.8's RTL on the development build: part and grade kept at release 1.1's core (CORE_OUTLINE); grade io_req_valid model hold miss 3.3 ps fixed by a 20 ps reserve, grade SIGNOFF PASS (28); derivative crossings 85.4 and 82.3 ps fixed by landing passes that keep the roots and an io_clk aim of 415 ps (71.9 ps); part ring promise -12.2 ps at SS fixed by hold-buffer port buffers, then slew 200.6 and 229.7 ps fixed by HB2xp67 and BUFx3 clock pads (record r57)"
-r58_release_1_8,2026-12-23,acf52c7,signoff,29.4,0.0,12.7,0,0,40656,5471,"make signoff from a clean checkout in 57 min 52 s: part, grade and derivative rebuilt byte for byte as run r57's last layouts and SIGNOFF PASS on each (28 checks, 18 figures recorded each), own checks, chain checks, ring promise and lateness tests and routed floorplan checks passing; grade +7.4 ps, derivative +23.9 ps setup at SS (record r58)"
+r58_release_1_8,2026-12-23,acf52c7,signoff,29.4,0.0,12.7,0,0,40656,5471,"make signoff from a clean checkout in 57 min 52 s: part, grade and derivative rebuilt byte for byte as run r57's last layouts and SIGNOFF PASS on each (28 checks, 18 figures recorded each), own checks, chain checks, ring promise and lateness tests and routed floorplan checks passing; grade +7.4 ps, derivative +23.9 ps setup at SS; signoff-release PASS on all three (29 checks each) in 39 min 10 s (record r58)"
