@@ -1817,12 +1817,12 @@ The bench is release 1.6's with ``eco/stop_id_bench.patch``, which adds the test
      - Settings
    * - ``buller_ioc``
      - ``build/part``
-     - Release 1.1's, with release 1.1's core of 3,088 sites by 190 rows (``CORE_OUTLINE``), 53.0% at the floorplan
+     - Release 1.1's, with release 1.1's core of 3,088 sites by 190 rows (``CORE_OUTLINE``), 53.0% at the floorplan, release 1.1's ring output flip-flop and inverter with an HB2xp67 port buffer, and clock pads of BUFx3 and larger
    * - ``buller_ioc_fast``
      - ``build/fast``
-     - Release 1.4's, with the part's core (``CORE_OUTLINE``), 53.1% at the floorplan, and ``io_req_valid`` padded beyond the hold margin
+     - Release 1.4's, with the part's core (``CORE_OUTLINE``), 53.1% at the floorplan, and ``io_req_valid`` padded 20 ps beyond the hold margin
    * - ``buller_ioc_compact``
      - ``build/compact``
-     - Release 1.7's, with the roots of the clock trees kept after their first landing
+     - Release 1.7's, with a clock tree's root kept after its first landing where its pads can land it, and io_clk aimed at 415 ps
 
-Synthesis of the new RTL maps 4,627 um\ :sup:`2` of cells with their scan twins (4,638 um\ :sup:`2` on the grade's thresholds), which at 53% rounds the part's and the grade's core up by one row pair. Both keep release 1.1's core, so their outline, pins, supply straps and abstract stay those of releases 1.1 to 1.6, at 53.0% and 53.1% starting utilization.
+Synthesis of the new RTL maps 4,627 um\ :sup:`2` of cells with their scan twins (4,638 um\ :sup:`2` on the grade's thresholds), which at 53% rounds the part's and the grade's core up by one row pair. Both keep release 1.1's core, so their outline, pins, supply straps and abstract stay those of releases 1.1 to 1.6, at 53.0% and 53.1% starting utilization. Record r57 gives the reason for each other setting.
