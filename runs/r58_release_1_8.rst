@@ -75,5 +75,6 @@ Each level's register reset sweep caught all 48 cases.
 
 A CI run (``.ci/run`` on a clean clone of commit a63a699 with ``HOME`` empty, which has the design files of acf52c7) passed its 29 steps in 19 min 24 s while this run's sign-offs shared the machine.
 Later commits change records, documents and the chain check's code, whose checks of the three levels pass on this build as before.
+A second CI run on a clean clone of commit e5ab8fc, with ``HOME`` empty and the machine otherwise idle, passed its 29 steps in 16 min 12 s.
 
 Not run: ``make prove-mutants`` on release 1.8's survivors, and the ECO stages of releases 1.2, 1.5 and 1.6, which run from commit 17e2325.
