@@ -408,7 +408,11 @@ Completions
 Every accepted command gives exactly one completion, except where a reset drops it (see `Resets`_).
 A completion is offered with ``io_rsp_valid`` and held until the io_clk edge at which ``io_rsp_ready`` is high.
 A read completes when both halves of its line have arrived, and a write completes once both halves of its data have been injected.
-Completions that are due are offered one per io_clk cycle while the hub takes them, in turn by entry number after the last one offered.
+Completions that are due are picked one at a time, in turn by entry number after the last one picked, and are offered in the order in which they were picked, one per io_clk cycle while the hub takes them.
+A pick is made at the ring_clk edge in the middle of an io_clk cycle, from the completions due in the ring_clk cycle before that edge, whenever fewer than two picked completions are waiting to be offered after the io_clk edge that began the cycle.
+After a ring reset, entry 0 counts as the last one picked.
+While the hub holds ``io_rsp_ready`` low, up to two picked completions therefore wait behind the one offered, and a completion that becomes due during the stall is offered after them.
+For example, if the completions of entries 0, 2 and 3 become due while the hub stalls, and that of entry 1 after them, the hub receives them in the order 0, 2, 3, 1.
 The entry is freed when the completion is taken.
 
 .. list-table::

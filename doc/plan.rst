@@ -159,7 +159,9 @@ Ring logic acts on io registers only in E and io registers read ring registers o
 The request builder, the data sender and the completion offer each hold one picked entry and pick the next in turn by entry number after the last one picked (*Buller-IOC interface specification*, sections *Injection and slot reservation* and *Completions*).
 A blocked entry is released by the free of its predecessor, and every free broadcasts its entry number, at most one per ring_clk cycle.
 With a 32-cycle circuit and a memory latency of 40 cycles a read lives about 86 ring_clk cycles from acceptance to its free, and a write about 48, so 48 entries sustain full rate.
-A completion is taken into the io stage at an io_clk edge, reads the completion payload row and the eight RRB macros there, and reaches the response registers at the next io_clk edge.
+The completion offer picks at the end of the first ring_clk cycle of an io_clk cycle, when it holds no entry or its entry moved into the completion stage at the io_clk edge that began the cycle.
+The completion stage takes the entry at an io_clk edge at which it is empty or passes its own completion on, reads the completion payload row and the eight RRB macros there, and passes the completion to the response registers at the next io_clk edge at which they are empty or the hub takes theirs.
+While the hub stalls, the offer and the completion stage each hold a picked completion behind the one in the response registers, so the hub receives completions in the order picked, which can differ from the order in which they became due.
 
 Clocking
 --------
