@@ -1756,7 +1756,6 @@ Open items
 * The register files have a typical timing view only, so every figure that rests on them is an estimate, and the kit gives them no layout.
 * The minimum input delay of 0 on the hub inputs costs the part 1,603 hold buffers and the grade 1,171 (run r57). If the hub can promise a minimum delay in its own sign-off, tell the block owner. Section Minimum input delay gives the buffers that a promise on the hub and register inputs would spare.
 * The grade pads its ring inputs on purpose (402 hold buffers) to keep the lateness allowed between two grade stops, because its ring outputs meet the promise by only 7.4, 8.5 and 7.5 ps at SS, TT and FF (section Ring hold promise between grade stops).
-* The part's and the derivative's release 1.8 layouts are not signed off yet, so their power, drop, cell counts and the derivative's spare reach in these notes are those of earlier releases.
 * The workaround of the erratum, four ring_clk cycles of ``rst_cfg_n``, has no margin for a pin that is not timed to ring_clk (section Erratum: short register reset pulses).
 * The grade's views are built by ``make fast-views`` into ``build/fast/flow/handoff``, the part's by ``make part-views`` into ``build/part/flow/handoff``. Their timing models leave the ring outputs' hold promise to the sign-off timing.
 * The derivative's LEF is its own: its outline, the places of its pins along each edge and its M8 and M9 supply straps differ from the part's, so the derivative chip's routing and bumps must be taken from it (section Release 1.7: the compact derivative).
