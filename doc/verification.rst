@@ -973,3 +973,4 @@ Known weak spots
 * No run cuts three quiet periods short in a row, changes the pin between a cold reset and the first quiet period, or gives a number that one stop gave up to another stop, so the three cut numbers, the number taken after a cold reset and the rule on given-up numbers rest on the design plan's reasoning.
 * With an unchanged number, a mark that the stop made before a ring reset and that comes back while it holds a new reservation in the quiet period is still taken for that reservation, so the stop may have two marks on the ring for up to a circuit, as in every release since 1.0. No run makes that case.
 * ``+test=stop_id_change`` runs at one seed in the sign-off run, which fixes the reset's length (76 to 84 cycles) at one value.
+* The bench checks the order of completions on one line only. The order among lines that the interface specification gives (section Completions, picked in turn and offered in the order picked) is checked by no run.
